@@ -1,0 +1,184 @@
+=====================================
+Marshfield-DDNP interface
+=====================================
+
+The block ``ddnp`` has a pass-through sample bus from north to south, a detection
+output on the east edge, and an APB slave with its own clock on the west edge.
+Everything seen at the ports is given here. The function behind it is defined in
+the block specification (``doc/spec.rst``).
+
+Ports
+=====
+
+=================  =====  =====  =====  ==================================================
+Port               Dir    Width  Edge   Function
+=================  =====  =====  =====  ==================================================
+``clk``            in     1      west   core clock, 941 ps
+``pclk``           in     1      west   APB clock, 5.0 ns, asynchronous to ``clk``
+``rst_n``          in     1      west   core reset, asynchronous, active low
+``presetn``        in     1      west   APB reset, asynchronous, active low
+``test_mode``      in     1      west   0 in operation; 1 bypasses the reset synchronizers
+``scan_en``        in     1      west   0 in operation; 1 shifts the scan chains
+``scan_in``        in     8      west   scan chain inputs, chain 7 in the pclk domain
+``scan_out``       out    8      west   scan chain outputs
+``bus_in_valid``   in     1      north  a bus word is present
+``bus_in_first``   in     1      north  first word of a codeword
+``bus_in_slot``    in     2      north  slot of the codeword, 0 to 3
+``bus_in_data``    in     32     north  four samples, the earliest in bits 7:0
+``bus_out_*``      out    36     south  ``bus_in_*`` delayed by exactly one ``clk`` cycle
+``det_valid``      out    1      east   a detected bit is present
+``det_first``      out    1      east   first bit of a codeword
+``det_last``       out    1      east   last bit of a codeword
+``det_bit``        out    1      east   hard decision
+``det_llr``        out    6      east   LLR, two's complement, -31 to +31, positive for a 1
+``apb_psel``       in     1      west   APB select
+``apb_penable``    in     1      west   APB enable
+``apb_pwrite``     in     1      west   APB write
+``apb_paddr``      in     12     west   APB byte address
+``apb_pwdata``     in     32     west   APB write data
+``apb_prdata``     out    32     west   APB read data
+``apb_pready``     out    1      west   APB ready
+``apb_pslverr``    out    1      west   APB error, valid with ``apb_pready``
+=================  =====  =====  =====  ==================================================
+
+The bus and detection ports are in the ``clk`` domain, the APB ports in the
+``pclk`` domain. The bus words of one codeword need not be in consecutive
+cycles. ``det_*`` outputs of one codeword are in 4,096 consecutive cycles.
+
+Detection output
+================
+
+Bit ``k`` of a codeword is on the ``det_*`` ports in cycle ``read(k) + 34``,
+where ``read(k)`` is the cycle in which the block reads sample ``k`` from its
+sample buffer. The reads of a codeword are consecutive. The first read is in
+cycle ``F + 3``, for a last bus word in cycle ``F``, unless the previous
+codeword is still being read or the shadow bank of the codeword is not loaded
+yet (see the specification). In steady traffic of one codeword per 4,096 cycles
+for this copy, the first bit of a codeword therefore leaves 37 cycles after its
+last bus word is at ``bus_in_*``, and detection has no idle cycle.
+
+APB registers
+=============
+
+Transfers follow AMBA APB (the APB3 protocol with ``PREADY`` and ``PSLVERR``).
+``apb_paddr[1:0]`` is ignored. A register access completes with no wait state,
+except a write to ``MEM_CMD``. Addresses not listed read as 0 and ignore writes.
+
+=======  =========  ====  ==========  ===================================================
+Offset   Name       Type  Reset       Fields
+=======  =========  ====  ==========  ===================================================
+0x000    ID         RO    0x44444E50  block identifier
+0x004    CTRL       RW    0           [0] DET_EN, [1] ADAPT_EN, [2] REFRESH_EN,
+                                      [5:4] SLOT, [12:8] CONTEXT
+0x008    STATUS     RO    0           [0] CFG_SYNC, [1] CORE_RESET
+0x00C    MEM_CMD    RW    0           [7:0] ADDR, [10:8] TARGET, [31] WRITE
+0x010    DATA0      RW    0           staging bits 31:0 of a memory word
+0x014    DATA1      RW    0           bits 63:32
+0x018    DATA2      RW    0           bits 95:64
+0x01C    DATA3      RW    0           bits 127:96
+=======  =========  ====  ==========  ===================================================
+
+Bits of a register that are not listed read as 0.
+
+``CTRL``
+   ``DET_EN`` lets the block take codewords of its slot. ``ADAPT_EN`` folds the
+   statistics of each detected codeword into its context, and ``REFRESH_EN``
+   then refreshes that context's parameters. ``SLOT`` is the bus slot of this
+   copy and ``CONTEXT`` the head-and-zone context of the next codewords. A
+   codeword takes the core's copy of ``CTRL`` as it is at its first word.
+
+``STATUS``
+   ``CFG_SYNC`` is 1 when the core has applied the value now in ``CTRL``.
+   ``CORE_RESET`` is 1 while the core is held in reset, as seen through a
+   synchronizer in the ``pclk`` domain.
+
+``MEM_CMD``
+   A write performs one access to the memory or status page that ``TARGET``
+   selects, at word address ``ADDR``: a write of ``DATA0`` to ``DATA3`` when
+   ``WRITE`` is 1, or a read into ``DATA0`` to ``DATA3`` when it is 0. The
+   transfer holds ``apb_pready`` low until the core has done the access. A read
+   returns the last value written.
+
+=======  ================  ====================================================
+TARGET   Selects           Data
+=======  ================  ====================================================
+0        ST0               128 bits, ``DATA0`` to ``DATA3``
+1        ST1               128 bits
+2        PA0               64 bits in ``DATA0`` and ``DATA1``; reads clear DATA2, DATA3
+3        PA1               64 bits
+4        core status       read only, 32 bits in ``DATA0``; reads clear DATA1 to DATA3
+5 to 7   none              error
+=======  ================  ====================================================
+
+Core status words (``TARGET`` 4), all reset by the core reset:
+
+=====  ================  =====================================================
+ADDR   Name              Value
+=====  ================  =====================================================
+0      CW_COUNT          codewords whose last bit has left, 16 bits, wraps
+1      DROP_COUNT        codewords dropped because no buffer was free
+2      TRUNC_COUNT       captures cut short by a new first word
+3      FRAME_COUNT       words of this slot that arrived with no capture running
+4      CTRL_APPLIED      the core's applied copy of ``CTRL``
+5      REFRESH_CYCLES    cycle count of the last completed refresh of a context
+6      ACTIVITY          [0] capture running, [1] detecting, [2] fold running,
+                         [3] refresh running
+7-255  none              0
+=====  ================  =====================================================
+
+Counters are 16 bits wide and wrap.
+
+``MEM_CMD`` ends with ``apb_pslverr`` high, and no access, when the core is in
+reset (``rst_n`` asserted or not yet released by its synchronizer), when
+``TARGET`` is 5 to 7, or for a write with ``TARGET`` 4. Every other transfer
+ends without error. A ``MEM_CMD`` transfer waits at most 40 ``pclk`` cycles.
+
+While ``presetn`` is asserted, or its synchronizer has not released it,
+``apb_pready`` is low.
+
+Requests that meet
+==================
+
+Where two requests meet on one address or resource, the outcome is as follows.
+"Free" means that either order can occur, and software must not rely on one.
+
+========================================  ============================================================
+Requests                                  Outcome
+========================================  ============================================================
+APB write to ST during a fold of the      Free: the write lands before the fold's first read (and is
+same context                              folded) or after its last write (and stands). Never inside.
+APB read of ST during a fold              Free: the old or the folded word, never a mixture.
+APB write to ST during a refresh of the   Free: the refresh reads the old or the new word.
+same context
+APB write to PA during a refresh of the   Free: the later write stands.
+same context
+APB write to PA during a shadow load of   Free: the load takes the old or the new word.
+the same context
+Fold, refresh and APB on ST in one cycle  Fold first, then the refresh engine, then APB.
+Shadow load, refresh and APB on PA        Shadow load first, then the refresh engine, then APB.
+Capture and detection on a sample buffer  Never: a buffer is either being filled or being read.
+``CTRL`` written during a capture         Applied when the capture ends; the codeword being
+                                          captured keeps the value it took at its first word.
+``CTRL`` written twice before applied     The core applies the later value; ``CFG_SYNC`` is 0 until
+                                          it has.
+``CONTEXT`` changed while codewords of    Each codeword keeps the context it took at its first word.
+the old context are in flight
+First word while a capture is running     The running capture is dropped (``TRUNC_COUNT``); the new
+                                          codeword starts if a buffer is free.
+First word with both buffers busy         The codeword is dropped whole (``DROP_COUNT``).
+Core reset during a fold or refresh       The words of that context in ST or PA are undefined until
+                                          rewritten.
+Core reset during a ``MEM_CMD``           The transfer ends with ``apb_pslverr``; a write may or may
+                                          not have been done.
+APB reset during a configuration transfer The core may take the reset value early; the same value
+                                          follows.
+========================================  ============================================================
+
+Software sequence
+=================
+
+After both resets, software writes the parameter words of every context it
+will use (PA0 and PA1, through ``DATA0``, ``DATA1`` and ``MEM_CMD``), clears the
+statistics words of every context that will adapt (ST0 and ST1), and then
+writes ``CTRL`` with ``DET_EN`` set. ``CFG_SYNC`` shows when the core has
+applied it. The block does not initialize its SRAMs.

@@ -1,0 +1,498 @@
+=====================================
+Marshfield-DDNP block specification
+=====================================
+
+Marshfield-DDNP is the data-dependent noise-predictive (DDNP) soft detector of
+the shingled-recording read channel. The chip places four copies of the block,
+``ddnp``, in a vertical stack. A bus of equalized samples enters the top copy at
+its north edge and leaves every copy at its south edge one cycle later. Each copy
+takes the codewords addressed to its slot, stores one in a sample buffer while it
+detects the previous one, and sends one hard bit and one 6-bit log-likelihood
+ratio (LLR) per core cycle east to the LDPC decoder. The block also learns the
+noise statistics of 32 head-and-zone contexts from its own decisions and
+refreshes its detector parameters in the background.
+
+The port list, the register map and the outcome of every access conflict are
+given in the interface document (``doc/interface.rst``). This document defines
+the function bit for bit, the timing of the pipeline, and the physical plan.
+
+Parameters
+==========
+
+========================  ===========  ============================================
+Name                      Value        Meaning
+========================  ===========  ============================================
+``TAPS``                  3            whitening filter taps (2 to 4 supported)
+codeword length           4096         samples and bits per codeword
+contexts                  32           head-and-zone contexts
+patterns                  8            3-bit conditioning patterns
+branches                  16           4-bit trellis branches
+``D``                     14           survivor positions after the update window
+``U``                     8            reliability update window
+coefficient gain ``K``    8            scale of the normalized coefficients
+========================  ===========  ============================================
+
+Number formats
+==============
+
+Samples are 8-bit two's complement. Coefficients are 10-bit two's complement
+with 8 fraction bits (range -2.0 to +1.996). Path metrics are 12-bit unsigned
+and wrap modulo 4096. LLRs are 6-bit two's complement and saturate at +/-31.
+
+Two helper functions are used throughout.
+
+``rsh(v, s)`` is a right shift by ``s`` bits that rounds to nearest with ties
+away from zero. For ``s = 0`` it returns ``v``. Otherwise it returns
+``sign(v) * ((|v| + 2**(s-1)) >> s)``.
+
+``sat(v, w)`` clamps ``v`` to the range of a ``w``-bit two's complement number.
+
+All other arithmetic is exact integer arithmetic unless a width is stated.
+``>>>`` is an arithmetic right shift (floor division by a power of two).
+
+Trellis
+=======
+
+The detector works on a radix-2 trellis with eight states. At step ``k`` of a
+codeword the state is the 3-bit value ``s = 4*b[k-2] + 2*b[k-1] + b[k]`` of the
+three newest bits. A branch is the 4-bit value ``j = 8*b[k-3] + s``. The
+conditioning pattern of a branch is its destination state, ``p = j mod 8``, so
+the two branches that compete for one state share one pattern and one whitening
+filter and differ only in their branch mean. The branch bit ``beta = b[k-3]``
+selects that mean.
+
+Bits before the start of a codeword do not exist. The window samples
+``x[k-i]`` with ``k-i < 0`` are taken as 0, and the path metrics at the first
+step are taken as 0 for every state.
+
+Whitening filters
+-----------------
+
+For every pattern ``p`` the filter output at step ``k`` is
+
+.. code-block:: text
+
+   w[p] = sum over i = 0 .. TAPS-1 of rsh(c[p][i] * x[k-i], 8)
+
+where ``c[p][i]`` is the coefficient of the sample ``i`` steps back. Each
+rounded product lies in -256 .. 256, and ``w`` fits 12-bit two's complement.
+
+Branch metrics
+--------------
+
+For branch ``j`` with pattern ``p`` and branch bit ``beta``
+
+.. code-block:: text
+
+   e     = w[p] - m[p][beta]
+   bm[j] = min(511, ((e * e) >> 2) + lv[p])
+
+``m[p][beta]`` is the 11-bit filtered branch mean and ``lv[p]`` the 8-bit
+log-variance term. Because the metric saturates at 511, the candidates at one
+state differ by at most four metrics (2044), which stays inside the 12-bit
+modulo compare.
+
+Add-compare-select
+------------------
+
+For each destination state ``s`` and ``x`` in {0, 1}, the predecessor is
+``q(x) = 4*x + (s >> 1)`` and the candidate is
+
+.. code-block:: text
+
+   cand[x] = (PM[q(x)] + bm[8*x + s]) mod 4096
+
+``d`` is ``cand[0] - cand[1]`` taken modulo 4096 and read as a 12-bit two's
+complement number. The decision is ``dec[s] = 1`` when ``d > 0`` and 0
+otherwise, so a tie keeps ``x = 0``. The new metric is ``PM[s] = cand[dec[s]]``
+and the reliability of the decision is ``rel[s] = min(31, |d| >> 3)``.
+
+Soft output
+-----------
+
+The soft output is a register-exchange SOVA with a windowed reliability update.
+Every state ``s`` holds a survivor of hard bits ``H[s][a]`` and reliabilities
+``R[s][a]`` for the ages ``a = 3 .. 24``. The ages 0, 1 and 2 are implied by the
+state number: ``H[s][0] = s & 1``, ``H[s][1] = (s >> 1) & 1``,
+``H[s][2] = s >> 2``, and their reliability is 31.
+
+At each step, with the decisions and reliabilities of that step, the winning
+predecessor is ``p = 4*dec[s] + (s >> 1)`` and the losing one
+``q = 4*(1 - dec[s]) + (s >> 1)``. The new survivor of state ``s`` is
+
+.. code-block:: text
+
+   H'[s][3] = dec[s]
+   R'[s][3] = rel[s]
+   for a = 4 .. 24:
+       H'[s][a] = H[p][a-1]
+   for a = 4 .. U+2:                       # update window, ages 4 .. 10
+       R'[s][a] = min(R[p][a-1], rel[s])  if H[p][a-1] != H[q][a-1]
+                  R[p][a-1]                otherwise
+   for a = U+3 .. 24:                      # the D = 14 older ages are copied
+       R'[s][a] = R[p][a-1]
+
+A merge at one step can change only bits that are three or more steps old,
+because both candidates agree on the three bits that form the state.
+
+At every step ``k >= 24`` of a codeword, the bit of step ``k - 24`` leaves from
+state 0: ``bit = H[0][24]`` and ``r = R[0][24]`` after the exchange of step
+``k``.
+
+At the last step of a codeword the final state ``f`` is the state with the
+smallest path metric after that step. Metrics are compared modulo 4096
+(``PM[a]`` is smaller than ``PM[b]`` when ``PM[a] - PM[b]`` modulo 4096, read as
+12-bit two's complement, is negative), and a tie goes to the lower state
+number. The 24 bits of ages 23 down to 0 of state ``f``, taken after the
+exchange of the last step, follow one per cycle as the flush. The flush runs in
+parallel with the next codeword, whose own first output leaves 24 steps after
+its first step, so no cycle is lost between codewords.
+
+The LLR of an output bit is ``+r`` for a 1 and ``-r`` for a 0, in 6-bit two's
+complement. An LLR of 0 can go with either bit.
+
+Pipeline and latencies
+======================
+
+Cycle numbers count from the cycle in which the sample buffer address of sample
+``k`` is presented to the SRAM (its read cycle, ``read(k)``). A stage listed at
+cycle ``n`` loads its registers at the end of that cycle.
+
+======  ==============================================================
+Cycle   Stage
+======  ==============================================================
+0       Read issued: the registered address and enable are at the SRAM
+1       Read data out of the SRAM, byte select, window register
+2       Products ``c * x`` (bank selected by the sample's bank bit)
+3       Product rounding
+4       Tap sum ``w[p]``
+5       Branch difference and square
+6       Shift, log-variance term and saturation to 511
+7       Add-compare-select: ``PM``, ``dec``, ``rel``
+8       Survivor exchange of the step
+9..32   Survivor ages; a step's bit reaches age 24 at cycle 32
+33      Output select (state 0, or the flush register) and LLR format
+34      ``det_*`` ports driven by the east output register
+======  ==============================================================
+
+Every detected bit, including the 24 bits of each flush, is on the ``det_*``
+ports in cycle ``read(k) + 34``. This meets the limit of 35 cycles with one
+cycle to spare. A pipeline stage added later must be paid for by a shorter
+``D`` or ``U``.
+
+The bus stage is one register for every bus bit, with no reset, so
+``bus_out_*`` equals ``bus_in_*`` one cycle later whatever the state of the
+block.
+
+Codeword capture
+================
+
+The bus carries one word per cycle when ``bus_in_valid`` is high: four samples
+in ``bus_in_data`` (the earliest in bits 7:0), the codeword's slot in
+``bus_in_slot``, and ``bus_in_first`` on the first of the 1,024 words of a
+codeword. The capture unit takes words from the bus stage register.
+
+A codeword is for this copy when its slot equals the configured ``SLOT`` and
+detection is enabled (``DET_EN``). Words of other slots are ignored.
+
+===============================================  =========================================
+Event on a word of this copy's slot              Outcome
+===============================================  =========================================
+first word, a buffer free, no capture running    capture starts in the free buffer
+first word, a capture running                    running capture dropped, ``TRUNC`` count
+                                                 +1; the new codeword is then treated as
+                                                 in the rows above and below
+first word, no buffer free                       codeword dropped whole, ``DROP`` count +1
+later word, capture running                      word stored; the 1,024th completes it
+later word, no capture running                   ignored, ``FRAME`` count +1
+===============================================  =========================================
+
+When both buffers are free, capture uses SB0 if the last completed capture went
+to SB1 or there has been none since reset, and SB1 otherwise. Sample ``n`` of a
+codeword is stored at address ``n >> 4`` of its buffer, in byte ``n & 15``
+(bits ``8*(n & 15) + 7 .. 8*(n & 15)``).
+
+Each codeword takes the core's copy of ``CONTEXT``, ``ADAPT_EN`` and
+``REFRESH_EN`` as they are at its first word. A buffer is free again once the
+read of its last sample has been issued.
+
+Detection order and start
+=========================
+
+Complete buffers are detected in the order in which their captures completed.
+Detection of a buffer reads one sample in every cycle, for 4,096 cycles, and
+the shadow bank of a codeword is the number of its buffer (SB0 uses bank 0).
+The first read of a codeword is issued in the first cycle that meets all of
+these:
+
+* it is at least 3 cycles after the cycle in which the codeword's last word was
+  on the ``bus_in_*`` pins (read at ``F + 3`` for a last word at cycle ``F``);
+* the previous codeword's last read was issued in an earlier cycle;
+* the codeword's shadow bank has been loaded (see below).
+
+In steady round-robin traffic the bus brings this copy a codeword every 4,096
+cycles, every codeword starts at ``F + 3``, and detection runs with no idle
+cycle, one bit per cycle.
+
+Parameters and their interlocks
+===============================
+
+The parameter store holds, for every context and pattern, one word in PA0 and
+one in PA1, at address ``8*context + pattern``.
+
+==========  ==========  ==================================================
+Memory      Bits        Field
+==========  ==========  ==================================================
+PA0         10i+9..10i  ``c[p][i]`` for ``i = 0 .. TAPS-1``; other bits 0
+PA1         10..0       ``m[p][0]``, 11-bit two's complement
+PA1         21..11      ``m[p][1]``
+PA1         29..22      ``lv[p]``, unsigned
+PA1         63..30      0
+==========  ==========  ==================================================
+
+The shadow registers hold two banks, each with the coefficients, means and
+log-variance terms of all eight patterns of one context. The detection pipeline
+selects the bank at every stage with the bank bit that travels with the sample.
+A bank is loaded from the parameter store for the codeword captured into the
+buffer of the same number. The load reads the eight pattern words of the
+codeword's context.
+
+Detected codewords are numbered in detection order. Codeword ``n`` is detected
+with the parameter store as refreshed from the folds of codewords ``n-2`` and
+earlier, and never with a later one. Three interlocks make this hold at any bus
+timing:
+
+1. The shadow load of a codeword waits until its bank is free, which is when the
+   previous codeword of the same buffer has left the branch-metric stage (7
+   cycles after its last read).
+2. The shadow load also waits until every complete capture has started
+   detection, and until every codeword that started detection before the most
+   recent one has finished its refresh (or skipped it).
+3. The refresh from the fold of codeword ``n`` starts only once the fold is
+   complete and detection of codeword ``n+1`` has started.
+
+The result does not depend on bus timing, so the reference model needs no
+cycle timing. Its rule is: after detecting codeword ``n``, fold it (if its
+``ADAPT_EN`` is set), then refresh its context (if both its ``ADAPT_EN`` and
+``REFRESH_EN`` are set), and use the parameter store as it then is from
+codeword ``n+2`` on.
+
+Adaptation
+==========
+
+The adaptation unit pairs each output bit with the samples of its step. For
+every step ``k`` from 64 to 4095 of a codeword with ``ADAPT_EN`` set, with
+``p = 4*b[k-2] + 2*b[k-1] + b[k]`` and ``beta = b[k-3]`` taken from the detected
+bits, it adds
+
+.. code-block:: text
+
+   P[p][i][j]    += x[k-i] * x[k-j]     for 0 <= i <= j < TAPS
+   S[p][beta][i] += x[k-i]              for 0 <= i < TAPS
+   n[p][beta]    += 1
+
+The sums use no parameter, so they do not depend on the bank. Each pattern
+accumulator is updated in one cycle. Over one codeword ``P`` needs 27 bits,
+``S`` 20 bits and ``n`` 12 bits. Skipping the first 64 steps leaves the fold
+time to read the accumulators before the next codeword adds to them.
+
+Statistics store
+================
+
+ST0 and ST1 hold the statistics of every context and pattern at address
+``8*context + pattern``. Each word is block floating point: ``F`` mantissas of
+``M`` bits, two's complement, field ``f`` in bits ``M*f + M-1 .. M*f``, and one
+unsigned exponent ``E`` in bits 127 .. 123. A field's value is
+``mantissa * 2**E``. Unused bits are written as 0 and ignored on reads.
+
+=====  ======  ========  ======  ========
+TAPS   ST0 F   ST0 M     ST1 F   ST1 M
+=====  ======  ========  ======  ========
+2      3       24        6       20
+3      6       20        8       15
+4      10      12        10      12
+=====  ======  ========  ======  ========
+
+ST0 holds ``P[p][i][j]`` in the order (0,0), (0,1), .., (0,TAPS-1), (1,1), ..,
+(TAPS-1,TAPS-1). ST1 holds ``S[p][0][0 .. TAPS-1]``, ``n[p][0]``,
+``S[p][1][0 .. TAPS-1]``, ``n[p][1]``.
+
+Fold
+----
+
+After the last step of a codeword with ``ADAPT_EN`` set, the fold updates the
+16 words of the codeword's context. For each word, with old fields ``O[f]``
+(decoded exactly), accumulators ``A[f]`` and ``M`` bits of mantissa:
+
+.. code-block:: text
+
+   N[f] = O[f] - (O[f] >>> 4) + A[f]
+   E'   = the smallest e in 0 .. 31 with
+          -2**(M-1) <= N[f] >>> e <= 2**(M-1) - 1 for every f
+          (31 if there is none)
+   mantissa'[f] = sat(N[f] >>> E', M)
+
+The accumulators are then cleared. The fold holds ST from its first read to its
+last write. It reads all eight pattern accumulators within 48 cycles after the
+last step is accumulated, before the next codeword's step 64 can add to them.
+
+Refresh engine
+==============
+
+The refresh engine recomputes the eight pattern words of the folded context
+from its statistics, with one shared multiplier and one shared radix-4 divide
+and square-root unit. A pattern whose branch counts are not both at least 4
+keeps its parameter words unchanged. All registers of the engine are 32-bit two's
+complement. Its operations are:
+
+``mul(a, b, s)``
+   ``sat(rsh(a*b, s), 32)``, with the product exact.
+``div(a, b, f)``
+   ``sat(trunc(a * 2**f / b), 32)``, rounded toward zero; ``b`` is always
+   positive here.
+``isqrt(a)``
+   ``floor(sqrt(a))`` for ``a > 0``, and 0 otherwise.
+``add``, ``sub``
+   ``sat(a + b, 32)`` and ``sat(a - b, 32)``.
+
+The statistics are decoded with ``sat(mantissa * 2**E, 32)``. With window index
+``i`` meaning the sample ``i`` steps back, the pattern's computation is:
+
+.. code-block:: text
+
+   N      = add(n0, n1)
+   r0     = div(1, n0, 30)          r1 = div(1, n1, 30)        rN = div(1, N, 30)
+   mu[b][i] = mul(S[b][i], r[b], 22)                  # Q8 branch means
+   E[i][j]  = mul(P[i][j], rN, 22)                    # Q8 raw second moments
+   wt[b]    = mul(n[b], rN, 14)                       # Q16 branch weights
+   a[b][i]  = mul(mu[b][i], wt[b], 16)                # Q8
+   C[i][j]  = sub(sub(E[i][j], mul(a[0][i], mu[0][j], 8)),
+                  mul(a[1][i], mu[1][j], 8))          # Q8 covariance, i <= j
+
+The Cholesky factor is taken in time order, oldest sample first, so that its
+last row belongs to the newest sample. With ``T = TAPS`` and
+``Cu[s][t] = C[T-1-max(s,t)][T-1-min(s,t)]``:
+
+.. code-block:: text
+
+   for t = 0 .. T-1:
+       d = Cu[t][t]
+       for k = 0 .. t-1:  d = sub(d, mul(L[t][k], L[t][k], 8))
+       if d < 1: d = 1
+       L[t][t] = isqrt(sat(d * 256, 32))                 # Q8
+       if L[t][t] < 1: L[t][t] = 1
+       inv[t] = div(1, L[t][t], 24)                      # Q16
+       for u = t+1 .. T-1:
+           v = Cu[u][t]
+           for k = 0 .. t-1:  v = sub(v, mul(L[u][k], L[t][k], 8))
+           L[u][t] = mul(v, inv[t], 16)                  # Q8
+
+   g[T-1] = inv[T-1]                                     # last row of the inverse, Q16
+   for t = T-2 down to 0:
+       v = 0
+       for u = t+1 .. T-1:  v = add(v, mul(g[u], L[u][t], 8))
+       g[t] = sub(0, mul(v, inv[t], 16))
+
+The new parameters, with ``K = 8``, are:
+
+.. code-block:: text
+
+   c[i]    = sat(mul(g[T-1-i], 8, 8), 10)
+   m[b]    = sat(rsh(sum over i of c[i] * mu[b][i], 16), 11)
+   lv      = min(255, max(0, rsh(L4 * 355, 8)))
+
+where ``L4`` is a 4-fraction-bit estimate of ``log2`` of the prediction error's
+standard deviation ``L[T-1][T-1] / 256``. With ``v = L[T-1][T-1]`` and ``h`` the
+position of its leading one, the four bits below the leading one are
+``f4 = (v >> (h-4)) & 15`` for ``h >= 4`` and ``(v << (4-h)) & 15`` otherwise,
+and ``L4 = 16*(h-8) + f4``. The factor 355/256 is ``2 ln 2`` in the metric's
+scale of 16 per unit of squared normalized error.
+
+Schedule
+--------
+
+The engine reads the two ST words of a pattern, computes, and writes the two PA
+words. A multiply takes 2 cycles, a divide or square root 18 (16 radix-4
+iterations, a load and a final correction), and an add, subtract or compare 1.
+Counting the operations of the listing for each ``TAPS``:
+
+=====  =====  =====  =====  ===========  =================
+TAPS   div    sqrt   mul    add and sub  cycles, 8 patterns
+=====  =====  =====  =====  ===========  =================
+2      5      2      29     12           1,664
+3      6      3      53     26           2,448
+4      7      4      85     46           3,408
+=====  =====  =====  =====  ===========  =================
+
+The cycle counts include 12 cycles a pattern for the memory accesses and the
+sequencer. The budget is 3,500 cycles, against about 4,000 available at full
+rate between the fold of codeword ``n`` and the shadow load of codeword ``n+2``.
+An RTL assertion holds every refresh of a context to 3,500 cycles.
+
+Memories and port priorities
+============================
+
+==========  ===========  ============================================  ================================
+Memory      Size         Contents                                      Users, in priority order
+==========  ===========  ============================================  ================================
+SB0, SB1    256 x 128    one codeword of samples each                  capture writes or detection reads
+ST0, ST1    256 x 128    statistics, 32 contexts x 8 patterns          fold, refresh engine, APB
+PA0, PA1    256 x 64     parameters, 32 contexts x 8 patterns          shadow load, refresh engine, APB
+==========  ===========  ============================================  ================================
+
+Every SRAM has a single port. A sample buffer is written by capture or read by
+detection, never both. A fold holds ST from its first read to its last write,
+so no other access lands inside its read-modify-write. APB writes whole words
+from staging registers, never as a read-merge-write.
+
+Clocks, resets and modes
+========================
+
+==========  =====================  ============  ==================================
+Clock       Port                   Period        Domain
+==========  =====================  ============  ==================================
+clk         ``clk``                0.941 ns      everything but the APB registers
+pclk        ``pclk``               5.0 ns        APB registers, asynchronous to clk
+shift       ``clk`` and ``pclk``   10.0 ns       both domains in scan shift
+==========  =====================  ============  ==================================
+
+``rst_n`` resets the core and ``presetn`` the APB side. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. The bus stage has no reset. Every other register that needs a reset
+uses a synchronous one from its domain's synchronizer, because no ASAP7 scan
+flip-flop has an asynchronous reset. Every clock gate's enable is forced on
+while its domain's synchronized reset is asserted, so gated registers see the
+reset.
+
+Core reset alone
+   Capture ignores the bus, the buffers become free, detection stops and
+   ``det_valid`` is low. The accumulators are cleared, and a fold or refresh in
+   progress is abandoned (the ST and PA words of that context are then
+   undefined until rewritten). The SRAM contents are kept. APB accesses to ST,
+   PA or core status end with PSLVERR. When the core leaves reset, the APB
+   side sends the whole configuration again, so the programmed configuration
+   holds.
+APB reset alone
+   The APB registers return to their reset values and ``apb_pready`` is low
+   until the synchronizer releases, so a transfer in the first cycle after
+   release waits and is not lost. The APB side then sends the reset
+   configuration to the core, which applies it at the next codeword boundary:
+   detection is disabled after the current codewords.
+
+The configuration crossing is a four-phase request and acknowledge handshake
+that carries the whole ``CTRL`` register. The core acknowledges once it has
+applied the value, which it does whenever no capture is running. Both sides
+return to idle on either reset, so no reset creates a false transfer. A request
+that meets an APB reset can deliver the reset value early, which is harmless
+because the same value follows. The memory access crossing uses the same
+handshake. Every crossing and asynchronous input is bounded by
+``set_max_delay`` of 0.941 ns with ``-ignore_clock_latency``, with hold cut by
+``set_false_path -hold``.
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
+(both held at 1, both clocks at 10 ns). ``test_mode`` bypasses the reset
+synchronizers so that the resets are controllable in test. Clock gates are
+``ICGx1_ASAP7_75t_L`` behind one wrapper, with SE driven by ``scan_en``. The
+gated groups are the two shadow banks, each pattern accumulator, the refresh
+engine, the capture word register and the APB registers. Scan uses eight
+chains stitched by location after placement, chain 7 for the pclk domain.
