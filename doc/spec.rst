@@ -22,7 +22,7 @@ Parameters
 ========================  ===========  ============================================
 Name                      Value        Meaning
 ========================  ===========  ============================================
-``TAPS``                  3            whitening filter taps (2 to 4 supported)
+``TAPS``                  4            whitening filter taps (2 to 4 supported)
 codeword length           4096         samples and bits per codeword
 contexts                  32           head-and-zone contexts
 patterns                  8            3-bit conditioning patterns
@@ -204,10 +204,12 @@ first word, a capture running                    running capture dropped, ``TRUN
                                                  in the rows above and below
 first word, no buffer free                       codeword dropped whole, ``DROP`` count +1
 later word, capture running                      word stored; the 1,024th completes it
+later word of a dropped codeword                 ignored
 later word, no capture running                   ignored, ``FRAME`` count +1
 ===============================================  =========================================
 
-When both buffers are free, capture uses SB0 if the last completed capture went
+A dropped codeword's later words are those up to the next first word of this
+copy's slot. When both buffers are free, capture uses SB0 if the last completed capture went
 to SB1 or there has been none since reset, and SB1 otherwise. Sample ``n`` of a
 codeword is stored at address ``n >> 4`` of its buffer, in byte ``n & 15``
 (bits ``8*(n & 15) + 7 .. 8*(n & 15)``).
@@ -300,37 +302,50 @@ Statistics store
 ================
 
 ST0 and ST1 hold the statistics of every context and pattern at address
-``8*context + pattern``. Each word is block floating point: ``F`` mantissas of
-``M`` bits, two's complement, field ``f`` in bits ``M*f + M-1 .. M*f``, and one
-unsigned exponent ``E`` in bits 127 .. 123. A field's value is
-``mantissa * 2**E``. Unused bits are written as 0 and ignored on reads.
+``8*context + pattern``. The second-moment sums and the window sums are block
+floating point: ``F`` mantissas of ``M`` bits, two's complement, and one
+unsigned exponent ``E`` in bits 127 .. 123, so that a field's value is
+``mantissa * 2**E``. The branch counts are plain 16-bit unsigned integers in
+ST1, because a count sharing the exponent of sums about a hundred times larger
+keeps too few bits, and the covariance, a small difference of large terms, is
+then lost. Unused bits are written as 0 and ignored on reads.
 
-=====  ======  ========  ======  ========
-TAPS   ST0 F   ST0 M     ST1 F   ST1 M
-=====  ======  ========  ======  ========
-2      3       24        6       20
-3      6       20        8       15
-4      10      12        10      12
-=====  ======  ========  ======  ========
+=====  =======  =======  =======  =======
+TAPS   ST0 F    ST0 M    ST1 F    ST1 M
+=====  =======  =======  =======  =======
+2      3        24       4        22
+3      6        20       6        15
+4      10       12       8        11
+=====  =======  =======  =======  =======
 
-ST0 holds ``P[p][i][j]`` in the order (0,0), (0,1), .., (0,TAPS-1), (1,1), ..,
-(TAPS-1,TAPS-1). ST1 holds ``S[p][0][0 .. TAPS-1]``, ``n[p][0]``,
-``S[p][1][0 .. TAPS-1]``, ``n[p][1]``.
+ST0 holds ``P[p][i][j]`` in field ``f`` at bits ``M*f + M-1 .. M*f``, in the
+order (0,0), (0,1), .., (0,TAPS-1), (1,1), .., (TAPS-1,TAPS-1). ST1 holds
+``n[p][0]`` in bits 15 .. 0, ``n[p][1]`` in bits 31 .. 16, and the mantissas of
+``S[p][0][0 .. TAPS-1]`` then ``S[p][1][0 .. TAPS-1]`` in field ``f`` at bits
+``32 + M*f + M-1 .. 32 + M*f``.
 
 Fold
 ----
 
 After the last step of a codeword with ``ADAPT_EN`` set, the fold updates the
-16 words of the codeword's context. For each word, with old fields ``O[f]``
-(decoded exactly), accumulators ``A[f]`` and ``M`` bits of mantissa:
+16 words of the codeword's context. For the fields of each word, with old values
+``O[f]`` (decoded exactly), accumulators ``A[f]`` and ``M`` bits of mantissa:
 
 .. code-block:: text
 
    N[f] = O[f] - (O[f] >>> 4) + A[f]
    E'   = the smallest e in 0 .. 31 with
-          -2**(M-1) <= N[f] >>> e <= 2**(M-1) - 1 for every f
+          -2**(M-1) <= rsh(N[f], e) <= 2**(M-1) - 1 for every f
           (31 if there is none)
-   mantissa'[f] = sat(N[f] >>> E', M)
+   mantissa'[f] = sat(rsh(N[f], E'), M)
+
+The new mantissas are rounded to nearest. A floor here would lose half a unit
+of ``2**E'`` at every fold, and the 1/16 forgetting would build that into a
+standing bias of about eight units, which at ``TAPS`` = 4 shifts the branch
+means by about one sample and corrupts the covariance.
+
+Each count is folded alone as ``min(65535, n - (n >> 4) + a)``. In steady
+traffic a count settles below 16 x 4,032 = 64,512.
 
 The accumulators are then cleared. The fold holds ST from its first read to its
 last write. It reads all eight pattern accumulators within 48 cycles after the
@@ -355,7 +370,8 @@ complement. Its operations are:
 ``add``, ``sub``
    ``sat(a + b, 32)`` and ``sat(a - b, 32)``.
 
-The statistics are decoded with ``sat(mantissa * 2**E, 32)``. With window index
+The sums are decoded with ``sat(mantissa * 2**E, 32)`` and the counts taken
+as they are. With window index
 ``i`` meaning the sample ``i`` steps back, the pattern's computation is:
 
 .. code-block:: text
@@ -398,7 +414,7 @@ The new parameters, with ``K = 8``, are:
 .. code-block:: text
 
    c[i]    = sat(mul(g[T-1-i], 8, 8), 10)
-   m[b]    = sat(rsh(sum over i of c[i] * mu[b][i], 16), 11)
+   m[b]    = sat(rsh(sum over i of c[i] * mu[b][i], 16), 11)   # exact 48-bit sum
    lv      = min(255, max(0, rsh(L4 * 355, 8)))
 
 where ``L4`` is a 4-fraction-bit estimate of ``log2`` of the prediction error's
@@ -413,7 +429,9 @@ Schedule
 
 The engine reads the two ST words of a pattern, computes, and writes the two PA
 words. A multiply takes 2 cycles, a divide or square root 18 (16 radix-4
-iterations, a load and a final correction), and an add, subtract or compare 1.
+iterations, a load and a final correction), and an add or subtract 1. The
+lower bounds of ``d`` and ``L[t][t]``, the saturations and the constant
+multiply of ``lv`` take no cycle of their own.
 Counting the operations of the listing for each ``TAPS``:
 
 =====  =====  =====  =====  ===========  =================
@@ -496,3 +514,72 @@ synchronizers so that the resets are controllable in test. Clock gates are
 gated groups are the two shadow banks, each pattern accumulator, the refresh
 engine, the capture word register and the APB registers. Scan uses eight
 chains stitched by location after placement, chain 7 for the pclk domain.
+
+Floorplan
+=========
+
+The block is a rectangle twice as wide as tall. Its size follows from the cell
+area and the utilization target of 56%, where utilization is the area of the
+standard cells (taps included) and macros over the core area, measured on the
+routed block.
+
+==============================================  ==================
+Item                                            Area
+==============================================  ==================
+four ``fakeram_256x128`` (16.72 x 84.0 um)      5,618 um2
+two ``fakeram_256x64`` (16.72 x 42.0 um)        1,404 um2
+standard cells at synthesis (planned)           6,500 um2
+scan, clock tree and repair (about 30%)         1,900 um2
+core at 56%: (7,022 + 8,400) / 0.56             27,540 um2
+==============================================  ==================
+
+A 2:1 core of 27,540 um2 is about 235 x 117 um. This is the outline of the first
+layouts. The outline is fixed at RTL freeze from the routed cell area of the
+first full pass.
+
+Every SRAM sits flush with the south core edge and is never rotated by 90
+degrees, so the 33 um of rows above the 84 um columns form one row region along
+the whole north side. The SRAM pins are on the west edge of the macro in R0, so
+a macro in MY has its pins on the east. The columns follow the data flow from
+west to east:
+
+======  ==========================================  ==========  ==============
+Order   Column                                      Width (um)  Orientation
+======  ==========================================  ==========  ==============
+1       APB registers, crossings, reset             at least 14
+        synchronizers, beside the west pins
+2       SB0                                         16.72       MY, pins east
+3       capture channel with the bus column         at least 18
+4       SB1                                         16.72       R0, pins west
+5       PA0 above PA1, one column                   16.72       MY, pins east
+6       front end: shadow banks, window registers,  about 50
+        filters, branch metrics
+7       ACS and SOVA, adaptation delay line         about 22
+8       ST0                                         16.72       MY, pins east
+9       channel for accumulators, fold and          about 28
+        refresh engine
+10      ST1, at the east edge                       16.72       R0, pins west
+======  ==========================================  ==========  ==============
+
+Both sample buffers face the capture and read logic, PA faces the shadow banks,
+and both statistics memories face the fold channel. The north and south bus
+pins share their x positions in the capture channel, so each ``bus_out_*`` pin
+lies exactly under its ``bus_in_*`` twin on M5, and two copies abut with no
+routing between them. The ``det_*`` output registers sit in the north row
+region beside the east pins. The refresh engine's write bus to PA crosses the
+front end with a register slice. No row segment beside a macro is narrower
+than 14 um, and every row segment has taps within 30 um of every cell.
+
+Power and clock plans
+=====================
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's
+supply pins, where the chip grid on M8 and M9 connects. M5 straps cross every
+SRAM to reach its M4 supply pins. Signals route on M1 to M7. For static IR
+drop, each 256x128 SRAM draws 2.5 mW and each 256x64 SRAM 1.5 mW when active,
+and the limit of 3% per rail is shared with the chip grid above.
+
+The clock enters at the middle of the west edge. The tree uses LVT buffers with
+wire on M5 and M6, and the SRAM clock pins are balanced with the register tree,
+for an insertion delay of at most 350 ps and a skew of at most 80 ps at SS,
+SRAM pins included.

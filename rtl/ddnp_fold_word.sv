@@ -1,0 +1,260 @@
+module ddnp_fold_word #(
+  parameter int FIELDS = 6,
+  parameter int MANT_W = 20,
+  parameter int BASE = 0,
+  parameter int ACC_W = 27
+) (
+  input  logic                    clk,
+
+  input  logic                    load_old,
+  input  logic [127:0]            read_data,
+  input  logic                    analyze,
+
+  input  logic [1:0]              lane_group,
+  input  logic [FIELDS*ACC_W-1:0] acc,
+  input  logic                    first_length,
+  input  logic                    keep_shift,
+  input  logic                    load_exponent,
+  input  logic                    check,
+  input  logic [1:0]              check_group,
+
+  output logic [127:0]            write_data
+);
+
+  localparam int LANES = (FIELDS + 3) / 4;
+  localparam int G_W = MANT_W + 4;
+  localparam int Y_W = 30;
+  localparam int DEPTH = 5;
+  localparam int V_W = Y_W + 3;
+  localparam int T_W = MANT_W + 3;
+  localparam logic signed [MANT_W+1:0] MANT_MAX = (MANT_W+2)'((1 << (MANT_W - 1)) - 1);
+  localparam logic signed [MANT_W+1:0] MANT_MIN = -(MANT_W+2)'(1 << (MANT_W - 1));
+  localparam logic signed [MANT_W+1:0] MANT_UNDER = -(MANT_W+2)'((1 << (MANT_W - 1)) + 1);
+
+  // bits needed by a two's complement value besides its sign
+  function automatic logic [4:0] length(logic [Y_W-1:0] value);
+    logic [Y_W-1:0] magnitude;
+    length = '0;
+    magnitude = value ^ {Y_W{value[Y_W-1]}};
+    for (int i = 0; i < Y_W - 1; i++)
+      if (magnitude[i])
+        length = 5'(i + 1);
+  endfunction
+
+  // old word
+  logic [FIELDS*MANT_W-1:0] old_mantissa;
+  logic [4:0]               old_exponent;
+
+  always_ff @(posedge clk)
+    if (load_old) begin
+      old_mantissa <= read_data[BASE +: FIELDS*MANT_W];
+      old_exponent <= read_data[127:123];
+    end
+
+  // Working scale of the word. A word whose largest old value needs 29 bits or
+  // more (span) is formed as N >>> zoom, zoom = min(span - M - 1, E - 4). Its
+  // largest sum then keeps M - 1 bits above zoom, so the new exponent is never
+  // below zoom and the shift is exact. Smaller words are formed whole.
+  logic [MANT_W-1:0] magnitude_or;
+  logic              any_set;
+  logic [6:0]        top;
+  logic [6:0]        span;
+  logic [4:0]        base;
+  logic [4:0]        zoom_next;
+  logic [4:0]        zoom;
+  logic [4:0]        left;
+  logic [4:0]        zoom_stage2;
+
+  always_comb begin
+    magnitude_or = '0;
+    for (int f = 0; f < FIELDS; f++)
+      magnitude_or |= old_mantissa[f*MANT_W +: MANT_W] ^ {MANT_W{old_mantissa[f*MANT_W+MANT_W-1]}};
+    top = '0;
+    for (int i = 0; i < MANT_W - 1; i++)
+      if (magnitude_or[i])
+        top = 7'(i + 1);
+    any_set = |old_mantissa;
+    span = any_set ? top + 7'(old_exponent) : '0;
+    base = old_exponent > 5'd4 ? old_exponent - 5'd4 : '0;
+  end
+
+  always_comb
+    if (span < 7'd29)
+      zoom_next = '0;
+    else if (span - 7'(MANT_W + 1) < 7'(base))
+      zoom_next = 5'(span - 7'(MANT_W + 1));
+    else
+      zoom_next = base;
+
+  always_ff @(posedge clk)
+    if (analyze) begin
+      zoom <= zoom_next;
+      left <= base - zoom_next;
+    end
+
+  // stage 1: field select and O - (O >>> 4) at scale 2**max(E-4, 0)
+  logic [2:0]              old_scale;
+  logic signed [G_W-1:0]   forget [LANES];
+  logic signed [ACC_W-1:0] addend [LANES];
+
+  assign old_scale = old_exponent > 5'd4 ? 3'd4 : old_exponent[2:0];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
+      logic signed [G_W-1:0] scaled;
+      scaled = '0;
+      addend[l] <= '0;
+      for (int g = 0; g < 4; g++)
+        if (lane_group == 2'(g) && g * LANES + l < FIELDS) begin
+          scaled = G_W'($signed(old_mantissa[(g*LANES+l)*MANT_W +: MANT_W])) <<< old_scale;
+          addend[l] <= acc[(g*LANES+l)*ACC_W +: ACC_W];
+        end
+      forget[l] <= scaled - (scaled >>> 4);
+    end
+
+  // stage 2: sum at the working scale, and whether the zoom dropped a one
+  logic signed [Y_W-1:0] sum [LANES];
+  logic                  sum_sticky [LANES];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
+      sum[l] <= (Y_W'(forget[l]) <<< left) + (Y_W'(addend[l]) >>> zoom);
+      sum_sticky[l] <= |(addend[l] & ~({ACC_W{1'b1}} << zoom));
+    end
+
+  always_ff @(posedge clk)
+    if (keep_shift)
+      zoom_stage2 <= zoom;
+
+  // stage 3: longest field, and the sums wait for the exponent
+  logic [4:0]            longest;
+  logic [4:0]            group_longest;
+  logic signed [Y_W-1:0] delay [DEPTH][LANES];
+  logic                  delay_sticky [DEPTH][LANES];
+
+  always_comb begin
+    group_longest = '0;
+    for (int l = 0; l < LANES; l++)
+      if (length(sum[l]) > group_longest)
+        group_longest = length(sum[l]);
+  end
+
+  always_ff @(posedge clk) begin
+    longest <= first_length || group_longest > longest ? group_longest : longest;
+    delay[0] <= sum;
+    delay_sticky[0] <= sum_sticky;
+    for (int d = 1; d < DEPTH; d++) begin
+      delay[d] <= delay[d-1];
+      delay_sticky[d] <= delay_sticky[d-1];
+    end
+  end
+
+  // smallest exponent that fits every field when the sums are floored
+  logic signed [7:0] exponent_raw;
+  logic [4:0]        exponent_next;
+  logic [4:0]        exponent;
+  logic [4:0]        right;
+
+  assign exponent_raw = 8'(longest) + 8'(zoom_stage2) - 8'(MANT_W - 1);
+  assign exponent_next = exponent_raw < 0 ? '0 : exponent_raw > 8'sd31 ? 5'd31 : 5'(exponent_raw);
+
+  always_ff @(posedge clk)
+    if (load_exponent) begin
+      exponent <= exponent_next;
+      right <= exponent_next - zoom_stage2;
+    end
+
+  // Rounding can move the floor's exponent one step either way, so each group
+  // is brought to 2**(exponent-3) with a sticky lsb and tried at exponent-1 and
+  // exponent. In a word that zoomed, the zeros put below a sum's lsb only reach
+  // the try at exponent-1 when that is the zoom itself, and the largest field
+  // always fails that one.
+  logic signed [T_W-1:0] scaled [LANES];
+  logic                  group_lower;
+  logic                  group_same;
+
+  always_comb begin
+    group_lower = 1'b1;
+    group_same = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      logic signed [V_W-1:0]    value;
+      logic signed [MANT_W+1:0] below;
+      logic signed [MANT_W+1:0] same;
+      logic                     below_up;
+      logic                     same_up;
+      value = {delay[DEPTH-1][l], 2'b00, delay_sticky[DEPTH-1][l]};
+      scaled[l] = T_W'(value >>> right);
+      scaled[l][0] |= |(value & ~({V_W{1'b1}} << right));
+      below = (MANT_W+2)'(scaled[l] >>> 2);
+      below_up = scaled[l][1] && (!scaled[l][T_W-1] || scaled[l][0]);
+      same = (MANT_W+2)'(scaled[l] >>> 3);
+      same_up = scaled[l][2] && (!scaled[l][T_W-1] || |scaled[l][1:0]);
+      group_lower &= (below < MANT_MAX || below == MANT_MAX && !below_up)
+                     && (below >= MANT_MIN || below == MANT_UNDER && below_up);
+      // the floor at the exponent always fits, so only a round up can leave
+      group_same &= !(same == MANT_MAX && same_up);
+    end
+  end
+
+  logic [4:0] check_exponent;
+  logic       fit_lower;
+  logic       fit_same;
+
+  always_ff @(posedge clk)
+    if (check) begin
+      if (check_group == 2'd0)
+        check_exponent <= exponent;
+      fit_lower <= group_lower && (check_group == 2'd0 || fit_lower);
+      fit_same <= group_same && (check_group == 2'd0 || fit_same);
+    end
+
+  // The groups move one slot a cycle, so group g of a pattern sits in slot
+  // 3-g in the cycle after its last check, when the result is formed.
+  logic signed [T_W-1:0] held [4][LANES];
+
+  always_ff @(posedge clk) begin
+    held[0] <= scaled;
+    for (int slot = 1; slot < 4; slot++)
+      held[slot] <= held[slot-1];
+  end
+
+  // Final: round every field at the chosen exponent. Accumulators of this width
+  // cannot push a word past exponent 31, so the chosen exponent always fits and
+  // nothing saturates. The result register runs every cycle and holds a
+  // pattern's word five cycles after its first check, when the fold writes it.
+  logic                     lower;
+  logic                     higher;
+  logic [FIELDS*MANT_W-1:0] new_mantissa;
+  logic [4:0]               new_exponent;
+
+  assign lower = fit_lower && check_exponent != 5'd0;
+  assign higher = !lower && !fit_same && check_exponent != 5'd31;
+
+  always_ff @(posedge clk) begin
+    new_exponent <= lower ? check_exponent - 5'd1 : higher ? check_exponent + 5'd1 : check_exponent;
+    for (int f = 0; f < FIELDS; f++) begin
+      logic signed [T_W-1:0] value;
+      logic [MANT_W-1:0]     quotient;
+      logic                  round;
+      logic                  sticky;
+      value = held[3 - f / LANES][f % LANES];
+      if (lower) begin
+        quotient = MANT_W'(value >>> 2);
+        round = value[1];
+        sticky = value[0];
+      end else if (higher) begin
+        quotient = MANT_W'(value >>> 4);
+        round = value[3];
+        sticky = |value[2:0];
+      end else begin
+        quotient = MANT_W'(value >>> 3);
+        round = value[2];
+        sticky = |value[1:0];
+      end
+      new_mantissa[f*MANT_W +: MANT_W] <= quotient + MANT_W'(round && (!value[T_W-1] || sticky));
+    end
+  end
+
+  assign write_data = {new_exponent, 123'(new_mantissa) << BASE};
+
+endmodule
