@@ -1,0 +1,880 @@
+`timescale 1ns / 1ps
+
+module ddnp_tb;
+
+  localparam int CODEWORD_BITS = 4096;
+  localparam int CODEWORD_WORDS = 1024;
+  localparam int MAX_BUS_COMMANDS = 4096;
+  localparam int MAX_CONTROL_COMMANDS = 8192;
+  localparam int MAX_SAMPLE_WORDS = 65536;
+  localparam int MAX_EXPECTED = 16;
+  localparam int MARKS = 256;
+  localparam int HISTORY = 8;
+  localparam int NO_CODEWORD = 65535;
+
+  // command codes
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_HEADER = 8'hfe;
+
+  localparam logic [7:0] BUS_CODEWORD = 8'h01;
+  localparam logic [7:0] BUS_IDLE = 8'h02;
+  localparam logic [7:0] BUS_MARK = 8'h03;
+  localparam logic [7:0] BUS_WAIT_MARK = 8'h04;
+  localparam logic [7:0] BUS_PROBE = 8'h05;
+
+  localparam logic [7:0] CTL_APB_WRITE = 8'h01;
+  localparam logic [7:0] CTL_APB_READ = 8'h02;
+  localparam logic [7:0] CTL_MEM_WRITE = 8'h03;
+  localparam logic [7:0] CTL_MEM_READ = 8'h04;
+  localparam logic [7:0] CTL_POLL_STATUS = 8'h05;
+  localparam logic [7:0] CTL_POLL_REGISTER = 8'h06;
+  localparam logic [7:0] CTL_WAIT_CYCLES = 8'h07;
+  localparam logic [7:0] CTL_WAIT_MARK = 8'h08;
+  localparam logic [7:0] CTL_SET_MARK = 8'h09;
+  localparam logic [7:0] CTL_WAIT_BIT = 8'h0a;
+  localparam logic [7:0] CTL_WAIT_DONE = 8'h0b;
+  localparam logic [7:0] CTL_CORE_RESET = 8'h0c;
+  localparam logic [7:0] CTL_APB_RESET = 8'h0d;
+  localparam logic [7:0] CTL_WAIT_PCLK = 8'h0e;
+  localparam logic [7:0] CTL_STAGE = 8'h0f;
+  localparam logic [7:0] CTL_CORE_RESET_LATER = 8'h10;
+
+  // memory read checks
+  localparam logic [3:0] READ_EXACT = 4'd0;
+  localparam logic [3:0] READ_EITHER = 4'd1;
+  localparam logic [3:0] READ_RANGE = 4'd2;
+  localparam logic [3:0] READ_AFTER_WRITE = 4'd3;
+  localparam logic [3:0] READ_ERROR = 4'd4;
+
+  // transfer flags
+  localparam int EXPECT_ERROR = 1;
+  localparam int EITHER_OUTCOME = 2;
+  localparam int MAY_WAIT = 4;
+  localparam int MUST_WAIT = 8;
+
+  // codeword flags
+  localparam int TIMED = 1;
+  localparam int CHAINED = 2;
+  localparam int WINDOW = 4;
+
+  // register map
+  localparam logic [11:0] REG_MEM_CMD = 12'h00c;
+  localparam logic [11:0] REG_DATA0 = 12'h010;
+
+  localparam int FIRST_BIT_DELAY = 37;
+  localparam int READ_DELAY = 3;
+  localparam int SOFT_LATENCY_LIMIT = 35;
+  localparam int MEM_CMD_WAIT_LIMIT = 40;
+  localparam int RELEASE_WAIT_LIMIT = 8;
+
+  logic        clk;
+  logic        pclk;
+  logic        rst_n;
+  logic        presetn;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  logic        bus_in_valid;
+  logic        bus_in_first;
+  logic [1:0]  bus_in_slot;
+  logic [31:0] bus_in_data;
+  wire         bus_out_valid;
+  wire         bus_out_first;
+  wire  [1:0]  bus_out_slot;
+  wire  [31:0] bus_out_data;
+
+  wire         det_valid;
+  wire         det_first;
+  wire         det_last;
+  wire         det_bit;
+  wire  [5:0]  det_llr;
+
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  ddnp dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bus_in_valid(bus_in_valid),
+    .bus_in_first(bus_in_first),
+    .bus_in_slot(bus_in_slot),
+    .bus_in_data(bus_in_data),
+    .bus_out_valid(bus_out_valid),
+    .bus_out_first(bus_out_first),
+    .bus_out_slot(bus_out_slot),
+    .bus_out_data(bus_out_data),
+    .det_valid(det_valid),
+    .det_first(det_first),
+    .det_last(det_last),
+    .det_bit(det_bit),
+    .det_llr(det_llr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // case files
+  logic [127:0] bus_commands [0:MAX_BUS_COMMANDS-1];
+  logic [319:0] control_commands [0:MAX_CONTROL_COMMANDS-1];
+  logic [31:0]  sample_words [0:MAX_SAMPLE_WORDS-1];
+  logic [7:0]   expected_bits [0:MAX_EXPECTED*CODEWORD_BITS-1];
+
+  string test_name;
+  string case_folder;
+  real   period_ns;
+  bit    loaded;
+  int    bus_command_count;
+  int    control_command_count;
+  int    sample_codewords;
+  int    expected_codewords;
+  int    watchdog_cycles;
+  int    failures;
+  int    max_failures;
+
+  // run state
+  int    cycle;
+  bit    marks [0:MARKS-1];
+  int    bus_index;
+  int    control_index;
+  bit    checking;
+  int    last_word_cycle [0:MAX_EXPECTED-1];
+  int    codeword_flags [0:MAX_EXPECTED-1];
+  logic [35:0] bus_history [0:HISTORY-1];
+  logic [31:0] noise;
+  int    probe_cycle;
+  int    passthrough_cycles;
+
+  // checker state
+  int    current;
+  int    bit_index;
+  bit    in_codeword;
+  bit    cut_pending;
+  int    cut_next;
+  int    codeword_start;
+  realtime codeword_start_time;
+  int    previous_last_cycle;
+  int    window_first_cycle;
+  int    window_last_cycle;
+  realtime window_first_time;
+  realtime window_last_time;
+  int    window_bits;
+  int    soft_latency;
+  int    core_reset_cycles;
+
+  // apb state
+  realtime apb_free_time;
+  logic [31:0] staging [0:3];
+  bit    staging_known [0:3];
+  bit    last_write_error;
+  logic  presetn_previous;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (cycle %0d, control %0d, bus %0d)", reason, cycle, control_index, bus_index);
+    failures++;
+    if (failures >= max_failures)
+      $finish;
+  endtask
+
+  function automatic string ending(input logic error);
+    if (error)
+      return "with pslverr";
+    return "without error";
+  endfunction
+
+  function automatic logic [31:0] next_noise(input logic [31:0] value);
+    return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
+  endfunction
+
+  // clocks
+  initial begin
+    realtime high;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    high = $floor(period_ns * 500.0) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns - high) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1.237;
+    forever #2.5 pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // case loading
+  initial begin
+    cycle = 0;
+    failures = 0;
+    loaded = 1'b0;
+    checking = 1'b0;
+    bus_index = 0;
+    control_index = 0;
+    probe_cycle = -1;
+    passthrough_cycles = -1;
+    for (int i = 0; i < MARKS; i++)
+      marks[i] = 1'b0;
+    for (int i = 0; i < MAX_EXPECTED; i++) begin
+      last_word_cycle[i] = -1;
+      codeword_flags[i] = 0;
+    end
+    for (int i = 0; i < HISTORY; i++)
+      bus_history[i] = '0;
+    for (int i = 0; i < 4; i++) begin
+      staging[i] = '0;
+      staging_known[i] = 1'b0;
+    end
+    bus_commands[0] = '0;
+    control_commands[0] = '0;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    if (!$value$plusargs("max_failures=%d", max_failures))
+      max_failures = 1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test given");
+      $finish;
+    end
+    case_folder = {"tests/cases/", test_name, "/"};
+    $readmemh({case_folder, "bus.hex"}, bus_commands);
+    $readmemh({case_folder, "control.hex"}, control_commands);
+    if (bus_commands[0][127:120] != OP_HEADER || control_commands[0][319:312] != OP_HEADER) begin
+      fail({"missing or unreadable case files in ", case_folder});
+      $finish;
+    end
+    bus_command_count = int'(bus_commands[0][95:64]);
+    sample_codewords = int'(bus_commands[0][111:96]);
+    control_command_count = int'(control_commands[0][311:288]);
+    expected_codewords = int'(control_commands[0][287:256]);
+    watchdog_cycles = int'(control_commands[0][159:128]);
+    if (sample_codewords > 0)
+      $readmemh({case_folder, "samples.hex"}, sample_words, 0, sample_codewords * CODEWORD_WORDS - 1);
+    if (expected_codewords > 0)
+      $readmemh({case_folder, "expected.hex"}, expected_bits, 0, expected_codewords * CODEWORD_BITS - 1);
+    if (expected_codewords > MAX_EXPECTED || sample_codewords * CODEWORD_WORDS > MAX_SAMPLE_WORDS)
+      fail("case larger than the testbench arrays");
+    if (bus_commands[bus_command_count - 1][127:120] != OP_END ||
+        control_commands[control_command_count - 1][319:312] != OP_END)
+      fail("case files cut short");
+    $display("test %s: %0d bus commands, %0d control commands, %0d codewords expected, clk %.3f ns",
+             test_name, bus_command_count, control_command_count, expected_codewords, period_ns);
+    loaded = 1'b1;
+  end
+
+  // watchdog
+  always @(posedge clk)
+    if (loaded && cycle == watchdog_cycles)
+      fail($sformatf("watchdog: %0d cycles, checker at codeword %0d bit %0d", cycle, current, bit_index));
+
+  // bus driver
+  function automatic logic [35:0] idle_word(input logic [31:0] value);
+    return {1'b0, value[4], value[9:8], value};
+  endfunction
+
+  function automatic logic [35:0] filler_word(input logic [31:0] value, input logic [1:0] avoid);
+    logic [1:0] slot;
+    slot = avoid + 2'd1 + ((value[12:11] == 2'd3) ? 2'd0 : value[12:11]);
+    if (value[0])
+      return idle_word(value);
+    return {1'b1, value[7:4] == 4'd0, slot, value};
+  endfunction
+
+  task automatic drive_bus(input logic [35:0] word);
+    {bus_in_valid, bus_in_first, bus_in_slot, bus_in_data} = word;
+    bus_history[cycle % HISTORY] = word;
+    noise = next_noise(noise);
+  endtask
+
+  initial begin : bus_driver
+    logic [127:0] command;
+    logic [7:0]   op;
+    logic [1:0]   slot;
+    int           index;
+    int           stop;
+    int           gap_length;
+    int           gap_period;
+    int           detected;
+    int           word;
+    int           gap_left;
+    int           idle_left;
+    bit           busy;
+    bit           advance;
+
+    noise = 32'h1d87_2b41;
+    {bus_in_valid, bus_in_first, bus_in_slot, bus_in_data} = '0;
+    wait (loaded);
+    bus_index = 1;
+    busy = 1'b0;
+    idle_left = 0;
+    gap_left = 0;
+    word = 0;
+    forever begin
+      // the delay lets a mark set on this edge count in this cycle
+      @(negedge clk);
+      #0;
+
+      // zero-time commands run until one takes this cycle
+      advance = 1'b1;
+      while (advance) begin
+        advance = 1'b0;
+        if (busy)
+          break;
+        command = bus_commands[bus_index];
+        op = command[127:120];
+        case (op)
+          BUS_CODEWORD: begin
+            slot = command[113:112];
+            index = int'(command[111:96]);
+            word = int'(command[95:80]);
+            stop = int'(command[79:64]);
+            gap_length = int'(command[63:56]);
+            gap_period = int'(command[55:48]);
+            detected = (command[47:32] == 16'hffff) ? -1 : int'(command[47:32]);
+            if (detected >= 0)
+              codeword_flags[detected] = int'(command[31:16]);
+            gap_left = 0;
+            busy = 1'b1;
+            if (index != NO_CODEWORD)
+              $display("bus: codeword %0d words %0d to %0d on slot %0d from cycle %0d%s", index, word, stop - 1,
+                       slot, cycle, detected >= 0 ? $sformatf(", detected as %0d", detected) : "");
+          end
+          BUS_IDLE: begin
+            idle_left = int'(command[95:64]);
+            busy = idle_left > 0;
+            if (!busy) begin
+              bus_index++;
+              advance = 1'b1;
+            end
+          end
+          BUS_MARK: begin
+            marks[command[7:0]] = 1'b1;
+            bus_index++;
+            advance = 1'b1;
+          end
+          BUS_WAIT_MARK:
+            if (marks[command[7:0]]) begin
+              bus_index++;
+              advance = 1'b1;
+            end
+          BUS_PROBE: begin
+            probe_cycle = cycle;
+            bus_index++;
+          end
+          default: ;
+        endcase
+      end
+
+      // this cycle's word
+      if (op == BUS_PROBE)
+        drive_bus({1'b0, 1'b0, 2'd0, 32'h5ca1_ab1e});
+      else if (!busy)
+        drive_bus(idle_word(noise));
+      else if (op == BUS_IDLE) begin
+        drive_bus(idle_word(noise));
+        idle_left--;
+        if (idle_left == 0) begin
+          busy = 1'b0;
+          bus_index++;
+        end
+      end else if (gap_left > 0) begin
+        // words of other slots fill the gaps of this copy's codewords only
+        drive_bus(index == NO_CODEWORD ? idle_word(noise) : filler_word(noise, slot));
+        gap_left--;
+      end else begin
+        logic [31:0] data;
+        data = (index == NO_CODEWORD) ? noise : sample_words[index * CODEWORD_WORDS + word];
+        drive_bus({1'b1, word == 0, slot, data});
+        if (word == CODEWORD_WORDS - 1 && detected >= 0)
+          last_word_cycle[detected] = cycle;
+        word++;
+        if (word >= stop) begin
+          busy = 1'b0;
+          bus_index++;
+        end else if (gap_length > 0 && gap_period > 0 && word % gap_period == 0)
+          gap_left = gap_length;
+      end
+    end
+  end
+
+  // pass-through
+  always @(negedge clk) begin
+    if (loaded && cycle >= 2) begin
+      if ({bus_out_valid, bus_out_first, bus_out_slot, bus_out_data} !== bus_history[(cycle - 1) % HISTORY])
+        fail($sformatf("bus_out %h is not bus_in of the previous cycle %h",
+                       {bus_out_valid, bus_out_first, bus_out_slot, bus_out_data},
+                       bus_history[(cycle - 1) % HISTORY]));
+      if (probe_cycle >= 0 && passthrough_cycles < 0 && bus_out_data == 32'h5ca1_ab1e)
+        passthrough_cycles = cycle - probe_cycle;
+    end
+  end
+
+  // unknown outputs
+  always @(negedge clk)
+    if (checking && $isunknown({det_valid, det_first, det_last, det_bit, det_llr, scan_out,
+                                bus_out_valid, bus_out_first, bus_out_slot, bus_out_data}))
+      fail("unknown value on a clk-domain output");
+
+  always @(negedge pclk)
+    if (checking && $isunknown({apb_prdata, apb_pready, apb_pslverr}))
+      fail("unknown value on an APB output");
+
+  // apb_pready while presetn is held
+  always @(negedge pclk) begin
+    if (checking && !presetn && !presetn_previous && apb_pready !== 1'b0)
+      fail("apb_pready high while presetn is asserted");
+    presetn_previous = presetn;
+  end
+
+  // detection output checker
+  task automatic finish_codeword();
+    if ((codeword_flags[current] & WINDOW) != 0) begin
+      if (window_first_cycle < 0) begin
+        window_first_cycle = codeword_start;
+        window_first_time = codeword_start_time;
+      end
+      window_last_cycle = cycle;
+      window_last_time = $realtime;
+      window_bits += CODEWORD_BITS;
+    end
+    $display("codeword %0d matched, bits %0d to %0d", current, codeword_start, cycle);
+    previous_last_cycle = cycle;
+    in_codeword = 1'b0;
+    current++;
+  endtask
+
+  initial begin
+    current = 0;
+    bit_index = 0;
+    in_codeword = 1'b0;
+    cut_pending = 1'b0;
+    cut_next = 0;
+    codeword_start = -1;
+    previous_last_cycle = -1;
+    window_first_cycle = -1;
+    window_last_cycle = -1;
+    window_first_time = 0.0;
+    window_last_time = 0.0;
+    codeword_start_time = 0.0;
+    window_bits = 0;
+    soft_latency = -1;
+    core_reset_cycles = 0;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n)
+      core_reset_cycles = 0;
+    else
+      core_reset_cycles++;
+
+    if (checking) begin
+      if (core_reset_cycles >= 3 && det_valid)
+        fail("det_valid high while rst_n is asserted");
+
+      if (det_valid) begin
+        logic [7:0] expected;
+        if (!in_codeword) begin
+          if (current >= expected_codewords)
+            fail($sformatf("unexpected codeword output, %0d codewords expected", expected_codewords));
+          else if (!det_first)
+            fail($sformatf("codeword %0d starts without det_first", current));
+          else if ((codeword_flags[current] & TIMED) != 0 &&
+                   cycle != last_word_cycle[current] + FIRST_BIT_DELAY)
+            fail($sformatf("codeword %0d first bit in cycle %0d, expected %0d (last bus word in %0d)",
+                           current, cycle, last_word_cycle[current] + FIRST_BIT_DELAY,
+                           last_word_cycle[current]));
+          else if ((codeword_flags[current] & CHAINED) != 0 && cycle != previous_last_cycle + 1)
+            fail($sformatf("codeword %0d first bit in cycle %0d, expected right after the previous one in %0d",
+                           current, cycle, previous_last_cycle + 1));
+          in_codeword = 1'b1;
+          bit_index = 0;
+          codeword_start = cycle;
+          codeword_start_time = $realtime;
+        end else if (det_first)
+          fail($sformatf("det_first inside codeword %0d at bit %0d", current, bit_index));
+
+        expected = expected_bits[current * CODEWORD_BITS + bit_index];
+        if (det_bit !== expected[6] || det_llr !== expected[5:0])
+          fail($sformatf("codeword %0d bit %0d: expected bit %0d llr %0d, got bit %0d llr %0d",
+                         current, bit_index, expected[6], $signed(expected[5:0]), det_bit, $signed(det_llr)));
+        if (det_last !== (bit_index == CODEWORD_BITS - 1))
+          fail($sformatf("codeword %0d bit %0d: det_last %0d", current, bit_index, det_last));
+        if ((codeword_flags[current] & TIMED) != 0) begin
+          int latency;
+          latency = cycle - (last_word_cycle[current] + READ_DELAY + bit_index);
+          if (latency > soft_latency)
+            soft_latency = latency;
+        end
+
+        bit_index++;
+        if (bit_index == CODEWORD_BITS)
+          finish_codeword();
+      end else if (cut_pending) begin
+        if (in_codeword)
+          $display("codeword %0d cut by the core reset after %0d bits", current, bit_index);
+        in_codeword = 1'b0;
+        cut_pending = 1'b0;
+        current = cut_next;
+      end else if (in_codeword)
+        fail($sformatf("det_valid low inside codeword %0d at bit %0d", current, bit_index));
+    end
+  end
+
+  // apb driver
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input int wait_limit, input bit must_wait, output logic [31:0] read_data,
+                              output logic error);
+    int waits;
+    if ($realtime != apb_free_time)
+      @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : noise;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+
+    // outputs are sampled 1 ns after the falling edge, where they hold the value of the next rising edge
+    #1.0;
+    while (apb_pready !== 1'b1) begin
+      waits++;
+      if (waits > wait_limit) begin
+        fail($sformatf("APB transfer (write %0d) to 0x%03h waits more than %0d cycles",
+                       write, address, wait_limit));
+        break;
+      end
+      @(negedge pclk);
+      #1.0;
+    end
+    if (must_wait && waits == 0)
+      fail($sformatf("APB transfer to 0x%03h right after the APB reset did not wait", address));
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_free_time = $realtime;
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] value, input int flags);
+    logic [31:0] unused;
+    logic error;
+    apb_transfer(1'b1, address, value, (flags & (MAY_WAIT | MUST_WAIT)) != 0 ? RELEASE_WAIT_LIMIT : 0,
+                 (flags & MUST_WAIT) != 0, unused, error);
+    if (error !== ((flags & EXPECT_ERROR) != 0))
+      fail($sformatf("write of 0x%03h: pslverr %0d", address, error));
+    if (address[11:2] >= REG_DATA0[11:2] && address[11:2] < REG_DATA0[11:2] + 4) begin
+      staging[address[3:2]] = value;
+      staging_known[address[3:2]] = 1'b1;
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, input int flags, output logic [31:0] value);
+    logic error;
+    apb_transfer(1'b0, address, 32'h0, (flags & (MAY_WAIT | MUST_WAIT)) != 0 ? RELEASE_WAIT_LIMIT : 0,
+                 (flags & MUST_WAIT) != 0, value, error);
+    if (error !== ((flags & EXPECT_ERROR) != 0))
+      fail($sformatf("read of 0x%03h: pslverr %0d", address, error));
+  endtask
+
+  task automatic memory_command(input bit write, input logic [10:0] target_address, input int flags,
+                                output logic error);
+    logic [31:0] unused;
+    apb_transfer(1'b1, REG_MEM_CMD, {write, 20'h0, target_address},
+                 MEM_CMD_WAIT_LIMIT + (((flags & MAY_WAIT) != 0) ? RELEASE_WAIT_LIMIT : 0), 1'b0, unused, error);
+  endtask
+
+  function automatic int data_words(input logic [2:0] target);
+    return target < 3'd2 ? 4 : target < 3'd4 ? 2 : 1;
+  endfunction
+
+  task automatic memory_write(input logic [10:0] target_address, input logic [127:0] value, input int flags);
+    logic error;
+    for (int i = 0; i < data_words(target_address[10:8]); i++)
+      if (!staging_known[i] || staging[i] !== value[32*i +: 32])
+        register_write(REG_DATA0 + 12'(4 * i), value[32*i +: 32], 0);
+    memory_command(1'b1, target_address, flags, error);
+    last_write_error = error;
+    if ((flags & EITHER_OUTCOME) != 0)
+      $display("write of target %0d address %0d ended %s",
+               target_address[10:8], target_address[7:0], ending(error));
+    else if (error !== ((flags & EXPECT_ERROR) != 0))
+      fail($sformatf("memory write of target %0d address %0d: pslverr %0d",
+                     target_address[10:8], target_address[7:0], error));
+  endtask
+
+  task automatic memory_read(input logic [10:0] target_address, input int flags, output logic [127:0] value,
+                             output logic error);
+    logic [31:0] word;
+    int used;
+    value = '0;
+    memory_command(1'b0, target_address, flags, error);
+    if (error) begin
+      for (int i = 0; i < 4; i++)
+        staging_known[i] = 1'b0;
+      return;
+    end
+    used = data_words(target_address[10:8]);
+    for (int i = 0; i < 4; i++) begin
+      register_read(REG_DATA0 + 12'(4 * i), 0, word);
+      if (i < used)
+        value[32*i +: 32] = word;
+      else if (word !== 32'h0)
+        fail($sformatf("DATA%0d not cleared by the read of target %0d", i, target_address[10:8]));
+      staging[i] = word;
+      staging_known[i] = 1'b1;
+    end
+  endtask
+
+  task automatic check_memory(input logic [10:0] target_address, input logic [3:0] mode,
+                              input logic [127:0] expected, input logic [127:0] alternative);
+    logic [127:0] value;
+    logic error;
+    string where;
+    where = $sformatf("target %0d address %0d", target_address[10:8], target_address[7:0]);
+    memory_read(target_address, 0, value, error);
+    if (mode == READ_ERROR) begin
+      if (error !== 1'b1)
+        fail({"read of ", where, " ended without pslverr"});
+      return;
+    end
+    if (error !== 1'b0) begin
+      fail({"read of ", where, " ended with pslverr"});
+      return;
+    end
+    case (mode)
+      READ_EXACT:
+        if (value !== expected)
+          fail($sformatf("%s reads %h, expected %h", where, value, expected));
+      READ_EITHER:
+        if (value !== expected && value !== alternative)
+          fail($sformatf("%s reads %h, expected %h or %h", where, value, expected, alternative));
+        else if (value === expected)
+          $display("%s reads the first of its two allowed values", where);
+        else
+          $display("%s reads the second of its two allowed values", where);
+      READ_RANGE: begin
+        $display("%s reads %0d", where, value[31:0]);
+        if (value[31:0] < expected[31:0] || value[31:0] > alternative[31:0])
+          fail($sformatf("%s reads %0d, outside %0d to %0d",
+                         where, value[31:0], expected[31:0], alternative[31:0]));
+      end
+      READ_AFTER_WRITE:
+        if (value !== (last_write_error ? alternative : expected))
+          fail($sformatf("%s reads %h, expected %h after a write that ended %s", where, value,
+                         last_write_error ? alternative : expected, ending(last_write_error)));
+      default:
+        fail("unknown read check");
+    endcase
+  endtask
+
+  // control sequence
+  task automatic final_checks();
+    if (in_codeword || current < expected_codewords)
+      fail($sformatf("only %0d of %0d codewords detected", current, expected_codewords));
+    if (window_bits > 0) begin
+      longint rate;
+      rate = longint'(window_bits) * 1000000 / longint'(window_last_cycle - window_first_cycle + 1);
+      $display("FIGURE bits_per_mcycle %0d", rate);
+      $display("FIGURE soft_latency_cycles %0d", soft_latency);
+      $display("FIGURE passthrough_cycles %0d", passthrough_cycles);
+      $display("FIGURE window_start_ns %0d", longint'(window_first_time));
+      $display("FIGURE window_end_ns %0d", longint'(window_last_time));
+      if (window_bits < 4 * CODEWORD_BITS)
+        fail("throughput window shorter than four codewords");
+      if (rate < 1000000)
+        fail("detection below one bit per cycle");
+      if (soft_latency > SOFT_LATENCY_LIMIT || soft_latency < 0)
+        fail($sformatf("soft latency %0d cycles", soft_latency));
+      if (passthrough_cycles != 1)
+        fail($sformatf("pass-through %0d cycles", passthrough_cycles));
+    end
+  endtask
+
+  initial begin : control
+    logic [319:0] command;
+    logic [7:0]   op;
+    logic [23:0]  a;
+    logic [31:0]  b;
+    logic [127:0] data;
+    logic [127:0] alternative;
+    logic [31:0]  value;
+    logic [127:0] memory_value;
+    logic         error;
+    int           tries;
+    bit           checks_armed;
+
+    checks_armed = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    apb_free_time = -1.0;
+    last_write_error = 1'b0;
+    presetn_previous = 1'b0;
+    wait (loaded);
+
+    for (control_index = 1; control_index < control_command_count; control_index++) begin
+      command = control_commands[control_index];
+      op = command[319:312];
+      a = command[311:288];
+      b = command[287:256];
+      data = command[255:128];
+      alternative = command[127:0];
+      if (op == OP_END)
+        break;
+      case (op)
+        CTL_APB_WRITE:
+          register_write(a[11:0], b, int'(data[7:0]));
+        CTL_APB_READ: begin
+          register_read(a[11:0], int'(data[7:0]), value);
+          if ((value & alternative[31:0]) !== (b & alternative[31:0]))
+            fail($sformatf("register 0x%03h reads %h, expected %h under mask %h",
+                           a[11:0], value, b, alternative[31:0]));
+        end
+        CTL_STAGE:
+          for (int i = 0; i < 4; i++)
+            register_write(REG_DATA0 + 12'(4 * i), data[32*i +: 32], 0);
+        CTL_MEM_WRITE:
+          memory_write(a[10:0], data, int'(b));
+        CTL_MEM_READ:
+          check_memory(a[10:0], b[3:0], data, alternative);
+        CTL_POLL_STATUS: begin
+          tries = 0;
+          forever begin
+            memory_read({3'd4, a[7:0]}, 0, memory_value, error);
+            if (!error && (memory_value[31:0] & alternative[31:0]) == data[31:0])
+              break;
+            tries++;
+            if (tries >= int'(b)) begin
+              fail($sformatf("status word %0d reads %h after %0d tries, waiting for %h under mask %h",
+                             a[7:0], memory_value[31:0], tries, data[31:0], alternative[31:0]));
+              break;
+            end
+          end
+        end
+        CTL_POLL_REGISTER: begin
+          tries = 0;
+          forever begin
+            register_read(a[11:0], 0, value);
+            if ((value & alternative[31:0]) == data[31:0])
+              break;
+            tries++;
+            if (tries >= int'(b)) begin
+              fail($sformatf("register 0x%03h reads %h after %0d tries, waiting for %h under mask %h",
+                             a[11:0], value, tries, data[31:0], alternative[31:0]));
+              break;
+            end
+          end
+        end
+        CTL_WAIT_CYCLES:
+          repeat (int'(b)) @(negedge clk);
+        CTL_WAIT_PCLK:
+          repeat (int'(b)) @(negedge pclk);
+        CTL_WAIT_MARK:
+          while (!marks[a[7:0]]) @(negedge clk);
+        CTL_SET_MARK:
+          marks[a[7:0]] = 1'b1;
+        CTL_WAIT_BIT:
+          while (current < int'(a) || (current == int'(a) && (!in_codeword || bit_index < int'(b))))
+            @(negedge clk);
+        CTL_WAIT_DONE:
+          while (current < expected_codewords)
+            @(negedge clk);
+        CTL_CORE_RESET:
+          if (b[0]) begin
+            cut_pending = 1'b1;
+            cut_next = int'(a);
+            rst_n = 1'b0;
+            $display("rst_n asserted in cycle %0d", cycle);
+          end else begin
+            // Release on a falling clk edge while pclk is low, so that both the next
+            // bus word and the next APB setup phase meet the first rising edges after it.
+            do
+              @(negedge clk);
+            while (pclk !== 1'b0);
+            rst_n = 1'b1;
+            apb_free_time = $realtime;
+            $display("rst_n released in cycle %0d", cycle);
+          end
+        CTL_CORE_RESET_LATER:
+          fork
+            begin
+              automatic int delay = int'(b);
+              automatic int next = int'(a);
+              repeat (delay) @(negedge clk);
+              cut_pending = 1'b1;
+              cut_next = next;
+              rst_n = 1'b0;
+              $display("rst_n asserted in cycle %0d", cycle);
+            end
+          join_none
+        CTL_APB_RESET:
+          if (b[0]) begin
+            presetn = 1'b0;
+            $display("presetn asserted in cycle %0d", cycle);
+            for (int i = 0; i < 4; i++) begin
+              staging[i] = '0;
+              staging_known[i] = 1'b1;
+            end
+          end else begin
+            if ($realtime != apb_free_time)
+              @(negedge pclk);
+            presetn = 1'b1;
+            apb_free_time = $realtime;
+            $display("presetn released in cycle %0d", cycle);
+          end
+        default:
+          fail($sformatf("unknown control command %h", op));
+      endcase
+
+      // checks start once both resets have been released for the first time
+      if (!checks_armed && rst_n && presetn) begin
+        checks_armed = 1'b1;
+        fork
+          begin
+            repeat (4) @(negedge pclk);
+            checking = 1'b1;
+          end
+        join_none
+      end
+    end
+
+    final_checks();
+    if (failures == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1024 @@
+#!/usr/bin/env python3
+import argparse
+import copy
+import os
+import random
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.channel import Channel, initial_pa  # noqa: E402
+from model.ddnp_model import (ST_SHAPE, DdnpModel, detect_trace, encode_pa0, encode_pa1,  # noqa: E402
+                              encode_st, encode_st1, modulo_diff, params_from_pa, rsh)
+
+CODEWORD_BITS = 4096
+CODEWORD_WORDS = 1024
+NO_CODEWORD = 0xFFFF
+
+# bus commands
+BUS_END = 0x00
+BUS_CODEWORD = 0x01
+BUS_IDLE = 0x02
+BUS_MARK = 0x03
+BUS_WAIT_MARK = 0x04
+BUS_PROBE = 0x05
+HEADER = 0xFE
+
+# control commands
+CTL_END = 0x00
+CTL_APB_WRITE = 0x01
+CTL_APB_READ = 0x02
+CTL_MEM_WRITE = 0x03
+CTL_MEM_READ = 0x04
+CTL_POLL_STATUS = 0x05
+CTL_POLL_REGISTER = 0x06
+CTL_WAIT_CYCLES = 0x07
+CTL_WAIT_MARK = 0x08
+CTL_SET_MARK = 0x09
+CTL_WAIT_BIT = 0x0A
+CTL_WAIT_DONE = 0x0B
+CTL_CORE_RESET = 0x0C
+CTL_APB_RESET = 0x0D
+CTL_WAIT_PCLK = 0x0E
+CTL_STAGE = 0x0F
+CTL_CORE_RESET_LATER = 0x10
+
+# memory read checks
+READ_EXACT = 0
+READ_EITHER = 1
+READ_RANGE = 2
+READ_AFTER_WRITE = 3
+READ_ERROR = 4
+
+# transfer flags
+EXPECT_ERROR = 1
+EITHER_OUTCOME = 2
+MAY_WAIT = 4
+MUST_WAIT = 8
+
+# codeword flags
+TIMED = 1
+CHAINED = 2
+WINDOW = 4
+
+# register map
+ID = 0x000
+CTRL = 0x004
+STATUS = 0x008
+MEM_CMD = 0x00C
+DATA = [0x010, 0x014, 0x018, 0x01C]
+ID_VALUE = 0x44444E50
+CFG_SYNC = 1
+CORE_RESET = 2
+
+ST0, ST1, PA0, PA1, CORE_STATUS = range(5)
+CW_COUNT, DROP_COUNT, TRUNC_COUNT, FRAME_COUNT, CTRL_APPLIED, REFRESH_CYCLES, ACTIVITY = range(7)
+
+REFRESH_BUDGET = 3500
+
+# rough costs in clk cycles for the watchdog
+REGISTER_COST = 12
+MEMORY_COST = 260
+
+
+def ctrl(det=1, adapt=0, refresh=0, slot=0, context=0):
+    return det | (adapt << 1) | (refresh << 2) | (slot << 4) | (context << 8)
+
+
+def package_taps():
+    with open(os.path.join(ROOT, "rtl", "ddnp_pkg.sv")) as package:
+        found = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)", package.read())
+    if not found:
+        sys.exit("no TAPS in rtl/ddnp_pkg.sv")
+    return int(found.group(1))
+
+
+class Case:
+    def __init__(self, name, taps):
+        self.name = name
+        self.taps = taps
+        self.model = DdnpModel(taps)
+        self.bus = []
+        self.control = []
+        self.samples = []
+        self.expected = []
+        self.marks = 0
+        self.bus_cycles = 0
+        self.control_cycles = 0
+
+    def mark(self):
+        self.marks += 1
+        return self.marks - 1
+
+    # bus stream
+
+    def add_codeword(self, samples):
+        assert len(samples) == CODEWORD_BITS
+        self.samples.append(list(samples))
+        return len(self.samples) - 1
+
+    def bus_command(self, op, slot=0, index=0, start=0, stop=0, gap=0, period=0, detected=NO_CODEWORD,
+                    flags=0, mark=0):
+        self.bus.append((op << 120) | (slot << 112) | (index << 96) | (start << 80) | (stop << 64) |
+                        (gap << 56) | (period << 48) | (detected << 32) | (flags << 16) | mark)
+
+    def send(self, index, slot, detected=None, flags=0, start=0, stop=CODEWORD_WORDS, gap=0, period=0):
+        self.bus_command(BUS_CODEWORD, slot, index, start, stop, gap, period,
+                         NO_CODEWORD if detected is None else detected, flags)
+        words = stop - start
+        self.bus_cycles += words + (gap * ((stop - 1) // period - start // period) if period else 0)
+
+    def other(self, slot, gap=0, period=0):
+        self.send(NO_CODEWORD, slot, gap=gap, period=period)
+
+    def idle(self, cycles):
+        self.bus_command(BUS_IDLE, start=cycles >> 16, stop=cycles & 0xFFFF)
+        self.bus_cycles += cycles
+
+    def bus_mark(self, mark):
+        self.bus_command(BUS_MARK, mark=mark)
+
+    def bus_wait(self, mark):
+        self.bus_command(BUS_WAIT_MARK, mark=mark)
+
+    def probe(self):
+        self.bus_command(BUS_PROBE)
+        self.bus_cycles += 1
+
+    # control stream
+
+    def control_command(self, op, a=0, b=0, data=0, alternative=0, cost=0):
+        self.control.append((op << 312) | (a << 288) | (b << 256) | (data << 128) | alternative)
+        self.control_cycles += cost
+
+    def write(self, address, value, flags=0):
+        self.control_command(CTL_APB_WRITE, address, value, flags, cost=REGISTER_COST)
+
+    def read(self, address, expected, mask=0xFFFFFFFF, flags=0):
+        self.control_command(CTL_APB_READ, address, expected, flags, mask, cost=REGISTER_COST)
+
+    def stage(self, value):
+        self.control_command(CTL_STAGE, data=value, cost=4 * REGISTER_COST)
+
+    def mem_write(self, target, address, value, flags=0):
+        self.control_command(CTL_MEM_WRITE, (target << 8) | address, flags, value, cost=MEMORY_COST)
+
+    def mem_read(self, target, address, expected=0, mode=READ_EXACT, alternative=0):
+        self.control_command(CTL_MEM_READ, (target << 8) | address, mode, expected, alternative,
+                             cost=MEMORY_COST)
+
+    def status(self, address, expected):
+        self.mem_read(CORE_STATUS, address, expected)
+
+    def status_range(self, address, low, high):
+        self.mem_read(CORE_STATUS, address, low, READ_RANGE, high)
+
+    def poll_status(self, address, expected, mask, tries):
+        self.control_command(CTL_POLL_STATUS, address, tries, expected, mask, cost=MEMORY_COST * min(tries, 3))
+
+    def poll_register(self, address, expected, mask, tries):
+        self.control_command(CTL_POLL_REGISTER, address, tries, expected, mask,
+                             cost=REGISTER_COST * min(tries, 3))
+
+    def wait_cycles(self, cycles):
+        self.control_command(CTL_WAIT_CYCLES, b=cycles, cost=cycles)
+
+    def wait_pclk(self, cycles):
+        self.control_command(CTL_WAIT_PCLK, b=cycles, cost=6 * cycles)
+
+    def wait_mark(self, mark):
+        self.control_command(CTL_WAIT_MARK, mark)
+
+    def set_mark(self, mark):
+        self.control_command(CTL_SET_MARK, mark)
+
+    def wait_bit(self, codeword, bit):
+        self.control_command(CTL_WAIT_BIT, codeword, bit)
+
+    def wait_done(self):
+        self.control_command(CTL_WAIT_DONE)
+
+    def core_reset(self, asserted, next_codeword=0):
+        self.control_command(CTL_CORE_RESET, next_codeword, int(asserted))
+
+    def core_reset_later(self, cycles, next_codeword):
+        self.control_command(CTL_CORE_RESET_LATER, next_codeword, cycles)
+
+    def apb_reset(self, asserted):
+        self.control_command(CTL_APB_RESET, b=int(asserted))
+
+    # model
+
+    def detect(self, index, context, adapt, refresh):
+        out = self.model.process(self.samples[index], context, adapt, refresh)
+        self.expected.append(out)
+        return len(self.expected) - 1
+
+    def program_context(self, context, pa_words, clear_st=True):
+        for p, (pa0_word, pa1_word) in enumerate(pa_words):
+            address = 8 * context + p
+            self.mem_write(PA0, address, pa0_word)
+            self.mem_write(PA1, address, pa1_word)
+            self.model.write_mem(PA0, address, pa0_word)
+            self.model.write_mem(PA1, address, pa1_word)
+        if clear_st:
+            for p in range(8):
+                for target in (ST0, ST1):
+                    self.mem_write(target, 8 * context + p, 0)
+                    self.model.write_mem(target, 8 * context + p, 0)
+
+    def check_context(self, context):
+        for p in range(8):
+            for target in (ST0, ST1, PA0, PA1):
+                address = 8 * context + p
+                self.mem_read(target, address, self.model.read_mem(target, address))
+
+    def counters(self, codewords, drops=0, truncs=0, frames=0):
+        self.status(CW_COUNT, codewords)
+        self.status(DROP_COUNT, drops)
+        self.status(TRUNC_COUNT, truncs)
+        self.status(FRAME_COUNT, frames)
+
+    # common sequences
+
+    def power_up(self):
+        self.wait_pclk(4)
+        self.apb_reset(False)
+        self.wait_pclk(3)
+        self.core_reset(False)
+        self.read(ID, ID_VALUE)
+        self.poll_register(STATUS, 0, CORE_RESET, 20)
+
+    def configure(self, value, tries=40):
+        self.write(CTRL, value)
+        self.poll_register(STATUS, CFG_SYNC, CFG_SYNC, tries)
+        self.read(CTRL, value)
+        self.status(CTRL_APPLIED, value)
+
+    def settle(self):
+        self.wait_done()
+        self.poll_status(ACTIVITY, 0, 0xF, 40)
+
+    # output
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        stamp = "// generated by tests/gen_cases.py, case %s\n" % self.name
+
+        bus = [(HEADER << 120) | (len(self.samples) << 96) | ((len(self.bus) + 2) << 64)] + self.bus
+        bus.append(BUS_END << 120)
+        with open(os.path.join(folder, "bus.hex"), "w") as out:
+            out.write(stamp)
+            out.writelines("%032x\n" % word for word in bus)
+
+        # A poll that runs out of tries fails by itself, so the watchdog counts
+        # only a few tries of each and catches a stalled wait or transfer.
+        watchdog = 3 * (self.bus_cycles + self.control_cycles) // 2 + 10000
+        header = ((HEADER << 312) | ((len(self.control) + 2) << 288) | (len(self.expected) << 256) |
+                  (watchdog << 128))
+        control = [header] + self.control + [CTL_END << 312]
+        with open(os.path.join(folder, "control.hex"), "w") as out:
+            out.write(stamp)
+            out.writelines("%080x\n" % word for word in control)
+
+        with open(os.path.join(folder, "samples.hex"), "w") as out:
+            out.write(stamp)
+            for samples in self.samples:
+                for w in range(CODEWORD_WORDS):
+                    word = 0
+                    for m in range(4):
+                        word |= (samples[4 * w + m] & 0xFF) << (8 * m)
+                    out.write("%08x\n" % word)
+
+        with open(os.path.join(folder, "expected.hex"), "w") as out:
+            out.write(stamp)
+            for codeword in self.expected:
+                assert len(codeword) == CODEWORD_BITS
+                out.writelines("%02x\n" % ((bit << 6) | (llr & 0x3F)) for bit, llr in codeword)
+
+
+def training_words(seed, taps, sigma=None):
+    return initial_pa(Channel(seed=seed, sigma=sigma), taps, codewords=4)
+
+
+def round_robin(case, slot, codewords, flags=TIMED, marked=False):
+    # one round sends a codeword on every slot in slot order
+    marks = []
+    for index, detected in codewords:
+        for s in range(4):
+            if s == slot:
+                if marked:
+                    marks.append(case.mark())
+                    case.bus_mark(marks[-1])
+                case.send(index, slot, detected, flags if detected is not None else 0)
+            else:
+                case.other(s)
+    return marks
+
+
+# cases
+
+def workload(taps):
+    case = Case("workload", taps)
+    slot, context = 2, 5
+    channel = Channel(seed=12)
+    indexes = [case.add_codeword(channel.codeword()[1]) for _ in range(6)]
+
+    case.power_up()
+    case.program_context(context, training_words(13, taps))
+    case.configure(ctrl(1, 1, 1, slot, context))
+    go = case.mark()
+    case.set_mark(go)
+
+    detected = [case.detect(i, context, 1, 1) for i in indexes]
+    case.bus_wait(go)
+    case.probe()
+    case.idle(8)
+    marks = round_robin(case, slot, zip(indexes, detected), TIMED | WINDOW, marked=True)
+    case.idle(64)
+
+    # activity: refresh of cw1 with no capture, then a capture during detection
+    case.wait_bit(detected[2], 200)
+    case.poll_status(ACTIVITY, 0b1010, 0b1011, 10)
+    case.wait_mark(marks[3])
+    case.wait_cycles(200)
+    case.poll_status(ACTIVITY, 0b0011, 0b0011, 1)
+
+    case.settle()
+    case.counters(6)
+    case.status(CTRL_APPLIED, ctrl(1, 1, 1, slot, context))
+    case.status_range(REFRESH_CYCLES, 1, REFRESH_BUDGET)
+    case.check_context(context)
+    return [case]
+
+
+def reset_core(taps):
+    case = Case("reset_core", taps)
+    old_slot, old_context = 1, 3
+    new_slot, new_context = 3, 9
+    spare_address = 8 * 31
+    spare_old = 0x0123_4567 & ((1 << 30) - 1)
+    spare_new = 0x3456_789A & ((1 << 30) - 1)
+    channel = Channel(seed=22)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(6)]
+
+    case.power_up()
+    case.program_context(old_context, training_words(23, taps))
+    case.program_context(new_context, training_words(24, taps, sigma=[11.0] * 8))
+    case.mem_write(PA0, spare_address, spare_old)
+    case.configure(ctrl(1, 1, 1, old_slot, old_context))
+    go = case.mark()
+    released = case.mark()
+    case.set_mark(go)
+
+    # before the reset: cw0 whole, cw1 cut near its end, cw2 cut during capture
+    first = case.detect(cw[0], old_context, 1, 1)
+    cut_model = copy.deepcopy(case.model)
+    case.expected.append(cut_model.process(case.samples[cw[1]], old_context, 1, 1))
+    cut = len(case.expected) - 1
+
+    # The refresh from cw0 has finished when the reset comes, so its PA words
+    # stand, while cw1 is never folded.
+    case.model.pa0 = list(cut_model.pa0)
+    case.model.pa1 = list(cut_model.pa1)
+    case.model.reset_core()
+
+    # After the reset, cw3 comes in the first cycle on the old slot, which
+    # neither the reset configuration nor the new one takes. cw4 and cw5 use the
+    # configuration written during the reset.
+    after = [case.detect(cw[4], new_context, 1, 1), case.detect(cw[5], new_context, 1, 1)]
+
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, old_slot, [(cw[0], first), (cw[1], cut)])
+    case.other(0)
+    case.send(cw[2], old_slot)
+    case.bus_wait(released)
+    case.send(cw[3], old_slot)
+    for index, detected in zip((cw[4], cw[5]), after):
+        for s in range(3):
+            case.other(s)
+        case.send(index, new_slot, detected, TIMED)
+    case.idle(64)
+
+    # reset near the end of cw1, during the capture of cw2
+    case.wait_bit(cut, 3950)
+    case.core_reset(True, cut + 1)
+    case.poll_register(STATUS, CORE_RESET, CORE_RESET, 10)
+    case.mem_read(CORE_STATUS, CW_COUNT, mode=READ_ERROR)
+    case.mem_read(ST1, 8 * new_context, mode=READ_ERROR)
+    case.write(CTRL, ctrl(1, 1, 1, new_slot, new_context))
+    case.read(STATUS, CORE_RESET, CORE_RESET | CFG_SYNC)
+    case.stage(spare_new)
+    case.wait_pclk(10)
+    case.core_reset(False)
+    case.set_mark(released)
+
+    # first transfer after the release, either refused or done
+    case.mem_write(PA0, spare_address, spare_new, EITHER_OUTCOME | MAY_WAIT)
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC | CORE_RESET, 40)
+    case.read(CTRL, ctrl(1, 1, 1, new_slot, new_context))
+    case.status(CTRL_APPLIED, ctrl(1, 1, 1, new_slot, new_context))
+    case.mem_read(PA0, spare_address, spare_new, READ_AFTER_WRITE, spare_old)
+
+    case.settle()
+    case.counters(2)
+    case.check_context(old_context)
+    case.check_context(new_context)
+    return [case]
+
+
+def reset_apb(taps):
+    case = Case("reset_apb", taps)
+    slot, context = 3, 12
+    value = ctrl(1, 1, 1, slot, context)
+    marker = 0x5A5A_C3C3
+    channel = Channel(seed=32)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(5)]
+
+    case.power_up()
+    case.program_context(context, training_words(33, taps))
+    case.configure(value)
+    go = case.mark()
+    case.set_mark(go)
+
+    # cw2 arrives while the core holds the reset configuration
+    detected = [case.detect(cw[i], context, 1, 1) for i in (0, 1, 3, 4)]
+
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, slot, [(cw[0], detected[0])])
+    second = round_robin(case, slot, [(cw[1], detected[1])], marked=True)[0]
+    round_robin(case, slot, [(cw[2], None)])
+    skipped = case.mark()
+    case.bus_mark(skipped)
+    round_robin(case, slot, [(cw[3], detected[2]), (cw[4], detected[3])])
+    case.idle(64)
+
+    # reset during the capture of cw1, with no transfer while it lasts
+    case.wait_mark(second)
+    case.wait_cycles(150)
+    case.apb_reset(True)
+    case.wait_pclk(20)
+    case.apb_reset(False)
+    case.write(DATA[3], marker, MUST_WAIT)
+    case.read(CTRL, 0)
+    case.read(STATUS, 0, CFG_SYNC)
+    case.read(MEM_CMD, 0)
+    case.read(DATA[0], 0)
+    case.read(DATA[3], marker)
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 400)
+    case.status(CTRL_APPLIED, 0)
+
+    case.wait_mark(skipped)
+    case.configure(value)
+
+    case.settle()
+    case.counters(4)
+    case.check_context(context)
+    return [case]
+
+
+def config(taps):
+    case = Case("config", taps)
+    contexts = {"a": 1, "b": 2, "c": 7}
+    slot, new_slot = 1, 2
+    channel = Channel(seed=42)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(4)]
+
+    case.power_up()
+    case.program_context(contexts["a"], training_words(43, taps))
+    case.program_context(contexts["b"], training_words(44, taps, sigma=[12.0] * 8))
+    case.program_context(contexts["c"], training_words(45, taps, sigma=[8.0] * 8))
+    case.configure(ctrl(1, 1, 1, slot, contexts["a"]))
+    go = case.mark()
+    case.set_mark(go)
+
+    detected = [case.detect(cw[0], contexts["a"], 1, 1),
+                case.detect(cw[1], contexts["b"], 1, 1),
+                case.detect(cw[2], contexts["a"], 1, 0),
+                case.detect(cw[3], contexts["b"], 1, 1)]
+
+    case.bus_wait(go)
+    case.idle(8)
+    marks = round_robin(case, slot, zip(cw[:2], detected[:2]), marked=True)
+    case.other(0)
+    marks.append(case.mark())
+    case.bus_mark(marks[-1])
+    case.send(cw[2], slot, detected[2], TIMED)
+
+    # the slot change applies in the idle cycles after cw2, then slot 2 is this copy's
+    case.idle(64)
+    case.send(cw[3], new_slot, detected[3], CHAINED)
+    case.other(3)
+    case.other(0)
+    case.other(1)
+    case.idle(64)
+
+    # one change during a capture
+    case.wait_mark(marks[0])
+    case.wait_cycles(100)
+    case.write(CTRL, ctrl(1, 1, 1, slot, contexts["b"]))
+    case.read(STATUS, 0, CFG_SYNC)
+    case.read(CTRL, ctrl(1, 1, 1, slot, contexts["b"]))
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 400)
+    case.status(CTRL_APPLIED, ctrl(1, 1, 1, slot, contexts["b"]))
+
+    # two writes before the core applies either
+    case.wait_mark(marks[1])
+    case.wait_cycles(100)
+    case.write(CTRL, ctrl(1, 0, 0, slot, contexts["c"]))
+    case.read(STATUS, 0, CFG_SYNC)
+    case.write(CTRL, ctrl(1, 1, 0, slot, contexts["a"]))
+    case.read(STATUS, 0, CFG_SYNC)
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 400)
+    case.status(CTRL_APPLIED, ctrl(1, 1, 0, slot, contexts["a"]))
+
+    # slot and context change
+    case.wait_mark(marks[2])
+    case.wait_cycles(100)
+    case.write(CTRL, ctrl(1, 1, 1, new_slot, contexts["b"]))
+    case.read(STATUS, 0, CFG_SYNC)
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 400)
+    case.status(CTRL_APPLIED, ctrl(1, 1, 1, new_slot, contexts["b"]))
+
+    case.settle()
+    case.counters(4)
+    case.check_context(contexts["a"])
+    case.check_context(contexts["b"])
+    case.check_context(contexts["c"])
+    return [case]
+
+
+def framing(taps):
+    case = Case("framing", taps)
+    slot, context = 0, 4
+    channel = Channel(seed=52)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(5)]
+
+    case.power_up()
+    case.program_context(context, training_words(53, taps), clear_st=False)
+    case.configure(ctrl(1, 0, 0, slot, context))
+    go = case.mark()
+    case.set_mark(go)
+
+    # cw1 is cut short by cw2, and cw3 finds both buffers busy
+    detected = [case.detect(cw[i], context, 0, 0) for i in (0, 2, 4)]
+
+    case.bus_wait(go)
+    case.idle(8)
+    case.other(1)
+    case.send(cw[1], slot, start=1, stop=6)
+    case.idle(20)
+    case.send(cw[0], slot, detected[0], TIMED)
+    case.send(cw[1], slot, stop=300)
+    case.send(cw[2], slot, detected[1], CHAINED)
+    case.idle(16)
+    case.send(cw[3], slot)
+    case.other(1)
+    case.other(2)
+    case.send(cw[4], slot, detected[2], CHAINED)
+    case.other(3)
+    case.idle(64)
+
+    case.settle()
+    case.counters(3, drops=1, truncs=1, frames=5)
+    return [case]
+
+
+def contexts(taps):
+    cases = []
+    for name, gap, period, pause in (("contexts", 0, 0, 0), ("contexts_gaps", 3, 7, 1500)):
+        case = Case(name, taps)
+        slot = 2
+        first, second = 10, 20
+        order = [first, second, first, second]
+        channel = Channel(seed=62)
+        cw = [case.add_codeword(channel.codeword()[1]) for _ in range(4)]
+
+        case.power_up()
+        case.program_context(first, training_words(63, taps))
+        case.program_context(second, training_words(64, taps, sigma=[14.0, 10.0, 9.0, 12.0, 8.0, 13.0, 11.0, 9.0]))
+        case.configure(ctrl(1, 1, 1, slot, first))
+        go = case.mark()
+        case.set_mark(go)
+
+        detected = [case.detect(cw[i], order[i], 1, 1) for i in range(4)]
+
+        case.bus_wait(go)
+        case.idle(8)
+        marks = []
+        for i in range(4):
+            for s in range(4):
+                if s == slot:
+                    marks.append(case.mark())
+                    case.bus_mark(marks[-1])
+                    case.send(cw[i], slot, detected[i], TIMED, gap=gap, period=period)
+                else:
+                    case.other(s, gap=gap, period=period)
+            if pause:
+                case.idle(pause)
+        case.idle(64)
+
+        for i in range(3):
+            case.wait_mark(marks[i])
+            case.wait_cycles(100)
+            case.write(CTRL, ctrl(1, 1, 1, slot, order[i + 1]))
+            case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 600)
+
+        case.settle()
+        case.counters(4)
+        case.check_context(first)
+        case.check_context(second)
+        cases.append(case)
+    return cases
+
+
+def same_copy(taps):
+    case = Case("same_copy", taps)
+    slot, context = 1, 14
+    channel = Channel(seed=72)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(5)]
+
+    case.power_up()
+    case.program_context(context, training_words(73, taps))
+    case.configure(ctrl(1, 1, 1, slot, context))
+    go = case.mark()
+    case.set_mark(go)
+
+    detected = [case.detect(cw[i], context, 1, 1) for i in range(4)]
+
+    # two in a row, then three in a row once both buffers are free again
+    case.bus_wait(go)
+    case.idle(8)
+    case.send(cw[0], slot, detected[0], TIMED)
+    case.send(cw[1], slot, detected[1], CHAINED)
+    for s in (0, 2, 3, 0, 2, 3, 0):
+        case.other(s)
+    case.idle(16)
+    case.send(cw[2], slot, detected[2], TIMED)
+    case.send(cw[3], slot, detected[3], CHAINED)
+    case.send(cw[4], slot)
+    case.other(2)
+    case.idle(64)
+
+    case.settle()
+    case.counters(4, drops=1)
+    case.check_context(context)
+    return [case]
+
+
+def saturate(taps):
+    case = Case("saturate", taps)
+    slot, context = 0, 6
+    channel = Channel(seed=82)
+    rng = random.Random(83)
+    bits = [rng.randrange(2) for _ in range(CODEWORD_BITS)]
+    samples = [
+        [-128] * CODEWORD_BITS,
+        [127] * CODEWORD_BITS,
+        [127 if b else -128 for b in bits],
+        channel.codeword()[1],
+        [-128] * CODEWORD_BITS,
+    ]
+    cw = [case.add_codeword(s) for s in samples]
+
+    case.power_up()
+    case.program_context(context, training_words(84, taps))
+
+    # Patterns 0 and 7 take the constant codewords from cleared words. Four
+    # others start from statistics that no channel gives: second moments far
+    # above the window sums, counts at the 16-bit limit, mantissas just above
+    # half range, so that the exponent falls as the words are forgotten, and
+    # small mantissas under a large exponent.
+    f0, m0, f1, m1 = ST_SHAPE[taps]
+    pairs = [(i, j) for i in range(taps) for j in range(i, taps)]
+    above_half = [(1 << (m - 2)) * 17 // 16 for m in (m0, m1)]
+    preset = {
+        1: (encode_st([1000 if i == j else 300 for i, j in pairs], 20, m0),
+            encode_st1([100, 120], [50] * f1, 4, m1)),
+        2: (encode_st([above_half[0] if i == j else -above_half[0] // 3 for i, j in pairs], 14, m0),
+            encode_st1([65500, 65530], [-above_half[1]] * f1, 10, m1)),
+        3: (encode_st([above_half[0]] * f0, 10, m0),
+            encode_st1([3000, 2800], [above_half[1]] * f1, 8, m1)),
+        4: (encode_st([200] * f0, 22, m0),
+            encode_st1([500, 700], [-100] * f1, 22, m1)),
+    }
+    for pattern, (st0_word, st1_word) in preset.items():
+        for target, word in ((ST0, st0_word), (ST1, st1_word)):
+            case.mem_write(target, 8 * context + pattern, word)
+            case.model.write_mem(target, 8 * context + pattern, word)
+
+    case.configure(ctrl(1, 1, 1, slot, context))
+    go = case.mark()
+    case.set_mark(go)
+
+    detected = [case.detect(i, context, 1, 1) for i in cw]
+
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, slot, zip(cw, detected))
+    case.idle(64)
+
+    case.settle()
+    case.counters(5)
+    case.check_context(context)
+    return [case]
+
+
+def extremes(taps):
+    case = Case("extremes", taps)
+    slot = 1
+    strong, mixed = 0, 31
+    rng = random.Random(92)
+
+    # One wide tap, sixteen branch means 32 apart and no log-variance term put
+    # every branch but the right one at or near the 511 limit.
+    order = list(range(16))
+    for _ in range(4):
+        rng.shuffle(order)
+    means = [[-240 + 32 * order[8 * beta + p] for beta in range(2)] for p in range(8)]
+    strong_words = [(encode_pa0([511] + [0] * (taps - 1)), encode_pa1(means[p], 0)) for p in range(8)]
+    mixed_words = []
+    for p in range(8):
+        coefs = [rng.randrange(-512, 512) for _ in range(taps)]
+        branch_means = [rng.randrange(-1024, 1024), rng.randrange(-1024, 1024)]
+        mixed_words.append((encode_pa0(coefs), encode_pa1(branch_means, rng.randrange(256))))
+
+    # samples that put the filter output on the mean of the written branch
+    bits = [rng.randrange(2) for _ in range(CODEWORD_BITS)]
+    designed = []
+    for k in range(CODEWORD_BITS):
+        older = [bits[k - i] if k >= i else 0 for i in range(4)]
+        target = means[4 * older[2] + 2 * older[1] + older[0]][older[3]]
+        designed.append(min(range(-128, 128), key=lambda x: abs(rsh(511 * x, 8) - target)))
+    uniform = [rng.randrange(-128, 128) for _ in range(CODEWORD_BITS)]
+    extreme = [rng.choice((-128, 127)) for _ in range(CODEWORD_BITS)]
+    extreme2 = [rng.choice((-128, -127, 126, 127)) for _ in range(CODEWORD_BITS)]
+    cw = [case.add_codeword(s) for s in (designed, uniform, extreme, extreme2)]
+    contexts = [strong, mixed, strong, mixed]
+
+    case.power_up()
+    case.program_context(strong, strong_words)
+    case.program_context(mixed, mixed_words)
+    case.configure(ctrl(1, 1, 0, slot, strong))
+    go = case.mark()
+    case.set_mark(go)
+
+    detected = [case.detect(cw[i], contexts[i], 1, 0) for i in range(4)]
+    strong_params = params_from_pa([w[0] for w in strong_words], [w[1] for w in strong_words], taps)
+    spread = max_candidate_spread(case.samples[cw[0]], strong_params)
+    assert spread == 2044, "designed codeword reaches a candidate spread of only %d" % spread
+
+    case.bus_wait(go)
+    case.idle(8)
+    marks = round_robin(case, slot, zip(cw, detected), marked=True)
+    case.idle(64)
+
+    for i in range(3):
+        case.wait_mark(marks[i])
+        case.wait_cycles(100)
+        case.write(CTRL, ctrl(1, 1, 0, slot, contexts[i + 1]))
+        case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 600)
+
+    case.settle()
+    case.counters(4)
+    case.check_context(strong)
+    case.check_context(mixed)
+    return [case]
+
+
+def max_candidate_spread(samples, params):
+    _, trace = detect_trace(samples, params)
+    spread = 0
+    previous = [0] * 8
+    for step in trace:
+        if "bm" not in step:
+            continue
+        for s in range(8):
+            half = s >> 1
+            cand0 = (previous[half] + step["bm"][s]) % 4096
+            cand1 = (previous[4 + half] + step["bm"][8 + s]) % 4096
+            spread = max(spread, abs(modulo_diff(cand0, cand1)))
+        previous = step["pm"]
+    return spread
+
+
+def st_race(taps):
+    case = Case("st_race", taps)
+    slot, context = 3, 8
+    channel = Channel(seed=102)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(4)]
+    f0, m0, f1, m1 = ST_SHAPE[taps]
+    base = 8 * context
+    rng = random.Random(103)
+
+    def st_word(target):
+        if target == ST0:
+            return encode_st([rng.randrange(-(1 << (m0 - 2)), 1 << (m0 - 2)) for _ in range(f0)],
+                             rng.randrange(0, 4), m0)
+        return encode_st1([rng.randrange(1000, 30000) for _ in range(2)],
+                          [rng.randrange(-(1 << (m1 - 2)), 1 << (m1 - 2)) for _ in range(f1)],
+                          rng.randrange(0, 4), m1)
+
+    # writes timed against the fold at the end of codeword n: (n, bit, extra cycles, target, pattern)
+    races = [(0, 4060, 0, ST0, 0), (1, 4095, 8, ST1, 3), (3, 4095, 24, ST0, 7)]
+    words = [st_word(target) for _, _, _, target, _ in races]
+    early = (3, 2000, 0, ST1, 6)
+    early_word = st_word(ST1)
+    read_race = (2, 4095, 2, ST0, 5)
+
+    case.power_up()
+    case.program_context(context, training_words(104, taps))
+    case.configure(ctrl(1, 1, 0, slot, context))
+    go = case.mark()
+    case.set_mark(go)
+
+    # the writes either land before the fold and are folded, or after it and stand
+    outcomes = []
+    read_values = None
+    for landing in ("before", "after"):
+        model = copy.deepcopy(case.model)
+        expected = []
+        before_read = None
+        for n in range(4):
+            for (codeword, _, _, target, pattern), word in zip(races, words):
+                if codeword == n and landing == "before":
+                    model.write_mem(target, base + pattern, word)
+            if n == early[0]:
+                model.write_mem(early[3], base + early[4], early_word)
+            if n == read_race[0]:
+                before_read = model.read_mem(read_race[3], base + read_race[4])
+            expected.append(model.process(case.samples[cw[n]], context, 1, 0))
+            if n == read_race[0]:
+                read_values = (before_read, model.read_mem(read_race[3], base + read_race[4]))
+            for (codeword, _, _, target, pattern), word in zip(races, words):
+                if codeword == n and landing == "after":
+                    model.write_mem(target, base + pattern, word)
+        outcomes.append(model)
+        if landing == "before":
+            case.expected = expected
+    assert case.expected == expected
+    case.model = outcomes[0]
+    detected = list(range(4))
+
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, slot, zip(cw, detected))
+    case.idle(64)
+
+    for n in range(4):
+        if n == early[0]:
+            case.stage(early_word)
+            case.wait_bit(early[0], early[1])
+            case.mem_write(early[3], base + early[4], early_word)
+        for (codeword, bit, extra, target, pattern), word in zip(races, words):
+            if codeword == n:
+                case.stage(word)
+                case.wait_bit(codeword, bit)
+                if extra:
+                    case.wait_cycles(extra)
+                case.mem_write(target, base + pattern, word)
+        if n == read_race[0]:
+            case.wait_bit(read_race[0], read_race[1])
+            case.wait_cycles(read_race[2])
+            case.mem_read(read_race[3], base + read_race[4], read_values[0], READ_EITHER, read_values[1])
+
+    case.settle()
+    case.counters(4)
+    raced = {(target, pattern) for _, _, _, target, pattern in races}
+    for p in range(8):
+        for target in (ST0, ST1):
+            first_value = outcomes[0].read_mem(target, base + p)
+            second_value = outcomes[1].read_mem(target, base + p)
+            if (target, p) in raced:
+                case.mem_read(target, base + p, first_value, READ_EITHER, second_value)
+            else:
+                assert first_value == second_value
+                case.mem_read(target, base + p, first_value)
+    return [case]
+
+
+def xcheck(taps):
+    case = Case("xcheck", taps)
+    slot, context = 2, 17
+    value = ctrl(1, 1, 1, slot, context)
+    channel = Channel(seed=112)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(2)]
+
+    # registers after reset
+    case.power_up()
+    case.read(CTRL, 0)
+    case.read(MEM_CMD, 0)
+    for address in DATA:
+        case.read(address, 0)
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC | CORE_RESET, 40)
+
+    # register map
+    case.write(0x020, 0xFFFF_FFFF)
+    case.read(0x020, 0)
+    case.read(0xFFC, 0)
+    case.write(CTRL | 3, ctrl(0, 1, 0, 3, 21))
+    case.read(CTRL, ctrl(0, 1, 0, 3, 21))
+    case.write(CTRL, 0xFFFF_FFFE)
+    case.read(CTRL, 0x1F36)
+    case.write(CTRL, 0)
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 40)
+    case.write(ID, 0)
+    case.read(ID, ID_VALUE)
+    case.write(STATUS, 0xFFFF_FFFF)
+    case.read(STATUS, CFG_SYNC)
+
+    # memory commands, with every staging word set before each read that clears some
+    staged = 0xDEAD_BEEF_0BAD_F00D_1234_5678_9ABC_DEF0
+    case.stage(staged)
+    case.status(7, 0)
+    case.stage(staged)
+    case.status(255, 0)
+    case.read(MEM_CMD, (CORE_STATUS << 8) | 255)
+    for target in (5, 6, 7):
+        case.mem_read(target, 0, mode=READ_ERROR)
+        case.mem_write(target, 0, 0, EXPECT_ERROR)
+    case.mem_write(CORE_STATUS, CW_COUNT, 0, EXPECT_ERROR)
+    case.stage(staged)
+    case.mem_write(PA0, 8 * 30, 0x9ABC_DEF0 & ((1 << 30) - 1))
+    case.stage(staged)
+    case.mem_read(PA0, 8 * 30, 0x9ABC_DEF0 & ((1 << 30) - 1))
+    case.stage(staged)
+    case.mem_write(PA1, 8 * 30, 0x0000_0000_3FFF_FFFF)
+    case.stage(staged)
+    case.mem_read(PA1, 8 * 30, 0x3FFF_FFFF)
+    case.mem_write(ST1, 8 * 30, (1 << 127) | 1)
+    case.mem_read(ST1, 8 * 30, (1 << 127) | 1)
+    case.mem_write(ST0, 8 * 30, staged)
+    case.mem_read(ST0, 8 * 30, staged)
+
+    case.program_context(context, training_words(113, taps))
+    case.configure(value)
+    go = case.mark()
+    case.set_mark(go)
+    detected = [case.detect(cw[i], context, 1, 1) for i in range(2)]
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, slot, zip(cw, detected))
+    case.idle(64)
+    case.settle()
+    case.counters(2)
+
+    # gated registers see the APB reset with no write around it
+    case.mem_read(PA0, 8 * context + 7, case.model.read_mem(PA0, 8 * context + 7))
+    case.stage(0x1111_2222_3333_4444_5555_6666_7777_8888)
+    case.apb_reset(True)
+    case.wait_pclk(20)
+    case.apb_reset(False)
+    case.read(CTRL, 0, flags=MUST_WAIT)
+    case.read(MEM_CMD, 0)
+    for address in DATA:
+        case.read(address, 0)
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 40)
+    case.status(CTRL_APPLIED, 0)
+
+    # core reset in the middle of a memory write, with no traffic around it
+    spare_address = 8 * 30 + 1
+    spare_old = 0x1555_5555
+    spare_new = 0x2AAA_AAAA
+    case.mem_write(PA0, spare_address, spare_old)
+    case.stage(spare_new)
+    case.core_reset_later(6, len(case.expected))
+    case.mem_write(PA0, spare_address, spare_new, EXPECT_ERROR)
+    case.poll_register(STATUS, CORE_RESET, CORE_RESET, 10)
+    case.wait_pclk(20)
+    case.core_reset(False)
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC | CORE_RESET, 40)
+    case.mem_read(PA0, spare_address, spare_new, READ_EITHER, spare_old)
+    case.status(CW_COUNT, 0)
+    case.status(REFRESH_CYCLES, 0)
+    case.check_context(context)
+    return [case]
+
+
+CASES = [workload, reset_core, reset_apb, config, framing, contexts, same_copy, saturate, extremes, st_race,
+         xcheck]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--taps", type=int)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    taps = args.taps if args.taps else package_taps()
+
+    for make in CASES:
+        for case in make(taps):
+            if args.names and case.name not in args.names:
+                continue
+            case.write_files(os.path.join(args.out, case.name))
+            print("%-14s %2d codewords sent, %2d detected, %4d control commands, about %d bus cycles"
+                  % (case.name, len(case.samples), len(case.expected), len(case.control), case.bus_cycles))
+
+
+if __name__ == "__main__":
+    main()
