@@ -165,7 +165,8 @@ module ddnp_apb_regs (
   // configuration crossing
   // the word in flight has no reset, so an apb reset can never hand the core a mixture of old and reset bits
   assign cfg_changed = (cfg_word != ctrl_q);
-  assign cfg_send = !cfg_acked || cfg_changed || cfg_invalid_sync;
+  // nothing is sent while the core is seen in reset; the value sent after it is the one held then
+  assign cfg_send = (!cfg_acked || cfg_changed || cfg_invalid_sync) && !core_reset_status;
 
   ddnp_handshake_source u_cfg_source (
     .clk(pclk),

@@ -133,7 +133,8 @@ module ddnp_capture
   assign line_address = word_count_q[9:2];
 
   // status
-  assign capture_busy = capture_running;
+  // a first word blocks the configuration too, so the capture it starts keeps its slot
+  assign capture_busy = capture_running || first_word;
   assign activity_capture = capture_running;
 
   always_ff @(posedge clk) begin

@@ -62,7 +62,9 @@ module ddnp_core_ctrl
   input  logic [63:0]      pa1_read_data
 );
 
+  logic         cfg_request_sync;
   logic         cfg_pending;
+  logic         cfg_stale;
   logic         cfg_apply;
 
   logic         mem_request_sync;
@@ -93,13 +95,22 @@ module ddnp_core_ctrl
     .clk(clk),
     .reset(core_rst),
     .request(cfg_request),
-    .complete(!capture_busy),
-    .request_sync(),
+    .complete(cfg_apply || (cfg_pending && cfg_stale)),
+    .request_sync(cfg_request_sync),
     .pending(cfg_pending),
     .acknowledge(cfg_acknowledge)
   );
 
-  assign cfg_apply = cfg_pending && !capture_busy;
+  // a request already up during the core reset may carry a value from before the reset. it is answered
+  // without being applied, and cfg_invalid stays set, so the apb side sends the value it holds now.
+  always_ff @(posedge clk) begin
+    if (!cfg_request_sync)
+      cfg_stale <= 1'b0;
+    else if (reset_window)
+      cfg_stale <= 1'b1;
+  end
+
+  assign cfg_apply = cfg_pending && !cfg_stale && !reset_window && !capture_busy;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
