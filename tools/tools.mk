@@ -1,0 +1,53 @@
+comma := ,
+space := $(subst ,, )
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+# the installed tools of the flow, which no package registry serves
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) openroad signoff; do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
+	done
+
+tool-versions:
+	@$(SYNTH) --version | head -1
+	@$(PNR) -version
+	@$(EQUIV) --version | head -1
+	@$(SIM) --version 2>&1 | head -1
+
+# synthesis: $(1) file list, $(2) constraints, $(3) output folder
+# A constraint that synthesis could not apply is only a warning there (SDC-0..), so it stops the run here.
+define run_synthesis
+	$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(THREADS) > $(3)/synth.log 2>&1 || { tail -30 $(3)/synth.log; exit 1; }
+	@if grep -h "SDC-0" $(3)/synth.log; then echo "synthesis did not apply every constraint"; exit 1; fi
+	@grep -h -e FLOW-040 $(3)/synth.log
+endef
+
+# one layout stage: $(1) script, $(2) stage name; the stage reads $(BUILD)/<previous>.odb
+define run_layout
+	BUILD=$(BUILD) SDC=$(FUNC_SDC) NETLIST=$(NETLIST) \
+	$(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(BUILD)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(2).log; exit 1; }
+endef
+
+# equivalence of a stage's netlist with the RTL, scan held off; $(1) stage name.
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
+# with its inputs one level down. Where the reference's findings name an x, an x there may take any value.
+EQUIV_WALL ?= 900
+EQUIV_DIR = $(shell readlink -f $(BUILD))/equivalence
+define run_equivalence
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@STAGE_DB=$(BUILD)/$(1).odb REMOVE_CELLS="$(PHYSICAL_CELLS)" OUT=$(EQUIV_DIR)/in/netlist.v \
+	$(PNR) -threads $(THREADS) -no_splash -exit tools/eqcheck_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	@$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v -f $(RTL_LIST) > $(EQUIV_DIR)/reference.log 2>&1
+	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	@golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt && echo dont_care || echo free); \
+	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY),'$(lib)'))|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt || true
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h "Verdict" $(EQUIV_DIR)/run.log; exit $$status
+endef
