@@ -1,0 +1,96 @@
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform/lef/fakeram_256x128.lef \
+    $platform/lef/fakeram_256x64.lef]
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# liberty of one corner, SS or FF, with the typical view of the SRAMs, which have no other
+proc liberty_files {corner} {
+    global platform
+    set dir $platform/lib/NLDM
+    set files {}
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files {*}[glob $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+        }
+    }
+    # flops, latches and clock gates come from LVT alone
+    lappend files $dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    lappend files $dir/fakeram_256x128.lib $dir/fakeram_256x64.lib
+    return $files
+}
+
+# synthesis
+set design ddnp
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L
+    SDF*_ASAP7_75t_L ICGx*DC_ASAP7_75t_L
+    DHLx*_ASAP7_75t_L DLLx*_ASAP7_75t_L
+}
+
+# floorplan
+# 4600 sites by 460 rows, with these margins, give a die exactly twice as wide as tall. The south margin is
+# a whole number of M4 tracks, so the SRAMs sit on the core edge with their pins on track.
+set core_sites 4600
+set core_rows 460
+set core_margin {2.16 2.16 4.32 4.32}
+set utilization_target 56.0
+
+# macro columns from west to east; widths are row area between the halos, in um
+set macro_halo 2.0
+set apb_strip 15.0
+set capture_channel 19.0
+set statistics_channel 28.0
+set macro_gap 2.0
+set row_min_width 14.0
+set macros {
+    sb0 u_sb0.u_ram MY
+    sb1 u_sb1.u_ram R0
+    pa0 u_pa0.u_ram MY
+    pa1 u_pa1.u_ram MY
+    st0 u_st0.u_ram MY
+    st1 u_st1.u_ram R0
+}
+
+# taps
+set tap_distance 25.0
+
+# pins
+set west_layers {M4 M6}
+set east_layers {M4 M6}
+set bus_layer M5
+set bus_pitch_tracks 10
+set clock_layer M4
+
+# power grid
+set grid_pin_layer M7
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 2.0}
+set m6_m7_cut_pitch 0.078
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+
+# placement
+set place_density 0.62
+
+# scan: plain flop and its scan twin, which has QN alone as well
+set scan_chains 8
+set scan_chain_pclk 7
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set synchronizer_first_stages {*.stage1*}

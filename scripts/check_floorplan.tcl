@@ -1,0 +1,415 @@
+# openroad -exit scripts/check_floorplan.tcl, with DEF naming a placed design
+source flow/settings.tcl
+
+# targets of the specification's floorplan and scan plan
+set target_utilization 56.0
+set target_orientation {sb0 MY sb1 R0 pa0 MY pa1 MY st0 MY st1 R0}
+set target_row_width 14.0
+set target_apb_strip 14.0
+set target_capture_channel 18.0
+set target_tap_reach 30.0
+set target_chains 8
+set target_pclk_chain 7
+set target_top_layer M7
+set target_clock_window 0.05
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $env(DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set passed 0
+set failed 0
+proc judge {name faults {note ""}} {
+    if {[llength $faults]} {
+        incr ::failed
+        puts "FAIL $name: [join [lrange $faults 0 9] {; }][expr {[llength $faults] > 10 ? " (and [expr {[llength $faults] - 10}] more)" : ""}]"
+    } else {
+        incr ::passed
+        puts "PASS $name[expr {$note ne "" ? " ($note)" : ""}]"
+    }
+}
+proc um {value} {
+    format %.3f [expr {$value / double($::dbu)}]
+}
+proc level {layer} {
+    [$::tech findLayer $layer] getRoutingLevel
+}
+
+# settings against the targets
+set faults {}
+if {$utilization_target > $target_utilization} { lappend faults "utilization_target $utilization_target" }
+if {$apb_strip < $target_apb_strip} { lappend faults "apb_strip $apb_strip" }
+if {$capture_channel < $target_capture_channel} { lappend faults "capture_channel $capture_channel" }
+if {$row_min_width < $target_row_width} { lappend faults "row_min_width $row_min_width" }
+if {$tap_distance > $target_tap_reach} { lappend faults "tap_distance $tap_distance" }
+if {$scan_chains != $target_chains} { lappend faults "scan_chains $scan_chains" }
+if {$scan_chain_pclk != $target_pclk_chain} { lappend faults "scan_chain_pclk $scan_chain_pclk" }
+foreach layer [list $max_routing_layer $grid_pin_layer] {
+    if {[level $layer] > [level $target_top_layer]} { lappend faults "layer $layer above $target_top_layer" }
+}
+foreach {key name orientation} $macros {
+    if {[dict get $target_orientation $key] ne $orientation} { lappend faults "$key in $orientation" }
+}
+judge settings $faults
+
+# utilization: cells with taps plus macros over the core
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
+judge utilization [expr {$utilization > $target_utilization ? [list [format "%.2f%% over %.1f%%" $utilization $target_utilization]] : {}}] \
+    [format "%.2f%%" $utilization]
+
+# macros: orientation, never turned, and flush with the south core edge or stacked on a macro that is
+set faults {}
+set macro_boxes {}
+foreach {key name orientation} $macros {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend faults "$name missing"
+        continue
+    }
+    set box [$inst getBBox]
+    dict set macro_boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getOrient] ne [dict get $target_orientation $key]} { lappend faults "$name in [$inst getOrient]" }
+}
+set flush [dict filter $macro_boxes script {key box} { expr {[lindex $box 1] == [$core yMin]} }]
+set grown 1
+while {$grown} {
+    set grown 0
+    dict for {key box} $macro_boxes {
+        if {[dict exists $flush $key]} continue
+        lassign $box x0 y0 x1
+        dict for {below under} $flush {
+            lassign $under u0 - u1 v1
+            if {$y0 == $v1 && $x0 < $u1 && $u0 < $x1} {
+                dict set flush $key $box
+                set grown 1
+                break
+            }
+        }
+    }
+}
+dict for {key box} $macro_boxes {
+    if {![dict exists $flush $key]} { lappend faults "$key at y [um [lindex $box 1]], off the core edge [um [$core yMin]]" }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] ni {R0 MY MX R180}} { lappend faults "[$inst getName] turned [$inst getOrient]" }
+}
+judge macros $faults
+
+# strip and channel widths, halo to halo
+set faults {}
+set halo [expr {round($macro_halo * $dbu)}]
+lassign [dict get $macro_boxes sb0] sb0_x0 - sb0_x1
+lassign [dict get $macro_boxes sb1] sb1_x0
+set strip [expr {$sb0_x0 - $halo - [$core xMin]}]
+set channel [expr {$sb1_x0 - $sb0_x1 - 2 * $halo}]
+if {$strip < $target_apb_strip * $dbu} { lappend faults "APB strip [um $strip] um" }
+if {$channel < $target_capture_channel * $dbu} { lappend faults "capture channel [um $channel] um" }
+judge channels $faults "APB strip [um $strip] um, capture channel [um $channel] um"
+
+# keep-outs: rows and cells stay a halo away from every macro, and no row piece is narrow
+set faults {}
+set keepouts {}
+dict for {key box} $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend keepouts $key [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+}
+proc inside_keepout {x0 y0 x1 y1} {
+    foreach {key u0 v0 u1 v1} $::keepouts {
+        if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} { return $key }
+    }
+    return ""
+}
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < $target_row_width * $dbu} { lappend faults "row [$row getName] [um [$box dx]] um wide" }
+    set key [inside_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$key ne ""} { lappend faults "row [$row getName] inside the halo of $key" }
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+}
+
+# a cell is judged in the row piece that holds its centre; after global placement some lie in none yet
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+set row_spans {}
+foreach row $rows {
+    lassign $row y x0 x1
+    dict lappend row_spans [expr {($y - [$core yMin]) / $row_height}] [list $y $x0 $x1]
+}
+proc row_of {box} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set index [expr {(([$box yMin] + [$box yMax]) / 2 - [$::core yMin]) / $::row_height}]
+    if {![dict exists $::row_spans $index]} { return "" }
+    foreach span [dict get $::row_spans $index] {
+        lassign $span y x0 x1
+        if {$x >= $x0 && $x <= $x1} { return $y }
+    }
+    return ""
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set cells {}
+set off_row {}
+set off_site 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [string match TAPCELL* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {([$box yMin] - [$core yMin]) % $row_height || ([$box xMin] - [$core xMin]) % $site_width} { incr off_site }
+    set row [row_of $box]
+    if {$row ne ""} { lappend cells [list $inst $row] } else { lappend off_row [$inst getName] }
+}
+set judged "[llength $cells] of [expr {[llength $cells] + [llength $off_row]}] cells in rows"
+
+# once the placement is legal every cell must stand in a row piece, and so outside every halo
+set legal [expr {$off_site == 0}]
+if {$legal} {
+    foreach name $off_row { lappend faults "$name stands in no row" }
+}
+judge keep-outs $faults "[llength $rows] row pieces, [expr {$legal ? "legal placement" : "$off_site cells not yet legal"}]"
+
+# taps: each row piece has one, and every cell lies within reach of a tap in its row
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set faults {}
+foreach row $rows {
+    lassign $row y x0 x1
+    set found 0
+    if {[dict exists $taps $y]} {
+        foreach x [dict get $taps $y] {
+            if {$x >= $x0 && $x <= $x1} { set found 1; break }
+        }
+    }
+    if {!$found} { lappend faults "no tap in the row at y [um $y] from x [um $x0]" }
+}
+set reach [expr {$target_tap_reach * $dbu}]
+set far 0
+foreach cell $cells {
+    lassign $cell inst row
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set best ""
+    if {[dict exists $taps $row]} {
+        foreach tap [dict get $taps $row] {
+            set distance [expr {abs($tap - $x)}]
+            if {$best eq "" || $distance < $best} { set best $distance }
+        }
+    }
+    if {$best eq "" || $best > $reach} {
+        incr far
+        if {$far <= 10} { lappend faults "[$inst getName] [expr {$best eq "" ? "has no tap in its row" : "[um $best] um from a tap"}]" }
+    }
+}
+judge taps $faults "reach $target_tap_reach um, $judged"
+
+# pin sides and layers
+proc side {box} {
+    global die
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    return inside
+}
+set faults {}
+set pins {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    set bpins [$term getBPins]
+    if {![llength $bpins]} {
+        lappend faults "$name has no pin"
+        continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    dict set pins $name [list [side $box] $layer [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    switch -glob -- $name {
+        VDD - VSS { set expected [list * $grid_pin_layer] }
+        bus_in_* { set expected {north M5} }
+        bus_out_* { set expected {south M5} }
+        det_* { set expected {east {M4 M6}} }
+        clk - pclk - rst_n - presetn { set expected {west M4} }
+        default { set expected {west {M4 M6}} }
+    }
+    lassign $expected edge layers
+    if {$edge ne "*" && [side $box] ne $edge} { lappend faults "$name on the [side $box] edge" }
+    if {$layer ni $layers} { lappend faults "$name on $layer" }
+    if {[level $layer] > [level $target_top_layer]} { lappend faults "$name above $target_top_layer" }
+}
+if {[dict exists $pins clk]} {
+    lassign [dict get $pins clk] - - - - y0 y1
+    set offset [expr {abs(($y0 + $y1) / 2.0 - [$die dy] / 2.0) / [$die dy]}]
+    if {$offset > $target_clock_window} { lappend faults "clk [format %.0f [expr {100 * $offset}]]% off the middle of the west edge" }
+}
+set north_rows [expr {[tcl::mathfunc::max {*}[lmap {key box} $macro_boxes { lindex $box 3 }]] + $halo}]
+dict for {name pin} $pins {
+    if {[string match det_* $name] && [lindex $pin 4] < $north_rows} { lappend faults "$name below the north row region" }
+}
+judge "pin sides" $faults "[dict size $pins] ports"
+
+# every south bus pin at the same x and layer as its north twin
+set faults {}
+set twins 0
+dict for {name pin} $pins {
+    if {![string match bus_in_* $name]} continue
+    set twin [string map {bus_in_ bus_out_} $name]
+    if {![dict exists $pins $twin]} {
+        lappend faults "$twin missing"
+        continue
+    }
+    lassign $pin - layer x0 x1
+    lassign [dict get $pins $twin] - twin_layer u0 u1
+    if {$layer ne $twin_layer || $x0 != $u0 || $x1 != $u1} {
+        lappend faults "$twin at x [um $u0] on $twin_layer, $name at x [um $x0] on $layer"
+    }
+    incr twins
+}
+judge "bus twins" $faults "$twins pairs"
+
+# scan chains, traced from each scan_in through buffers to SI pins and on from QN
+set scan_masters [dict values $scan_swap]
+proc is_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+}
+proc loads_through_repeaters {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getBTerms] { lappend found [list port [$term getName]] }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] in $::scan_masters && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found [list flop $inst]
+                } elseif {[is_repeater $inst]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach term [$net getBTerms] { return [$term getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+set faults {}
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+    set domain [expr {$chain == $target_pclk_chain ? "pclk" : "clk"}]
+    set term [$block findBTerm "scan_in\[$chain\]"]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        lappend faults "scan_in\[$chain\] drives nothing"
+        continue
+    }
+    set net [$term getNet]
+    set length 0
+    set last ""
+    while 1 {
+        set loads [loads_through_repeaters $net]
+        set flops [lmap load $loads { if {[lindex $load 0] eq "flop"} { lindex $load 1 } else continue }]
+        set ports [lmap load $loads { if {[lindex $load 0] eq "port"} { lindex $load 1 } else continue }]
+        if {[llength $flops] > 1} {
+            lappend faults "chain $chain forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        if {![llength $flops]} {
+            if {"scan_out\[$chain\]" ni $ports} { lappend faults "chain $chain does not reach scan_out\[$chain\]" }
+            if {$last ne "" && [string match $synchronizer_first_stages [$last getName]]} {
+                lappend faults "chain $chain ends on the synchronizer stage [$last getName]"
+            }
+            break
+        }
+        set flop [lindex $flops 0]
+        set name [$flop getName]
+        if {[dict exists $chained $name]} {
+            lappend faults "chain $chain meets $name again"
+            break
+        }
+        dict set chained $name $chain
+        if {[clock_root [$flop findITerm CLK]] ne $domain} { lappend faults "$name in chain $chain is not clocked by $domain" }
+        if {[string match $synchronizer_first_stages $name]} { lappend faults "$name in chain $chain is a synchronizer first stage" }
+        incr length
+        set last $flop
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend faults "chain $chain stops at $name"
+            break
+        }
+    }
+    lappend lengths $length
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $scan_masters && ![dict exists $chained [$inst getName]]} {
+        lappend faults "[$inst getName] is in no chain"
+    }
+    if {[dict exists $scan_swap $master] && ![string match $synchronizer_first_stages [$inst getName]]} {
+        lappend faults "[$inst getName] was not swapped for a scan flop"
+    }
+}
+judge "scan chains" $faults "lengths [join $lengths {, }]"
+
+# routing layers of every wire in the DEF, signal and supply
+set faults {}
+set wires 0
+set handle [open $env(DEF)]
+while {[gets $handle line] >= 0} {
+    foreach {- layer} [regexp -all -inline {(?:ROUTED|FIXED|COVER|NEW|SHIELD \S+) (\w+)} $line] {
+        incr wires
+        set found [$tech findLayer $layer]
+        if {$found eq "NULL"} {
+            lappend faults "unknown layer $layer"
+        } elseif {[$found getRoutingLevel] > [level $target_top_layer]} {
+            lappend faults "wire on $layer"
+        }
+    }
+}
+close $handle
+judge "routing layers" [lsort -unique $faults] "$wires wire segments, $target_top_layer and below"
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} { exit 1 }
