@@ -2,7 +2,8 @@ DESIGN := ddnp
 BUILD ?= build/ddnp
 THREADS ?= 4
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fault test test-flow \
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fault test test-model test-cases \
+    test-function test-flow \
     check-tools tool-versions FORCE
 
 all: place
@@ -85,7 +86,22 @@ check-floorplan-fault: $(CHECK_DEF)
 	@echo "check-floorplan detects the shifted bus pin"
 
 # continuous integration
-test: test-flow
+test: test-model test-cases test-function test-flow
+
+# the reference model's own unit tests
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+# the committed testbench cases are the generator's output
+test-cases:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 tests/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases/gen.log
+	diff -r -q -x gen.log -x shifted_bus_pin.tcl tests/cases $(BUILD)/cases
+
+# the testbench on the RTL and its mutants, judged by sign-off
+FUNCTION_THREADS ?= 6
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(FUNCTION_THREADS) --out $(BUILD)/function
 
 test-flow: check-tools
 	$(MAKE) ci-flow
