@@ -2,8 +2,9 @@ DESIGN := ddnp
 BUILD ?= build/ddnp
 THREADS ?= 4
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fault test test-model test-cases \
-    test-function test-flow \
+.PHONY: all synth floorplan place cts route final gds ci-flow eqcheck early check-floorplan check-floorplan-fault \
+    check-clock check-clock-fault check-utilization-fault check-slvt-fault test test-model test-cases \
+    test-function test-flow picture picture-routed \
     check-tools tool-versions FORCE
 
 all: place
@@ -55,6 +56,53 @@ ci-flow: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/detail_place.odb
 	@cat $(BUILD)/reports/detail_place.summary
 
+# clock tree, routing and fill
+$(BUILD)/cts.inputs: $(BUILD)/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(BUILD)/global_route.inputs: $(BUILD)/cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(BUILD)/final.inputs: $(BUILD)/detail_route.odb flow/final.tcl $(FLOW_COMMON)
+$(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+# the router alone gets more threads
+ROUTE_THREADS ?= 8
+$(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
+
+cts: $(BUILD)/cts.odb
+	@cat $(BUILD)/reports/cts.summary
+	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/cts.def
+
+route: $(BUILD)/detail_route.odb
+	@cat $(BUILD)/reports/detail_route.summary
+
+# final timing, one mode and one corner a session, on the extracted wires
+TIMING_VIEWS := func_SS func_FF shift_SS shift_FF
+TIMING_SUMMARIES := $(TIMING_VIEWS:%=$(BUILD)/reports/timing_%.summary)
+$(TIMING_VIEWS:%=$(BUILD)/timing_%.inputs): $(BUILD)/final.odb $(BUILD)/final.spef flow/timing.tcl $(FLOW_COMMON)
+
+$(BUILD)/reports/timing_%.summary: $(BUILD)/timing_%.inputs
+	@echo "== timing $*"
+	@TIMING_SDC=constraints/ddnp_$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(call run_layout,flow/timing.tcl,timing_$*)
+
+final: $(BUILD)/final.odb $(TIMING_SUMMARIES)
+	@cat $(BUILD)/reports/final.summary
+	@for view in $(TIMING_VIEWS); do echo "$$view: $$(tr '\n' ' ' < $(BUILD)/reports/timing_$$view.summary)"; done
+	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def
+
+# stream of the final DEF with the cells' layouts; the SRAMs have none
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/settings.tcl
+	DEF=$< OUT=$@ PLATFORM=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	    klayout -zz -r flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep -h "^gds:" $(BUILD)/gds.log
+
+gds: $(BUILD)/final.gds
+
+# picture of the placed design, for runs/ and the README
+picture: $(BUILD)/detail_place.def
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(abspath $(BUILD))/detail_place.png \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
 # equivalence of the last netlist of the CI flow with the RTL
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
 EQUIV_STAGE ?= scan_stitch
@@ -85,6 +133,127 @@ check-floorplan-fault: $(CHECK_DEF)
 	grep -q "FAIL bus twins" $(FAULT_DIR)/check.log
 	@echo "check-floorplan detects the shifted bus pin"
 
+# gate-level simulation
+.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-rtl reset-sim-netlist reset-sim-fault
+
+# The kit has cell models for the RVT flavour alone. LVT and SLVT cells have the same functions, so a copy of
+# the netlist names the RVT cells.
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+define rvt_netlist
+	@test $(words $(wildcard $(CELL_MODELS))) -eq 6 || { echo "no ASAP7 cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# scan shift through every chain of a stitched stage
+SCAN_STAGE ?= detail_place
+SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE).v
+SCAN_DIR ?= $(BUILD)/scan_sim
+
+scan-sim: $(BUILD)/$(SCAN_STAGE).odb
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(call rvt_netlist,$(SCAN_NETLIST),$(SCAN_DIR)/netlist.v)
+	python3 scripts/scan_sim.py $(SCAN_DIR)/netlist.v $(BUILD)/scan_stitch.log $(SCAN_DIR)/chains.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_DIR)/netlist.v tb/scan_tb.sv "-f $(SCAN_DIR)/chains.f" \
+	    > $(SCAN_DIR)/files.f
+	$(call run_simulation,$(SCAN_DIR)/files.f,scan_tb,$(SCAN_DIR)/sim.log)
+	@grep -E "^(flush|pattern|scan shift)" $(SCAN_DIR)/sim.log
+	@grep -q "^scan shift passed" $(SCAN_DIR)/sim.log
+
+# chains swapped, shortened and cut in copies of the netlist, each of which scan-sim must fail
+SCAN_FAULT_DIR = $(BUILD)/scan_faults
+
+scan-sim-fault: $(BUILD)/$(SCAN_STAGE).odb
+	@rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
+	@for fault in swap short cut; do \
+	    tclsh tests/cases/scan_chain_faults.tcl $$fault $(SCAN_NETLIST) > $(SCAN_FAULT_DIR)/$$fault.v || exit 1; \
+	    if $(MAKE) --no-print-directory -o $(BUILD)/$(SCAN_STAGE).odb scan-sim SCAN_NETLIST=$(SCAN_FAULT_DIR)/$$fault.v \
+	        SCAN_DIR=$(SCAN_FAULT_DIR)/$$fault > $(SCAN_FAULT_DIR)/$$fault.log 2>&1; then \
+	        echo "scan-sim passes the $$fault fault"; exit 1; \
+	    fi; \
+	done
+	grep "chain 2: scan_out\[2\] carries scan_in\[5\]" $(SCAN_FAULT_DIR)/swap/sim.log
+	grep "chain 3: length [0-9]* (1 marker bits), the stitching reports" $(SCAN_FAULT_DIR)/short/sim.log
+	grep "chain 1: no marker at scan_out\[1\]" $(SCAN_FAULT_DIR)/cut/sim.log
+	@echo "scan-sim detects the swapped, short and cut chains"
+
+# four-state reset from an all-X start, of the RTL and of the synthesized netlist
+RESET_DIR ?= $(BUILD)/reset_sim
+RESET_RTL_LIST ?= $(RTL_LIST)
+
+reset-sim: reset-sim-rtl reset-sim-netlist
+
+reset-sim-rtl:
+	@rm -rf $(RESET_DIR)/rtl && mkdir -p $(RESET_DIR)/rtl
+	@printf '%s\n' "-f $(RESET_RTL_LIST)" tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS) tb/reset_tb.sv \
+	    > $(RESET_DIR)/rtl/files.f
+	$(call run_simulation,$(RESET_DIR)/rtl/files.f,reset_tb,$(RESET_DIR)/rtl/sim.log)
+	@grep -E "^(resets released|reset passed)" $(RESET_DIR)/rtl/sim.log
+
+reset-sim-netlist: $(NETLIST)
+	@rm -rf $(RESET_DIR)/netlist && mkdir -p $(RESET_DIR)/netlist
+	$(call rvt_netlist,$(NETLIST),$(RESET_DIR)/netlist/netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RESET_DIR)/netlist/netlist.v tb/reset_tb.sv \
+	    > $(RESET_DIR)/netlist/files.f
+	$(call run_simulation,$(RESET_DIR)/netlist/files.f,reset_tb,$(RESET_DIR)/netlist/sim.log)
+	@grep -E "^(resets released|reset passed)" $(RESET_DIR)/netlist/sim.log
+
+# The copy of the RTL in which flush_count keeps its value in reset must leave det_valid unknown.
+RESET_FAULT_DIR = $(BUILD)/reset_fault
+
+reset-sim-fault:
+	@rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
+	test $$(grep -c "^ *flush_count <= '0;" rtl/ddnp_det_output.sv) -eq 1
+	sed "s/^\( *\)flush_count <= '0;/\1flush_count <= flush_count;/" rtl/ddnp_det_output.sv \
+	    > $(RESET_FAULT_DIR)/ddnp_det_output.sv
+	sed 's|^rtl/ddnp_det_output.sv|$(RESET_FAULT_DIR)/ddnp_det_output.sv|' $(RTL_LIST) > $(RESET_FAULT_DIR)/files.f
+	grep -q "^$(RESET_FAULT_DIR)/ddnp_det_output.sv" $(RESET_FAULT_DIR)/files.f
+	@if $(MAKE) --no-print-directory reset-sim-rtl RESET_RTL_LIST=$(RESET_FAULT_DIR)/files.f \
+	    RESET_DIR=$(RESET_FAULT_DIR) > $(RESET_FAULT_DIR)/make.log 2>&1; then \
+	    echo "reset-sim-rtl passes the RTL without the reset of flush_count"; exit 1; \
+	fi
+	grep "det_valid is unknown" $(RESET_FAULT_DIR)/rtl/sim.log
+	@echo "reset-sim detects the missing reset"
+
+# the same check on a routed design, seen failing on an overfull core and on too much SLVT
+ROUTED_DEF ?= $(BUILD)/final.def
+
+check-utilization-fault: $(ROUTED_DEF)
+	@mkdir -p $(FAULT_DIR)
+	DEF=$(ROUTED_DEF) OUT=$(FAULT_DIR)/overfull_core.def \
+	    openroad -threads $(THREADS) -no_splash -exit tests/cases/overfull_core.tcl > $(FAULT_DIR)/overfull_edit.log 2>&1
+	! DEF=$(FAULT_DIR)/overfull_core.def openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(FAULT_DIR)/overfull_check.log 2>&1
+	grep "FAIL utilization" $(FAULT_DIR)/overfull_check.log
+	@echo "check-floorplan detects the overfull core"
+
+check-slvt-fault: $(ROUTED_DEF)
+	@mkdir -p $(FAULT_DIR)
+	DEF=$(ROUTED_DEF) OUT=$(FAULT_DIR)/slvt_heavy.def \
+	    openroad -threads $(THREADS) -no_splash -exit tests/cases/slvt_heavy.tcl > $(FAULT_DIR)/slvt_edit.log 2>&1
+	! DEF=$(FAULT_DIR)/slvt_heavy.def openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(FAULT_DIR)/slvt_check.log 2>&1
+	grep "FAIL slvt share" $(FAULT_DIR)/slvt_check.log
+	@echo "check-floorplan detects the SLVT-heavy netlist"
+
+# clock insertion delay and skew at SS, and the check seen failing on an SRAM clocked straight from the port
+CLOCK_DEF ?= $(BUILD)/cts.def
+CLOCK_SPEF ?=
+
+check-clock: $(CLOCK_DEF) $(CLOCK_SPEF)
+	DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) openroad -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl
+
+check-clock-fault: $(CLOCK_DEF)
+	@mkdir -p $(FAULT_DIR)
+	DEF=$(CLOCK_DEF) OUT=$(FAULT_DIR)/sram_on_port.def \
+	    openroad -threads $(THREADS) -no_splash -exit tests/cases/sram_on_port.tcl > $(FAULT_DIR)/sram_edit.log 2>&1
+	! DEF=$(FAULT_DIR)/sram_on_port.def openroad -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl \
+	    > $(FAULT_DIR)/sram_check.log 2>&1
+	grep "FAIL clk tree" $(FAULT_DIR)/sram_check.log
+	@echo "check-clock detects the SRAM clocked from the port"
+
 # continuous integration
 test: test-model test-cases test-function test-flow
 
@@ -96,7 +265,7 @@ test-model:
 test-cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 tests/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases/gen.log
-	diff -r -q -x gen.log -x shifted_bus_pin.tcl tests/cases $(BUILD)/cases
+	diff -r -q -x gen.log -x '*.tcl' tests/cases $(BUILD)/cases
 
 # the testbench on the RTL and its mutants, judged by sign-off
 FUNCTION_THREADS ?= 6

@@ -8,7 +8,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $env(DEF)
 
 # cells and macros, without the grid and the signal wires
-save_image -width 1400 \
+save_image -width 900 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
