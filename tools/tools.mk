@@ -51,3 +51,10 @@ define run_equivalence
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict" $(EQUIV_DIR)/run.log; exit $$status
 endef
+
+# four-state simulation: $(1) file list, $(2) top module, $(3) log. The cell models run without their specify
+# blocks, so every cell is a zero-delay function.
+SIM_SEED ?= 1
+define run_simulation
+	$(SIM) sim -f $(1) --top $(2) -nospecify --seed $(SIM_SEED) --threads $(THREADS) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef
