@@ -133,8 +133,8 @@ check-floorplan-fault: $(CHECK_DEF)
 	grep -q "FAIL bus twins" $(FAULT_DIR)/check.log
 	@echo "check-floorplan detects the shifted bus pin"
 
-# gate-level simulation
-.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-rtl reset-sim-netlist reset-sim-fault
+# scan and reset simulation
+.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-rtl reset-sim-netlist reset-sim-fault test-dft
 
 # The kit has cell models for the RVT flavour alone. LVT and SLVT cells have the same functions, so a copy of
 # the netlist names the RVT cells.
@@ -162,22 +162,24 @@ scan-sim: $(BUILD)/$(SCAN_STAGE).odb
 	@grep -E "^(flush|pattern|scan shift)" $(SCAN_DIR)/sim.log
 	@grep -q "^scan shift passed" $(SCAN_DIR)/sim.log
 
-# chains swapped, shortened and cut in copies of the netlist, each of which scan-sim must fail
+# chains swapped, shortened and cut, and a scan flop left out, in copies of the netlist that scan-sim must fail
 SCAN_FAULT_DIR = $(BUILD)/scan_faults
 
 scan-sim-fault: $(BUILD)/$(SCAN_STAGE).odb
 	@rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
-	@for fault in swap short cut; do \
+	@for fault in swap short cut orphan; do \
 	    tclsh tests/cases/scan_chain_faults.tcl $$fault $(SCAN_NETLIST) > $(SCAN_FAULT_DIR)/$$fault.v || exit 1; \
-	    if $(MAKE) --no-print-directory -o $(BUILD)/$(SCAN_STAGE).odb scan-sim SCAN_NETLIST=$(SCAN_FAULT_DIR)/$$fault.v \
-	        SCAN_DIR=$(SCAN_FAULT_DIR)/$$fault > $(SCAN_FAULT_DIR)/$$fault.log 2>&1; then \
+	    if $(MAKE) --no-print-directory -o $(BUILD)/$(SCAN_STAGE).odb scan-sim \
+	        SCAN_NETLIST=$(SCAN_FAULT_DIR)/$$fault.v SCAN_DIR=$(SCAN_FAULT_DIR)/$$fault \
+	        > $(SCAN_FAULT_DIR)/$$fault.log 2>&1; then \
 	        echo "scan-sim passes the $$fault fault"; exit 1; \
 	    fi; \
 	done
 	grep "chain 2: scan_out\[2\] carries scan_in\[5\]" $(SCAN_FAULT_DIR)/swap/sim.log
 	grep "chain 3: length [0-9]* (1 marker bits), the stitching reports" $(SCAN_FAULT_DIR)/short/sim.log
 	grep "chain 1: no marker at scan_out\[1\]" $(SCAN_FAULT_DIR)/cut/sim.log
-	@echo "scan-sim detects the swapped, short and cut chains"
+	grep "the chains hold [0-9]* flops, the netlist has" $(SCAN_FAULT_DIR)/orphan/sim.log
+	@echo "scan-sim detects the swapped, short and cut chains and the flop left out"
 
 # four-state reset from an all-X start, of the RTL and of the synthesized netlist
 RESET_DIR ?= $(BUILD)/reset_sim
@@ -191,6 +193,7 @@ reset-sim-rtl:
 	    > $(RESET_DIR)/rtl/files.f
 	$(call run_simulation,$(RESET_DIR)/rtl/files.f,reset_tb,$(RESET_DIR)/rtl/sim.log)
 	@grep -E "^(resets released|reset passed)" $(RESET_DIR)/rtl/sim.log
+	@grep -q "^reset passed" $(RESET_DIR)/rtl/sim.log
 
 reset-sim-netlist: $(NETLIST)
 	@rm -rf $(RESET_DIR)/netlist && mkdir -p $(RESET_DIR)/netlist
@@ -199,8 +202,10 @@ reset-sim-netlist: $(NETLIST)
 	    > $(RESET_DIR)/netlist/files.f
 	$(call run_simulation,$(RESET_DIR)/netlist/files.f,reset_tb,$(RESET_DIR)/netlist/sim.log)
 	@grep -E "^(resets released|reset passed)" $(RESET_DIR)/netlist/sim.log
+	@grep -q "^reset passed" $(RESET_DIR)/netlist/sim.log
 
-# The copy of the RTL in which flush_count keeps its value in reset must leave det_valid unknown.
+# A copy of the RTL in which flush_count keeps its value in reset must leave det_valid unknown, in the RTL and
+# in its synthesized netlist.
 RESET_FAULT_DIR = $(BUILD)/reset_fault
 
 reset-sim-fault:
@@ -211,11 +216,19 @@ reset-sim-fault:
 	sed 's|^rtl/ddnp_det_output.sv|$(RESET_FAULT_DIR)/ddnp_det_output.sv|' $(RTL_LIST) > $(RESET_FAULT_DIR)/files.f
 	grep -q "^$(RESET_FAULT_DIR)/ddnp_det_output.sv" $(RESET_FAULT_DIR)/files.f
 	@if $(MAKE) --no-print-directory reset-sim-rtl RESET_RTL_LIST=$(RESET_FAULT_DIR)/files.f \
-	    RESET_DIR=$(RESET_FAULT_DIR) > $(RESET_FAULT_DIR)/make.log 2>&1; then \
+	    RESET_DIR=$(RESET_FAULT_DIR) > $(RESET_FAULT_DIR)/rtl.log 2>&1; then \
 	    echo "reset-sim-rtl passes the RTL without the reset of flush_count"; exit 1; \
 	fi
+	@if $(MAKE) --no-print-directory reset-sim-netlist BUILD=$(RESET_FAULT_DIR)/build \
+	    RTL_LIST=$(RESET_FAULT_DIR)/files.f > $(RESET_FAULT_DIR)/netlist.log 2>&1; then \
+	    echo "reset-sim-netlist passes the netlist without the reset of flush_count"; exit 1; \
+	fi
 	grep "det_valid is unknown" $(RESET_FAULT_DIR)/rtl/sim.log
+	grep "det_valid is unknown" $(RESET_FAULT_DIR)/build/reset_sim/netlist/sim.log
 	@echo "reset-sim detects the missing reset"
+
+# the scan and reset simulations with the faults that they must find
+test-dft: scan-sim scan-sim-fault reset-sim reset-sim-fault
 
 # the same check on a routed design, seen failing on an overfull core and on too much SLVT
 ROUTED_DEF ?= $(BUILD)/final.def
