@@ -21,6 +21,7 @@ module ddnp_tb;
   localparam logic [7:0] BUS_MARK = 8'h03;
   localparam logic [7:0] BUS_WAIT_MARK = 8'h04;
   localparam logic [7:0] BUS_PROBE = 8'h05;
+  localparam logic [7:0] BUS_FIRST_WORDS = 8'h06;
 
   localparam logic [7:0] CTL_APB_WRITE = 8'h01;
   localparam logic [7:0] CTL_APB_READ = 8'h02;
@@ -320,7 +321,7 @@ module ddnp_tb;
     int           detected;
     int           word;
     int           gap_left;
-    int           idle_left;
+    int           cycles_left;
     bit           busy;
     bit           advance;
 
@@ -329,7 +330,7 @@ module ddnp_tb;
     wait (loaded);
     bus_index = 1;
     busy = 1'b0;
-    idle_left = 0;
+    cycles_left = 0;
     gap_left = 0;
     word = 0;
     forever begin
@@ -362,9 +363,10 @@ module ddnp_tb;
               $display("bus: codeword %0d words %0d to %0d on slot %0d from cycle %0d%s", index, word, stop - 1,
                        slot, cycle, detected >= 0 ? $sformatf(", detected as %0d", detected) : "");
           end
-          BUS_IDLE: begin
-            idle_left = int'(command[95:64]);
-            busy = idle_left > 0;
+          BUS_IDLE, BUS_FIRST_WORDS: begin
+            slot = command[113:112];
+            cycles_left = int'(command[95:64]);
+            busy = cycles_left > 0;
             if (!busy) begin
               bus_index++;
               advance = 1'b1;
@@ -393,10 +395,11 @@ module ddnp_tb;
         drive_bus({1'b0, 1'b0, 2'd0, 32'h5ca1_ab1e});
       else if (!busy)
         drive_bus(idle_word(noise));
-      else if (op == BUS_IDLE) begin
-        drive_bus(idle_word(noise));
-        idle_left--;
-        if (idle_left == 0) begin
+      else if (op == BUS_IDLE || op == BUS_FIRST_WORDS) begin
+        // a lone first word is a codeword cut after its first word
+        drive_bus(op == BUS_IDLE ? idle_word(noise) : {1'b1, 1'b1, slot, noise});
+        cycles_left--;
+        if (cycles_left == 0) begin
           busy = 1'b0;
           bus_index++;
         end
@@ -544,6 +547,15 @@ module ddnp_tb;
   end
 
   // apb driver
+  // Between transfers the bus parks on a write to a data register with new data every cycle. Only psel
+  // may start an access, so a register that takes these words fails the next memory command.
+  always @(negedge pclk)
+    if (!apb_psel) begin
+      apb_pwrite = 1'b1;
+      apb_paddr = REG_DATA0 + 12'(4 * noise[3:2]);
+      apb_pwdata = noise;
+    end
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               input int wait_limit, input bit must_wait, output logic [31:0] read_data,
                               output logic error);

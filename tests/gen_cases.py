@@ -10,11 +10,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.channel import Channel, initial_pa  # noqa: E402
-from model.ddnp_model import (ST_SHAPE, DdnpModel, detect_trace, encode_pa0, encode_pa1,  # noqa: E402
+from model.ddnp_model import (ST_SHAPE, DdnpModel, decode_st, detect_trace, encode_pa0, encode_pa1,  # noqa: E402
                               encode_st, encode_st1, modulo_diff, params_from_pa, rsh)
 
 CODEWORD_BITS = 4096
 CODEWORD_WORDS = 1024
+READ_DELAY = 3
 NO_CODEWORD = 0xFFFF
 
 # bus commands
@@ -24,6 +25,7 @@ BUS_IDLE = 0x02
 BUS_MARK = 0x03
 BUS_WAIT_MARK = 0x04
 BUS_PROBE = 0x05
+BUS_FIRST_WORDS = 0x06
 HEADER = 0xFE
 
 # control commands
@@ -142,6 +144,10 @@ class Case:
 
     def bus_wait(self, mark):
         self.bus_command(BUS_WAIT_MARK, mark=mark)
+
+    def first_words(self, slot, count):
+        self.bus_command(BUS_FIRST_WORDS, slot, start=count >> 16, stop=count & 0xFFFF)
+        self.bus_cycles += count
 
     def probe(self):
         self.bus_command(BUS_PROBE)
@@ -640,7 +646,7 @@ def same_copy(taps):
     case = Case("same_copy", taps)
     slot, context = 1, 14
     channel = Channel(seed=72)
-    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(5)]
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(6)]
 
     case.power_up()
     case.program_context(context, training_words(73, taps))
@@ -648,24 +654,59 @@ def same_copy(taps):
     go = case.mark()
     case.set_mark(go)
 
-    detected = [case.detect(cw[i], context, 1, 1) for i in range(4)]
+    detected = [case.detect(cw[i], context, 1, 1) for i in range(5)]
 
-    # two in a row, then three in a row once both buffers are free again
+    # Lone first words fill the time in which both buffers hold a codeword, and
+    # each one is a codeword dropped. Bus cycles are counted from the last word
+    # of the codeword being detected, whose last read is then in cycle
+    # last_read, and every run of first words ends a margin before that read.
+    last_read = READ_DELAY + CODEWORD_BITS - 1
+    lead, margin = 4, 12
+    drops = 0
+
+    # two in a row
     case.bus_wait(go)
     case.idle(8)
     case.send(cw[0], slot, detected[0], TIMED)
     case.send(cw[1], slot, detected[1], CHAINED)
-    for s in (0, 2, 3, 0, 2, 3, 0):
+    at = CODEWORD_WORDS + lead
+    case.idle(lead)
+    count = last_read - margin - at
+    case.first_words(slot, count)
+    drops += count
+    at += count
+    for s in (0, 2, 3, 0):
         case.other(s)
-    case.idle(16)
+        at += CODEWORD_WORDS
+    case.idle(8 * CODEWORD_WORDS + 16 - at)
+
+    # three in a row once both buffers are free again, the third captured as soon as a buffer is
     case.send(cw[2], slot, detected[2], TIMED)
     case.send(cw[3], slot, detected[3], CHAINED)
-    case.send(cw[4], slot)
+    at = CODEWORD_WORDS + lead
+    case.idle(lead)
+    count = last_read - margin - at
+    case.first_words(slot, count)
+    drops += count
+    at += count + 2 * margin
+    case.idle(2 * margin)
+    case.send(cw[4], slot, detected[4], CHAINED)
+    at += CODEWORD_WORDS + lead
+    case.idle(lead)
+
+    # cw5 comes a margin before the last read of cw3 and is dropped whole
+    count = last_read + CODEWORD_BITS - margin - at - 1
+    case.first_words(slot, count)
+    case.send(cw[5], slot)
+    drops += count + 1
     case.other(2)
     case.idle(64)
 
+    # the count reaches the top three bits of the counter
+    assert drops >= 1 << 13, drops
+
     case.settle()
-    case.counters(4, drops=1)
+    case.counters(5, drops=drops)
     case.check_context(context)
     return [case]
 
@@ -731,7 +772,7 @@ def saturate(taps):
 def extremes(taps):
     case = Case("extremes", taps)
     slot = 1
-    strong, mixed = 0, 31
+    strong, mixed, quiet = 0, 31, 11
     rng = random.Random(92)
 
     # One wide tap, sixteen branch means 32 apart and no log-variance term put
@@ -757,17 +798,43 @@ def extremes(taps):
     uniform = [rng.randrange(-128, 128) for _ in range(CODEWORD_BITS)]
     extreme = [rng.choice((-128, 127)) for _ in range(CODEWORD_BITS)]
     extreme2 = [rng.choice((-128, -127, 126, 127)) for _ in range(CODEWORD_BITS)]
-    cw = [case.add_codeword(s) for s in (designed, uniform, extreme, extreme2)]
-    contexts = [strong, mixed, strong, mixed]
+    silent = [0] * CODEWORD_BITS
+    cw = [case.add_codeword(s) for s in (designed, uniform, extreme, extreme2, silent)]
+    contexts = [strong, mixed, strong, mixed, quiet]
+
+    # A silent codeword adds nothing to the sums, so the quiet context folds to
+    # its old words less a sixteenth and keeps exponent 0. The fold sizes a word
+    # from the longest field of each group of (F + 3) // 4 in turn. In the word
+    # of pattern p only the fields in place p mod (F + 3) // 4 of their group
+    # have 10 bits, so every place leads its groups in some word.
+    f0, m0, f1, m1 = ST_SHAPE[taps]
+    small = random.Random(94)
+
+    def small_fields(count, pattern):
+        lanes = (count + 3) // 4
+        return [small.choice((-1, 1)) * (small.randrange(650, 1001) if f % lanes == pattern % lanes
+                                         else small.randrange(100, 501)) for f in range(count)]
+
+    quiet_words = [(encode_st(small_fields(f0, p), 0, m0),
+                    encode_st1([small.randrange(100, 400) for _ in range(2)], small_fields(f1, p), 0, m1))
+                   for p in range(8)]
 
     case.power_up()
     case.program_context(strong, strong_words)
     case.program_context(mixed, mixed_words)
+    case.program_context(quiet, mixed_words, clear_st=False)
+    for p, words in enumerate(quiet_words):
+        for target, word in zip((ST0, ST1), words):
+            case.mem_write(target, 8 * quiet + p, word)
+            case.model.write_mem(target, 8 * quiet + p, word)
     case.configure(ctrl(1, 1, 0, slot, strong))
     go = case.mark()
     case.set_mark(go)
 
-    detected = [case.detect(cw[i], contexts[i], 1, 0) for i in range(4)]
+    detected = [case.detect(cw[i], contexts[i], 1, 0) for i in range(len(cw))]
+    for p in range(8):
+        mantissas, exponent = decode_st(case.model.read_mem(ST0, 8 * quiet + p), f0, m0)
+        assert exponent == 0 and max(abs(v) for v in mantissas) in range(512, 1024), (p, exponent, mantissas)
     strong_params = params_from_pa([w[0] for w in strong_words], [w[1] for w in strong_words], taps)
     spread = max_candidate_spread(case.samples[cw[0]], strong_params)
     assert spread == 2044, "designed codeword reaches a candidate spread of only %d" % spread
@@ -777,16 +844,17 @@ def extremes(taps):
     marks = round_robin(case, slot, zip(cw, detected), marked=True)
     case.idle(64)
 
-    for i in range(3):
+    for i in range(len(cw) - 1):
         case.wait_mark(marks[i])
         case.wait_cycles(100)
         case.write(CTRL, ctrl(1, 1, 0, slot, contexts[i + 1]))
         case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 600)
 
     case.settle()
-    case.counters(4)
+    case.counters(len(cw))
     case.check_context(strong)
     case.check_context(mixed)
+    case.check_context(quiet)
     return [case]
 
 
@@ -931,8 +999,14 @@ def xcheck(taps):
     case.write(STATUS, 0xFFFF_FFFF)
     case.read(STATUS, CFG_SYNC)
 
-    # memory commands, with every staging word set before each read that clears some
+    # staging words hold while the idle bus parks on writes to them
     staged = 0xDEAD_BEEF_0BAD_F00D_1234_5678_9ABC_DEF0
+    case.stage(staged)
+    case.wait_pclk(16)
+    for i, address in enumerate(DATA):
+        case.read(address, (staged >> (32 * i)) & 0xFFFF_FFFF)
+
+    # memory commands, with every staging word set before each read that clears some
     case.stage(staged)
     case.status(7, 0)
     case.stage(staged)
