@@ -1,0 +1,109 @@
+============
+Verification
+============
+
+The block is verified against a bit-exact reference model (``model/``), which
+implements the specification without cycle timing. ``tests/gen_cases.py`` turns
+each scenario into bus, APB and reset commands and the model's expected
+outputs, and the self-checking testbench (``tb/ddnp_tb.sv``) drives the design
+with them. The testbench compares every detected bit and LLR in order, the
+pass-through bus in every cycle, every APB read and its wait states and
+errors, the counters and the final contents of the statistics and parameter
+stores. Where the interface fixes the timing, it also checks the cycle of the
+first bit of each codeword.
+
+Testbench runs
+==============
+
+=================  ==========================================================================
+Run                Scenario
+=================  ==========================================================================
+``workload``       Four-slot round-robin bus, six back-to-back codewords for this copy with
+                   adaptation and refresh on; prints the throughput, latency and
+                   pass-through figures and checks the refresh cycle count
+``reset_core``     ``rst_n`` alone near the end of a codeword, ``CTRL`` written during the
+                   reset, a first word and a ``MEM_CMD`` in the first cycle after release
+``reset_apb``      ``presetn`` alone for 20 ``pclk`` cycles with no write, a transfer in the
+                   first cycle after release, return to the reset configuration
+``config``         ``CFG_SYNC``, ``CTRL`` written during a capture and twice before it is
+                   applied, slot and context changes
+``framing``        Framing errors, truncation and drops, with their counters
+``contexts``       Back-to-back codewords of different contexts with adaptation and refresh
+``contexts_gaps``  The same traffic with gaps, and the same expected outputs
+``same_copy``      Two and three codewords in a row for one copy, and over 8,192 drops
+``saturate``       Constant extreme samples folded into one context, and out-of-range
+                   statistics
+``extremes``       A codeword that reaches the full candidate spread of 2,044, and a silent
+                   codeword into a context with ten-bit statistics fields
+``st_race``        APB writes and reads of ST timed against folds of the same context; either
+                   outcome that the interface allows is accepted
+``xcheck``         Register map, ``MEM_CMD`` errors, a core reset during a ``MEM_CMD``, the
+                   staging registers after writes on an idle bus, and no unknown output
+=================  ==========================================================================
+
+All twelve runs take about 4 s in Verilator. The sign-off command runs them on
+the RTL and draws mutants. The draw of commit fd8b0d5 catches 26 of 30 mutants
+over all modules and 17 of 20 in control logic.
+
+Own checks
+==========
+
+=====================  ================================================================
+Target                 Check
+=====================  ================================================================
+``make test-model``    55 unit tests of the model with hand-computed cases
+``make test-cases``    the committed cases equal the generator's output
+``make scan-sim``      flush, marker and pattern through all eight scan chains
+``make reset-sim``     both resets from an all-X start, RTL and synthesized netlist,
+                       with no unknown output after release
+=====================  ================================================================
+
+Each of these has been seen to fail on a bad input. ``make scan-sim-fault``
+and ``make reset-sim-fault`` repeat those failures.
+
+Mutants that no port shows
+==========================
+
+Six mutants of the draw survive. Each was judged from the RTL and the
+specified timing, and a scratch monitor over the twelve runs supported the
+judgement where it rests on timing.
+
+``ddnp_refresh.sv``, READ holds as CHECK
+   The refresh engine waits in READ only while a fold holds ST, and a refresh
+   never meets a fold: it starts at most about 80 cycles after the next
+   codeword starts detection and lasts at most 3,408 cycles, while that
+   codeword's fold follows its 4,096 reads.
+
+``ddnp_shadow.sv``, ``release_bank_q`` inverted
+   The register then toggles in every cycle after its load, and is read only
+   five cycles later, when it holds the right bank again. The mutant is
+   sequentially equivalent.
+
+``ddnp_handshake_sink.sv``, ``pending`` ignores the acknowledge
+   The configuration word is then applied again while the acknowledge is high.
+   The APB side cannot change the word until the acknowledge has fallen, so the
+   same value is applied.
+
+``ddnp_capture.sv``, both buffers free always takes SB0
+   Both buffers are free only after every earlier codeword has issued its last
+   read, so the choice can delay a shadow load by at most 7 cycles against a
+   capture of at least 1,024 cycles.
+
+``ddnp_sample_read.sv``, bank records loaded in every cycle
+   A buffer's record cannot change while the buffer is full, so the record read
+   at a codeword's first output bit is the same.
+
+``ddnp_refresh.sv``, queued context loaded in every cycle
+   The queued context differs only if another fold starts before the queued
+   refresh starts, and the next fold comes more than 4,000 cycles later.
+
+Not covered
+===========
+
+* The fold bit of the ``ACTIVITY`` status word. A fold is too short to be
+  caught through ``MEM_CMD``.
+* The wrap of the 16-bit counters.
+* APB writes to PA racing a refresh or a shadow load. Either allowed outcome
+  changes the detected output, so the testbench cannot accept both, and no run
+  makes that race.
+* All simulations are zero-delay. Gate-level timing is left to static timing.
