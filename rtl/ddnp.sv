@@ -148,8 +148,8 @@ module ddnp
   logic              win_valid;
   logic              win_first;
   logic              win_last;
-  logic              win_bank;
-  logic [TAPS*8-1:0] win_x;
+  logic [WINDOW_COPIES-1:0]             win_bank;
+  logic [WINDOW_COPIES-1:0][TAPS*8-1:0] win_x;
 
   ddnp_sram_256x128 u_sb0 (
     .clk(clk),
@@ -240,8 +240,12 @@ module ddnp
     .shadow_lv(shadow_lv)
   );
 
-  // detection
+  // detection; the ports have their own registers and the core reads a copy
   logic det_bank;
+  logic post_valid;
+  logic post_first;
+  logic post_last;
+  logic post_bit;
 
   ddnp_detect u_detect (
     .clk(clk),
@@ -260,7 +264,11 @@ module ddnp
     .det_last(det_last),
     .det_bit(det_bit),
     .det_llr(det_llr),
-    .det_bank(det_bank)
+    .det_bank(det_bank),
+    .post_valid(post_valid),
+    .post_first(post_first),
+    .post_last(post_last),
+    .post_bit(post_bit)
   );
 
   // apb registers and core control
@@ -345,8 +353,8 @@ module ddnp
     .event_drop(event_drop),
     .event_trunc(event_trunc),
     .event_frame(event_frame),
-    .det_valid(det_valid),
-    .det_last(det_last),
+    .det_valid(post_valid),
+    .det_last(post_last),
     .activity_capture(activity_capture),
     .activity_detect(activity_detect),
     .activity_fold(activity_fold),
@@ -374,6 +382,8 @@ module ddnp
   logic                           fold_reading;
   logic [2:0]                     acc_read_pattern;
   logic                           acc_clear;
+  logic                           fold_reading_next;
+  logic [2:0]                     acc_read_pattern_next;
   logic [ST0_F*PRODUCT_SUM_W-1:0] acc_st0;
   logic [ACC_ST1_W-1:0]           acc_st1;
   logic                           fold_start;
@@ -396,11 +406,11 @@ module ddnp
     .scan_en(scan_en),
     .win_valid(win_valid),
     .win_first(win_first),
-    .win_x(win_x[SAMPLE_W-1:0]),
-    .det_valid(det_valid),
-    .det_first(det_first),
-    .det_last(det_last),
-    .det_bit(det_bit),
+    .win_x(win_x[0][SAMPLE_W-1:0]),
+    .det_valid(post_valid),
+    .det_first(post_first),
+    .det_last(post_last),
+    .det_bit(post_bit),
     .det_bank(det_bank),
     .bank_context(bank_context),
     .bank_adapt(bank_adapt),
@@ -408,6 +418,8 @@ module ddnp
     .fold_reading(fold_reading),
     .acc_read_pattern(acc_read_pattern),
     .acc_clear(acc_clear),
+    .fold_reading_next(fold_reading_next),
+    .acc_read_pattern_next(acc_read_pattern_next),
     .acc_st0(acc_st0),
     .acc_st1(acc_st1),
     .fold_start(fold_start),
@@ -425,6 +437,8 @@ module ddnp
     .fold_reading(fold_reading),
     .acc_read_pattern(acc_read_pattern),
     .acc_clear(acc_clear),
+    .fold_reading_next(fold_reading_next),
+    .acc_read_pattern_next(acc_read_pattern_next),
     .acc_st0(acc_st0),
     .acc_st1(acc_st1),
     .fold_st_hold(fold_st_hold),

@@ -21,6 +21,8 @@ module ddnp_adapt
   input  logic                              fold_reading,
   input  logic [2:0]                        acc_read_pattern,
   input  logic                              acc_clear,
+  input  logic                              fold_reading_next,
+  input  logic [2:0]                        acc_read_pattern_next,
   output logic [ST0_F*PRODUCT_SUM_W-1:0]    acc_st0,
   output logic [ACC_ST1_W-1:0]               acc_st1,
 
@@ -79,6 +81,7 @@ module ddnp_adapt
   logic                           step_branch;
   logic signed [SAMPLE_W-1:0]     step_sample [TAPS];
   logic signed [2*SAMPLE_W-1:0]   step_product [PAIRS];
+  logic signed [2*SAMPLE_W-1:0]   lag_product [TAPS][TAPS];
 
   always_ff @(posedge clk)
     if (core_rst)
@@ -91,10 +94,22 @@ module ddnp_adapt
     step_branch <= history[2];
     for (int i = 0; i < TAPS; i++)
       step_sample[i] <= sample_delay[DELAY-1+i];
+  end
+
+  // The delay line moves every cycle, so x[k-i]*x[k-j] is the product of the
+  // newest sample with the one j-i behind it, formed i cycles earlier. Only
+  // those TAPS products are formed, and the rest are delayed copies.
+  always_ff @(posedge clk)
+    for (int d = 0; d < TAPS; d++) begin
+      lag_product[d][0] <= sample_delay[DELAY-1] * sample_delay[DELAY-1+d];
+      for (int age = 1; age < TAPS - d; age++)
+        lag_product[d][age] <= lag_product[d][age-1];
+    end
+
+  always_comb
     for (int i = 0; i < TAPS; i++)
       for (int j = i; j < TAPS; j++)
-        step_product[pair_index(i, j)] <= sample_delay[DELAY-1+i] * sample_delay[DELAY-1+j];
-  end
+        step_product[pair_index(i, j)] = lag_product[j-i][i];
 
   // end of codeword
   logic last_accumulated;
@@ -116,41 +131,63 @@ module ddnp_adapt
       fold_refresh <= codeword_refresh;
     end
 
-  // pattern accumulators: products, sample sums of both branches together and
-  // of branch 1, and the matching counts
+  // pattern accumulators: products, and the sample sums and counts of each
+  // branch, so that a read needs no subtraction
   logic signed [PRODUCT_SUM_W-1:0] product_sum [8][PAIRS];
-  logic signed [SAMPLE_SUM_W-1:0]  sample_total [8][TAPS];
+  logic signed [SAMPLE_SUM_W-1:0]  sample_zero [8][TAPS];
   logic signed [SAMPLE_SUM_W-1:0]  sample_one [8][TAPS];
-  logic [COUNT_W-1:0]              count_total [8];
+  logic [COUNT_W-1:0]              count_zero [8];
   logic [COUNT_W-1:0]              count_one [8];
 
   // one read port, shared by the accumulate loop and the fold
-  logic [2:0]                      select;
   logic signed [PRODUCT_SUM_W-1:0] read_product [PAIRS];
-  logic signed [SAMPLE_SUM_W-1:0]  read_total [TAPS];
+  logic signed [SAMPLE_SUM_W-1:0]  read_zero [TAPS];
   logic signed [SAMPLE_SUM_W-1:0]  read_one [TAPS];
-  logic [COUNT_W-1:0]              read_count_total;
+  logic [COUNT_W-1:0]              read_count_zero;
   logic [COUNT_W-1:0]              read_count_one;
 
-  assign select = fold_reading ? acc_read_pattern : step_pattern;
+  // The read select is registered one-hot from the fold's next step and the
+  // next pattern. Each product field, each pair of window sums and the counts
+  // get their own copy, which keeps every select net local to its field.
+  localparam int SELECT_COPIES = PAIRS + TAPS + 1;
+  localparam int COUNT_COPY = PAIRS + TAPS;
+
+  logic [2:0] select_next;
+  logic [7:0] select [SELECT_COPIES];
+
+  assign select_next = fold_reading_next ? acc_read_pattern_next : {history[1:0], det_bit};
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < SELECT_COPIES; c++)
+      select[c] <= 8'b1 << select_next;
 
   always_comb begin
     for (int f = 0; f < PAIRS; f++)
-      read_product[f] = product_sum[select][f];
+      read_product[f] = '0;
     for (int i = 0; i < TAPS; i++) begin
-      read_total[i] = sample_total[select][i];
-      read_one[i] = sample_one[select][i];
+      read_zero[i] = '0;
+      read_one[i] = '0;
     end
-    read_count_total = count_total[select];
-    read_count_one = count_one[select];
+    read_count_zero = '0;
+    read_count_one = '0;
+    for (int q = 0; q < 8; q++) begin
+      for (int f = 0; f < PAIRS; f++)
+        read_product[f] |= product_sum[q][f] & {PRODUCT_SUM_W{select[f][q]}};
+      for (int i = 0; i < TAPS; i++) begin
+        read_zero[i] |= sample_zero[q][i] & {SAMPLE_SUM_W{select[PAIRS+i][q]}};
+        read_one[i] |= sample_one[q][i] & {SAMPLE_SUM_W{select[PAIRS+i][q]}};
+      end
+      read_count_zero |= count_zero[q] & {COUNT_W{select[COUNT_COPY][q]}};
+      read_count_one |= count_one[q] & {COUNT_W{select[COUNT_COPY][q]}};
+    end
   end
 
   // a clear or the core reset loads zeros through the same bus
   logic                            load_zero;
   logic signed [PRODUCT_SUM_W-1:0] next_product [PAIRS];
-  logic signed [SAMPLE_SUM_W-1:0]  next_total [TAPS];
+  logic signed [SAMPLE_SUM_W-1:0]  next_zero [TAPS];
   logic signed [SAMPLE_SUM_W-1:0]  next_one [TAPS];
-  logic [COUNT_W-1:0]              next_count_total;
+  logic [COUNT_W-1:0]              next_count_zero;
   logic [COUNT_W-1:0]              next_count_one;
 
   assign load_zero = acc_clear | core_rst;
@@ -159,10 +196,10 @@ module ddnp_adapt
     for (int f = 0; f < PAIRS; f++)
       next_product[f] = load_zero ? '0 : read_product[f] + PRODUCT_SUM_W'(step_product[f]);
     for (int i = 0; i < TAPS; i++) begin
-      next_total[i] = load_zero ? '0 : read_total[i] + SAMPLE_SUM_W'(step_sample[i]);
+      next_zero[i] = load_zero ? '0 : step_branch ? read_zero[i] : read_zero[i] + SAMPLE_SUM_W'(step_sample[i]);
       next_one[i] = load_zero ? '0 : step_branch ? read_one[i] + SAMPLE_SUM_W'(step_sample[i]) : read_one[i];
     end
-    next_count_total = load_zero ? '0 : read_count_total + 1'b1;
+    next_count_zero = load_zero ? '0 : read_count_zero + COUNT_W'(!step_branch);
     next_count_one = load_zero ? '0 : read_count_one + COUNT_W'(step_branch);
   end
 
@@ -180,36 +217,44 @@ module ddnp_adapt
     );
 
     logic signed [PRODUCT_SUM_W-1:0] product_q [PAIRS];
-    logic signed [SAMPLE_SUM_W-1:0]  total_q [TAPS];
+    logic signed [SAMPLE_SUM_W-1:0]  zero_q [TAPS];
     logic signed [SAMPLE_SUM_W-1:0]  one_q [TAPS];
-    logic [COUNT_W-1:0]              count_total_q;
+    logic [COUNT_W-1:0]              count_zero_q;
     logic [COUNT_W-1:0]              count_one_q;
 
     always_ff @(posedge gated_clk) begin
       product_q <= next_product;
-      total_q <= next_total;
+      zero_q <= next_zero;
       one_q <= next_one;
-      count_total_q <= next_count_total;
+      count_zero_q <= next_count_zero;
       count_one_q <= next_count_one;
     end
 
     assign product_sum[q] = product_q;
-    assign sample_total[q] = total_q;
+    assign sample_zero[q] = zero_q;
     assign sample_one[q] = one_q;
-    assign count_total[q] = count_total_q;
+    assign count_zero[q] = count_zero_q;
     assign count_one[q] = count_one_q;
   end
 
-  // fields in statistics word order; branch 0 is the total less branch 1
+  // fields in statistics word order
   always_comb begin
     for (int f = 0; f < PAIRS; f++)
       acc_st0[f*PRODUCT_SUM_W +: PRODUCT_SUM_W] = read_product[f];
     for (int i = 0; i < TAPS; i++) begin
-      acc_st1[i*SAMPLE_SUM_W +: SAMPLE_SUM_W] = read_total[i] - read_one[i];
+      acc_st1[i*SAMPLE_SUM_W +: SAMPLE_SUM_W] = read_zero[i];
       acc_st1[(TAPS+1+i)*SAMPLE_SUM_W +: SAMPLE_SUM_W] = read_one[i];
     end
-    acc_st1[TAPS*SAMPLE_SUM_W +: SAMPLE_SUM_W] = SAMPLE_SUM_W'(read_count_total - read_count_one);
+    acc_st1[TAPS*SAMPLE_SUM_W +: SAMPLE_SUM_W] = SAMPLE_SUM_W'(read_count_zero);
     acc_st1[(2*TAPS+1)*SAMPLE_SUM_W +: SAMPLE_SUM_W] = SAMPLE_SUM_W'(read_count_one);
+  end
+
+  // a delayed product is the product of the window
+  for (genvar i = 0; i < TAPS; i++) begin : g_product_check
+    for (genvar j = i; j < TAPS; j++) begin : g_pair
+      assert property (@(posedge clk) disable iff (core_rst)
+        step_accumulate |-> step_product[pair_index(i, j)] == step_sample[i] * step_sample[j]);
+    end
   end
 
   // timing facts; the fold clears the last pattern 35 cycles after the last
@@ -218,6 +263,9 @@ module ddnp_adapt
     if (!core_rst) begin
       assert (!(det_valid && det_first) || $past(win_valid && win_first, DELAY));
       assert (!(step_accumulate && fold_reading));
+      for (int c = 0; c < SELECT_COPIES; c++)
+        assert (!(step_accumulate || fold_reading)
+                || select[c] == 8'b1 << (fold_reading ? acc_read_pattern : step_pattern));
       assert (!(acc_clear && acc_read_pattern == 3'd7) || $past(last_accumulated, 35));
     end
 

@@ -15,7 +15,11 @@ module ddnp_det_output
   output logic                                    det_last,
   output logic                                    det_bit,
   output logic [LLR_W-1:0]                        det_llr,
-  output logic                                    det_bank
+  output logic                                    det_bank,
+  output logic                                    post_valid,
+  output logic                                    post_first,
+  output logic                                    post_last,
+  output logic                                    post_bit
 );
 
   localparam int OLDEST = SOVA_AGES - 1;
@@ -118,7 +122,26 @@ module ddnp_det_output
     det_bank <= from_survivor ? exchanged_bank : flush_bank;
   end
 
+  // The adaptation and the counters read a copy of the flags, so that the
+  // port registers drive the ports alone.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      post_valid <= 1'b0;
+      post_first <= 1'b0;
+      post_last <= 1'b0;
+      post_bit <= 1'b0;
+    end else begin
+      post_valid <= out_valid;
+      post_first <= from_survivor && step_count == STEP_W'(OLDEST);
+      post_last <= flush_count == STEP_W'(1);
+      post_bit <= out_valid && out_bit;
+    end
+  end
+
   // a flush never meets the first outputs of the next codeword
   assert property (@(posedge clk) disable iff (core_rst) !(from_survivor && flush_count != 0));
+
+  assert property (@(posedge clk) disable iff (core_rst)
+    {post_valid, post_first, post_last, post_bit} == {det_valid, det_first, det_last, det_bit});
 
 endmodule

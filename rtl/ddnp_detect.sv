@@ -7,8 +7,8 @@ module ddnp_detect
   input  logic                      win_valid,
   input  logic                      win_first,
   input  logic                      win_last,
-  input  logic                      win_bank,
-  input  logic [TAPS*8-1:0]         win_x,
+  input  logic [WINDOW_COPIES-1:0]  win_bank,
+  input  logic [WINDOW_COPIES-1:0][TAPS*8-1:0] win_x,
   input  logic [2*COEF_BITS-1:0]    shadow_coef,
   input  logic [2*MEAN_BITS-1:0]    shadow_mean,
   input  logic [2*LV_BITS-1:0]      shadow_lv,
@@ -17,17 +17,22 @@ module ddnp_detect
   output logic                      det_last,
   output logic                      det_bit,
   output logic [LLR_W-1:0]          det_llr,
-  output logic                      det_bank
+  output logic                      det_bank,
+  output logic                      post_valid,
+  output logic                      post_first,
+  output logic                      post_last,
+  output logic                      post_bit
 );
 
   localparam int PATTERN_COEF_W = TAPS * COEF_W;
   localparam int WINDOW_TO_OUTPUT = SOVA_AGES + 7;
   localparam int COMPARE_LIMIT = 4 * ((1 << BM_W) - 1);
+  localparam int PATTERNS_PER_COPY = 8 / WINDOW_COPIES;
 
   logic [7:2] stage_valid;
   logic [7:2] stage_first;
   logic [7:2] stage_last;
-  logic [7:2] stage_bank;
+  logic [7:2][WINDOW_COPIES-1:0] stage_bank;
 
   logic signed [7:0][W_W-1:0] filtered;
   logic [15:0][BM_W-1:0] metric;
@@ -38,7 +43,8 @@ module ddnp_detect
   logic [7:0][SOVA_AGES-1:3][REL_W-1:0] survivor_reliability;
   logic [2:0] best_state;
 
-  // sample flags, one stage per cycle from the products to the acs
+  // sample flags, one stage per cycle from the products to the acs; the bank
+  // keeps the copies of the window register
   always_ff @(posedge clk) begin
     if (core_rst) begin
       stage_valid <= '0;
@@ -54,8 +60,8 @@ module ddnp_detect
   for (genvar p = 0; p < 8; p++) begin : g_pattern
     ddnp_filter u_filter (
       .clk(clk),
-      .bank(win_bank),
-      .window(win_x),
+      .bank(win_bank[p/PATTERNS_PER_COPY]),
+      .window(win_x[p/PATTERNS_PER_COPY]),
       .coef({shadow_coef[COEF_BITS + p*PATTERN_COEF_W +: PATTERN_COEF_W],
              shadow_coef[p*PATTERN_COEF_W +: PATTERN_COEF_W]}),
       .filtered(filtered[p])
@@ -69,8 +75,8 @@ module ddnp_detect
 
     ddnp_branch_metric u_branch_metric (
       .clk(clk),
-      .difference_bank(stage_bank[4]),
-      .metric_bank(stage_bank[5]),
+      .difference_bank(stage_bank[4][PATTERN/PATTERNS_PER_COPY]),
+      .metric_bank(stage_bank[5][PATTERN/PATTERNS_PER_COPY]),
       .filtered(filtered[PATTERN]),
       .mean({shadow_mean[MEAN_BITS + MEAN_INDEX*MEAN_W +: MEAN_W],
              shadow_mean[MEAN_INDEX*MEAN_W +: MEAN_W]}),
@@ -115,7 +121,7 @@ module ddnp_detect
     .step_valid(stage_valid[7]),
     .step_first(stage_first[7]),
     .step_last(stage_last[7]),
-    .step_bank(stage_bank[7]),
+    .step_bank(stage_bank[7][0]),
     .survivor_bit(survivor_bit),
     .survivor_reliability(survivor_reliability),
     .best_state(best_state),
@@ -124,7 +130,11 @@ module ddnp_detect
     .det_last(det_last),
     .det_bit(det_bit),
     .det_llr(det_llr),
-    .det_bank(det_bank)
+    .det_bank(det_bank),
+    .post_valid(post_valid),
+    .post_first(post_first),
+    .post_last(post_last),
+    .post_bit(post_bit)
   );
 
   function automatic logic compare_in_range(logic [7:0][PM_W-1:0] path, logic [15:0][BM_W-1:0] branch);
@@ -151,7 +161,7 @@ module ddnp_detect
     !det_valid || ($past(win_valid, WINDOW_TO_OUTPUT)
                    && det_first == $past(win_first, WINDOW_TO_OUTPUT)
                    && det_last == $past(win_last, WINDOW_TO_OUTPUT)
-                   && det_bank == $past(win_bank, WINDOW_TO_OUTPUT)));
+                   && det_bank == $past(win_bank[0], WINDOW_TO_OUTPUT)));
 
   // the bits of a codeword leave in consecutive cycles
   assert property (@(posedge clk) disable iff (core_rst)

@@ -10,7 +10,7 @@ module ddnp_fold_word #(
   input  logic [127:0]            read_data,
   input  logic                    analyze,
 
-  input  logic [1:0]              lane_group,
+  input  logic [1:0]              lane_group_next,
   input  logic [FIELDS*ACC_W-1:0] acc,
   input  logic                    first_length,
   input  logic                    keep_shift,
@@ -31,24 +31,32 @@ module ddnp_fold_word #(
   localparam logic signed [MANT_W+1:0] MANT_MIN = -(MANT_W+2)'(1 << (MANT_W - 1));
   localparam logic signed [MANT_W+1:0] MANT_UNDER = -(MANT_W+2)'((1 << (MANT_W - 1)) + 1);
 
-  // bits needed by a two's complement value besides its sign
-  function automatic logic [4:0] length(logic [Y_W-1:0] value);
-    logic [Y_W-1:0] magnitude;
+  // bits below the leading one of a magnitude, which a two's complement value
+  // needs besides its sign
+  function automatic logic [4:0] length(logic [Y_W-2:0] magnitude);
     length = '0;
-    magnitude = value ^ {Y_W{value[Y_W-1]}};
     for (int i = 0; i < Y_W - 1; i++)
       if (magnitude[i])
         length = 5'(i + 1);
   endfunction
 
-  // old word
+  // Old word, and the scale 2**max(E-4, 0) of its forgetting term. After the
+  // load the mantissas move down one lane group a cycle, so that each lane
+  // takes its field from the same place.
   logic [FIELDS*MANT_W-1:0] old_mantissa;
   logic [4:0]               old_exponent;
+  logic [2:0]               old_scale;
+
+  always_ff @(posedge clk)
+    if (load_old)
+      old_mantissa <= read_data[BASE +: FIELDS*MANT_W];
+    else
+      old_mantissa <= old_mantissa >> (LANES * MANT_W);
 
   always_ff @(posedge clk)
     if (load_old) begin
-      old_mantissa <= read_data[BASE +: FIELDS*MANT_W];
       old_exponent <= read_data[127:123];
+      old_scale <= read_data[127:123] > 5'd4 ? 3'd4 : read_data[125:123];
     end
 
   // Working scale of the word. A word whose largest old value needs 29 bits or
@@ -61,6 +69,7 @@ module ddnp_fold_word #(
   logic [6:0]        span;
   logic [4:0]        base;
   logic [4:0]        zoom_next;
+  logic [4:0]        left_next;
   logic [4:0]        zoom;
   logic [4:0]        left;
   logic [4:0]        zoom_stage2;
@@ -78,69 +87,91 @@ module ddnp_fold_word #(
     base = old_exponent > 5'd4 ? old_exponent - 5'd4 : '0;
   end
 
+  // left is base - zoom, formed beside zoom rather than after it
   always_comb
-    if (span < 7'd29)
+    if (span < 7'd29) begin
       zoom_next = '0;
-    else if (span - 7'(MANT_W + 1) < 7'(base))
+      left_next = base;
+    end else if (span - 7'(MANT_W + 1) < 7'(base)) begin
       zoom_next = 5'(span - 7'(MANT_W + 1));
-    else
+      left_next = 5'(7'(base) + 7'(MANT_W + 1) - span);
+    end else begin
       zoom_next = base;
+      left_next = '0;
+    end
 
   always_ff @(posedge clk)
     if (analyze) begin
       zoom <= zoom_next;
-      left <= base - zoom_next;
+      left <= left_next;
     end
 
-  // stage 1: field select and O - (O >>> 4) at scale 2**max(E-4, 0)
-  logic [2:0]              old_scale;
+  // stage 1: O - (O >>> 4), and the accumulator of the lane under a one-hot
+  // group select for each lane
+  logic [3:0]              lane_pick [LANES];
   logic signed [G_W-1:0]   forget [LANES];
   logic signed [ACC_W-1:0] addend [LANES];
 
-  assign old_scale = old_exponent > 5'd4 ? 3'd4 : old_exponent[2:0];
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++)
+      lane_pick[l] <= 4'b1 << lane_group_next;
 
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) begin
+      logic [ACC_W-1:0]      term;
       logic signed [G_W-1:0] scaled;
-      scaled = '0;
-      addend[l] <= '0;
+      term = '0;
       for (int g = 0; g < 4; g++)
-        if (lane_group == 2'(g) && g * LANES + l < FIELDS) begin
-          scaled = G_W'($signed(old_mantissa[(g*LANES+l)*MANT_W +: MANT_W])) <<< old_scale;
-          addend[l] <= acc[(g*LANES+l)*ACC_W +: ACC_W];
-        end
+        if (g * LANES + l < FIELDS)
+          term |= acc[(g*LANES+l)*ACC_W +: ACC_W] & {ACC_W{lane_pick[l][g]}};
+      scaled = G_W'($signed(old_mantissa[l*MANT_W +: MANT_W])) <<< old_scale;
+      addend[l] <= term;
       forget[l] <= scaled - (scaled >>> 4);
     end
 
-  // stage 2: sum at the working scale, and whether the zoom dropped a one
-  logic signed [Y_W-1:0] sum [LANES];
-  logic                  sum_sticky [LANES];
+  // stage 2: both terms aligned to the working scale, and whether the zoom
+  // dropped a one
+  logic signed [Y_W-1:0] forget_aligned [LANES];
+  logic signed [Y_W-1:0] addend_aligned [LANES];
+  logic                  aligned_sticky [LANES];
 
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) begin
-      sum[l] <= (Y_W'(forget[l]) <<< left) + (Y_W'(addend[l]) >>> zoom);
-      sum_sticky[l] <= |(addend[l] & ~({ACC_W{1'b1}} << zoom));
+      forget_aligned[l] <= Y_W'(forget[l]) <<< left;
+      addend_aligned[l] <= Y_W'(addend[l]) >>> zoom;
+      aligned_sticky[l] <= |(addend[l] & ~({ACC_W{1'b1}} << zoom));
     end
 
   always_ff @(posedge clk)
     if (keep_shift)
       zoom_stage2 <= zoom;
 
-  // stage 3: longest field, and the sums wait for the exponent
-  logic [4:0]            longest;
-  logic [4:0]            group_longest;
+  // stage 3: sum
+  logic signed [Y_W-1:0] sum [LANES];
+  logic                  sum_sticky [LANES];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
+      sum[l] <= forget_aligned[l] + addend_aligned[l];
+      sum_sticky[l] <= aligned_sticky[l];
+    end
+
+  // Stage 4: the magnitudes of a pattern's fields are gathered into one word,
+  // whose leading one gives the longest field at the exponent stage. The sums
+  // wait for the exponent.
+  logic [Y_W-2:0]        magnitude_bits;
+  logic [Y_W-2:0]        group_bits;
   logic signed [Y_W-1:0] delay [DEPTH][LANES];
   logic                  delay_sticky [DEPTH][LANES];
 
   always_comb begin
-    group_longest = '0;
+    group_bits = '0;
     for (int l = 0; l < LANES; l++)
-      if (length(sum[l]) > group_longest)
-        group_longest = length(sum[l]);
+      group_bits |= (Y_W-1)'(sum[l] ^ {Y_W{sum[l][Y_W-1]}});
   end
 
   always_ff @(posedge clk) begin
-    longest <= first_length || group_longest > longest ? group_longest : longest;
+    magnitude_bits <= first_length ? group_bits : magnitude_bits | group_bits;
     delay[0] <= sum;
     delay_sticky[0] <= sum_sticky;
     for (int d = 1; d < DEPTH; d++) begin
@@ -155,7 +186,7 @@ module ddnp_fold_word #(
   logic [4:0]        exponent;
   logic [4:0]        right;
 
-  assign exponent_raw = 8'(longest) + 8'(zoom_stage2) - 8'(MANT_W - 1);
+  assign exponent_raw = 8'(length(magnitude_bits)) + 8'(zoom_stage2) - 8'(MANT_W - 1);
   assign exponent_next = exponent_raw < 0 ? '0 : exponent_raw > 8'sd31 ? 5'd31 : 5'(exponent_raw);
 
   always_ff @(posedge clk)

@@ -17,6 +17,9 @@ package ddnp_pkg;
   localparam int SOVA_U = 8;
   localparam int SOVA_AGES = 25;
 
+  // window register copies, each feeding the filters of two patterns
+  localparam int WINDOW_COPIES = 4;
+
   // second-moment word fields
   localparam int ST0_F = (TAPS == 2) ? 3 : (TAPS == 3) ? 6 : 10;
   localparam int ST0_M = (TAPS == 2) ? 24 : (TAPS == 3) ? 20 : 12;

@@ -29,7 +29,7 @@ module ddnp_refresh
 
   // instructions
   localparam int INSTR_W = 24;
-  localparam int MAX_LENGTH = 160;
+  localparam int MAX_LENGTH = 256;
 
   localparam logic [3:0] OP_ADD = 4'd0;
   localparam logic [3:0] OP_SUB = 4'd1;
@@ -426,6 +426,29 @@ module ddnp_refresh
     return 32'($signed({1'b0, lead} - 6'd8)) * 32'sd16 + 32'(fraction);
   endfunction
 
+  // The register file, its busy bits and the coefficients are read through
+  // views of 32 and 4 entries, so that no operand number reads past an end.
+  // The numbers above the file are never used and read as zero.
+  logic [31:0]       register_view [32];
+  logic [31:0]       busy_view;
+  logic [COEF_W-1:0] coef_view [4];
+
+  for (genvar r = 0; r < 32; r++) begin : g_register_view
+    if (r < NREG)
+      assign register_view[r] = registers[r];
+    else
+      assign register_view[r] = '0;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_coef_view
+    if (i < T)
+      assign coef_view[i] = coef[i];
+    else
+      assign coef_view[i] = '0;
+  end
+
+  assign busy_view = 32'(busy_reg);
+
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [23:0] st_mantissa;
@@ -447,13 +470,13 @@ module ddnp_refresh
   always_comb begin
     operand_a = '0;
     if (src_a < 6'd32)
-      operand_a = registers[src_a[4:0]];
+      operand_a = register_view[src_a[4:0]];
     else if (src_a < SRC_COUNT)
       operand_a = st_value(st_mantissa, st_exponent);
     else if (src_a < SRC_COEF)
       operand_a = 32'(count[src_a[0]]);
     else if (src_a < SRC_L4)
-      operand_a = 32'($signed(coef[src_a[1:0]]));
+      operand_a = 32'($signed(coef_view[src_a[1:0]]));
     else if (src_a == SRC_L4)
       operand_a = log_term(registers[ROOT_REG]);
   end
@@ -463,7 +486,7 @@ module ddnp_refresh
       SRC_8:   operand_b = 32'd8;
       SRC_355: operand_b = 32'd355;
       SRC_ZERO: operand_b = '0;
-      default: operand_b = registers[src_b[4:0]];
+      default: operand_b = register_view[src_b[4:0]];
     endcase
 
   // issue: in order, one a cycle, stalled by the busy registers and by the
@@ -508,15 +531,15 @@ module ddnp_refresh
 
   always_comb begin
     operands_busy = 1'b0;
-    if (src_a < 6'd32 && busy_reg[src_a[4:0]])
+    if (src_a < 6'd32 && busy_view[src_a[4:0]])
       operands_busy = 1'b1;
     if (src_a == SRC_L4 && busy_reg[ROOT_REG])
       operands_busy = 1'b1;
     if (src_a >= SRC_COEF && src_a < SRC_L4 && coef_busy)
       operands_busy = 1'b1;
-    if (src_b < 6'd32 && busy_reg[src_b[4:0]])
+    if (src_b < 6'd32 && busy_view[src_b[4:0]])
       operands_busy = 1'b1;
-    if (dst < 6'd32 && busy_reg[dst[4:0]])
+    if (dst < 6'd32 && busy_view[dst[4:0]])
       operands_busy = 1'b1;
     if (op == OP_MEAN && sum_busy)
       operands_busy = 1'b1;
@@ -617,9 +640,18 @@ module ddnp_refresh
   assign negative = op_a[31] ^ op_b[31];
   assign rounding = issued_op != OP_MUL ? '0 : negative ? (49'sd1 <<< (shift_amount - 6'd1)) - 49'sd1 : 49'sd1 <<< (shift_amount - 6'd1);
 
-  assign mul_x = m2_valid ? x_hold : $signed(op_a);
-  assign mul_y = m2_valid ? 17'(y_high) : $signed({1'b0, op_b[15:0]});
-  assign mul_z = m2_valid ? low_part >>> 16 : rounding;
+  // each operand choice has its own copy of m2_valid
+  logic [2:0] second_cycle;
+
+  always_ff @(posedge gated_clk)
+    if (core_rst)
+      second_cycle <= '0;
+    else
+      second_cycle <= {3{m1_valid}};
+
+  assign mul_x = second_cycle[0] ? x_hold : $signed(op_a);
+  assign mul_y = second_cycle[1] ? 17'(y_high) : $signed({1'b0, op_b[15:0]});
+  assign mul_z = second_cycle[2] ? low_part >>> 16 : rounding;
   assign mul_out = mul_x * mul_y + mul_z;
 
   always_ff @(posedge gated_clk) begin
@@ -719,6 +751,7 @@ module ddnp_refresh
     if (!core_rst) begin
       assert (!activity_refresh || cycle_count < 16'd3500);
       assert (2'(alu_write) + 2'(mul_write) + 2'(div_finish) <= 2'd1);
+      assert (second_cycle == {3{m2_valid}});
       assert (!(fold_done && fold_done_refresh && queued));
     end
 

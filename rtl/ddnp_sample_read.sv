@@ -43,8 +43,8 @@ module ddnp_sample_read
   output logic                 win_valid,
   output logic                 win_first,
   output logic                 win_last,
-  output logic                 win_bank,
-  output logic [TAPS*8-1:0]    win_x
+  output logic [WINDOW_COPIES-1:0]              win_bank,
+  output logic [WINDOW_COPIES-1:0][TAPS*8-1:0]  win_x
 );
 
   logic [1:0]  sb_enable_q;
@@ -166,7 +166,7 @@ module ddnp_sample_read
   assign line = stage1_bank ? sb1_read_data : sb0_read_data;
   assign sample = line[stage1_byte*8 +: 8];
 
-  // window register
+  // window register, in equal copies that share out the filter loads
   always_ff @(posedge clk) begin
     if (core_rst)
       win_valid <= 1'b0;
@@ -177,12 +177,14 @@ module ddnp_sample_read
   always_ff @(posedge clk) begin
     win_first <= stage1_first;
     win_last <= stage1_last;
-    win_bank <= stage1_bank;
-    if (stage1_valid) begin
-      if (stage1_first)
-        win_x <= {{(TAPS-1)*8{1'b0}}, sample};
-      else
-        win_x <= {win_x[(TAPS-1)*8-1:0], sample};
+    for (int c = 0; c < WINDOW_COPIES; c++) begin
+      win_bank[c] <= stage1_bank;
+      if (stage1_valid) begin
+        if (stage1_first)
+          win_x[c] <= {{(TAPS-1)*8{1'b0}}, sample};
+        else
+          win_x[c] <= {win_x[c][(TAPS-1)*8-1:0], sample};
+      end
     end
   end
 
@@ -202,5 +204,11 @@ module ddnp_sample_read
   assert property (@(posedge clk) disable iff (core_rst)
     !(sb_enable_q[0] && sb_enable_q[1] && sb_write_q[0] == sb_write_q[1]))
     else $error("both sample buffers accessed the same way");
+
+  for (genvar c = 1; c < WINDOW_COPIES; c++) begin : g_copy_check
+    assert property (@(posedge clk) disable iff (core_rst)
+      !win_valid || win_x[c] == win_x[0] && win_bank[c] == win_bank[0])
+      else $error("window register copies differ");
+  end
 
 endmodule
