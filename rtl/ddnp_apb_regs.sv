@@ -2,7 +2,7 @@ module ddnp_apb_regs (
   input  logic         pclk,
   input  logic         apb_rst,
   input  logic         scan_en,
-  input  logic         core_rst,
+  input  logic         core_reset,
 
   // apb slave
   input  logic         apb_psel,
@@ -152,7 +152,7 @@ module ddnp_apb_regs (
   // core state seen from pclk
   ddnp_sync u_core_reset_status_sync (
     .clk(pclk),
-    .data_in(core_rst),
+    .data_in(core_reset),
     .data_out(core_reset_status)
   );
 

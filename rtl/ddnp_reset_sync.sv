@@ -2,7 +2,8 @@ module ddnp_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset_out
+  output logic reset_out,
+  output logic reset_registered
 );
 
   logic stage1_q;
@@ -20,5 +21,9 @@ module ddnp_reset_sync (
 
   // test mode takes the pin straight through so that scan can control the reset
   assign reset_out = test_mode ? !reset_n : stage2_q;
+
+  // the synchronizer's own state, for status seen from another clock: it never passes the bypass, so in shift
+  // mode no path runs from the pin into the other domain
+  assign reset_registered = stage2_q;
 
 endmodule
