@@ -58,3 +58,8 @@ SIM_SEED ?= 1
 define run_simulation
 	$(SIM) sim -f $(1) --top $(2) -nospecify --seed $(SIM_SEED) --threads $(THREADS) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
+
+# a view of a finished layout: $(1) script, $(2) log; the caller puts the script's inputs in the environment
+define run_view
+	$(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
