@@ -23,6 +23,7 @@ RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e '/^ *+/d' $(RTL_LIST))
 FUNC_SDC ?= constraints/ddnp_func.sdc
 SHIFT_SDC := constraints/ddnp_shift.sdc
+export SHIFT_SDC
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ddnp_shared.sdc /opt/signoff/sdc.tcl
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 LIBERTY = $(shell echo 'source flow/settings.tcl; puts [liberty_files SS]' | tclsh)
@@ -69,7 +70,7 @@ $(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
 
 cts: $(BUILD)/cts.odb
 	@cat $(BUILD)/reports/cts.summary
-	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/cts.def
+	$(call check_clock,$(BUILD)/cts.def,,$(BUILD)/reports/cts.clock)
 
 route: $(BUILD)/detail_route.odb
 	@cat $(BUILD)/reports/detail_route.summary
@@ -81,18 +82,23 @@ $(TIMING_VIEWS:%=$(BUILD)/timing_%.inputs): $(BUILD)/final.odb $(BUILD)/final.sp
 
 $(BUILD)/reports/timing_%.summary: $(BUILD)/timing_%.inputs
 	@echo "== timing $*"
-	@TIMING_SDC=constraints/ddnp_$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) \
+	@MODE=$(word 1,$(subst _, ,$*)) TIMING_SDC=constraints/ddnp_$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(call run_layout,flow/timing.tcl,timing_$*)
 
 final: $(BUILD)/final.odb $(TIMING_SUMMARIES)
 	@cat $(BUILD)/reports/final.summary
 	@for view in $(TIMING_VIEWS); do echo "$$view: $$(tr '\n' ' ' < $(BUILD)/reports/timing_$$view.summary)"; done
-	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
-	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def
+	$(call check_clock,$(BUILD)/final.def,$(BUILD)/final.spef,$(BUILD)/reports/final.clock)
+	DEF=$(BUILD)/final.def openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD)/reports/final.floorplan 2>&1 || { grep -E "^(PASS|FAIL)" $(BUILD)/reports/final.floorplan; exit 1; }
+	@grep -E "^(PASS|FAIL|check_)" $(BUILD)/reports/final.floorplan
 
 # stream of the final DEF with the cells' layouts; the SRAMs have none
+flow_setting = $(shell echo 'source flow/settings.tcl; puts [join $(1) :]' | tclsh)
+
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/settings.tcl
-	DEF=$< OUT=$@ PLATFORM=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	DEF=$< OUT=$@ TOP=$(DESIGN) LYT=$(call flow_setting,$$platform/KLayout/asap7.lyt) \
+	    LEFS=$(call flow_setting,[concat $$tech_lef $$cell_lefs $$macro_lefs]) CELL_GDS=$(call flow_setting,$$cell_gds) \
 	    klayout -zz -r flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@grep -h "^gds:" $(BUILD)/gds.log
 
@@ -102,6 +108,13 @@ gds: $(BUILD)/final.gds
 picture: $(BUILD)/detail_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(abspath $(BUILD))/detail_place.png \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# the routed design with its clock trees, and with all its wires
+picture-routed: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(abspath $(BUILD))/final_clock.png NETS=Clock \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(abspath $(BUILD))/final_wires.png NETS="Signal Clock" \
+	    openroad -no_splash -exit flow/picture.tcl >> $(BUILD)/picture_routed.log 2>&1
 
 # equivalence of the last netlist of the CI flow with the RTL
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
@@ -251,21 +264,29 @@ check-slvt-fault: $(ROUTED_DEF)
 	grep "FAIL slvt share" $(FAULT_DIR)/slvt_check.log
 	@echo "check-floorplan detects the SLVT-heavy netlist"
 
-# clock insertion delay and skew at SS, and the check seen failing on an SRAM clocked straight from the port
+# clock insertion delay and skew at SS, and the check seen failing on an SRAM clocked from the root;
+# $(1) DEF, $(2) SPEF or nothing, $(3) report
+define check_clock
+	DEF=$(1) SPEF=$(2) openroad -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl > $(3) 2>&1 \
+	    || { grep -E "^(PASS|FAIL|Error)" $(3); exit 1; }
+	@grep -E "^(PASS|FAIL|check_)" $(3)
+endef
+
 CLOCK_DEF ?= $(BUILD)/cts.def
 CLOCK_SPEF ?=
 
 check-clock: $(CLOCK_DEF) $(CLOCK_SPEF)
-	DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) openroad -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl
+	@mkdir -p $(BUILD)/reports
+	$(call check_clock,$(CLOCK_DEF),$(CLOCK_SPEF),$(BUILD)/reports/check.clock)
 
 check-clock-fault: $(CLOCK_DEF)
 	@mkdir -p $(FAULT_DIR)
-	DEF=$(CLOCK_DEF) OUT=$(FAULT_DIR)/sram_on_port.def \
-	    openroad -threads $(THREADS) -no_splash -exit tests/cases/sram_on_port.tcl > $(FAULT_DIR)/sram_edit.log 2>&1
-	! DEF=$(FAULT_DIR)/sram_on_port.def openroad -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl \
+	DEF=$(CLOCK_DEF) OUT=$(FAULT_DIR)/sram_on_root.def \
+	    openroad -threads $(THREADS) -no_splash -exit tests/cases/sram_on_root.tcl > $(FAULT_DIR)/sram_edit.log 2>&1
+	! DEF=$(FAULT_DIR)/sram_on_root.def openroad -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl \
 	    > $(FAULT_DIR)/sram_check.log 2>&1
-	grep "FAIL clk tree" $(FAULT_DIR)/sram_check.log
-	@echo "check-clock detects the SRAM clocked from the port"
+	grep "FAIL clk tree.*skew" $(FAULT_DIR)/sram_check.log
+	@echo "check-clock detects the SRAM clocked from the root"
 
 # continuous integration
 test: test-model test-cases test-function test-flow
@@ -294,3 +315,122 @@ test-flow: check-tools
 
 FORCE:
 .SECONDARY:
+
+# hand-off views of the routed block: abstract, netlist, parasitics, constraints, layout and a Liberty model
+# at each corner. VIEW_DB may name an earlier stage's database, which then stands for the routed block.
+.PHONY: lef liberty views check-views check-views-fault check-abutment check-abutment-fault
+
+VIEW_DB ?= $(BUILD)/final.odb
+VIEW_GDS ?= $(BUILD)/final.gds
+VIEW_DIR ?= $(BUILD)/views
+VIEW_RUNS = $(BUILD)/view_runs
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEW_DIR)/ddnp_%.lib)
+SDC_VIEWS := $(VIEW_MODES:%=$(VIEW_DIR)/ddnp_%.sdc)
+VIEW_COMMON := flow/settings.tcl flow/common.tcl
+
+$(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef &: $(VIEW_DB) flow/abstract.tcl $(VIEW_COMMON)
+	@mkdir -p $(VIEW_DIR) $(VIEW_RUNS)
+	VIEW_DB=$(VIEW_DB) OUT_DIR=$(VIEW_DIR) $(call run_view,flow/abstract.tcl,$(VIEW_RUNS)/abstract.log)
+
+$(VIEW_DIR)/ddnp_%.sdc: $(VIEW_DB) $(VIEW_DIR)/ddnp.spef constraints/ddnp_%.sdc $(SDC_FILES) flow/mode_sdc.tcl $(VIEW_COMMON)
+	VIEW_DB=$(VIEW_DB) SPEF=$(VIEW_DIR)/ddnp.spef SDC=constraints/ddnp_$*.sdc OUT=$@ \
+	    $(call run_view,flow/mode_sdc.tcl,$(VIEW_RUNS)/sdc_$*.log)
+
+# The models are written from a copy of the constraints without set_driving_cell, so that no driver of the
+# clock port counts into their arcs.
+MODEL_SDC = $(VIEW_RUNS)/model_sdc/ddnp_func.sdc
+
+$(MODEL_SDC): $(FUNC_SDC) constraints/ddnp_shared.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' constraints/ddnp_shared.sdc > $(@D)/ddnp_shared.sdc
+	sed 's|^source constraints/ddnp_shared.sdc$$|source $(@D)/ddnp_shared.sdc|' $(FUNC_SDC) > $@
+	@grep -q "^set_driving_cell " constraints/ddnp_shared.sdc
+	@! grep -h "set_driving_cell" $@ $(@D)/ddnp_shared.sdc
+	@grep -q "^source $(@D)/ddnp_shared.sdc$$" $@
+
+# one session for each corner
+$(VIEW_DIR)/ddnp_%.lib: $(VIEW_DB) $(VIEW_DIR)/ddnp.spef $(MODEL_SDC) flow/timing_model.tcl $(VIEW_COMMON)
+	CORNER=$* VIEW_DB=$(VIEW_DB) SPEF=$(VIEW_DIR)/ddnp.spef SDC=$(MODEL_SDC) OUT=$@ \
+	    $(call run_view,flow/timing_model.tcl,$(VIEW_RUNS)/model_$*.log)
+
+$(VIEW_DIR)/ddnp.gds: $(VIEW_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+lef: $(VIEW_DIR)/ddnp.lef
+
+liberty: $(LIBERTY_VIEWS)
+
+views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS)
+	@ls -l $^
+
+# Each model against the flat block at its own corner, with the same constraints in both sessions, and every
+# port's times compared. Sessions can run side by side (make -j3 check-views THREADS=1). The timer is
+# sign-off's, which also reads the models at the level above.
+# $(1) role, $(2) corner, $(3) model, $(4) output folder
+VIEW_LIMIT_PS := 10
+VIEW_CHECK_DIR = $(BUILD)/view_check
+VIEW_TIMER ?= sta
+
+define time_ports
+	@mkdir -p $(4)
+	ROLE=$(1) CORNER=$(2) MODEL=$(3) NETLIST=$(VIEW_DIR)/ddnp.v SPEF=$(VIEW_DIR)/ddnp.spef SDC=$(FUNC_SDC) OUT_DIR=$(4) \
+	    $(VIEW_TIMER) -threads $(THREADS) -no_splash -exit scripts/check_views.tcl > $(4)/$(1).log 2>&1 \
+	    || { tail -20 $(4)/$(1).log; exit 1; }
+endef
+
+$(VIEW_CHECK_DIR)/%/ports_block.txt: $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_FILES) scripts/check_views.tcl
+	$(call time_ports,block,$*,,$(@D))
+
+$(VIEW_CHECK_DIR)/%/ports_model.txt: $(VIEW_DIR)/ddnp_%.lib $(VIEW_DIR)/ddnp.v $(SDC_FILES) scripts/check_views.tcl
+	$(call time_ports,model,$*,$<,$(@D))
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/$(corner)/ports_model.txt $(VIEW_CHECK_DIR)/$(corner)/ports_block.txt)
+	@python3 scripts/compare_views.py $(VIEW_LIMIT_PS) $(addprefix $(VIEW_CHECK_DIR)/,$(VIEW_CORNERS)) \
+	    > $(VIEW_CHECK_DIR)/compare.txt; status=$$?; cat $(VIEW_CHECK_DIR)/compare.txt; exit $$status
+
+# the SS model with its late arc of bus_out_data[5] 20 ps slow, against the same flat times
+VIEW_FAULT_DIR = $(FAULT_DIR)/view_check
+
+check-views-fault: $(VIEW_DIR)/ddnp_SS.lib $(VIEW_CHECK_DIR)/SS/ports_block.txt
+	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)/SS
+	tclsh tests/cases/shifted_arc.tcl $(VIEW_DIR)/ddnp_SS.lib $(VIEW_FAULT_DIR)/ddnp_SS.lib
+	$(call time_ports,model,SS,$(VIEW_FAULT_DIR)/ddnp_SS.lib,$(VIEW_FAULT_DIR)/SS)
+	cp $(VIEW_CHECK_DIR)/SS/ports_block.txt $(VIEW_FAULT_DIR)/SS/
+	! python3 scripts/compare_views.py $(VIEW_LIMIT_PS) $(VIEW_FAULT_DIR)/SS > $(VIEW_FAULT_DIR)/compare.txt
+	grep "^FAIL views SS: bus_out_data\[5\] max" $(VIEW_FAULT_DIR)/compare.txt
+	@echo "check-views detects the slow arc"
+
+# two copies stacked, the upper one's south edge on the lower one's north edge, from the abstract and from
+# the layout, and the same checks seen failing on a bus_out pin one M5 track east of its twin
+ABUTMENT_DIR = $(BUILD)/abutment
+
+# $(1) abstract, $(2) layout, $(3) output folder
+define check_abutment
+	@rm -rf $(3) && mkdir -p $(3)/lef $(3)/gds
+	LEF=$(1) OUT=$(3)/lef openroad -threads 1 -no_splash -exit scripts/check_abutment.tcl > $(3)/lef.log 2>&1 \
+	    || { grep -E "^(FAIL|Error)" $(3)/lef.log; exit 1; }
+	@grep -E "^(check_abutment|PASS)" $(3)/lef.log
+	GDS=$(2) LEF=$(1) OUT=$(3)/gds QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/check_abutment_gds.py > $(3)/gds.log 2>&1 \
+	    || { grep -E "^(FAIL|check_abutment)" $(3)/gds.log || tail -5 $(3)/gds.log; exit 1; }
+	@grep -E "^(check_abutment|PASS)" $(3)/gds.log
+endef
+
+check-abutment: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp.gds
+	$(call check_abutment,$(VIEW_DIR)/ddnp.lef,$(VIEW_DIR)/ddnp.gds,$(ABUTMENT_DIR))
+
+ABUTMENT_FAULT_DIR = $(FAULT_DIR)/abutment
+
+check-abutment-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp.gds
+	@rm -rf $(ABUTMENT_FAULT_DIR) && mkdir -p $(ABUTMENT_FAULT_DIR)/lef $(ABUTMENT_FAULT_DIR)/gds
+	tclsh tests/cases/shifted_lef_pin.tcl $(VIEW_DIR)/ddnp.lef $(ABUTMENT_FAULT_DIR)/shifted.lef
+	! LEF=$(ABUTMENT_FAULT_DIR)/shifted.lef OUT=$(ABUTMENT_FAULT_DIR)/lef \
+	    openroad -threads 1 -no_splash -exit scripts/check_abutment.tcl > $(ABUTMENT_FAULT_DIR)/lef.log 2>&1
+	grep "^FAIL abutment: open: bus_out_data\[5\] of u_upper" $(ABUTMENT_FAULT_DIR)/lef.log
+	tclsh tests/cases/shifted_gds_pin.tcl $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(ABUTMENT_FAULT_DIR)/shifted.gds
+	! GDS=$(ABUTMENT_FAULT_DIR)/shifted.gds LEF=$(VIEW_DIR)/ddnp.lef OUT=$(ABUTMENT_FAULT_DIR)/gds QT_QPA_PLATFORM=offscreen \
+	    klayout -zz -r scripts/check_abutment_gds.py > $(ABUTMENT_FAULT_DIR)/gds.log 2>&1
+	grep "^FAIL abutment gds: open: bus_out_data\[5\] of u_upper" $(ABUTMENT_FAULT_DIR)/gds.log
+	@echo "check-abutment detects the shifted pin in the abstract and in the layout"

@@ -31,10 +31,59 @@ proc read_stage {name {corner SS}} {
     read_constraints $::env(SDC)
 }
 
-# a constraint that matches nothing stops the flow
-proc read_constraints {sdc} {
-    tee -variable text [list read_sdc $sdc]
-    set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-.*$} $text]
+# Both modes at both corners in one session, so that repairs see setup at SS and hold at FF in func and
+# shift together. Once the tree is built, set ::clock_tree_built first: the port budgets then count from the
+# tree's mean arrival, which each SDC measures as it is read, so the wires are estimated before it.
+set timing_scenes {func_SS func_FF shift_SS shift_FF}
+
+proc mode_constraints {} {
+    dict create func $::env(SDC) shift $::env(SHIFT_SDC)
+}
+
+proc read_stage_scenes {name} {
+    read_db $::env(BUILD)/$name.odb
+    set read {}
+    foreach corner {SS FF} {
+        foreach lib [liberty_files $corner] {
+            if {$lib in $read} continue
+            read_liberty $lib
+            lappend read $lib
+        }
+    }
+    set_dont_use $::dont_use_cells
+
+    dict for {mode sdc} [mode_constraints] {
+        set_mode $mode
+        foreach corner {SS FF} {
+            define_scene ${mode}_$corner -mode $mode -liberty [liberty_files $corner]
+        }
+    }
+    set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    if {$built} {
+        set_wire_parasitics
+        estimate_parasitics -placement
+    }
+    dict for {mode sdc} [mode_constraints] {
+        read_constraints $sdc $mode
+        if {$built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+}
+
+# wire estimates, with clock wire on the tree's layers
+proc set_wire_parasitics {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layers $::tree_wire_layers
+}
+
+# A constraint that matches nothing stops the flow. With several scenes in a mode, STA-1556 only says that a
+# command without a scene took the first.
+proc read_constraints {sdc {mode ""}} {
+    tee -variable text [list read_sdc {*}[expr {$mode eq "" ? {} : [list -mode $mode]}] $sdc]
+    set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-(?!1556\M).*$} $text]
     if {[llength $faults]} {
         error "$sdc: [join $faults "\n"]"
     }
@@ -124,8 +173,8 @@ proc check_flow {{legal 1}} {
     puts "flow check: endpoints constrained, [expr {[llength $boxes] / 5}] macros legal, supplies connected"
 }
 
-# timing, size and threshold mix of a placed stage
-proc report_placement_summary {prefix} {
+# timing, size and threshold mix of a placed stage; fillers count for nothing
+proc report_placement_summary {prefix {scenes {}}} {
     set block [ord::get_db_block]
     set cells 0
     set slvt 0
@@ -133,6 +182,7 @@ proc report_placement_summary {prefix} {
     set macro_area 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [expr {[$master getWidth] * [$master getHeight]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
@@ -158,6 +208,12 @@ proc report_placement_summary {prefix} {
     puts $summary [format "utilization_pct %.2f" $utilization]
     puts $summary [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $summary [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    foreach scene $scenes {
+        foreach {side check} {max setup min hold} {
+            puts $summary [format "%s_wns_ps_%s %.1f" $check $scene [worst_slack -$side -scene $scene]]
+            puts $summary [format "%s_tns_ps_%s %.1f" $check $scene [total_negative_slack -$side -scene $scene]]
+        }
+    }
     close $summary
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $prefix.endpoints
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $prefix.paths

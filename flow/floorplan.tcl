@@ -45,7 +45,7 @@ set origin [dict create \
     sb0 [list $sb0_x $core_y] \
     sb1 [list $sb1_x $core_y] \
     pa0 [list $pa_x $core_y] \
-    pa1 [list $pa_x [expr {$core_y + [macro_height [macro pa0]]}]] \
+    pa1 [list $pa_x [expr {$core_y + [macro_height [macro pa0]] + $macro_stack_gap}]] \
     st0 [list $st0_x $core_y] \
     st1 [list $st1_x $core_y]]
 dict for {key spec} [macro_table] {

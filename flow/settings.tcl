@@ -7,6 +7,9 @@ set cell_lefs [list \
 set macro_lefs [list \
     $platform/lef/fakeram_256x128.lef \
     $platform/lef/fakeram_256x64.lef]
+set cell_gds [list \
+    $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
@@ -49,6 +52,9 @@ set apb_strip 15.0
 set capture_channel 19.0
 set statistics_channel 28.0
 set macro_gap 2.0
+# PA1 stands two M4 tracks above PA0. Stacked flush, its lowest pin lies 48 nm from PA0's M4 obstruction,
+# under the 72 nm that wide metal needs, and every wire onto that pin breaks spacing.
+set macro_stack_gap 0.096
 set row_min_width 14.0
 set macros {
     sb0 u_sb0.u_ram MY
@@ -94,3 +100,25 @@ set scan_swap {
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set synchronizer_first_stages {*.stage1*}
+
+# clock tree: LVT buffers, trunks on M5 and M6
+set tree_buffers {
+    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set tree_root_buffer BUFx24_ASAP7_75t_L
+set tree_wire_layers {M6 M5}
+set tree_route_layers M5-M6
+# The bound leaves 30 ps of the 80 ps skew target for routing and for the SRAM pins.
+set tree_max_skew 50
+set port_buffer BUFx2_ASAP7_75t_L
+
+# repair after the tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# detailed routing starts only with no slack worse than this share of the period below zero
+set route_slack_share 0.01
+
+# fill, without decaps: their M1 can break spacing to wires routed before them
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

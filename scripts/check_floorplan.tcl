@@ -1,4 +1,4 @@
-# openroad -exit scripts/check_floorplan.tcl, with DEF naming a placed design
+# openroad -exit scripts/check_floorplan.tcl, with DEF naming a placed or routed design
 source flow/settings.tcl
 
 # targets of the specification's floorplan and scan plan
@@ -12,6 +12,8 @@ set target_chains 8
 set target_pclk_chain 7
 set target_top_layer M7
 set target_clock_window 0.05
+set target_slvt_share 32.0
+set target_stack_gap 0.096
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -60,11 +62,12 @@ foreach {key name orientation} $macros {
 }
 judge settings $faults
 
-# utilization: cells with taps plus macros over the core
+# utilization: cells with taps plus macros over the core; fillers count for nothing
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * double([$master getHeight])}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -76,7 +79,23 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double
 judge utilization [expr {$utilization > $target_utilization ? [list [format "%.2f%% over %.1f%%" $utilization $target_utilization]] : {}}] \
     [format "%.2f%%" $utilization]
 
-# macros: orientation, never turned, and flush with the south core edge or stacked on a macro that is
+# threshold mix: share of SLVT among the logic cells, taps and fillers aside
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isEndCap]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+set faults {}
+if {!$cells} { lappend faults "no logic cells" }
+if {$share > $target_slvt_share} { lappend faults [format "%.1f%% of %d cells over %.0f%%" $share $cells $target_slvt_share] }
+judge "slvt share" $faults [format "%d of %d cells, %.1f%%" $slvt $cells $share]
+
+# macros: orientation, never turned, and flush with the south core edge or stacked on a macro that is,
+# at most the stack gap above it
 set faults {}
 set macro_boxes {}
 foreach {key name orientation} $macros {
@@ -89,6 +108,7 @@ foreach {key name orientation} $macros {
     dict set macro_boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {[$inst getOrient] ne [dict get $target_orientation $key]} { lappend faults "$name in [$inst getOrient]" }
 }
+set stack_gap [expr {round($target_stack_gap * $dbu)}]
 set flush [dict filter $macro_boxes script {key box} { expr {[lindex $box 1] == [$core yMin]} }]
 set grown 1
 while {$grown} {
@@ -98,7 +118,7 @@ while {$grown} {
         lassign $box x0 y0 x1
         dict for {below under} $flush {
             lassign $under u0 - u1 v1
-            if {$y0 == $v1 && $x0 < $u1 && $u0 < $x1} {
+            if {$y0 >= $v1 && $y0 - $v1 <= $stack_gap && $x0 < $u1 && $u0 < $x1} {
                 dict set flush $key $box
                 set grown 1
                 break

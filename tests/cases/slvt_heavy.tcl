@@ -1,5 +1,6 @@
 # openroad -exit tests/cases/slvt_heavy.tcl, with DEF and OUT: a routed design in which two of every five
-# LVT logic cells are swapped for their SLVT twins, which check_floorplan must refuse
+# LVT gates are swapped for their SLVT twins, which check_floorplan must refuse. Registers and clock gates
+# stay LVT, as the flow keeps them.
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -14,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     set name [$master getName]
-    if {![string match *_ASAP7_75t_L $name]} continue
+    if {![string match *_ASAP7_75t_L $name] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} continue
     set twin [$db findMaster [string range $name 0 end-1]SL]
     if {$twin eq "NULL"} continue
     if {[incr index] % 5 < 2} {

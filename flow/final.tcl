@@ -1,0 +1,34 @@
+source flow/settings.tcl
+source flow/common.tcl
+set ::clock_tree_built 1
+read_stage_scenes detail_route
+
+# fill every gap in the rows
+filler_placement $filler_cells
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# the router's check and the wiring again, with the fillers in
+set reports $::env(BUILD)/reports
+file mkdir $reports
+tee -variable check_log {detailed_route -check_only}
+if {![regexp {.*Number of violations = (\d+)} $check_log -> violations]} { error "the router's check gave no count" }
+if {$violations} { error "$violations router violations after fill" }
+set wiring [check_wiring]
+if {$wiring} { error "$wiring wiring faults" }
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_stage final
+write_verilog -remove_cells [concat $filler_cells $tap_master] $::env(BUILD)/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD)/final.spef
+read_spef $::env(BUILD)/final.spef
+check_flow
+report_placement_summary $reports/final $timing_scenes
+set summary [open $reports/final.summary a]
+puts $summary "router_violations $violations"
+puts $summary "wiring_faults $wiring"
+close $summary
