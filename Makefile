@@ -4,7 +4,7 @@ THREADS ?= 4
 
 .PHONY: all synth floorplan place cts route final gds ci-flow eqcheck early check-floorplan check-floorplan-fault \
     check-clock check-clock-fault check-utilization-fault check-slvt-fault test test-model test-cases \
-    test-function test-flow picture picture-routed \
+    test-function test-flow picture picture-routed own-checks signoff \
     check-tools tool-versions FORCE
 
 all: place
@@ -434,3 +434,22 @@ check-abutment-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp.gds
 	    klayout -zz -r scripts/check_abutment_gds.py > $(ABUTMENT_FAULT_DIR)/gds.log 2>&1
 	grep "^FAIL abutment gds: open: bus_out_data\[5\] of u_upper" $(ABUTMENT_FAULT_DIR)/gds.log
 	@echo "check-abutment detects the shifted pin in the abstract and in the layout"
+
+# sign-off: the block from a clean checkout to GDS, the sign-off command, then every own check and the faults
+# that each must find. Both halves run, and the target fails if either does.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+own-checks: gds
+	$(MAKE) test-dft
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def
+	$(MAKE) check-utilization-fault check-slvt-fault
+	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
+	$(MAKE) check-clock-fault
+	$(MAKE) check-views check-views-fault
+	$(MAKE) check-abutment check-abutment-fault
+
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
