@@ -58,7 +58,31 @@ scheme = "synchroniser"
 from = ["u_core_ctrl.cfg_invalid", "u_core_reset_sync.stage2_q"]
 reason = "status levels that hold for many pclk cycles"
 
+# words held still under a handshake and taken only when its synchronized request or acknowledge says so
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_word"]
+to = ["u_core_ctrl.cfg_adapt_en", "u_core_ctrl.cfg_context", "u_core_ctrl.cfg_det_en", "u_core_ctrl.cfg_refresh_en", "u_core_ctrl.cfg_slot"]
+reason = "the configuration word is loaded before its request rises and held until the acknowledge; the core applies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.mem_write", "u_apb_regs.mem_target", "u_apb_regs.mem_address", "u_apb_regs.g_data[*].data_q"]
+to = ["u_core_ctrl.cmd_write", "u_core_ctrl.cmd_target", "u_core_ctrl.reading", "u_core_ctrl.waiting_grant", "u_core_ctrl.cmd_address", "u_core_ctrl.mem_data"]
+reason = "the memory command and its data stay still while the request is up; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.mem_error", "u_core_ctrl.mem_data"]
+to = ["u_apb_regs.g_data[*].data_q", "u_apb_regs.g_data[*].u_data_gate.u_icg.ENA", "u_apb_regs.pslverr_q"]
+reason = "the response stays still while the acknowledge is up; the APB side takes it on the synchronized acknowledge"
+
 [files]
 synth = "build/ddnp/synth/ddnp.v"
 def = "build/ddnp/final.def"
 gds = "build/ddnp/final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, so the byte offset is ignored; the slave decodes each transfer in its setup phase and counts its own access phase, so apb_penable carries nothing it uses"
