@@ -16,17 +16,19 @@ s01    5cc43ad*    synthesis, TAPS 3 and 4     -116      -52.4     n/a         n
 p01    10f463f     detailed placement          +45.6     0.0       not run     not run   n/a    52,765       52.0
 c01    1b2a61e*    clock trees                 +44.6     0.0       +10.0       n/a       n/a    56,734       53.5
 r01    1e4acc6*    detailed route, 1 marker    not kept  not kept  not kept    0         1      not kept     not kept
-r02    1b2a61e*    GDS                         +83.3     0.0       +8.0        0         0      58,353       54.1
+r02    282d4e8     GDS                         +33.9     0.0       +8.8        0         0      57,888       54.0
+so01   282d4e8     whole sign-off run          passes    0.0       passes      n/a       0      57,888       54.0
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
 ideal clocks, before any repair.
 Run s01 used the RTL of 5cc43ad before its fold rounded (marked ``*``).
-Runs c01, r01 and r02 ran on the working tree over the commit shown (marked
+Runs c01 and r01 ran on the working tree over the commit shown (marked
 ``*``), with the clock-tree and routing flow before its commit, and r01 also
-with RTL timing fixes that were later committed as 1b2a61e.
+with RTL timing fixes that were later committed as 1b2a61e. The row of r02 is
+its last run (D).
 From c01 on, WNS and TNS are func setup at SS, and hold is the worst at FF over
-func and shift. Shift setup misses on one path from ``rst_n`` by 1.46 ns in
-every run (r02). Figures of c01 use estimated wires, r01 the global routes,
-and r02 the extracted wires of the routed block. The timing and size of r01
-were overwritten by the next run before they were recorded.
+func and shift. Shift setup met only from efc5c4e on (r02). Figures of c01 use
+estimated wires, r01 the global routes, and r02 the extracted wires of the
+routed block. The timing and size of r01 were overwritten by the next run
+before they were recorded.

@@ -9,16 +9,17 @@ the same options on an earlier netlist, left the six SRAM clock pins on the
 clock net to see how the tree builder treats them.
 
 The tree builder gave each SRAM a leaf buffer of its own at the depth of the
-register leaves, and built no separate macro tree. At SS on estimated wires:
+register leaves, and built no separate macro tree. It reported register
+latencies of 244.0 to 283.1 ps at SS on estimated wires, and the arrivals at
+the SRAM pins were (early:late, in ps):
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 244.0 - 283.1 ps, skew 39.1 ps, largest slew at a register 39.6 ps
    u_sb0.u_ram (clk ^) r 222.7:256.4 f ---:---
    u_st1.u_ram (clk ^) r 221.6:257.7 f ---:---
 
 The late arrivals at the six SRAM pins lie between 256 and 258 ps, inside the
-registers' window of 244 to 283 ps. The pins therefore stay on the net, and
+registers' window. The pins therefore stay on the net, and
 ``scripts/check_clock.tcl`` counts them with every register in the insertion
 delay and the skew. The SRAM pins are among the earliest sinks, because each
 leaf buffer drives a single 25 fF pin, but they stay within the skew target.

@@ -5,15 +5,15 @@ r01: a router violation at the stacked PA SRAMs
 The first detailed route (``flow/detail_route.tcl``, 8 threads) of the block
 with the clock trees of c01 reached no marker after five iterations, but its
 closing check, which counts pins and obstructions of cells too, found one
-violation that no later round removed:
+violation that no later round removed. The router had also named
+``u_pa1.u_ram/rd_out[0]`` as a pin that it could enter only too near an
+obstruction. Its report of the violation:
 
 .. code-block:: text
 
-   [WARNING DRT-9934] 1 pins can be entered only through a routing blockage or too near one (first: u_pa1.u_ram/rd_out[0]).
    violation type: Metal Spacing
            srcs: net:_012971_ inst:u_pa0.u_ram
            bbox = (96.4560, 44.1600) - (96.4800, 44.2080) on Layer M4
-   [WARNING DRT-9910] 1 violations are left after 11 rounds; this layout does not close.
 
 PA1 stood flush on PA0. The lowest pin of PA1 (``rd_out[0]``, at 48 to 72 nm
 above its edge) then lay 48 nm above PA0's M4 obstruction, which covers the

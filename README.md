@@ -10,34 +10,43 @@ east to the LDPC decoder. It learns the noise statistics of 32 head-and-zone
 contexts from its own decisions and refreshes its predictors in the
 background.
 
-![Placed layout](runs/p01-placement.png)
+![Routed layout](runs/r02-routed.png)
 
 The block is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size, and the design is placed; clock tree,
-routing and sign-off are the next steps.
+testbench are complete at full size, and the block is routed to GDS at its
+targets with zero router violations. The first whole sign-off run (so01) left
+the reset crossing structure, IR drop and the items below open; they stand in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit 10f463f (placement, run p01) and dada531 (testbench).
-Timing figures rest on the typical-only SRAM model and are estimates.
+Figures come from commit 282d4e8 (routed block, run r02, and sign-off run
+so01) and fd8b0d5 (testbench and mutants). Timing figures rest on the
+typical-only SRAM model and are estimates.
 
 | Target | Limit | Result | Run | State |
 | --- | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, 5% OCV | 941 ps | WNS +45.6 ps placed, ideal clock | p01 | open until routed |
-| Hold at FF | 0 ps | not yet judged | | open |
+| Core clock, SS 0.63 V 100 C, 5% OCV, func setup | 941 ps | WNS +33.9 ps; sign-off slack passes in both modes | r02, so01 | met |
+| Hold at FF, func and shift | 0 ps | +7.8 ps | r02, so01 | met |
+| Scan shift at 10 ns, setup at SS | 0 ps | +590.6 ps | r02 | met |
 | Sustained throughput | 1,000,000 bits per Mcycle | 1,000,000 | bench `workload` | met |
 | Channel rate, four copies | 4.25 Gb/s | 4.251 Gb/s | bench `workload` | met |
 | Soft-output latency | at most 35 cycles | 34 | bench `workload` | met |
 | Pass-through, north pin to south pin | exactly 1 cycle | 1 | bench `workload` | met |
-| Size | about 51,000 cells | 50,747 synthesized, 52,765 placed | p01 | met |
-| SLVT share | at most 32% | 13.5% | p01 | met at placement |
-| Utilization, routed | 56% | 52.0% at placement | p01 | open until routed |
-| Outline | 2:1 rectangle | 257.0 x 128.5 um die | p01 | interim, fixed at RTL freeze |
-| Clock insertion delay and skew | 350 ps, 80 ps | tree not built | | open |
-| Static IR drop per rail | 3% | not run | | open |
-| Abutment of two copies | zero opens | not run; pin twins checked | p01 | open |
-| Liberty models against the block | within 10 ps | not written | | open |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 | CI function run | open (signoff/pending) |
+| Size | about 51,000 cells | 49,369 synthesized, 57,888 routed | so01, r02 | met |
+| SLVT share | at most 32% | 8.7% | r02 | met |
+| Utilization, routed | 56% | 54.0% | r02 | met; outline fixed at RTL freeze |
+| Outline | 2:1 rectangle | 257.0 x 128.5 um die | r02 | interim |
+| Clock insertion delay and skew at SS | 350 ps, 80 ps | clk 287.6 ps and 39.5 ps; pclk 182.5 ps and 10.1 ps | r02 | met |
+| Routing layers | M1 to M7 | M7 and below; 0 router violations | r02, so01 | met |
+| Static IR drop per rail | 3% | see so01 | so01 | open |
+| Abutment of two copies | zero opens | 0 opens, LEF and merged GDS | r02 views | met |
+| Liberty models against the block | within 10 ps | TT 8.96 ps, FF 8.78 ps; SS 10.4 ps on APB input hold | r02 views | open |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI | met |
+| Coverage of lines and branches | 90% | passes | so01 | met |
+
+The figures of runs r02 and so01 and of the view checks are on the build of
+commit 282d4e8; the README's own commit may be later.
 
 ## Layout of the repository
 
@@ -64,8 +73,12 @@ The test command, which CI runs from a clean clone, is
 It runs the model's unit tests, regenerates the testbench cases and fails on a
 difference, runs the testbench and its mutants through sign-off, and runs the
 flow from synthesis to placement with the equivalence check, the early
-sign-off checks and the floorplan check. `make place` builds the layout to
-detailed placement in `build/ddnp`, and `make picture` draws it.
+sign-off checks and the floorplan check. `make gds` builds the block to GDS in
+`build/ddnp`, `make views` writes the hand-off views (GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF, SDC), and `make signoff` rebuilds the block from a
+clean checkout, runs the sign-off command and then every own check with the
+fault it must find. The block is one flat level, so flat timing across a
+hierarchy does not apply.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD with the ASAP7 platform under `$FLOW_HOME`, Verilator, Python 3 with
