@@ -26,6 +26,9 @@ define run_synthesis
 	@grep -h -e FLOW-040 $(3)/synth.log
 endef
 
+# the tool's own commands that the stages use, behind procs of the flow's
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # one layout stage: $(1) script, $(2) stage name; the stage reads $(BUILD)/<previous>.odb
 define run_layout
 	BUILD=$(BUILD) SDC=$(FUNC_SDC) NETLIST=$(NETLIST) \
