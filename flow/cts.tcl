@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source $::env(LAYOUT_HOOKS)
 read_stage_scenes detail_place
 
 set_wire_parasitics
@@ -22,13 +23,13 @@ foreach term [[ord::get_db_block] getBTerms] {
     lappend buffered [$term getName]
 }
 puts "port buffers: [llength $buffered] added ([join $buffered {, }])"
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 estimate_parasitics -placement
 
 # trees of clk and pclk from their west pins
 # The SRAM clock pins stay on the net: the tree builder takes them as leaves of the register tree, and
 # check_clock.tcl holds them to the registers' window.
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -no_inverters -max_skew $tree_max_skew
+build_clock_trees $tree_buffers $tree_root_buffer $tree_max_skew
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -42,7 +43,7 @@ set_mode func
 estimate_parasitics -placement
 
 # limits, the test controls included, then setup and hold in both modes
-repair_design -case_ports
+repair_all_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

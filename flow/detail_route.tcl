@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 read_stage_scenes global_route
 set_wire_parasitics
@@ -20,12 +21,11 @@ foreach {side scene} {max func_SS min func_FF min shift_FF} {
 
 detailed_route -output_drc $reports/detail_route.drc -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
-tee -variable check_log {detailed_route -check_only}
-if {![regexp {.*Number of violations = (\d+)} $check_log -> violations]} { error "the router's check gave no count" }
+set violations [router_violations]
 if {$violations} { error "$violations violations left after detailed routing" }
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 check_flow
 report_placement_summary $reports/detail_route $timing_scenes
 set summary [open $reports/detail_route.summary a]

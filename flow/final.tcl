@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 read_stage_scenes detail_route
 
@@ -13,10 +14,9 @@ check_placement
 # the router's check and the wiring again, with the fillers in
 set reports $::env(BUILD)/reports
 file mkdir $reports
-tee -variable check_log {detailed_route -check_only}
-if {![regexp {.*Number of violations = (\d+)} $check_log -> violations]} { error "the router's check gave no count" }
+set violations [router_violations]
 if {$violations} { error "$violations router violations after fill" }
-set wiring [check_wiring]
+set wiring [wiring_faults]
 if {$wiring} { error "$wiring wiring faults" }
 
 # The database and the DEF are written before extraction, which drops the router's patches.

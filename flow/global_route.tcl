@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 read_stage_scenes cts
 

@@ -42,8 +42,8 @@ Hold repair at the margin of 10 ps added 5,071 buffers at the tree and 1,077
 more on the global routes. Of the 5,704 chains of hold buffers in the final
 block, 5,192 end on a scan input (SI), where a flop's QN drives the next flop
 of its chain directly. These paths are timed in both modes, and they are real
-in shift. The buffers cost about 1.7 points of utilization, which the routed
-figure of 54.1% still allows.
+in shift. In run D of r02 the 6,139 hold buffers take 505 um2, 1.6 points of
+utilization, which the routed figure of 54.0% still allows.
 
 ``scan_en`` reaches all 12,956 scan and clock-gate enables through a tree of
 281 repeaters in 17 levels with at most 66 loads a net, built by the repairs

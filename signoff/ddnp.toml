@@ -86,3 +86,7 @@ gds = "build/ddnp/final.gds"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word aligned, so the byte offset is ignored; the slave decodes each transfer in its setup phase and counts its own access phase, so apb_penable carries nothing it uses"
+
+[[retimed]]
+registers = ["u_fold.u_word0.*", "u_fold.u_word1.*"]
+reason = "synthesis merges the fold's equal sticky and range registers, which the register-by-register comparison cannot pair; the equivalence check proves the whole netlist equal to the RTL"
