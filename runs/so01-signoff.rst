@@ -35,6 +35,14 @@ Results
    PASS  clocks       16 of 16 items passed
    PASS  sdc          23 of 23 items passed
    PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 177 of 12945 registers' next states differ from the RTL: u_fold.u_word0.delay_sticky[0][0], ... and 172 more
+   PASS  drc          3 of 3 items passed
+
+The remaining checks (goals, faults, levels, record) had not reported when
+this record was written.
 
 The static drop on VDD was 0.79% (5.5 mV of 0.7 V at the typical corner),
 against the limit of 3%. Power and drop rest on the stated SRAM powers and the
@@ -52,6 +60,12 @@ the configuration word, the memory command and data, and the response. They
 are now listed as qualified crossings behind their synchronized request or
 acknowledge (commit bccfc94). That listing has not yet been judged by a whole
 run.
+
+The 177 registers of the rtl check all lie in the fold's two word units
+(``u_fold.u_word0`` and ``u_fold.u_word1``): 172 that synthesis merged are
+unmatched and 5 that read them differ. The equivalence check proves the
+whole netlist equal to the RTL, so they are listed under ``[[retimed]]``
+(commit dd2005d), not yet judged by a whole run.
 
 The reset check fails because the reset bypass of each synchronizer is built
 as a glitch-free mux, whose term of the pin and the register alone holds a path

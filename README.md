@@ -14,9 +14,12 @@ background.
 
 The block is **not signed off**. The RTL, the reference model and the
 testbench are complete at full size, and the block is routed to GDS at its
-targets with zero router violations. The first whole sign-off run (so01) left
-the reset crossing structure, IR drop and the items below open; they stand in
-`signoff/pending`.
+targets with zero router violations. The first whole sign-off run (so01)
+passed slack, electrical, clocks, routing, DRC, LVS, equivalence, gate
+simulation, coverage, power and IR drop. The reset bypass structure and the
+SS Liberty model stand open in `signoff/pending`; the crossing listings and
+the fold's merged registers, which so01 also failed on, are listed since and
+wait for the next whole run.
 
 ## Targets and results
 
@@ -39,7 +42,7 @@ typical-only SRAM model and are estimates.
 | Outline | 2:1 rectangle | 257.0 x 128.5 um die | r02 | interim |
 | Clock insertion delay and skew at SS | 350 ps, 80 ps | clk 287.6 ps and 39.5 ps; pclk 182.5 ps and 10.1 ps | r02 | met |
 | Routing layers | M1 to M7 | M7 and below; 0 router violations | r02, so01 | met |
-| Static IR drop per rail | 3% | see so01 | so01 | open |
+| Static IR drop per rail | 3% | VDD 0.79%; sign-off ir passes on both rails | so01 | met (estimate) |
 | Abutment of two copies | zero opens | 0 opens, LEF and merged GDS | r02 views | met |
 | Liberty models against the block | within 10 ps | TT 8.96 ps, FF 8.78 ps; SS 10.4 ps on APB input hold | r02 views | open |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI | met |
