@@ -129,12 +129,12 @@ ADDR   Name              Value
 Counters are 16 bits wide and wrap.
 
 ``MEM_CMD`` ends with ``apb_pslverr`` high, and no access, when the core is in
-reset (``rst_n`` asserted or not yet released by its synchronizer), when
+reset (``rst_n`` asserted or the core's reset not yet released), when
 ``TARGET`` is 5 to 7, or for a write with ``TARGET`` 4. Every other transfer
 ends without error. A ``MEM_CMD`` transfer waits at most 40 ``pclk`` cycles.
 
-While ``presetn`` is asserted, or its synchronizer has not released it,
-``apb_pready`` is low.
+While the APB side's reset is asserted, from the second ``pclk`` edge after
+``presetn`` falls to the fourth after it rises, ``apb_pready`` is low.
 
 Requests that meet
 ==================
@@ -148,10 +148,11 @@ Requests                                  Outcome
 APB write to ST during a fold of the      Free: the write lands before the fold's first read (and is
 same context                              folded) or after its last write (and stands). Never inside.
 APB read of ST during a fold              Free: the old or the folded word, never a mixture.
-APB write to ST during a refresh of the   Free: the refresh reads the old or the new word.
-same context
-APB write to PA during a refresh of the   Free: the later write stands.
-same context
+APB write to ST or PA of the context of   The refresh from that fold is cancelled and counts as
+codeword n, after its fold and before     finished. The write lands, and every other word of the
+detection of codeword n+1 starts          context keeps its value.
+The same write once detection of n+1 has  The write waits until the refresh from the fold of n ends,
+started                                   then lands.
 APB write to PA during a shadow load of   Free: the load takes the old or the new word.
 the same context
 Fold, refresh and APB on ST in one cycle  Fold first, then the refresh engine, then APB.

@@ -273,11 +273,25 @@ timing:
 3. The refresh from the fold of codeword ``n`` starts only once the fold is
    complete and detection of codeword ``n+1`` has started.
 
+A bank's load starts as soon as its capture starts. When that capture is
+truncated, the codeword that replaces it gets a load of its own. A truncated
+capture never starts detection, so it never lets a held refresh through, and
+the replacement still reads the parameter store as interlock 3 left it.
+
+A refresh that waits on an idle bus must not undo what software writes in the
+meantime. An APB write to ST0, ST1, PA0 or PA1 at an address of the context of
+codeword ``n``, done after the fold of ``n`` and before detection of codeword
+``n+1`` starts, cancels the refresh from that fold, and the cancelled refresh
+counts as finished for interlock 2. Such a write done once detection of
+``n+1`` has started waits until that refresh ends, so it is never overwritten
+by it.
+
 The result does not depend on bus timing, so the reference model needs no
 cycle timing. Its rule is: after detecting codeword ``n``, fold it (if its
 ``ADAPT_EN`` is set), then refresh its context (if both its ``ADAPT_EN`` and
-``REFRESH_EN`` are set), and use the parameter store as it then is from
-codeword ``n+2`` on.
+``REFRESH_EN`` are set) unless an APB write to that context's ST or PA words
+comes before detection of codeword ``n+1`` starts, and use the parameter store
+as it then is from codeword ``n+2`` on.
 
 Adaptation
 ==========
@@ -285,18 +299,37 @@ Adaptation
 The adaptation unit pairs each output bit with the samples of its step. For
 every step ``k`` from 64 to 4095 of a codeword with ``ADAPT_EN`` set, with
 ``p = 4*b[k-2] + 2*b[k-1] + b[k]`` and ``beta = b[k-3]`` taken from the detected
-bits, it adds
+bits, it forms the deviations ``e[i] = x[k-i] - ref[p][beta][i]`` of the window
+from the branch's reference levels and adds
 
 .. code-block:: text
 
-   P[p][i][j]    += x[k-i] * x[k-j]     for 0 <= i <= j < TAPS
-   S[p][beta][i] += x[k-i]              for 0 <= i < TAPS
+   P[p][i][j]    += e[i] * e[j]     for 0 <= i <= j < TAPS
+   S[p][beta][i] += e[i]            for 0 <= i < TAPS
    n[p][beta]    += 1
 
+The reference levels are the noise-free samples of the partial-response target
+``22 + 44D + 22D**2``, taken over the bits that the branch fixes. With ``b(a)``
+the branch's bit of age ``a`` (``b(0) = p & 1``, ``b(1) = (p >> 1) & 1``,
+``b(2) = p >> 2``, ``b(3) = beta``) and ``h = (22, 44, 22)``:
+
+.. code-block:: text
+
+   ref[p][beta][i] = sum over l = 0 .. 2 with i + l <= 3 of h[l] * (2*b(i+l) - 1)
+
+Bits older than the branch count as 0. A shift of the samples that depends only
+on the branch and the tap leaves the pooled covariance of the refresh unchanged,
+so the reference levels change no result in exact arithmetic. They keep the sums
+near the noise instead of the signal. Without them, a branch at level 100 with a
+noise variance of 16 stores second moments near 10,000 per sample, and one
+mantissa step of ST0 at ``TAPS`` = 4 is then worth about 8 units of variance, so
+the covariance of a quiet pattern comes out wrong or negative.
+
 The sums use no parameter, so they do not depend on the bank. Each pattern
-accumulator is updated in one cycle. Over one codeword ``P`` needs 27 bits,
-``S`` 20 bits and ``n`` 12 bits. Skipping the first 64 steps leaves the fold
-time to read the accumulators before the next codeword adds to them.
+accumulator is updated in one cycle. Deviations lie in -216 .. 215, and over one
+codeword ``P`` needs 29 bits, ``S`` 21 bits and ``n`` 12 bits. Skipping the
+first 64 steps leaves the fold time to read the accumulators before the next
+codeword adds to them.
 
 Statistics store
 ================
@@ -356,8 +389,13 @@ Refresh engine
 
 The refresh engine recomputes the eight pattern words of the folded context
 from its statistics, with one shared multiplier and one shared radix-4 divide
-and square-root unit. A pattern whose branch counts are not both at least 4
-keeps its parameter words unchanged. All registers of the engine are 32-bit two's
+and square-root unit. A pattern keeps its parameter words unchanged when its
+branch counts are not both at least 4, or when a pivot of its Cholesky factor
+falls below 16 (a variance of 1/16 in Q8). Such statistics come from a branch
+that the data never visited or from a window that carries no noise, and the
+words they would give are meaningless, while the old words may be good
+defaults. The engine then goes on with the next pattern, and the skipped
+pattern counts as refreshed. All registers of the engine are 32-bit two's
 complement. Its operations are:
 
 ``mul(a, b, s)``
@@ -378,7 +416,7 @@ as they are. With window index
 
    N      = add(n0, n1)
    r0     = div(1, n0, 30)          r1 = div(1, n1, 30)        rN = div(1, N, 30)
-   mu[b][i] = mul(S[b][i], r[b], 22)                  # Q8 branch means
+   mu[b][i] = mul(S[b][i], r[b], 22)                  # Q8 mean deviations
    E[i][j]  = mul(P[i][j], rN, 22)                    # Q8 raw second moments
    wt[b]    = mul(n[b], rN, 14)                       # Q16 branch weights
    a[b][i]  = mul(mu[b][i], wt[b], 16)                # Q8
@@ -394,9 +432,8 @@ last row belongs to the newest sample. With ``T = TAPS`` and
    for t = 0 .. T-1:
        d = Cu[t][t]
        for k = 0 .. t-1:  d = sub(d, mul(L[t][k], L[t][k], 8))
-       if d < 1: d = 1
-       L[t][t] = isqrt(sat(d * 256, 32))                 # Q8
-       if L[t][t] < 1: L[t][t] = 1
+       if d < 16: keep the pattern's words and stop
+       L[t][t] = isqrt(sat(d * 256, 32))                 # Q8, at least 64
        inv[t] = div(1, L[t][t], 24)                      # Q16
        for u = t+1 .. T-1:
            v = Cu[u][t]
@@ -414,7 +451,7 @@ The new parameters, with ``K = 8``, are:
 .. code-block:: text
 
    c[i]    = sat(mul(g[T-1-i], 8, 8), 10)
-   m[b]    = sat(rsh(sum over i of c[i] * mu[b][i], 16), 11)   # exact 48-bit sum
+   m[b]    = sat(rsh(sum over i of c[i] * (mu[b][i] + 256*ref[p][b][i]), 16), 11)   # exact sum
    lv      = min(255, max(0, rsh(L4 * 355, 8)))
 
 where ``L4`` is a 4-fraction-bit estimate of ``log2`` of the prediction error's
@@ -430,8 +467,8 @@ Schedule
 The engine reads the two ST words of a pattern, computes, and writes the two PA
 words. A multiply takes 2 cycles, a divide or square root 18 (16 radix-4
 iterations, a load and a final correction), and an add or subtract 1. The
-lower bounds of ``d`` and ``L[t][t]``, the saturations and the constant
-multiply of ``lv`` take no cycle of their own.
+pivot test, the saturations, the reference levels and the constant multiply of
+``lv`` take no cycle of their own.
 Counting the operations of the listing for each ``TAPS``:
 
 =====  =====  =====  =====  ===========  =================
@@ -474,13 +511,20 @@ pclk        ``pclk``               5.0 ns        APB registers, asynchronous to 
 shift       ``clk`` and ``pclk``   10.0 ns       both domains in scan shift
 ==========  =====================  ============  ==================================
 
-``rst_n`` resets the core and ``presetn`` the APB side. Each is asserted
-asynchronously and released through a two-stage synchronizer in its own
-domain. The bus stage has no reset. Every other register that needs a reset
-uses a synchronous one from its domain's synchronizer, because no ASAP7 scan
-flip-flop has an asynchronous reset. Every clock gate's enable is forced on
-while its domain's synchronized reset is asserted, so gated registers see the
-reset.
+``rst_n`` resets the core and ``presetn`` the APB side. Each pin sets a
+two-stage synchronizer in its own domain asynchronously and is released through
+it. Two plain flip-flops follow the synchronizer, and their output is the
+domain's reset. Every register that needs a reset uses it as a synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous reset, and every
+clock gate's enable is forced on while it is asserted, so gated registers see
+the reset. The bus stage has no reset.
+
+The two plain flip-flops make assertion synchronous as well as release. A pin
+that falls close to a clock edge would otherwise reach some registers of one
+update before that edge and others after it, for example the address of an
+SRAM write before its enable, and the SRAMs keep no reset. The domain's reset
+is asserted at the second rising edge of its clock after the pin falls and
+released at the fourth after the pin rises.
 
 Core reset alone
    Capture ignores the bus, the buffers become free, detection stops and
@@ -508,8 +552,9 @@ handshake. Every crossing and asynchronous input is bounded by
 ``set_false_path -hold``.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
-(both held at 1, both clocks at 10 ns). ``test_mode`` bypasses the reset
-synchronizers so that the resets are controllable in test. Clock gates are
+(both held at 1, both clocks at 10 ns). ``test_mode`` takes each reset
+pin past its synchronizer to the first plain flip-flop, so that the resets are
+controllable in test. Clock gates are
 ``ICGx1_ASAP7_75t_L`` behind one wrapper, with SE driven by ``scan_en``. The
 gated groups are the two shadow banks, each pattern accumulator, the refresh
 engine, the capture word register and the APB registers. Scan uses eight

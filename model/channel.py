@@ -50,7 +50,7 @@ def training_st(channel, taps=TAPS, codewords=4):
 
 
 def initial_pa(channel, taps=TAPS, codewords=4):
-    results = [refresh(st0, st1, taps) for st0, st1 in training_st(channel, taps, codewords)]
+    results = [refresh(st0, st1, p, taps) for p, (st0, st1) in enumerate(training_st(channel, taps, codewords))]
     for p, result in enumerate(results):
         if result is None:
             raise ValueError("pattern %d has too few samples for a refresh" % p)

@@ -13,6 +13,11 @@ REL_MAX = 31
 ADAPT_START = 64
 GAIN = 8
 TAPS = 4
+MIN_COUNT = 4
+MIN_PIVOT = 16
+
+# partial-response target of the reference levels, newest bit first
+REFERENCE_TARGET = (22, 44, 22)
 
 # st word shapes per taps: (st0 fields, st0 bits, st1 sum fields, st1 sum bits)
 ST_SHAPE = {
@@ -267,6 +272,17 @@ def detect_trace(samples, params):
 
 # adaptation
 
+def reference_level(pattern, beta, tap):
+    # bit of age a in the branch: pattern bits 0 to 2, then beta; older bits count as 0
+    ages = [pattern & 1, (pattern >> 1) & 1, (pattern >> 2) & 1, beta]
+    level = 0
+    for lag, weight in enumerate(REFERENCE_TARGET):
+        age = tap + lag
+        if age <= 3:
+            level += weight * (2 * ages[age] - 1)
+    return level
+
+
 def accumulate(samples, bits, taps=TAPS):
     pairs = [(i, j) for i in range(taps) for j in range(i, taps)]
     acc0 = [[0] * len(pairs) for _ in range(PATTERNS)]
@@ -274,7 +290,7 @@ def accumulate(samples, bits, taps=TAPS):
     for k in range(ADAPT_START, len(samples)):
         p = 4 * bits[k - 2] + 2 * bits[k - 1] + bits[k]
         beta = bits[k - 3]
-        window = [samples[k - i] for i in range(taps)]
+        window = [samples[k - i] - reference_level(p, beta, i) for i in range(taps)]
         products = acc0[p]
         for f, (i, j) in enumerate(pairs):
             products[f] += window[i] * window[j]
@@ -343,10 +359,6 @@ class RefreshEngine:
         self.counts["add"] += 1
         return sat(a - b, 32)
 
-    def at_least(self, v, low):
-        self.counts["compare"] += 1
-        return low if v < low else v
-
     def filtered_mean(self, coefs, mu):
         # products on the shared multiplier, exact sum
         self.counts["mul"] += len(coefs)
@@ -363,21 +375,22 @@ class RefreshEngine:
         return min(255, max(0, rsh(l4 * 355, 8)))
 
 
-def refresh(st0_word, st1_word, taps=TAPS, engine=None):
+def refresh(st0_word, st1_word, pattern, taps=TAPS, engine=None):
     f0, m0, f1, m1 = ST_SHAPE[taps]
     mant0, exp0 = decode_st(st0_word, f0, m0)
     counts, mant1, exp1 = decode_st1(st1_word, f1, m1)
     products = [sat(v << exp0, 32) for v in mant0]
     window = [sat(v << exp1, 32) for v in mant1]
     sums = window[0:taps] + [counts[0]] + window[taps:2 * taps] + [counts[1]]
-    return refresh_values(products, sums, taps, engine)
+    return refresh_values(products, sums, pattern, taps, engine)
 
 
-def refresh_values(products, sums, taps=TAPS, engine=None):
+# None where the pattern keeps its parameter words
+def refresh_values(products, sums, pattern, taps=TAPS, engine=None):
     t = taps
     s = [sums[0:t], sums[t + 1:2 * t + 1]]
     n = [sums[t], sums[2 * t + 1]]
-    if n[0] < 4 or n[1] < 4:
+    if n[0] < MIN_COUNT or n[1] < MIN_COUNT:
         return None
     eng = engine if engine is not None else RefreshEngine()
 
@@ -409,8 +422,9 @@ def refresh_values(products, sums, taps=TAPS, engine=None):
         d = cu[col][col]
         for k in range(col):
             d = eng.sub(d, eng.mul(chol[col][k], chol[col][k], 8))
-        d = eng.at_least(d, 1)
-        chol[col][col] = eng.at_least(eng.isqrt(sat(d * 256, 32)), 1)
+        if d < MIN_PIVOT:
+            return None
+        chol[col][col] = eng.isqrt(sat(d * 256, 32))
         inv[col] = eng.div(1, chol[col][col], 24)
         for row in range(col + 1, t):
             v = cu[row][col]
@@ -429,7 +443,8 @@ def refresh_values(products, sums, taps=TAPS, engine=None):
 
     # parameters
     coefs = [sat(eng.mul(g[t - 1 - i], GAIN, 8), 10) for i in range(t)]
-    means = [eng.filtered_mean(coefs, mu[b]) for b in range(2)]
+    levels = [[256 * reference_level(pattern, b, i) for i in range(t)] for b in range(2)]
+    means = [eng.filtered_mean(coefs, [m + level for m, level in zip(mu[b], levels[b])]) for b in range(2)]
     lv = eng.log_variance(chol[t - 1][t - 1])
     return encode_pa0(coefs), encode_pa1(means, lv)
 
@@ -441,7 +456,7 @@ def refresh_counts(taps):
     st0 = encode_st([1000 if i == j else 100 for i, j in pairs], 0, m0)
     st1 = encode_st1([50, 50], [10] * taps + [-10] * taps, 0, m1)
     engine = RefreshEngine()
-    assert refresh(st0, st1, taps, engine) is not None
+    assert refresh(st0, st1, 0, taps, engine) is not None
     return engine.counts
 
 
@@ -460,6 +475,7 @@ class DdnpModel:
         self.pa0 = [0] * 256
         self.pa1 = [0] * 256
         self.pending = None
+        self.pending_context = None
         self.number = 0
 
     def memory(self, target):
@@ -467,9 +483,12 @@ class DdnpModel:
             raise ValueError("memory target %r" % target)
         return (self.st0, self.st1, self.pa0, self.pa1)[target]
 
+    # a write to the context of a refresh that has not been applied yet cancels it
     def write_mem(self, target, addr, value):
         width = 128 if target < 2 else 64
         self.memory(target)[addr] = value & ((1 << width) - 1)
+        if self.pending is not None and addr // PATTERNS == self.pending_context:
+            self.pending = None
 
     def read_mem(self, target, addr):
         return self.memory(target)[addr]
@@ -498,6 +517,7 @@ class DdnpModel:
                     self.st0[base + p], self.st1[base + p], accumulators[p], self.taps)
             if refresh:
                 self.pending = self.refresh_context(context)
+                self.pending_context = context
 
         self.number += 1
         return out
@@ -505,7 +525,7 @@ class DdnpModel:
     def refresh_context(self, context):
         results = []
         for addr in range(8 * context, 8 * context + PATTERNS):
-            result = refresh(self.st0[addr], self.st1[addr], self.taps)
+            result = refresh(self.st0[addr], self.st1[addr], addr % PATTERNS, self.taps)
             if result is not None:
                 results.append((addr, result))
         return results
@@ -540,6 +560,7 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
 
     cmd = commands.add_parser("refresh", help="PA words of one pattern from its ST words")
+    cmd.add_argument("pattern", type=int, choices=range(PATTERNS))
     cmd.add_argument("st0", type=lambda s: int(s, 16))
     cmd.add_argument("st1", type=lambda s: int(s, 16))
 
@@ -562,7 +583,7 @@ def main(argv=None):
 
     if args.command == "refresh":
         engine = RefreshEngine()
-        result = refresh(args.st0, args.st1, taps, engine)
+        result = refresh(args.st0, args.st1, args.pattern, taps, engine)
         if result is None:
             print("skip")
             return 0
