@@ -131,7 +131,9 @@ Counters are 16 bits wide and wrap.
 ``MEM_CMD`` ends with ``apb_pslverr`` high, and no access, when the core is in
 reset (``rst_n`` asserted or the core's reset not yet released), when
 ``TARGET`` is 5 to 7, or for a write with ``TARGET`` 4. Every other transfer
-ends without error. A ``MEM_CMD`` transfer waits at most 40 ``pclk`` cycles.
+ends without error. A ``MEM_CMD`` transfer waits at most 40 ``pclk`` cycles,
+except a write to ST or PA that waits for the end of its context's refresh,
+which waits at most 3,500 ``clk`` cycles more.
 
 While the APB side's reset is asserted, from the second ``pclk`` edge after
 ``presetn`` falls to the fourth after it rises, ``apb_pready`` is low.
