@@ -48,3 +48,33 @@ R12    Low       Rows under 14 um beside macros can be left   APB strip of at le
                  without taps                                 channel of at least 18 um, taps in every     ``signoff run --early`` and the
                                                               row segment                                  floorplan check in CI
 =====  ========  ===========================================  ===========================================  ==================================
+
+A second review of the plan, again from the requirements and the plan alone,
+worked five cases through the design as built. Four held and are listed below.
+The fifth, a capture truncated after its shadow load, did not: a held refresh
+is released by the start of detection, which a truncated capture never
+reaches, and the replacement codeword gets a load of its own. The run
+``truncate_load`` shows it.
+
+=====  ========  ===========================================  ===========================================  ==================================
+ID     Severity  Failing case                                 Fix                                          Covered by
+=====  ========  ===========================================  ===========================================  ==================================
+R13    High      A quiet branch at level 100 with a noise     The adaptation accumulates deviations from   ``quiet`` against the model, and
+                 variance of 16 stores second moments near    fixed reference levels of the branch, and    the model's precision test against
+                 10,000 per sample. One ST0 mantissa step at  the refresh adds the levels back into the    floating point
+                 TAPS 4 is then worth about 8 units of        filtered means. The branch counts were
+                 variance, so the covariance came out wrong   already plain integers
+                 or negative
+R14    High      ``rst_n`` falling near a clock edge reached  Two plain flip-flops follow each reset       ``reset_edges`` at the ports, and
+                 the synchronous resets and clock-gate        synchronizer and drive every synchronous     the four-state reset simulation
+                 enables unclocked, so an SRAM write could    reset and forced gate enable
+                 take a reset address with a live enable
+R15    Medium    A pattern whose window carries no noise      A pivot below 16 leaves the pattern's PA     ``keep_defaults``, and the model's
+                 gave a zero Cholesky pivot, and the clamp    words unchanged, as a branch count below 4   minimum-pivot tests
+                 wrote meaningless coefficients over good     already did
+                 defaults
+R16    High      A refresh held on an idle bus ran after      An APB write to the context between its      ``refresh_cancel``
+                 software had rewritten that context's PA,    fold and the next detection start cancels
+                 and replaced the new words with ones from    the refresh; a later write waits for the
+                 the old statistics                           refresh to end
+=====  ========  ===========================================  ===========================================  ==================================

@@ -14,7 +14,11 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $scan_swap $master]} continue
     set name [$inst getName]
-    if {[string match $synchronizer_first_stages $name]} {
+    set first_stage 0
+    foreach pattern $synchronizer_first_stages {
+        if {[string match $pattern $name]} { set first_stage 1 }
+    }
+    if {$first_stage} {
         lappend kept $name
         continue
     }

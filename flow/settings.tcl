@@ -99,7 +99,8 @@ set scan_swap {
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
-set synchronizer_first_stages {*.stage1*}
+# first stages of the data synchronizers and of the reset retiming, kept plain so that no chain runs through them
+set synchronizer_first_stages {*.stage1* *.retime1*}
 
 # clock tree: LVT buffers, trunks on M5 and M6
 set tree_buffers {

@@ -37,23 +37,20 @@ module ddnp
 
   // resets
   logic core_rst;
-  logic core_reset_registered;
   logic apb_rst;
 
   ddnp_reset_sync u_core_reset_sync (
     .clk(clk),
     .reset_n(rst_n),
     .test_mode(test_mode),
-    .reset_out(core_rst),
-    .reset_registered(core_reset_registered)
+    .reset_out(core_rst)
   );
 
   ddnp_reset_sync u_apb_reset_sync (
     .clk(pclk),
     .reset_n(presetn),
     .test_mode(test_mode),
-    .reset_out(apb_rst),
-    .reset_registered()
+    .reset_out(apb_rst)
   );
 
   // scan stitching after placement drives these
@@ -309,7 +306,7 @@ module ddnp
     .pclk(pclk),
     .apb_rst(apb_rst),
     .scan_en(scan_en),
-    .core_reset(core_reset_registered),
+    .core_reset(core_rst),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

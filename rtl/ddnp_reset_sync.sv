@@ -2,12 +2,14 @@ module ddnp_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset_out,
-  output logic reset_registered
+  output logic reset_out
 );
 
   logic stage1_q;
   logic stage2_q;
+  logic retime_d;
+  logic retime1_q;
+  logic retime2_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -19,11 +21,16 @@ module ddnp_reset_sync (
     end
   end
 
-  // test mode takes the pin straight through so that scan can control the reset
-  assign reset_out = test_mode ? !reset_n : stage2_q;
+  // test mode takes the pin past the synchronizer so that scan controls the reset
+  assign retime_d = test_mode ? !reset_n : stage2_q;
 
-  // the synchronizer's own state, for status seen from another clock: it never passes the bypass, so in shift
-  // mode no path runs from the pin into the other domain
-  assign reset_registered = stage2_q;
+  // The synchronizer asserts at once, and two plain registers follow so that every register of the domain
+  // enters reset on the same edge. An unclocked assertion could reach an SRAM write's address before its enable.
+  always_ff @(posedge clk) begin
+    retime1_q <= retime_d;
+    retime2_q <= retime1_q;
+  end
+
+  assign reset_out = retime2_q;
 
 endmodule

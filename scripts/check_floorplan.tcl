@@ -310,6 +310,13 @@ judge "bus twins" $faults "$twins pairs"
 
 # scan chains, traced from each scan_in through buffers to SI pins and on from QN
 set scan_masters [dict values $scan_swap]
+proc first_stage {name} {
+    foreach pattern $::synchronizer_first_stages {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
 proc is_repeater {inst} {
     set master [[$inst getMaster] getName]
     expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
@@ -378,7 +385,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         }
         if {![llength $flops]} {
             if {"scan_out\[$chain\]" ni $ports} { lappend faults "chain $chain does not reach scan_out\[$chain\]" }
-            if {$last ne "" && [string match $synchronizer_first_stages [$last getName]]} {
+            if {$last ne "" && [first_stage [$last getName]]} {
                 lappend faults "chain $chain ends on the synchronizer stage [$last getName]"
             }
             break
@@ -391,7 +398,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         }
         dict set chained $name $chain
         if {[clock_root [$flop findITerm CLK]] ne $domain} { lappend faults "$name in chain $chain is not clocked by $domain" }
-        if {[string match $synchronizer_first_stages $name]} { lappend faults "$name in chain $chain is a synchronizer first stage" }
+        if {[first_stage $name]} { lappend faults "$name in chain $chain is a synchronizer first stage" }
         incr length
         set last $flop
         set net [[$flop findITerm QN] getNet]
@@ -407,7 +414,7 @@ foreach inst [$block getInsts] {
     if {$master in $scan_masters && ![dict exists $chained [$inst getName]]} {
         lappend faults "[$inst getName] is in no chain"
     }
-    if {[dict exists $scan_swap $master] && ![string match $synchronizer_first_stages [$inst getName]]} {
+    if {[dict exists $scan_swap $master] && ![first_stage [$inst getName]]} {
         lappend faults "[$inst getName] was not swapped for a scan flop"
     }
 }

@@ -33,13 +33,14 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside pins, released through ddnp_reset_sync"
+gated_by = ["u_core_reset_sync.stage2_q", "u_apb_reset_sync.stage2_q"]
+reason = "outside pins, asserted into and released through ddnp_reset_sync; the test bypass ahead of its two plain registers can join the pin with the synchronizer's last stage"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "test_mode takes the reset pins past their synchronizers, so scan controls the resets"
+reason = "test_mode takes the reset pins past their synchronizers to the plain registers behind them, so scan controls the resets"
 
 # four-phase handshakes between clk and pclk: request and acknowledge cross through two-stage synchronizers
 [[crossing]]
@@ -55,7 +56,7 @@ reason = "handshake acknowledges to the APB side, held until the request falls"
 # core state seen from pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_ctrl.cfg_invalid", "u_core_reset_sync.stage2_q"]
+from = ["u_core_ctrl.cfg_invalid", "u_core_reset_sync.retime2_q"]
 reason = "status levels that hold for many pclk cycles"
 
 # words held still under a handshake and taken only when its synchronized request or acknowledge says so
