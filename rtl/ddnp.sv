@@ -305,6 +305,12 @@ module ddnp
   logic [127:0] st0_read_data;
   logic [127:0] st1_read_data;
 
+  // apb writes against a waiting refresh
+  logic             write_lock;
+  logic [CTX_W-1:0] write_lock_context;
+  logic             apb_store_write;
+  logic [CTX_W-1:0] apb_store_context;
+
   ddnp_apb_regs u_apb_regs (
     .pclk(pclk),
     .apb_rst(apb_rst),
@@ -375,6 +381,10 @@ module ddnp
     .apb_pa_address(apb_pa_address),
     .apb_pa_write_data(apb_pa_write_data),
     .apb_pa_grant(apb_pa_grant),
+    .write_lock(write_lock),
+    .write_lock_context(write_lock_context),
+    .apb_store_write(apb_store_write),
+    .apb_store_context(apb_store_context),
     .st0_read_data(st0_read_data),
     .st1_read_data(st1_read_data),
     .pa0_read_data(pa0_read_data),
@@ -473,6 +483,8 @@ module ddnp
     .core_rst(core_rst),
     .scan_en(scan_en),
     .det_start(det_start),
+    .det_start_context(buffer_context[read_bank*CTX_W +: CTX_W]),
+    .det_start_refresh(buffer_adapt[read_bank] && buffer_refresh[read_bank]),
     .codeword_skip(codeword_skip),
     .fold_done(fold_done),
     .fold_done_refresh(fold_done_refresh),
@@ -480,6 +492,10 @@ module ddnp
     .post_pending(post_pending),
     .refresh_cycles(refresh_cycles),
     .activity_refresh(activity_refresh),
+    .apb_store_write(apb_store_write),
+    .apb_store_context(apb_store_context),
+    .write_lock(write_lock),
+    .write_lock_context(write_lock_context),
     .refresh_st_request(refresh_st_request),
     .refresh_st_address(refresh_st_address),
     .refresh_st_grant(refresh_st_grant),

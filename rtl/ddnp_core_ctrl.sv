@@ -56,6 +56,12 @@ module ddnp_core_ctrl
   output logic [63:0]      apb_pa_write_data,
   input  logic             apb_pa_grant,
 
+  // apb writes against a waiting refresh
+  input  logic             write_lock,
+  input  logic [CTX_W-1:0] write_lock_context,
+  output logic             apb_store_write,
+  output logic [CTX_W-1:0] apb_store_context,
+
   input  logic [127:0]     st0_read_data,
   input  logic [127:0]     st1_read_data,
   input  logic [63:0]      pa0_read_data,
@@ -76,6 +82,7 @@ module ddnp_core_ctrl
   logic         reset_window;
   logic         waiting_grant;
   logic         reading;
+  logic         locked;
   logic         grant;
   logic         cmd_write;
   logic [2:0]   cmd_target;
@@ -219,18 +226,24 @@ module ddnp_core_ctrl
 
   assign mem_read_data = mem_data;
 
+  // a write to the context of a refresh that can no longer be cancelled waits for its end
+  assign locked = cmd_write && write_lock && cmd_address[7:3] == write_lock_context;
+
   // store clients
-  assign apb_st_request = waiting_grant && !cmd_target[1];
+  assign apb_st_request = waiting_grant && !cmd_target[1] && !locked;
   assign apb_st_write = cmd_write;
   assign apb_st_select = cmd_target[0];
   assign apb_st_address = cmd_address;
   assign apb_st_write_data = mem_data;
 
-  assign apb_pa_request = waiting_grant && cmd_target[1];
+  assign apb_pa_request = waiting_grant && cmd_target[1] && !locked;
   assign apb_pa_write = cmd_write;
   assign apb_pa_select = cmd_target[0];
   assign apb_pa_address = cmd_address;
   assign apb_pa_write_data = mem_data[63:0];
+
+  assign apb_store_write = grant && cmd_write;
+  assign apb_store_context = cmd_address[7:3];
 
   // counters
   // the last bit of a codeword is taken from the east output registers, so it is registered here first

@@ -6,6 +6,8 @@ module ddnp_refresh
   input  logic             scan_en,
 
   input  logic             det_start,
+  input  logic [CTX_W-1:0] det_start_context,
+  input  logic             det_start_refresh,
   input  logic             codeword_skip,
   input  logic             fold_done,
   input  logic             fold_done_refresh,
@@ -13,6 +15,12 @@ module ddnp_refresh
   output logic [1:0]       post_pending,
   output logic [15:0]      refresh_cycles,
   output logic             activity_refresh,
+
+  // apb writes against a waiting refresh
+  input  logic             apb_store_write,
+  input  logic [CTX_W-1:0] apb_store_context,
+  output logic             write_lock,
+  output logic [CTX_W-1:0] write_lock_context,
 
   output logic             refresh_st_request,
   output logic [7:0]       refresh_st_address,
@@ -255,8 +263,21 @@ module ddnp_refresh
   // pending codeword is that next one.
   assign start = queued && state == IDLE && post_pending >= 2'd2;
 
+  // An apb write to the context of a refresh that waits for the next detection
+  // start cancels it. The fold releases ST in the cycle of fold_done, before
+  // the refresh is queued, so that cycle counts as waiting too.
+  logic             armed;
+  logic [CTX_W-1:0] armed_context;
+  logic             cancel;
+
+  assign armed = (queued || fold_done && fold_done_refresh) && post_pending < 2'd2;
+  assign armed_context = queued ? queued_context : fold_done_context;
+  assign cancel = armed && apb_store_write && apb_store_context == armed_context;
+
   always_ff @(posedge clk)
     if (core_rst)
+      queued <= 1'b0;
+    else if (cancel)
       queued <= 1'b0;
     else if (fold_done && fold_done_refresh)
       queued <= 1'b1;
@@ -267,11 +288,38 @@ module ddnp_refresh
     if (fold_done && fold_done_refresh)
       queued_context <= fold_done_context;
 
-  // codewords started and not yet finished
+  // records of the two codewords that started detection last
+  logic             latest_refresh;
+  logic [CTX_W-1:0] latest_context;
+  logic             previous_refresh;
+  logic [CTX_W-1:0] previous_context;
+
+  always_ff @(posedge clk)
+    if (core_rst) begin
+      latest_refresh <= 1'b0;
+      previous_refresh <= 1'b0;
+    end else if (det_start) begin
+      latest_refresh <= det_start_refresh;
+      previous_refresh <= latest_refresh;
+    end
+
+  always_ff @(posedge clk)
+    if (det_start) begin
+      latest_context <= det_start_context;
+      previous_context <= latest_context;
+    end
+
+  // Once the next codeword has started, the refresh of the one before it can
+  // no longer be cancelled. From then until that refresh ends, apb writes to
+  // its context wait, including the cycles before its fold is done.
+  assign write_lock = previous_refresh && post_pending >= 2'd2;
+  assign write_lock_context = previous_context;
+
+  // codewords started and not yet finished, a cancelled refresh counting as finished
   logic signed [3:0] pending_next;
 
   assign pending_next = 4'(post_pending) + 4'(det_start) - 4'(codeword_skip)
-                      - 4'(fold_done && !fold_done_refresh) - 4'(done);
+                      - 4'(fold_done && !fold_done_refresh) - 4'(done) - 4'(cancel);
 
   always_ff @(posedge clk)
     if (core_rst)
@@ -280,6 +328,39 @@ module ddnp_refresh
       post_pending <= 2'd3;
     else
       post_pending <= 2'(pending_next);
+
+  // checks of the cancel and the lock
+  logic        written_after_fold;
+  logic [11:0] lock_cycles;
+
+  always_ff @(posedge clk)
+    if (core_rst)
+      written_after_fold <= 1'b0;
+    else if (fold_done && fold_done_refresh)
+      written_after_fold <= apb_store_write && apb_store_context == fold_done_context;
+    else if (apb_store_write && apb_store_context == queued_context)
+      written_after_fold <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (core_rst || !write_lock)
+      lock_cycles <= '0;
+    else
+      lock_cycles <= lock_cycles + 12'd1;
+
+  assert property (@(posedge clk) disable iff (core_rst) !(refresh_pa_grant && written_after_fold))
+    else $error("refresh wrote PA of a context after an apb write to it");
+
+  assert property (@(posedge clk) disable iff (core_rst)
+    !(fold_done && fold_done_refresh) ||
+    (post_pending >= 2'd2 ? previous_refresh && previous_context == fold_done_context
+                          : latest_refresh && latest_context == fold_done_context))
+    else $error("refresh record does not match the fold");
+
+  assert property (@(posedge clk) disable iff (core_rst) post_pending != 2'd3)
+    else $error("three codewords wait for their fold or refresh");
+
+  assert property (@(posedge clk) disable iff (core_rst) !(write_lock && lock_cycles >= 12'd3500))
+    else $error("apb writes locked for more than 3500 cycles");
 
   always_ff @(posedge clk)
     if (core_rst)
