@@ -253,19 +253,20 @@ module ddnp_apb_regs (
   assign apb_pslverr = pslverr_q;
   assign apb_prdata = prdata_q;
 
-  // wait bound of a memory access
-  logic [5:0] wait_cycles;
+  // Wait bound of a memory access. A write can also wait for the end of a refresh of its context, up to
+  // 3,500 clk cycles or 659 pclk cycles more, and the APB side cannot tell that wait from others.
+  logic [9:0] wait_cycles;
 
   always_ff @(posedge pclk) begin
     if (!mem_active)
       wait_cycles <= '0;
-    else
-      wait_cycles <= wait_cycles + 6'd1;
+    else if (wait_cycles != 10'd1023)
+      wait_cycles <= wait_cycles + 10'd1;
   end
 
   assert property (@(posedge pclk) disable iff (apb_rst)
-    wait_cycles <= 6'd40)
-    else $error("memory access waited more than 40 pclk cycles");
+    wait_cycles <= (mem_write ? 10'd699 : 10'd40))
+    else $error("memory access waited longer than its bound");
 
   // crossing data held while its request is up
   assert property (@(posedge pclk) disable iff (apb_rst)
