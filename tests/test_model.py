@@ -1,3 +1,6 @@
+import copy
+import functools
+import math
 import random
 import re
 import sys
@@ -361,14 +364,34 @@ def test_accumulate_from_step_64_with_detected_patterns():
     samples = [0] * 64 + [3, -2, 5, 1]
     bits = [0] * 63 + [1, 1, 0, 1, 1]
     acc = dm.accumulate(samples, bits, 3)
-    # steps 64 to 67 have patterns 3, 6, 5, 3 and branch bits 0, 0, 1, 1
-    assert acc[3][1] == [3, 0, 0, 1, 1, 5, -2, 1]
-    assert acc[3][0] == [10, 5, -2, 25, -10, 4]
-    assert acc[6][1] == [-2, 3, 0, 1, 0, 0, 0, 0]
-    assert acc[6][0] == [4, -6, 0, 9, 0, 0]
-    assert acc[5][1] == [0, 0, 0, 0, 5, -2, 3, 1]
-    assert acc[5][0] == [25, -10, 15, 4, -6, 9]
-    assert sum(a1[3] + a1[7] for _, a1 in acc) == 4
+    # steps 64 to 67 have patterns 3, 6, 5, 3 and branch bits 0, 0, 1, 1, so their
+    # windows lose the levels (44, -44, -66), (44, 44, -22), (0, 44, 66) and (44, 0, 22)
+    # and leave (-41, 44, 66), (-46, -41, 22), (5, -46, -63) and (-43, 5, -24)
+    assert acc[3][1] == [-41, 44, 66, 1, -43, 5, -24, 1]
+    assert acc[3][0] == [3530, -2019, -1674, 1961, 2784, 4932]
+    assert acc[6][1] == [-46, -41, 22, 1, 0, 0, 0, 0]
+    assert acc[6][0] == [2116, 1886, -1012, 1681, -902, 484]
+    assert acc[5][1] == [0, 0, 0, 0, 5, -46, -63, 1]
+    assert acc[5][0] == [25, -230, -315, 2116, 2898, 3969]
+    assert all(acc[p] == ([0] * 6, [0] * 8) for p in (0, 1, 2, 4, 7))
+
+
+def test_reference_levels_follow_the_target():
+    assert dm.REFERENCE_TARGET == (22, 44, 22)
+    for pattern in range(8):
+        for beta in range(2):
+            signs = [2 * ((pattern >> age) & 1) - 1 for age in range(3)] + [2 * beta - 1]
+            for tap in range(4):
+                level = sum(h * signs[tap + lag] for lag, h in enumerate((22, 44, 22)) if tap + lag <= 3)
+                assert dm.reference_level(pattern, beta, tap) == level, (pattern, beta, tap)
+    assert [dm.reference_level(7, 1, i) for i in range(4)] == [88, 88, 66, 22]
+    assert [dm.reference_level(0, 0, i) for i in range(4)] == [-88, -88, -66, -22]
+    assert [dm.reference_level(2, 0, i) for i in range(4)] == [0, -44, -66, -22]
+    assert [dm.reference_level(5, 1, i) for i in range(4)] == [0, 44, 66, 22]
+    assert [dm.reference_level(6, 0, i) for i in range(4)] == [44, 44, -22, -22]
+    # levels within +/-88 keep the deviations of 8-bit samples in -216 .. 215
+    levels = [dm.reference_level(p, b, i) for p in range(8) for b in range(2) for i in range(4)]
+    assert (min(levels), max(levels)) == (-88, 88)
 
 
 # refresh
@@ -411,11 +434,14 @@ def white_noise_words(sigma_squared=100, count=1000, mean=10):
     return dm.encode_st(products, 0, 20), dm.encode_st1([count, count], sums, 0, 15)
 
 
-def test_refresh_of_white_noise():
-    pa0_word, pa1_word = dm.refresh(*white_noise_words(), taps=3)
-    # c[0] = 8 / sigma in Q8, and lv = 16 ln(sigma^2) = 74 within the log2 estimate
+@pytest.mark.parametrize("pattern, means", [(2, [8, -8]), (7, [78, 62]), (0, [-62, -78])])
+def test_refresh_of_white_noise(pattern, means):
+    pa0_word, pa1_word = dm.refresh(*white_noise_words(), pattern, taps=3)
+    # C = 25600 on the diagonal gives L = 2560 and inv = 6553, so c[0] = 8 / sigma in Q8,
+    # and lv = 16 ln(sigma^2) = 74 within the log2 estimate
     assert dm.decode_pa0(pa0_word, taps=3) == [205, 0, 0]
-    assert dm.decode_pa1(pa1_word) == ([8, -8], 72)
+    # rsh(205 * (+/-2560 + 256 * level), 16) with a newest level of 0, 88 and -88
+    assert dm.decode_pa1(pa1_word) == (means, 72)
 
 
 @pytest.mark.parametrize("taps", [2, 3, 4])
@@ -425,7 +451,7 @@ def test_refresh_of_sampled_white_noise_after_a_fold(taps):
     bits = [rng.randrange(2) for _ in range(4096)]
     acc = dm.accumulate(samples, bits, taps)
     for p in range(8):
-        pa0_word, pa1_word = dm.refresh(*dm.fold(0, 0, acc[p], taps), taps)
+        pa0_word, pa1_word = dm.refresh(*dm.fold(0, 0, acc[p], taps), p, taps)
         coefs = dm.decode_pa0(pa0_word, taps)
         means, lv = dm.decode_pa1(pa1_word)
         assert abs(coefs[0] - 205) <= 25
@@ -434,34 +460,66 @@ def test_refresh_of_sampled_white_noise_after_a_fold(taps):
         assert abs(means[0]) <= 4 and abs(means[1]) <= 4
 
 
-def test_refresh_of_correlated_noise_with_two_taps():
-    # branch means (20, 10) and (-20, 10), covariance 100 and 64 with 40 between the
+def correlated_words():
+    # mean deviations (20, 10) and (-20, 10), covariance 100 and 64 with 40 between the
     # newest sample and the one before
     st0 = dm.encode_st([1000000, 80000, 328000], 0, 24)
     st1 = dm.encode_st1([1000, 1000], [20000, 10000, -20000, 10000], 0, 22)
-    pa0_word, pa1_word = dm.refresh(st0, st1, taps=2)
-    # L = 2048, 1280 and 2217, g = (-4729, 7567)
+    return st0, st1
+
+
+def test_refresh_of_correlated_noise_with_two_taps():
+    pa0_word, pa1_word = dm.refresh(*correlated_words(), 2, taps=2)
+    # C = 25600, 10240 and 16384 in Q8, L = 2048, 1280 and 2217, g = (-4729, 7567)
     assert dm.decode_pa0(pa0_word, taps=2) == [236, -148]
-    # rsh(236 * 5120 - 148 * 2560, 16) and rsh(-236 * 5120 - 148 * 2560, 16)
-    assert dm.decode_pa1(pa1_word) == ([13, -24], 68)
+    # pattern 2 has levels (0, -44) on branch 0 and (0, 0) on branch 1:
+    # rsh(236 * 5120 - 148 * (2560 - 256 * 44), 16) and rsh(-236 * 5120 - 148 * 2560, 16)
+    assert dm.decode_pa1(pa1_word) == ([38, -24], 68)
 
 
-def test_refresh_clamps_a_negative_pivot():
-    # older sample variance of -1 and a covariance of 1/256
-    st0 = dm.encode_st([200000, 8, -2000], 0, 24)
-    st1 = dm.encode_st1([1000, 1000], [0, 0, 0, 0], 0, 22)
-    pa0_word, pa1_word = dm.refresh(st0, st1, taps=2)
-    # d = 1 gives L = 16 and inv = 2^20, then L = 16 below it and 2559 for the newest
-    assert dm.decode_pa0(pa0_word, taps=2) == [205, -205]
-    assert dm.decode_pa1(pa1_word) == ([0, 0], 71)
+def pivot_words(products):
+    # 1024 samples a branch and zero sums make C = P / 8 exactly, in Q8
+    return dm.encode_st(products, 0, 24), dm.encode_st1([1024, 1024], [0] * 4, 0, 22)
+
+
+def test_refresh_keeps_the_words_below_a_first_pivot_of_16():
+    engine = dm.RefreshEngine()
+    assert dm.refresh(*pivot_words([8 * 25600, 0, 8 * 15]), 2, taps=2, engine=engine) is None
+    assert engine.counts["sqrt"] == 0
+    pa0_word, pa1_word = dm.refresh(*pivot_words([8 * 25600, 0, 8 * 16]), 2, taps=2)
+    # the older sample gives L = 64, and the newest one 2560 and c[0] = 205
+    assert dm.decode_pa0(pa0_word, taps=2) == [205, 0]
+    assert dm.decode_pa1(pa1_word) == ([0, 0], 72)
+
+
+def test_refresh_keeps_the_words_below_a_last_pivot_of_16():
+    # the newest sample repeats the older one, plus a variance of 15/256 or 16/256
+    engine = dm.RefreshEngine()
+    assert dm.refresh(*pivot_words([8 * 25615, 8 * 25600, 8 * 25600]), 2, taps=2, engine=engine) is None
+    assert engine.counts["sqrt"] == 1
+    pa0_word, pa1_word = dm.refresh(*pivot_words([8 * 25616, 8 * 25600, 8 * 25600]), 2, taps=2)
+    # L = 2560, 2560 and 64, inv = 6553 and 262144, g = (-262120, 262144) saturate
+    assert dm.decode_pa0(pa0_word, taps=2) == [511, -512]
+    # rsh(-512 * 256 * -44, 16) for the older level of pattern 2, branch 0, and
+    # L4 = -32 clamps lv to 0
+    assert dm.decode_pa1(pa1_word) == ([88, 0], 0)
+
+
+def test_refresh_keeps_the_words_of_a_negative_variance():
+    _, st1 = white_noise_words()
+    # E = 24320 less 25600 for the branch means leaves -1280 everywhere
+    st0 = dm.encode_st([190000] * 6, 0, 20)
+    assert dm.refresh(st0, st1, 2, taps=3) is None
 
 
 def test_refresh_saturates_decoded_statistics_to_32_bits():
-    # P[0][0] = 524287 * 2^13 decodes to 2^31 - 1, and n = 40000 in both branches
-    st0 = dm.encode_st([(1 << 19) - 1, 0, 0, 0, 0, 0], 13, 20)
+    # P[0][0] = 524287 * 2^13 decodes to 2^31 - 1, P[1][1] = P[2][2] = 2^13, and
+    # n = 40000 in both branches
+    st0 = dm.encode_st([(1 << 19) - 1, 0, 0, 1, 0, 1], 13, 20)
     st1 = dm.encode_st1([40000, 40000], [0] * 6, 20, 15)
-    pa0_word, pa1_word = dm.refresh(st0, st1, taps=3)
-    # rN = 13421 and E = rsh((2^31 - 1) * 13421, 22) = 6871552, so L = 41941 and inv = 400
+    pa0_word, pa1_word = dm.refresh(st0, st1, 2, taps=3)
+    # rN = 13421, the older pivots are rsh(8192 * 13421, 22) = 26, and
+    # E = rsh((2^31 - 1) * 13421, 22) = 6871552 gives L = 41941 and inv = 400
     assert dm.decode_pa0(pa0_word, taps=3) == [13, 0, 0]
     # h = 15, f4 = 4, L4 = 116
     assert dm.decode_pa1(pa1_word) == ([0, 0], 161)
@@ -471,11 +529,11 @@ def test_refresh_decodes_the_counts_unscaled():
     st0, _ = white_noise_words()
     # the sums of the white noise case as 625 and -625 at exponent 4
     st1 = dm.encode_st1([1000, 1000], [625] * 3 + [-625] * 3, 4, 15)
-    assert dm.refresh(st0, st1, taps=3) == dm.refresh(*white_noise_words(), taps=3)
+    assert dm.refresh(st0, st1, 7, taps=3) == dm.refresh(*white_noise_words(), 7, taps=3)
 
 
 def test_refresh_saturates_decoded_sums_to_32_bits():
-    # the branch means saturate further on, so the sums are caught as operands
+    # the pattern is kept for its negative variance, so the sums are caught as operands
     operands = []
 
     class Recorder(dm.RefreshEngine):
@@ -485,7 +543,7 @@ def test_refresh_saturates_decoded_sums_to_32_bits():
 
     st0, _ = white_noise_words()
     st1 = dm.encode_st1([1000, 1000], [16383, 1, 0, -16384, 0, 0], 20, 15)
-    dm.refresh(st0, st1, taps=3, engine=Recorder())
+    assert dm.refresh(st0, st1, 2, taps=3, engine=Recorder()) is None
     top = (1 << 31) - 1
     assert operands[:6] == [top, 1 << 20, 0, -top - 1, 0, 0]
 
@@ -494,16 +552,130 @@ def test_refresh_skips_a_pattern_with_a_small_branch_count():
     st0, _ = white_noise_words()
     for counts, skipped in (((3, 100), True), ((100, 3), True), ((4, 4), False), ((0, 0), True)):
         st1 = dm.encode_st1(counts, [0] * 6, 0, 15)
-        assert (dm.refresh(st0, st1, taps=3) is None) == skipped
+        assert (dm.refresh(st0, st1, 2, taps=3) is None) == skipped
 
 
-def test_refresh_saturates_the_coefficients_of_a_negative_variance():
-    _, st1 = white_noise_words()
-    st0 = dm.encode_st([190000] * 6, 0, 20)
-    pa0_word, pa1_word = dm.refresh(st0, st1, taps=3)
-    assert dm.decode_pa0(pa0_word, taps=3) == [511, 511, 511]
-    # rsh(3 * 511 * 2560, 16) = 60, and the smallest pivot gives lv 0
-    assert dm.decode_pa1(pa1_word) == ([60, -60], 0)
+@pytest.mark.parametrize("taps", [2, 3, 4])
+def test_refresh_of_exact_statistics_ignores_the_reference_levels(taps, monkeypatch):
+    bits, samples = Channel(seed=4).codeword()
+
+    def refreshed():
+        accumulators = dm.accumulate(samples, bits, taps)
+        results = [dm.refresh_values(*accumulators[p], p, taps) for p in range(8)]
+        return [(dm.decode_pa0(pa0, taps), *dm.decode_pa1(pa1)) for pa0, pa1 in results]
+
+    levelled = refreshed()
+    # the engine rounds its Q8 moments, so a coefficient or a mean can move by one
+    for target in ((0, 0, 0), (25, 40, 20)):
+        monkeypatch.setattr(dm, "REFERENCE_TARGET", target)
+        for p, (coefs, means, lv) in enumerate(refreshed()):
+            assert max(abs(a - b) for a, b in zip(coefs, levelled[p][0])) <= 1, (target, p)
+            assert max(abs(a - b) for a, b in zip(means, levelled[p][1])) <= 1, (target, p)
+            assert lv == levelled[p][2], (target, p)
+
+
+# statistics precision
+
+QUIET_CODEWORDS = 32
+QUIET_TOLERANCE = 0.1
+
+
+@functools.lru_cache(maxsize=None)
+def quiet_codewords():
+    # levels up to +/-100 and a noise variance of 16 on every pattern
+    channel = Channel(seed=3, peak=100.0, sigma=[4.0] * 8, correlation=[0.0] * 8)
+    return [channel.codeword() for _ in range(QUIET_CODEWORDS)]
+
+
+def time_order_pivots(cov):
+    taps = len(cov)
+    upper = [[cov[taps - 1 - max(s, t)][taps - 1 - min(s, t)] for t in range(taps)] for s in range(taps)]
+    chol = [[0.0] * taps for _ in range(taps)]
+    pivots = []
+    for t in range(taps):
+        d = upper[t][t] - sum(chol[t][k] ** 2 for k in range(t))
+        pivots.append(d)
+        chol[t][t] = math.sqrt(d)
+        for u in range(t + 1, taps):
+            chol[u][t] = (upper[u][t] - sum(chol[u][k] * chol[t][k] for k in range(t))) / chol[t][t]
+    return pivots
+
+
+@functools.lru_cache(maxsize=None)
+def exact_pivots(taps):
+    # raw samples in floating point, decayed by exactly 1/16 at every fold
+    pairs = [(i, j) for i in range(taps) for j in range(i, taps)]
+    products = [[0.0] * len(pairs) for _ in range(8)]
+    sums = [[[0.0] * taps for _ in range(2)] for _ in range(8)]
+    counts = [[0.0, 0.0] for _ in range(8)]
+    for bits, samples in quiet_codewords():
+        for p in range(8):
+            products[p] = [v * 15 / 16 for v in products[p]]
+            sums[p] = [[v * 15 / 16 for v in branch] for branch in sums[p]]
+            counts[p] = [v * 15 / 16 for v in counts[p]]
+        for k in range(dm.ADAPT_START, len(samples)):
+            p = 4 * bits[k - 2] + 2 * bits[k - 1] + bits[k]
+            beta = bits[k - 3]
+            window = [samples[k - i] for i in range(taps)]
+            for f, (i, j) in enumerate(pairs):
+                products[p][f] += window[i] * window[j]
+            for i in range(taps):
+                sums[p][beta][i] += window[i]
+            counts[p][beta] += 1
+
+    pivots = []
+    for p in range(8):
+        cov = [[0.0] * taps for _ in range(taps)]
+        for f, (i, j) in enumerate(pairs):
+            means = sum(sums[p][b][i] * sums[p][b][j] / counts[p][b] for b in range(2))
+            cov[i][j] = cov[j][i] = (products[p][f] - means) / sum(counts[p])
+        pivots.append(time_order_pivots(cov))
+    return pivots
+
+
+class PivotRecorder(dm.RefreshEngine):
+    def __init__(self):
+        super().__init__()
+        self.pivots = []
+
+    def isqrt(self, a):
+        self.pivots.append(a / 65536)
+        return super().isqrt(a)
+
+
+def quiet_misses(taps):
+    words = [(0, 0)] * 8
+    for bits, samples in quiet_codewords():
+        accumulators = dm.accumulate(samples, bits, taps)
+        words = [dm.fold(st0, st1, accumulators[p], taps) for p, (st0, st1) in enumerate(words)]
+
+    misses = []
+    for p, (st0, st1) in enumerate(words):
+        engine = PivotRecorder()
+        if dm.refresh(st0, st1, p, taps, engine) is None:
+            misses.append((p, "kept"))
+            continue
+        for t, (model, exact) in enumerate(zip(engine.pivots, exact_pivots(taps)[p])):
+            if abs(model - exact) > QUIET_TOLERANCE * exact:
+                misses.append((p, t, round(model, 2), round(exact, 2)))
+    return misses
+
+
+# At TAPS 4 the oldest taps carry the signal of bits older than the branch, about 150 times the noise
+# of the newest sample, so its second moment keeps a few mantissa bits of ST0, and rounding under 1/16
+# forgetting holds it anywhere within 8 steps of its true value. The block therefore uses TAPS 3.
+@pytest.mark.parametrize("taps", [3, pytest.param(4, marks=pytest.mark.xfail(
+    strict=True, reason="12-bit ST0 fields lose the newest sample's noise at TAPS 4"))])
+def test_quiet_patterns_keep_their_covariance_through_the_statistics_store(taps):
+    # every pivot within 10% of the exact one, the last being the variance of 16 left
+    # in the newest sample
+    assert quiet_misses(taps) == []
+
+
+@pytest.mark.parametrize("taps", [3, 4])
+def test_quiet_patterns_lose_their_covariance_without_reference_levels(taps, monkeypatch):
+    monkeypatch.setattr(dm, "REFERENCE_TARGET", (0, 0, 0))
+    assert quiet_misses(taps) != []
 
 
 @pytest.mark.parametrize("taps", [2, 3, 4])
@@ -560,7 +732,7 @@ def test_refresh_reaches_pa_two_codewords_later():
     assert context_words(model, 5) == initial
 
     model.process(samples1, 5, False, False)
-    expected = [dm.refresh(st0, st1) or initial[p] for p, (st0, st1) in enumerate(folded)]
+    expected = [dm.refresh(st0, st1, p) or initial[p] for p, (st0, st1) in enumerate(folded)]
     assert context_words(model, 5) == expected
     assert expected != initial
 
@@ -620,6 +792,142 @@ def test_closed_loop_adaptation_stays_stable(taps):
     assert max(errors) < 20, errors
 
 
+def test_a_pattern_with_a_noiseless_newest_sample_keeps_its_words():
+    # a target of exactly 22, 44 and 22 and no noise on pattern 5, whose newest sample
+    # then sits on its reference level
+    sigma = [4.0] * 8
+    sigma[5] = 0.0
+    channel = Channel(seed=8, peak=88.0, sigma=sigma, correlation=[0.0] * 8)
+    model = dm.DdnpModel()
+    load_context(model, 5, initial_pa(Channel(seed=21)))
+    initial = context_words(model, 5)
+    bits, samples = channel.codeword()
+    assert bit_errors(bits, model.process(samples, 5, True, True)) == 0
+
+    st0, st1 = model.read_mem(0, 45), model.read_mem(1, 45)
+    counts, sums, _ = dm.decode_st1(st1, *ST1_T4)
+    assert min(counts) >= dm.MIN_COUNT
+    assert dm.decode_st(st0, *ST0_T4)[0][:4] == [0] * 4
+    assert (sums[0], sums[4]) == (0, 0)
+    assert dm.refresh(st0, st1, 5) is None
+
+    model.process(channel.codeword()[1], 5, False, False)
+    words = context_words(model, 5)
+    assert words[5] == initial[5]
+    assert all(words[p] != initial[p] for p in range(8) if p != 5)
+
+
+# refresh cancel
+
+@functools.lru_cache(maxsize=None)
+def cancel_snapshot():
+    # short codewords keep these quick; the refresh of the first fold is pending
+    channel, model = make_model()
+    initial = context_words(model, 5)
+    codewords = [channel.codeword(1024)[1] for _ in range(3)]
+    unfolded = copy.deepcopy(model)
+    model.process(codewords[0], 5, True, True)
+    st = [(model.read_mem(0, 40 + p), model.read_mem(1, 40 + p)) for p in range(8)]
+    refreshed = [dm.refresh(st0, st1, p) or initial[p] for p, (st0, st1) in enumerate(st)]
+    assert all(refreshed[p] != initial[p] for p in range(8))
+    return unfolded, model, initial, refreshed, codewords
+
+
+def folded_model():
+    _, model, initial, refreshed, codewords = cancel_snapshot()
+    return copy.deepcopy(model), initial, refreshed, codewords
+
+
+def with_write(words, target, address, value):
+    words = list(words)
+    if target >= 2:
+        pair = list(words[address - 40])
+        pair[target - 2] = value
+        words[address - 40] = tuple(pair)
+    return words
+
+
+# one address of context 5 for each memory and the word written there, where ST0 gets
+# its folded word back unchanged
+CANCEL_WRITES = [
+    (0, 40, None),
+    (1, 47, 0),
+    (2, 43, dm.encode_pa0([256, 0, 0, 0])),
+    (3, 47, dm.encode_pa1([40, -40], 60)),
+]
+CANCEL_IDS = ["st0", "st1", "pa0", "pa1"]
+
+
+@pytest.mark.parametrize("target, address, value", CANCEL_WRITES, ids=CANCEL_IDS)
+def test_write_after_the_fold_cancels_the_refresh(target, address, value):
+    model, initial, _, codewords = folded_model()
+    if value is None:
+        value = model.read_mem(target, address)
+    model.write_mem(target, address, value)
+    expected = with_write(initial, target, address, value)
+    for samples in codewords[1:]:
+        model.process(samples, 5, False, False)
+        assert context_words(model, 5) == expected
+    assert model.read_mem(target, address) == value
+
+
+def test_reads_and_writes_of_other_contexts_leave_the_refresh():
+    model, _, refreshed, codewords = folded_model()
+    for target in range(4):
+        for p in range(8):
+            model.read_mem(target, 40 + p)
+        for address in (39, 48):
+            model.write_mem(target, address, 0)
+    model.process(codewords[1], 5, False, False)
+    assert context_words(model, 5) == refreshed
+
+
+def test_write_before_the_fold_leaves_the_refresh():
+    unfolded, _, initial, refreshed, codewords = cancel_snapshot()
+    model = copy.deepcopy(unfolded)
+    model.write_mem(2, 43, initial[3][0])
+    model.process(codewords[0], 5, True, True)
+    model.process(codewords[1], 5, False, False)
+    assert context_words(model, 5) == refreshed
+
+
+class WriteAtFirstStep:
+    # stands in for the trace list, so the write lands once detection has started
+    def __init__(self, model, target, address, value):
+        self.write = (model, target, address, value)
+
+    def append(self, step):
+        if self.write is not None:
+            model, target, address, value = self.write
+            model.write_mem(target, address, value)
+            self.write = None
+
+
+@pytest.mark.parametrize("target, address, value", CANCEL_WRITES, ids=CANCEL_IDS)
+def test_write_after_the_next_codeword_starts_lands_on_the_refresh(target, address, value):
+    model, _, refreshed, codewords = folded_model()
+    if value is None:
+        value = model.read_mem(target, address)
+    model.process(codewords[1], 5, False, False, WriteAtFirstStep(model, target, address, value))
+    expected = with_write(refreshed, target, address, value)
+    assert context_words(model, 5) == expected
+    model.process(codewords[2], 5, False, False)
+    assert context_words(model, 5) == expected
+    assert model.read_mem(target, address) == value
+
+
+def test_cancel_covers_only_the_refresh_of_that_fold():
+    model, initial, _, codewords = folded_model()
+    # an unchanged word written back still cancels
+    model.write_mem(1, 47, model.read_mem(1, 47))
+    model.process(codewords[1], 5, True, True)
+    assert context_words(model, 5) == initial
+    st = [(model.read_mem(0, 40 + p), model.read_mem(1, 40 + p)) for p in range(8)]
+    model.process(codewords[2], 5, False, False)
+    assert context_words(model, 5) == [dm.refresh(st0, st1, p) or initial[p] for p, (st0, st1) in enumerate(st)]
+    assert context_words(model, 5) != initial
+
+
 def test_synthetic_channel_detects_with_few_errors():
     channel, model = make_model(seed=3)
     bits, samples = channel.codeword()
@@ -638,3 +946,14 @@ def test_fold_command_takes_the_accumulators_in_their_own_order(capsys):
     for acc1 in ("100,-50,252,-100,40", "1,2,3,4,5,6,7,8"):
         with pytest.raises(SystemExit):
             dm.main(["--taps", "2", "fold", "0", "0", "1,2,3", acc1])
+
+
+def test_refresh_command_takes_the_pattern(capsys):
+    st0, st1 = correlated_words()
+    assert dm.main(["--taps", "2", "refresh", "2", "%x" % st0, "%x" % st1]) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert lines[0].endswith("coefs [236, -148]")
+    assert lines[1].endswith("means [38, -24] lv 68")
+    st0, st1 = pivot_words([8 * 25600, 0, 8 * 15])
+    assert dm.main(["--taps", "2", "refresh", "2", "%x" % st0, "%x" % st1]) == 0
+    assert capsys.readouterr().out == "skip\n"
