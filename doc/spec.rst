@@ -22,7 +22,7 @@ Parameters
 ========================  ===========  ============================================
 Name                      Value        Meaning
 ========================  ===========  ============================================
-``TAPS``                  4            whitening filter taps (2 to 4 supported)
+``TAPS``                  3            whitening filter taps (2 to 4 supported)
 codeword length           4096         samples and bits per codeword
 contexts                  32           head-and-zone contexts
 patterns                  8            3-bit conditioning patterns
@@ -31,6 +31,15 @@ branches                  16           4-bit trellis branches
 ``U``                     8            reliability update window
 coefficient gain ``K``    8            scale of the normalized coefficients
 ========================  ===========  ============================================
+
+``TAPS`` = 4 came nearest the planned 51,000 cells, but its statistics don't fit
+the statistics store. The two oldest taps of a window carry the signal of bits
+older than the branch, so their second moments are about 150 times the noise of
+the newest sample. In ST0's shared exponent with 12-bit fields the newest
+sample's moment then keeps only a few bits, and rounding under 1/16 forgetting
+can hold it anywhere within 8 steps of its true value. At ``TAPS`` = 3 the
+fields have 20 bits and every Cholesky pivot of a quiet channel stays within 2%
+of its exact value, so the block uses three taps.
 
 Number formats
 ==============
@@ -317,7 +326,7 @@ the branch's bit of age ``a`` (``b(0) = p & 1``, ``b(1) = (p >> 1) & 1``,
 
    ref[p][beta][i] = sum over l = 0 .. 2 with i + l <= 3 of h[l] * (2*b(i+l) - 1)
 
-Bits older than the branch count as 0. A shift of the samples that depends only
+Terms whose bit is older than the branch are left out. A shift of the samples that depends only
 on the branch and the tap leaves the pooled covariance of the refresh unchanged,
 so the reference levels change no result in exact arithmetic. They keep the sums
 near the noise instead of the signal. Without them, a branch at level 100 with a

@@ -1,7 +1,7 @@
 package ddnp_pkg;
 
   // trellis and number formats
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
   localparam int SAMPLE_W = 8;
   localparam int COEF_W = 10;
   localparam int MEAN_W = 11;

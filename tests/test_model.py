@@ -51,7 +51,7 @@ def test_sat_clamps_to_twos_complement_range():
 def test_pa_words_have_the_specified_layout():
     assert dm.encode_pa0([1, -1, -512]) == 1 | (0x3FF << 10) | (0x200 << 20)
     assert dm.encode_pa1([-1, 5], 200) == 0x7FF | (5 << 11) | (200 << 22)
-    assert dm.decode_pa0(dm.encode_pa0([205, -3, 511, -512])) == [205, -3, 511, -512]
+    assert dm.decode_pa0(dm.encode_pa0([205, -3, 511, -512]), taps=4) == [205, -3, 511, -512]
     assert dm.decode_pa0(dm.encode_pa0([205, -3, 511]), taps=3) == [205, -3, 511]
     assert dm.decode_pa1(dm.encode_pa1([-1024, 1023], 255)) == ([-1024, 1023], 255)
     assert dm.decode_pa0(0x3FF | (0x155 << 10), taps=2) == [-1, 0x155]
@@ -692,11 +692,11 @@ def test_refresh_operation_counts_match_the_schedule(taps):
 def test_default_taps_is_the_package_value():
     package = Path(__file__).resolve().parents[1] / "rtl" / "ddnp_pkg.sv"
     found = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)", package.read_text())
-    assert int(found.group(1)) == dm.TAPS == 4
+    assert int(found.group(1)) == dm.TAPS == 3
     channel = Channel(seed=21)
     model = dm.DdnpModel()
-    assert model.taps == 4
-    assert len(dm.decode_pa0(initial_pa(channel)[0][0])) == 4
+    assert model.taps == 3
+    assert len(dm.decode_pa0(initial_pa(channel)[0][0])) == 3
 
 
 def make_model(seed=21, context=5):

@@ -4,7 +4,7 @@ Marshfield-DDNP is the data-dependent noise-predictive soft detector of a
 shingled-recording HDD read channel: one hardened ASAP7 macro that the SoC
 places four times in a vertical stack. Each copy takes its codewords off a
 shared bus of equalized samples, whitens them with eight pattern-dependent
-noise predictors of four taps, runs an eight-state add-compare-select with a
+noise predictors of three taps, runs an eight-state add-compare-select with a
 soft-output traceback, and sends one hard bit and a 6-bit LLR per 941 ps cycle
 east to the LDPC decoder. It learns the noise statistics of 32 head-and-zone
 contexts from its own decisions and refreshes its predictors in the
