@@ -75,13 +75,35 @@ module ddnp_adapt
       history <= {history[1:0], det_bit};
     end
 
-  // stage 1: products of the window, pattern and branch of the step
-  logic                           step_accumulate;
-  logic [2:0]                     step_pattern;
-  logic                           step_branch;
-  logic signed [SAMPLE_W-1:0]     step_sample [TAPS];
-  logic signed [2*SAMPLE_W-1:0]   step_product [PAIRS];
-  logic signed [2*SAMPLE_W-1:0]   lag_product [TAPS][TAPS];
+  // Deviations of the window from the reference levels of the branch, formed
+  // one cycle ahead from the older bits of the coming step. Only the level of
+  // tap 0 depends on the newest bit, so tap 0 is formed for both values of
+  // that bit and picked when the bit arrives.
+  logic [2:0]                    coming_zero;
+  logic [2:0]                    coming_one;
+  logic signed [DEVIATION_W-1:0] deviation [1:TAPS-1];
+  logic signed [DEVIATION_W-1:0] deviation_zero;
+  logic signed [DEVIATION_W-1:0] deviation_one;
+  logic signed [DEVIATION_W-1:0] newest;
+
+  assign coming_zero = {history[0], det_bit, 1'b0};
+  assign coming_one = {history[0], det_bit, 1'b1};
+
+  always_ff @(posedge clk) begin
+    deviation_zero <= DEVIATION_W'(sample_delay[DELAY-2]) - DEVIATION_W'(reference_level(coming_zero, 1'b0, 0));
+    deviation_one <= DEVIATION_W'(sample_delay[DELAY-2]) - DEVIATION_W'(reference_level(coming_one, 1'b0, 0));
+    for (int i = 1; i < TAPS; i++)
+      deviation[i] <= DEVIATION_W'(sample_delay[DELAY-2+i]) - DEVIATION_W'(reference_level(coming_zero, history[1], i));
+  end
+
+  assign newest = det_bit ? deviation_one : deviation_zero;
+
+  // stage 1: products of the deviations, pattern and branch of the step
+  logic                            step_accumulate;
+  logic [2:0]                      step_pattern;
+  logic                            step_branch;
+  logic signed [DEVIATION_W-1:0]   step_deviation [TAPS];
+  logic signed [2*DEVIATION_W-1:0] step_product [PAIRS];
 
   always_ff @(posedge clk)
     if (core_rst)
@@ -92,24 +114,32 @@ module ddnp_adapt
   always_ff @(posedge clk) begin
     step_pattern <= {history[1:0], det_bit};
     step_branch <= history[2];
-    for (int i = 0; i < TAPS; i++)
-      step_sample[i] <= sample_delay[DELAY-1+i];
+    step_deviation[0] <= newest;
+    for (int i = 1; i < TAPS; i++)
+      step_deviation[i] <= deviation[i];
   end
 
-  // The delay line moves every cycle, so x[k-i]*x[k-j] is the product of the
-  // newest sample with the one j-i behind it, formed i cycles earlier. Only
-  // those TAPS products are formed, and the rest are delayed copies.
-  always_ff @(posedge clk)
-    for (int d = 0; d < TAPS; d++) begin
-      lag_product[d][0] <= sample_delay[DELAY-1] * sample_delay[DELAY-1+d];
-      for (int age = 1; age < TAPS - d; age++)
-        lag_product[d][age] <= lag_product[d][age-1];
-    end
+  // A sample has the same level at tap 1 as at tap 0 one step earlier, so
+  // e[1]*e[1] is the e[0]*e[0] of the step before. At the older taps the level
+  // drops the bits before the branch, so every other product is formed whole.
+  logic signed [2*DEVIATION_W-1:0] product_next [PAIRS];
 
-  always_comb
-    for (int i = 0; i < TAPS; i++)
-      for (int j = i; j < TAPS; j++)
-        step_product[pair_index(i, j)] = lag_product[j-i][i];
+  for (genvar i = 0; i < TAPS; i++) begin : g_product
+    for (genvar j = i; j < TAPS; j++) begin : g_pair
+      if (i == 1 && j == 1) begin : g_delayed
+        assign product_next[pair_index(i, j)] = step_product[pair_index(0, 0)];
+      end else if (j == 0) begin : g_square
+        assign product_next[pair_index(i, j)] = newest * newest;
+      end else if (i == 0) begin : g_newest
+        assign product_next[pair_index(i, j)] = newest * deviation[j];
+      end else begin : g_older
+        assign product_next[pair_index(i, j)] = deviation[i] * deviation[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    step_product <= product_next;
 
   // end of codeword
   logic last_accumulated;
@@ -196,8 +226,8 @@ module ddnp_adapt
     for (int f = 0; f < PAIRS; f++)
       next_product[f] = load_zero ? '0 : read_product[f] + PRODUCT_SUM_W'(step_product[f]);
     for (int i = 0; i < TAPS; i++) begin
-      next_zero[i] = load_zero ? '0 : step_branch ? read_zero[i] : read_zero[i] + SAMPLE_SUM_W'(step_sample[i]);
-      next_one[i] = load_zero ? '0 : step_branch ? read_one[i] + SAMPLE_SUM_W'(step_sample[i]) : read_one[i];
+      next_zero[i] = load_zero ? '0 : step_branch ? read_zero[i] : read_zero[i] + SAMPLE_SUM_W'(step_deviation[i]);
+      next_one[i] = load_zero ? '0 : step_branch ? read_one[i] + SAMPLE_SUM_W'(step_deviation[i]) : read_one[i];
     end
     next_count_zero = load_zero ? '0 : read_count_zero + COUNT_W'(!step_branch);
     next_count_one = load_zero ? '0 : read_count_one + COUNT_W'(step_branch);
@@ -249,11 +279,14 @@ module ddnp_adapt
     acc_st1[(2*TAPS+1)*SAMPLE_SUM_W +: SAMPLE_SUM_W] = SAMPLE_SUM_W'(read_count_one);
   end
 
-  // a delayed product is the product of the window
-  for (genvar i = 0; i < TAPS; i++) begin : g_product_check
+  // the deviations and the delayed product belong to the step
+  for (genvar i = 0; i < TAPS; i++) begin : g_deviation_check
+    assert property (@(posedge clk) disable iff (core_rst)
+      step_accumulate |-> step_deviation[i] + DEVIATION_W'(reference_level(step_pattern, step_branch, i))
+                          == DEVIATION_W'($past(sample_delay[DELAY-1+i])));
     for (genvar j = i; j < TAPS; j++) begin : g_pair
       assert property (@(posedge clk) disable iff (core_rst)
-        step_accumulate |-> step_product[pair_index(i, j)] == step_sample[i] * step_sample[j]);
+        step_accumulate |-> step_product[pair_index(i, j)] == step_deviation[i] * step_deviation[j]);
     end
   end
 

@@ -21,9 +21,13 @@ module ddnp_fold_word #(
   output logic [127:0]            write_data
 );
 
+  // Words zoom from a span of ACC_W + 2 bits on (below), and never under M + 1,
+  // so that zoom is not negative. The working width holds every sum of a word
+  // that does not zoom, and the forgetting term of a full mantissa.
+  localparam int ZOOM_SPAN = ACC_W + 2 > MANT_W + 1 ? ACC_W + 2 : MANT_W + 1;
   localparam int LANES = (FIELDS + 3) / 4;
   localparam int G_W = MANT_W + 4;
-  localparam int Y_W = 30;
+  localparam int Y_W = ZOOM_SPAN + 1 > G_W + 1 ? ZOOM_SPAN + 1 : G_W + 1;
   localparam int DEPTH = 5;
   localparam int V_W = Y_W + 3;
   localparam int T_W = MANT_W + 3;
@@ -59,10 +63,11 @@ module ddnp_fold_word #(
       old_scale <= read_data[127:123] > 5'd4 ? 3'd4 : read_data[125:123];
     end
 
-  // Working scale of the word. A word whose largest old value needs 29 bits or
-  // more (span) is formed as N >>> zoom, zoom = min(span - M - 1, E - 4). Its
-  // largest sum then keeps M - 1 bits above zoom, so the new exponent is never
-  // below zoom and the shift is exact. Smaller words are formed whole.
+  // Working scale of the word. A word whose largest old value needs ZOOM_SPAN
+  // bits or more (span) is formed as N >>> zoom, zoom = min(span - M - 1, E - 4).
+  // The old value is then at least four times any accumulator, so the largest
+  // sum keeps M - 1 bits above zoom, the new exponent is never below zoom and
+  // the shift is exact. Smaller words are formed whole.
   logic [MANT_W-1:0] magnitude_or;
   logic              any_set;
   logic [6:0]        top;
@@ -89,7 +94,7 @@ module ddnp_fold_word #(
 
   // left is base - zoom, formed beside zoom rather than after it
   always_comb
-    if (span < 7'd29) begin
+    if (span < 7'(ZOOM_SPAN)) begin
       zoom_next = '0;
       left_next = base;
     end else if (span - 7'(MANT_W + 1) < 7'(base)) begin

@@ -31,12 +31,33 @@ package ddnp_pkg;
 
   // adaptation
   localparam int PAIRS = TAPS * (TAPS + 1) / 2;
-  localparam int PRODUCT_SUM_W = 27;
-  localparam int SAMPLE_SUM_W = 20;
+  localparam int DEVIATION_W = 9;
+  localparam int PRODUCT_SUM_W = 29;
+  localparam int SAMPLE_SUM_W = 21;
   localparam int COUNT_W = 12;
   localparam int ACC_ST1_W = (2 * TAPS + 2) * SAMPLE_SUM_W;
   localparam int SUM_F = 2 * TAPS;
   localparam int SUM_M = (TAPS == 2) ? 22 : (TAPS == 3) ? 15 : 11;
   localparam int STORED_COUNT_W = 16;
+
+  // refresh limits
+  localparam int MIN_COUNT = 4;
+  localparam int MIN_PIVOT = 16;
+
+  // Noise-free sample of the partial-response target 22 + 44D + 22D**2 at a
+  // window tap, over the bits that the branch fixes. Bit a of the branch is
+  // pattern bit a for a < 3 and beta for a = 3, and older bits count as 0.
+  localparam int TARGET_OUTER = 22;
+  localparam int TARGET_CENTER = 44;
+
+  function automatic logic signed [7:0] reference_level(logic [2:0] pattern, logic beta, int tap);
+    logic [3:0] bits;
+    int level;
+    bits = {beta, pattern};
+    level = 0;
+    for (int age = tap; age <= 3 && age < tap + 3; age++)
+      level += (bits[age] ? 1 : -1) * (age == tap + 1 ? TARGET_CENTER : TARGET_OUTER);
+    return 8'(level);
+  endfunction
 
 endpackage

@@ -303,6 +303,7 @@ module ddnp_refresh
   logic                running;
   logic                drained;
   logic                skip;
+  logic                pivot_low;
   logic [31:0]         registers [NREG];
   logic [NREG-1:0]     busy_reg;
 
@@ -336,7 +337,7 @@ module ddnp_refresh
           state <= !skip ? RUN : pattern == 3'd7 ? IDLE : READ;
         RUN:
           if (!running && drained)
-            state <= WRITE;
+            state <= pivot_low ? CHECK : WRITE;
         WRITE:
           if (refresh_pa_grant)
             state <= pattern == 3'd7 ? IDLE : READ;
@@ -374,8 +375,10 @@ module ddnp_refresh
     refresh_pa1_write_data = {34'd0, log_variance, mean[1], mean[0]};
   end
 
-  // a pattern with a branch count under 4 keeps its parameters
-  assign skip = count[0] < STORED_COUNT_W'(4) || count[1] < STORED_COUNT_W'(4);
+  // A pattern keeps its parameters when a branch count is under 4 or a pivot
+  // of its factor under 16. A low pivot stops the program, and the engine
+  // drains and passes CHECK once more to move on.
+  assign skip = count[0] < STORED_COUNT_W'(MIN_COUNT) || count[1] < STORED_COUNT_W'(MIN_COUNT) || pivot_low;
 
   // fetch
   logic [3:0] op;
@@ -391,7 +394,7 @@ module ddnp_refresh
       running <= 1'b0;
     else if (state == CHECK && !skip)
       running <= 1'b1;
-    else if (issue && pc == LENGTH - 8'd1)
+    else if (issue && pc == LENGTH - 8'd1 || pivot_low)
       running <= 1'b0;
 
   always_ff @(posedge gated_clk)
@@ -481,12 +484,28 @@ module ddnp_refresh
       operand_a = log_term(registers[ROOT_REG]);
   end
 
+  // A filtered-mean product takes the mean with the reference level of its
+  // branch and tap added back, 256*ref in Q8. The sum stays in 32 bits,
+  // because these products run only after every pivot has passed, and a mean
+  // of 2**28 or more saturates its term of the covariance and leaves the
+  // diagonal at or below 0.
+  logic signed [7:0] level;
+
+  always_comb begin
+    level = '0;
+    if (op == OP_MAC_FIRST || op == OP_MAC)
+      for (int b = 0; b < 2; b++)
+        for (int i = 0; i < T; i++)
+          if (src_b == mean_reg(b, i))
+            level = reference_level(pattern, 1'(b), i);
+  end
+
   always_comb
     case (src_b)
       SRC_8:   operand_b = 32'd8;
       SRC_355: operand_b = 32'd355;
       SRC_ZERO: operand_b = '0;
-      default: operand_b = register_view[src_b[4:0]];
+      default: operand_b = register_view[src_b[4:0]] + {24'($signed(level)), 8'd0};
     endcase
 
   // issue: in order, one a cycle, stalled by the busy registers and by the
@@ -549,7 +568,7 @@ module ddnp_refresh
                   || is_mul && !m1_valid && !div_finish_in_3
                   || is_div && (!div_busy || div_finish) && !div_start;
 
-  assign issue = running && !operands_busy && unit_free;
+  assign issue = running && !pivot_low && !operands_busy && unit_free;
   assign drained = busy_reg == '0 && !m1_valid && !m2_valid && !m3_valid && !alu_valid && !div_start && !div_busy;
 
   // operand registers and unit stage 1
@@ -586,6 +605,15 @@ module ddnp_refresh
       m3_valid <= m2_valid;
       div_start <= issue && is_div;
     end
+
+  // The pivot is tested on the operand register of its square root, so one
+  // more instruction may issue before the program stops. Its result is not
+  // used, because the pattern writes nothing.
+  always_ff @(posedge gated_clk)
+    if (core_rst || state == STAGE)
+      pivot_low <= 1'b0;
+    else if (div_start && issued_op == OP_SQRT && $signed(op_a) < MIN_PIVOT)
+      pivot_low <= 1'b1;
 
   // add and subtract
   logic [31:0]        alu_result;
@@ -753,6 +781,8 @@ module ddnp_refresh
       assert (2'(alu_write) + 2'(mul_write) + 2'(div_finish) <= 2'd1);
       assert (second_cycle == {3{m2_valid}});
       assert (!(fold_done && fold_done_refresh && queued));
+      assert (!(issue && (op == OP_MAC_FIRST || op == OP_MAC))
+              || 33'($signed(register_view[src_b[4:0]])) + 33'($signed({level, 8'd0})) == 33'($signed(operand_b)));
     end
 
 endmodule
