@@ -41,6 +41,8 @@ module ddnp_apb_regs (
   logic         pready_q;
   logic         pslverr_q;
   logic [31:0]  prdata_q;
+  logic [11:2]  paddr_q;
+  logic         pwrite_q;
   logic         start;
   logic         listed;
   logic [2:0]   index;
@@ -72,17 +74,24 @@ module ddnp_apb_regs (
   logic [3:0]   data_write;
   logic [3:0]   data_gclk;
 
-  // transfer start, in the setup phase or in an access phase whose setup fell in reset
-  assign start = apb_psel && !pready_q && !mem_active && !apb_rst;
-  assign listed = (apb_paddr[11:5] == 7'd0);
-  assign index = apb_paddr[4:2];
+  // The address and direction are registered in every cycle and decoded in the access phase, where the
+  // protocol still holds them. No input then reaches a clock gate's enable or the read mux before a register.
+  always_ff @(posedge pclk) begin
+    paddr_q <= apb_paddr[11:2];
+    pwrite_q <= apb_pwrite;
+  end
+
+  // transfer start, in the first cycle of the access phase
+  assign start = apb_psel && apb_penable && !pready_q && !mem_active && !apb_rst;
+  assign listed = (paddr_q[11:5] == 7'd0);
+  assign index = paddr_q[4:2];
 
   // register writes
-  assign ctrl_write = start && apb_pwrite && listed && (index == REG_CTRL);
-  assign cmd_write = start && apb_pwrite && listed && (index == REG_MEM_CMD);
+  assign ctrl_write = start && pwrite_q && listed && (index == REG_CTRL);
+  assign cmd_write = start && pwrite_q && listed && (index == REG_MEM_CMD);
 
   for (genvar i = 0; i < 4; i++) begin : g_data_write
-    assign data_write[i] = start && apb_pwrite && listed && (index == 3'(4 + i));
+    assign data_write[i] = start && pwrite_q && listed && (index == 3'(4 + i));
   end
 
   // errors known at the write end the transfer at once, with no access
@@ -246,7 +255,7 @@ module ddnp_apb_regs (
 
   always_ff @(posedge pclk) begin
     pslverr_q <= (cmd_write && cmd_error) || mem_fail;
-    prdata_q <= (start && !apb_pwrite) ? read_value : 32'd0;
+    prdata_q <= (start && !pwrite_q) ? read_value : 32'd0;
   end
 
   assign apb_pready = pready_q && !apb_rst;
