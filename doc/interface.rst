@@ -61,8 +61,10 @@ APB registers
 =============
 
 Transfers follow AMBA APB (the APB3 protocol with ``PREADY`` and ``PSLVERR``).
-``apb_paddr[1:0]`` is ignored. A register access completes with no wait state,
-except a write to ``MEM_CMD``. Addresses not listed read as 0 and ignore writes.
+``apb_paddr[1:0]`` is ignored. The address and ``apb_pwrite`` are registered in
+the setup phase and the transfer starts in the first cycle of the access phase,
+so a register access completes with one wait state, except a write to
+``MEM_CMD``. Addresses not listed read as 0 and ignore writes.
 
 =======  =========  ====  ==========  ===================================================
 Offset   Name       Type  Reset       Fields

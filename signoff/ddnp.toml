@@ -85,8 +85,8 @@ gds = "build/ddnp/final.gds"
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "registers are word aligned, so the byte offset is ignored; the slave decodes each transfer in its setup phase and counts its own access phase, so apb_penable carries nothing it uses"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset is ignored"
 
 [[retimed]]
 registers = ["u_fold.u_word0.*", "u_fold.u_word1.*"]
