@@ -67,6 +67,7 @@ module ddnp_tb;
   localparam int SOFT_LATENCY_LIMIT = 35;
   localparam int MEM_CMD_WAIT_LIMIT = 40;
   localparam int RELEASE_WAIT_LIMIT = 8;
+  localparam int REGISTER_WAITS = 1;
 
   logic        clk;
   logic        pclk;
@@ -583,7 +584,7 @@ module ddnp_tb;
       @(negedge pclk);
       #1.0;
     end
-    if (must_wait && waits == 0)
+    if (must_wait && waits <= REGISTER_WAITS)
       fail($sformatf("APB transfer to 0x%03h right after the APB reset did not wait", address));
     read_data = apb_prdata;
     error = apb_pslverr;
@@ -596,7 +597,7 @@ module ddnp_tb;
   task automatic register_write(input logic [11:0] address, input logic [31:0] value, input int flags);
     logic [31:0] unused;
     logic error;
-    apb_transfer(1'b1, address, value, (flags & (MAY_WAIT | MUST_WAIT)) != 0 ? RELEASE_WAIT_LIMIT : 0,
+    apb_transfer(1'b1, address, value, (flags & (MAY_WAIT | MUST_WAIT)) != 0 ? RELEASE_WAIT_LIMIT : REGISTER_WAITS,
                  (flags & MUST_WAIT) != 0, unused, error);
     if (error !== ((flags & EXPECT_ERROR) != 0))
       fail($sformatf("write of 0x%03h: pslverr %0d", address, error));
@@ -608,7 +609,7 @@ module ddnp_tb;
 
   task automatic register_read(input logic [11:0] address, input int flags, output logic [31:0] value);
     logic error;
-    apb_transfer(1'b0, address, 32'h0, (flags & (MAY_WAIT | MUST_WAIT)) != 0 ? RELEASE_WAIT_LIMIT : 0,
+    apb_transfer(1'b0, address, 32'h0, (flags & (MAY_WAIT | MUST_WAIT)) != 0 ? RELEASE_WAIT_LIMIT : REGISTER_WAITS,
                  (flags & MUST_WAIT) != 0, value, error);
     if (error !== ((flags & EXPECT_ERROR) != 0))
       fail($sformatf("read of 0x%03h: pslverr %0d", address, error));
