@@ -78,7 +78,12 @@
       "+test=saturate",
       "+test=extremes",
       "+test=st_race",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=reset_edges",
+      "+test=refresh_cancel",
+      "+test=truncate_load",
+      "+test=quiet",
+      "+test=keep_defaults"
     ]
   },
   "spec": "doc/spec.rst",

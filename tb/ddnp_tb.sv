@@ -39,6 +39,8 @@ module ddnp_tb;
   localparam logic [7:0] CTL_WAIT_PCLK = 8'h0e;
   localparam logic [7:0] CTL_STAGE = 8'h0f;
   localparam logic [7:0] CTL_CORE_RESET_LATER = 8'h10;
+  localparam logic [7:0] CTL_CORE_RESET_AT = 8'h11;
+  localparam logic [7:0] CTL_APB_RESET_AT = 8'h12;
 
   // memory read checks
   localparam logic [3:0] READ_EXACT = 4'd0;
@@ -52,6 +54,7 @@ module ddnp_tb;
   localparam int EITHER_OUTCOME = 2;
   localparam int MAY_WAIT = 4;
   localparam int MUST_WAIT = 8;
+  localparam int REFRESH_WAIT = 16;
 
   // codeword flags
   localparam int TIMED = 1;
@@ -67,6 +70,8 @@ module ddnp_tb;
   localparam int SOFT_LATENCY_LIMIT = 35;
   localparam int MEM_CMD_WAIT_LIMIT = 40;
   localparam int RELEASE_WAIT_LIMIT = 8;
+  localparam int REFRESH_WAIT_CYCLES = 3500;
+  localparam real PCLK_PERIOD_NS = 5.0;
 
   logic        clk;
   logic        pclk;
@@ -179,14 +184,23 @@ module ddnp_tb;
   realtime window_last_time;
   int    window_bits;
   int    soft_latency;
-  int    core_reset_cycles;
+
+  // reset edges: rising edges counted from the reset pin's fall and rise, -1 before the rise
+  bit    core_episode;
+  int    core_fall_edges;
+  int    core_rise_edges;
+  bit    apb_episode;
+  int    apb_fall_edges;
+  int    apb_rise_edges;
+  realtime last_pclk_rise;
 
   // apb state
   realtime apb_free_time;
   logic [31:0] staging [0:3];
   bit    staging_known [0:3];
   bit    last_write_error;
-  logic  presetn_previous;
+  int    last_waits;
+  int    refresh_wait_limit;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (cycle %0d, control %0d, bus %0d)", reason, cycle, control_index, bus_index);
@@ -221,7 +235,7 @@ module ddnp_tb;
   initial begin
     pclk = 1'b0;
     #1.237;
-    forever #2.5 pclk = ~pclk;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
   always @(posedge clk)
@@ -256,6 +270,7 @@ module ddnp_tb;
       period_ns = 0.941;
     if (!$value$plusargs("max_failures=%d", max_failures))
       max_failures = 1;
+    refresh_wait_limit = int'($ceil(REFRESH_WAIT_CYCLES * period_ns / PCLK_PERIOD_NS));
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test given");
       $finish;
@@ -445,12 +460,73 @@ module ddnp_tb;
     if (checking && $isunknown({apb_prdata, apb_pready, apb_pslverr}))
       fail("unknown value on an APB output");
 
-  // apb_pready while presetn is held
-  always @(negedge pclk) begin
-    if (checking && !presetn && !presetn_previous && apb_pready !== 1'b0)
-      fail("apb_pready high while presetn is asserted");
-    presetn_previous = presetn;
+  // reset pins
+  // Each domain's reset is asserted at the second rising edge after its pin falls and released at the
+  // fourth after it rises. Edges are counted here and the outputs are checked against them, so that the
+  // checks hold on a netlist as well.
+  task automatic drop_core_reset(input int next_codeword);
+    cut_pending = 1'b1;
+    cut_next = next_codeword;
+    core_episode = 1'b1;
+    core_fall_edges = 0;
+    core_rise_edges = -1;
+    rst_n = 1'b0;
+    $display("rst_n asserted in cycle %0d at %.3f ns", cycle, $realtime);
+  endtask
+
+  task automatic raise_core_reset();
+    core_rise_edges = 0;
+    rst_n = 1'b1;
+    $display("rst_n released in cycle %0d at %.3f ns", cycle, $realtime);
+  endtask
+
+  task automatic drop_apb_reset();
+    apb_episode = 1'b1;
+    apb_fall_edges = 0;
+    apb_rise_edges = -1;
+    presetn = 1'b0;
+    $display("presetn asserted in cycle %0d at %.3f ns", cycle, $realtime);
+    for (int i = 0; i < 4; i++) begin
+      staging[i] = '0;
+      staging_known[i] = 1'b1;
+    end
+  endtask
+
+  task automatic raise_apb_reset();
+    apb_rise_edges = 0;
+    presetn = 1'b1;
+    $display("presetn released in cycle %0d at %.3f ns", cycle, $realtime);
+  endtask
+
+  always @(posedge clk)
+    if (core_episode) begin
+      core_fall_edges++;
+      if (core_rise_edges >= 0)
+        core_rise_edges++;
+      if (core_rise_edges > 4)
+        core_episode = 1'b0;
+    end
+
+  always @(posedge pclk) begin
+    last_pclk_rise = $realtime;
+    if (apb_episode) begin
+      apb_fall_edges++;
+      if (apb_rise_edges >= 0)
+        apb_rise_edges++;
+      if (apb_rise_edges > 4)
+        apb_episode = 1'b0;
+    end
   end
+
+  // apb_pready is gated by the domain's reset, so it holds until the first edge and is low from the second
+  always @(apb_pready)
+    if (checking && apb_episode && apb_fall_edges == 0)
+      fail("apb_pready changed after presetn fell, before the next rising pclk edge");
+
+  always @(negedge pclk)
+    if (checking && apb_episode && apb_fall_edges >= 2 && apb_rise_edges <= 3 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready high %0d rising pclk edges after presetn fell%s", apb_fall_edges,
+                     apb_rise_edges >= 0 ? $sformatf(" and %0d after it rose", apb_rise_edges) : ""));
 
   // detection output checker
   task automatic finish_codeword();
@@ -484,18 +560,25 @@ module ddnp_tb;
     codeword_start_time = 0.0;
     window_bits = 0;
     soft_latency = -1;
-    core_reset_cycles = 0;
+    core_episode = 1'b0;
+    core_fall_edges = 0;
+    core_rise_edges = -1;
+    apb_episode = 1'b0;
+    apb_fall_edges = 0;
+    apb_rise_edges = -1;
+    last_pclk_rise = 0.0;
   end
 
   always @(negedge clk) begin
-    if (rst_n)
-      core_reset_cycles = 0;
-    else
-      core_reset_cycles++;
-
     if (checking) begin
-      if (core_reset_cycles >= 3 && det_valid)
-        fail("det_valid high while rst_n is asserted");
+      // det_valid is a register, so it holds through the first edge, may take the core's reset at the
+      // second and is low from the third
+      if (core_episode && core_fall_edges == 1 && in_codeword && det_valid !== 1'b1)
+        fail($sformatf("det_valid fell at the first rising clk edge after rst_n fell, in codeword %0d at bit %0d",
+                       current, bit_index));
+      if (core_episode && core_fall_edges >= 3 && det_valid !== 1'b0)
+        fail($sformatf("det_valid high %0d rising clk edges after rst_n fell%s", core_fall_edges,
+                       core_rise_edges >= 0 ? $sformatf(" and %0d after it rose", core_rise_edges) : ""));
 
       if (det_valid) begin
         logic [7:0] expected;
@@ -585,6 +668,7 @@ module ddnp_tb;
     end
     if (must_wait && waits == 0)
       fail($sformatf("APB transfer to 0x%03h right after the APB reset did not wait", address));
+    last_waits = waits;
     read_data = apb_prdata;
     error = apb_pslverr;
     @(negedge pclk);
@@ -614,11 +698,20 @@ module ddnp_tb;
       fail($sformatf("read of 0x%03h: pslverr %0d", address, error));
   endtask
 
+  // only a write behind a running refresh of its context may wait longer than MEM_CMD_WAIT_LIMIT
   task automatic memory_command(input bit write, input logic [10:0] target_address, input int flags,
                                 output logic error);
     logic [31:0] unused;
-    apb_transfer(1'b1, REG_MEM_CMD, {write, 20'h0, target_address},
-                 MEM_CMD_WAIT_LIMIT + (((flags & MAY_WAIT) != 0) ? RELEASE_WAIT_LIMIT : 0), 1'b0, unused, error);
+    int limit;
+    limit = MEM_CMD_WAIT_LIMIT;
+    if ((flags & MAY_WAIT) != 0)
+      limit += RELEASE_WAIT_LIMIT;
+    if ((flags & REFRESH_WAIT) != 0)
+      limit += refresh_wait_limit;
+    apb_transfer(1'b1, REG_MEM_CMD, {write, 20'h0, target_address}, limit, 1'b0, unused, error);
+    if ((flags & REFRESH_WAIT) != 0)
+      $display("write of target %0d address %0d waited %0d pclk cycles, limit %0d",
+               target_address[10:8], target_address[7:0], last_waits, limit);
   endtask
 
   function automatic int data_words(input logic [2:0] target);
@@ -754,7 +847,7 @@ module ddnp_tb;
     apb_pwdata = 32'h0;
     apb_free_time = -1.0;
     last_write_error = 1'b0;
-    presetn_previous = 1'b0;
+    last_waits = 0;
     wait (loaded);
 
     for (control_index = 1; control_index < control_command_count; control_index++) begin
@@ -825,48 +918,61 @@ module ddnp_tb;
           while (current < expected_codewords)
             @(negedge clk);
         CTL_CORE_RESET:
-          if (b[0]) begin
-            cut_pending = 1'b1;
-            cut_next = int'(a);
-            rst_n = 1'b0;
-            $display("rst_n asserted in cycle %0d", cycle);
-          end else begin
+          if (b[0])
+            drop_core_reset(int'(a));
+          else begin
             // Release on a falling clk edge while pclk is low, so that both the next
             // bus word and the next APB setup phase meet the first rising edges after it.
             do
               @(negedge clk);
             while (pclk !== 1'b0);
-            rst_n = 1'b1;
+            raise_core_reset();
             apb_free_time = $realtime;
-            $display("rst_n released in cycle %0d", cycle);
           end
+        // the command's fields are copied as the fork starts, before the next command replaces them
         CTL_CORE_RESET_LATER:
           fork
+            automatic int delay = int'(b);
+            automatic int next = int'(a);
             begin
-              automatic int delay = int'(b);
-              automatic int next = int'(a);
               repeat (delay) @(negedge clk);
-              cut_pending = 1'b1;
-              cut_next = next;
-              rst_n = 1'b0;
-              $display("rst_n asserted in cycle %0d", cycle);
+              drop_core_reset(next);
             end
           join_none
+        // the offset is in ps after a rising clk edge
+        CTL_CORE_RESET_AT: begin
+          @(posedge clk);
+          #(real'(b) / 1000.0);
+          drop_core_reset(int'(a));
+        end
         CTL_APB_RESET:
-          if (b[0]) begin
-            presetn = 1'b0;
-            $display("presetn asserted in cycle %0d", cycle);
-            for (int i = 0; i < 4; i++) begin
-              staging[i] = '0;
-              staging_known[i] = 1'b1;
-            end
-          end else begin
+          if (b[0])
+            drop_apb_reset();
+          else begin
             if ($realtime != apb_free_time)
               @(negedge pclk);
-            presetn = 1'b1;
+            raise_apb_reset();
             apb_free_time = $realtime;
-            $display("presetn released in cycle %0d", cycle);
           end
+        // The pin falls the given ps after the rising pclk edge that next drives apb_pready high, inside
+        // the last cycle of the transfer that follows, which must still end at the next edge. The pin rises
+        // again here, so that a transfer can be held across the reset.
+        CTL_APB_RESET_AT:
+          fork
+            automatic realtime offset = real'(b) / 1000.0;
+            automatic int hold = int'(a);
+            begin
+              @(posedge apb_pready);
+              if ($realtime - last_pclk_rise >= offset)
+                fail("apb_pready rose too late for the presetn offset");
+              else begin
+                #(last_pclk_rise + offset - $realtime);
+                drop_apb_reset();
+                repeat (hold) @(negedge pclk);
+                raise_apb_reset();
+              end
+            end
+          join_none
         default:
           fail($sformatf("unknown control command %h", op));
       endcase

@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.channel import Channel, initial_pa  # noqa: E402
+from model.channel import Channel, initial_pa, training_st, transitions  # noqa: E402
 from model.ddnp_model import (ST_SHAPE, DdnpModel, decode_st, detect_trace, encode_pa0, encode_pa1,  # noqa: E402
                               encode_st, encode_st1, modulo_diff, params_from_pa, rsh)
 
@@ -46,6 +46,8 @@ CTL_APB_RESET = 0x0D
 CTL_WAIT_PCLK = 0x0E
 CTL_STAGE = 0x0F
 CTL_CORE_RESET_LATER = 0x10
+CTL_CORE_RESET_AT = 0x11
+CTL_APB_RESET_AT = 0x12
 
 # memory read checks
 READ_EXACT = 0
@@ -59,6 +61,7 @@ EXPECT_ERROR = 1
 EITHER_OUTCOME = 2
 MAY_WAIT = 4
 MUST_WAIT = 8
+REFRESH_WAIT = 16
 
 # codeword flags
 TIMED = 1
@@ -79,6 +82,9 @@ ST0, ST1, PA0, PA1, CORE_STATUS = range(5)
 CW_COUNT, DROP_COUNT, TRUNC_COUNT, FRAME_COUNT, CTRL_APPLIED, REFRESH_CYCLES, ACTIVITY = range(7)
 
 REFRESH_BUDGET = 3500
+
+# clk cycles from the last output bit of a codeword to the end of its fold, with room
+FOLD_MARGIN = 400
 
 # rough costs in clk cycles for the watchdog
 REGISTER_COST = 12
@@ -169,7 +175,8 @@ class Case:
         self.control_command(CTL_STAGE, data=value, cost=4 * REGISTER_COST)
 
     def mem_write(self, target, address, value, flags=0):
-        self.control_command(CTL_MEM_WRITE, (target << 8) | address, flags, value, cost=MEMORY_COST)
+        cost = MEMORY_COST + (REFRESH_BUDGET if flags & REFRESH_WAIT else 0)
+        self.control_command(CTL_MEM_WRITE, (target << 8) | address, flags, value, cost=cost)
 
     def mem_read(self, target, address, expected=0, mode=READ_EXACT, alternative=0):
         self.control_command(CTL_MEM_READ, (target << 8) | address, mode, expected, alternative,
@@ -215,6 +222,12 @@ class Case:
     def apb_reset(self, asserted):
         self.control_command(CTL_APB_RESET, b=int(asserted))
 
+    def core_reset_at(self, offset_ps, next_codeword):
+        self.control_command(CTL_CORE_RESET_AT, next_codeword, offset_ps, cost=1)
+
+    def apb_reset_at(self, offset_ps, hold):
+        self.control_command(CTL_APB_RESET_AT, hold, offset_ps)
+
     # model
 
     def detect(self, index, context, adapt, refresh):
@@ -241,6 +254,18 @@ class Case:
                 address = 8 * context + p
                 self.mem_read(target, address, self.model.read_mem(target, address))
 
+    def check_parameters(self, context):
+        for p in range(8):
+            for target in (PA0, PA1):
+                address = 8 * context + p
+                self.mem_read(target, address, self.model.read_mem(target, address))
+
+    def write_context(self, context, words, targets):
+        for p, pattern_words in enumerate(words):
+            for target, word in zip(targets, pattern_words):
+                self.mem_write(target, 8 * context + p, word)
+                self.model.write_mem(target, 8 * context + p, word)
+
     def counters(self, codewords, drops=0, truncs=0, frames=0):
         self.status(CW_COUNT, codewords)
         self.status(DROP_COUNT, drops)
@@ -252,7 +277,8 @@ class Case:
     def power_up(self):
         self.wait_pclk(4)
         self.apb_reset(False)
-        self.wait_pclk(3)
+        # the APB side leaves reset at the fourth pclk edge after presetn rises
+        self.wait_pclk(4)
         self.core_reset(False)
         self.read(ID, ID_VALUE)
         self.poll_register(STATUS, 0, CORE_RESET, 20)
@@ -802,11 +828,13 @@ def extremes(taps):
     cw = [case.add_codeword(s) for s in (designed, uniform, extreme, extreme2, silent)]
     contexts = [strong, mixed, strong, mixed, quiet]
 
-    # A silent codeword adds nothing to the sums, so the quiet context folds to
-    # its old words less a sixteenth and keeps exponent 0. The fold sizes a word
-    # from the longest field of each group of (F + 3) // 4 in turn. In the word
-    # of pattern p only the fields in place p mod (F + 3) // 4 of their group
-    # have 10 bits, so every place leads its groups in some word.
+    # A silent codeword is detected as all zeros, so only pattern 0 takes sums
+    # (the deviations of its zero samples from the reference levels). Patterns 1
+    # to 7 of the quiet context fold to their old words less a sixteenth and
+    # keep exponent 0. The fold sizes a word from the longest field of each group
+    # of (F + 3) // 4 in turn. In the word of pattern p only the fields in place
+    # p mod (F + 3) // 4 of their group have 10 bits, so every place leads its
+    # groups in some word of patterns 1 to 7.
     f0, m0, f1, m1 = ST_SHAPE[taps]
     small = random.Random(94)
 
@@ -832,7 +860,7 @@ def extremes(taps):
     case.set_mark(go)
 
     detected = [case.detect(cw[i], contexts[i], 1, 0) for i in range(len(cw))]
-    for p in range(8):
+    for p in range(1, 8):
         mantissas, exponent = decode_st(case.model.read_mem(ST0, 8 * quiet + p), f0, m0)
         assert exponent == 0 and max(abs(v) for v in mantissas) in range(512, 1024), (p, exponent, mantissas)
     strong_params = params_from_pa([w[0] for w in strong_words], [w[1] for w in strong_words], taps)
@@ -1073,8 +1101,278 @@ def xcheck(taps):
     return [case]
 
 
+def reset_edges(taps):
+    case = Case("reset_edges", taps)
+    slot, context = 1, 19
+    value = ctrl(1, 0, 0, slot, context)
+
+    # ps after a rising edge of clk (period 941) or pclk (period 5,000), with
+    # falls within 10 ps on both sides of every edge
+    core_offsets = [3, 8, 236, 466, 475, 703, 933, 938]
+    apb_offsets = [4, 9, 1250, 2496, 2505, 3800, 4991, 4996]
+    channel = Channel(seed=122)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(len(core_offsets) + 1)]
+
+    case.power_up()
+    case.program_context(context, training_words(123, taps), clear_st=False)
+    case.configure(value)
+    marks = [case.mark() for _ in cw]
+
+    # no adaptation, so a cut codeword leaves nothing behind
+    detected = [case.detect(i, context, 0, 0) for i in cw]
+
+    for index, number, mark in zip(cw, detected, marks):
+        case.bus_wait(mark)
+        case.idle(8)
+        case.send(index, slot, number, TIMED)
+    case.idle(64)
+
+    # rst_n falls while a codeword is being detected, one offset per codeword
+    for i, offset in enumerate(core_offsets):
+        case.set_mark(marks[i])
+        case.wait_bit(detected[i], 100 + 37 * i)
+        case.core_reset_at(offset, detected[i] + 1)
+        case.poll_register(STATUS, CORE_RESET, CORE_RESET, 10)
+        case.wait_pclk(3)
+        case.core_reset(False)
+        case.poll_register(STATUS, CFG_SYNC, CFG_SYNC | CORE_RESET, 40)
+        case.status(CTRL_APPLIED, value)
+        case.model.reset_core()
+    case.set_mark(marks[-1])
+    case.settle()
+    case.counters(1)
+
+    # presetn falls inside the last cycle of a register read, which must end
+    # normally, and is held for two pclk cycles. The read after it starts
+    # before the APB side's reset is asserted and ends after its release.
+    for offset in apb_offsets:
+        case.apb_reset_at(offset, 2)
+        case.read(ID, ID_VALUE)
+        case.read(CTRL, 0, flags=MUST_WAIT)
+        case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 40)
+        case.configure(value)
+    return [case]
+
+
+def refresh_cancel(taps):
+    case = Case("refresh_cancel", taps)
+    slot, context = 2, 5
+    base = 8 * context
+    channel = Channel(seed=132)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(9)]
+    new_pa = [training_words(seed, taps, sigma=[sigma] * 8) for seed, sigma in ((134, 12.0), (135, 8.0))]
+    new_st = training_st(Channel(seed=136, sigma=[10.0] * 8), taps, codewords=2)
+    late_pa = training_words(137, taps, sigma=[14.0] * 8)[7]
+
+    # The bus idles after cw0, cw3 and cw6 with their refreshes held. The first
+    # two gaps hold the APB writes, and each is longer than a refresh after them.
+    case.power_up()
+    case.program_context(context, training_words(133, taps))
+    case.configure(ctrl(1, 1, 1, slot, context))
+    go = case.mark()
+    resume = [case.mark() for _ in range(6)]
+    case.set_mark(go)
+
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, slot, [(cw[0], case.detect(cw[0], context, 1, 1))], TIMED)
+
+    # part 1: writes to PA after the fold of cw0 cancel its refresh
+    case.wait_bit(0, CODEWORD_BITS - 1)
+    case.wait_cycles(FOLD_MARGIN)
+    case.write_context(context, new_pa[0], (PA0, PA1))
+    case.wait_cycles(5 * REFRESH_BUDGET)
+    case.set_mark(resume[0])
+    case.bus_wait(resume[0])
+    round_robin(case, slot, [(cw[1], case.detect(cw[1], context, 1, 1))], TIMED)
+
+    # the refresh would have ended by this bit
+    case.wait_bit(1, 3700)
+    case.check_parameters(context)
+    case.set_mark(resume[1])
+    case.bus_wait(resume[1])
+    round_robin(case, slot, [(cw[i], case.detect(cw[i], context, 1, 1)) for i in (2, 3)], TIMED)
+
+    # part 2: writes to PA and ST after the fold of cw3
+    case.wait_bit(3, CODEWORD_BITS - 1)
+    case.wait_cycles(FOLD_MARGIN)
+    case.write_context(context, new_pa[1], (PA0, PA1))
+    case.write_context(context, new_st, (ST0, ST1))
+    case.wait_cycles(2 * REFRESH_BUDGET)
+    case.set_mark(resume[2])
+    case.bus_wait(resume[2])
+    round_robin(case, slot, [(cw[4], case.detect(cw[4], context, 1, 1))], TIMED)
+    case.wait_bit(4, 3700)
+    case.check_parameters(context)
+    case.set_mark(resume[3])
+    case.bus_wait(resume[3])
+    round_robin(case, slot, [(cw[i], case.detect(cw[i], context, 1, 1)) for i in (5, 6)], TIMED)
+    case.wait_bit(6, CODEWORD_BITS - 1)
+    case.wait_cycles(FOLD_MARGIN)
+    case.check_context(context)
+
+    # part 3: writes once cw7 has started detection
+    case.set_mark(resume[4])
+    case.bus_wait(resume[4])
+    round_robin(case, slot, [(cw[7], case.detect(cw[7], context, 1, 1))], TIMED)
+
+    # The first write waits for the refresh from the fold of cw6, and the second
+    # meets none. Both land before the fold of cw7, which the status read after
+    # them shows, so the model must not cancel the refresh it queued for cw7.
+    held = case.model.pending
+    case.model.pending = None
+    case.model.write_mem(PA1, base + 7, late_pa[1])
+    case.model.write_mem(PA0, base + 7, late_pa[0])
+    case.model.pending = held
+    case.stage(late_pa[1])
+    case.wait_bit(7, 0)
+    case.mem_write(PA1, base + 7, late_pa[1], REFRESH_WAIT)
+    case.mem_write(PA0, base + 7, late_pa[0])
+    case.poll_status(ACTIVITY, 0b0010, 0b1110, 1)
+    case.check_parameters(context)
+    case.set_mark(resume[5])
+    case.bus_wait(resume[5])
+    round_robin(case, slot, [(cw[8], case.detect(cw[8], context, 1, 1))], TIMED)
+    case.idle(64)
+
+    case.settle()
+    case.counters(9)
+    case.check_context(context)
+    return [case]
+
+
+def truncate_load(taps):
+    case = Case("truncate_load", taps)
+    slot = 0
+    held, other = 5, 6
+    channel = Channel(seed=142)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(5)]
+
+    case.power_up()
+    case.program_context(held, training_words(143, taps))
+    case.program_context(other, training_words(144, taps, sigma=[11.0] * 8), clear_st=False)
+    case.configure(ctrl(1, 1, 1, slot, held))
+    go = case.mark()
+    replacement = case.mark()
+    case.set_mark(go)
+
+    # cw1 is cut after 601 words and replaced by cw2, which is still detected
+    # with the parameters from before the fold of cw0. The codewords after it
+    # use another context without adaptation, so that no detected bit depends
+    # on the refresh arithmetic.
+    detected = [case.detect(cw[0], held, 1, 1), case.detect(cw[2], held, 1, 1),
+                case.detect(cw[3], other, 0, 0), case.detect(cw[4], other, 0, 0)]
+
+    # The gap lets the fold of cw0 end before cw1 starts, so the refresh from
+    # that fold is held while the bank of cw1 is loaded.
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, slot, [(cw[0], detected[0])], TIMED)
+    case.idle(2000)
+    case.send(cw[1], slot, stop=601)
+    case.bus_mark(replacement)
+    case.send(cw[2], slot, detected[1], TIMED)
+    for s in range(1, 4):
+        case.other(s)
+    round_robin(case, slot, zip(cw[3:], detected[2:]), TIMED)
+    case.idle(64)
+
+    # nothing but the capture runs until cw2 starts detection, and then the refresh does
+    case.wait_mark(replacement)
+    case.wait_cycles(100)
+    case.poll_status(ACTIVITY, 0b0001, 0b1111, 1)
+    case.write(CTRL, ctrl(1, 0, 0, slot, other))
+    case.poll_register(STATUS, CFG_SYNC, CFG_SYNC, 600)
+    case.wait_bit(detected[1], 200)
+    case.poll_status(ACTIVITY, 0b1010, 0b1010, 1)
+
+    case.settle()
+    case.counters(4, truncs=1)
+    return [case]
+
+
+def quiet(taps):
+    case = Case("quiet", taps)
+    slot, context = 3, 23
+    sigma = [3.0 + 0.5 * transitions(p) for p in range(8)]
+    channel = Channel(seed=152, sigma=sigma)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(5)]
+
+    case.power_up()
+    case.program_context(context, training_words(153, taps, sigma=sigma))
+    case.configure(ctrl(1, 1, 1, slot, context))
+    go = case.mark()
+    case.set_mark(go)
+
+    detected = []
+    for i in cw:
+        detected.append(case.detect(i, context, 1, 1))
+        assert len(case.model.pending) == 8, "a quiet refresh kept the words of a pattern"
+
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, slot, zip(cw, detected), TIMED)
+    case.idle(64)
+
+    case.settle()
+    case.counters(5)
+    case.check_context(context)
+    return [case]
+
+
+def keep_defaults(taps):
+    case = Case("keep_defaults", taps)
+    slot, context = 1, 27
+    defaults = training_words(163, taps)
+    rng = random.Random(164)
+
+    # The constant codeword visits one branch only. The noise-free one leaves
+    # no deviation in the two newest samples of the window, so a pivot is 0.
+    constant = [88] * CODEWORD_BITS
+    bits = [rng.randrange(2) for _ in range(CODEWORD_BITS + 2)]
+    levels = [2 * b - 1 for b in bits]
+    noise_free = [22 * levels[k + 2] + 44 * levels[k + 1] + 22 * levels[k] for k in range(CODEWORD_BITS)]
+    channel = Channel(seed=165)
+    samples = [constant, noise_free, channel.codeword()[1], channel.codeword()[1]]
+    cw = [case.add_codeword(s) for s in samples]
+
+    case.power_up()
+    case.program_context(context, defaults)
+    case.configure(ctrl(1, 1, 1, slot, context))
+    go = case.mark()
+    resume = case.mark()
+    case.set_mark(go)
+
+    detected = []
+    for i in cw[:2]:
+        detected.append(case.detect(i, context, 1, 1))
+        assert case.model.pending == [], "codeword %d replaced a default" % i
+    detected.append(case.detect(cw[2], context, 1, 1))
+    assert len(case.model.pending) == 8, "the first normal codeword refreshes only some patterns"
+    assert [(case.model.pa0[8 * context + p], case.model.pa1[8 * context + p]) for p in range(8)] == defaults
+
+    case.bus_wait(go)
+    case.idle(8)
+    round_robin(case, slot, zip(cw[:3], detected), TIMED)
+
+    # the refreshes from the folds of cw0 and cw1 have ended, and the one from cw2 is held
+    case.wait_bit(2, CODEWORD_BITS - 1)
+    case.check_parameters(context)
+    case.set_mark(resume)
+
+    detected.append(case.detect(cw[3], context, 1, 1))
+    case.bus_wait(resume)
+    round_robin(case, slot, [(cw[3], detected[3])], TIMED)
+    case.idle(64)
+
+    case.settle()
+    case.counters(4)
+    case.check_context(context)
+    return [case]
+
+
 CASES = [workload, reset_core, reset_apb, config, framing, contexts, same_copy, saturate, extremes, st_race,
-         xcheck]
+         xcheck, reset_edges, refresh_cancel, truncate_load, quiet, keep_defaults]
 
 
 def main():
