@@ -94,7 +94,9 @@ Own checks
 =====================  ================================================================
 Target                 Check
 =====================  ================================================================
-``make test-model``    55 unit tests of the model with hand-computed cases
+``make test-model``    79 unit tests of the model with hand-computed cases, among them
+                       every Cholesky pivot of a quiet channel within 10% of floating
+                       point; at four taps that test is kept as an expected failure
 ``make test-cases``    the committed cases equal the generator's output
 ``make scan-sim``      flush, marker and pattern through all eight scan chains
 ``make reset-sim``     both resets from an all-X start, RTL and synthesized netlist,
@@ -114,7 +116,7 @@ judgement where it rests on timing.
 ``ddnp_refresh.sv``, READ holds as CHECK
    The refresh engine waits in READ only while a fold holds ST, and a refresh
    never meets a fold: it starts at most about 80 cycles after the next
-   codeword starts detection and lasts at most 3,408 cycles, while that
+   codeword starts detection and lasts at most 2,448 cycles, while that
    codeword's fold follows its 4,096 reads.
 
 ``ddnp_shadow.sv``, ``release_bank_q`` inverted
@@ -156,3 +158,7 @@ Not covered
   synchronizer. ``reset_edges`` checks ``det_valid`` up to the fourth edge after
   ``rst_n`` rises and the detection after it.
 * All simulations are zero-delay. Gate-level timing is left to static timing.
+* A pattern whose noise sigma is below 4 saturates its newest coefficient,
+  because the gain ``K`` = 8 over sigma exceeds the coefficient range of 2.
+  ``quiet`` runs at sigma 3 to 4 and compares with the model, which saturates
+  the same way, but the effect on the error rate is not measured.
