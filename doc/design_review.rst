@@ -63,8 +63,9 @@ R13    High      A quiet branch at level 100 with a noise     The adaptation acc
                  variance of 16 stores second moments near    fixed reference levels of the branch, and    the model's precision test against
                  10,000 per sample. One ST0 mantissa step at  the refresh adds the levels back into the    floating point
                  TAPS 4 is then worth about 8 units of        filtered means. The branch counts were
-                 variance, so the covariance came out wrong   already plain integers
-                 or negative
+                 variance, so the covariance came out wrong   already plain integers. At TAPS 4 the
+                 or negative                                  oldest taps still left the newest sample a
+                                                              few bits, so the block uses TAPS 3
 R14    High      ``rst_n`` falling near a clock edge reached  Two plain flip-flops follow each reset       ``reset_edges`` at the ports, and
                  the synchronous resets and clock-gate        synchronizer and drive every synchronous     the four-state reset simulation
                  enables unclocked, so an SRAM write could    reset and forced gate enable
