@@ -41,7 +41,7 @@ R8     High      A refresh with a bit-serial divider took     One shared radix-4
 R9     High      Utilization taken on synthesized area reads  Utilization is measured on the routed block  floorplan check on the placed
                  62 to 67% once routed                        (cells with taps and macros over the core)   database, routed check later
 R10    Medium    Survivor depth 16 with a window of 8 left    ``D`` = 14, ``U`` = 8: 34 cycles from read   ``workload`` (``soft_latency_cycles``)
-                 no slack to the 35-cycle latency            to LLR                                       and the RTL latency assertion
+                 no slack to the 35-cycle latency             to LLR                                       and the RTL latency assertion
 R11    Low       The crossing bound of 0.941 ns was not held  ``max_delay_ns = 0.941`` in the limits       ``signoff run --early`` in CI
                  by the limits
 R12    Low       Rows under 14 um beside macros can be left   APB strip of at least 14 um, capture         placement check of

@@ -600,10 +600,10 @@ west to east:
 ======  ==========================================  ==========  ==============
 Order   Column                                      Width (um)  Orientation
 ======  ==========================================  ==========  ==============
-1       APB registers, crossings, reset             at least 14
+1       APB registers, crossings, reset             14 or more
         synchronizers, beside the west pins
 2       SB0                                         16.72       MY, pins east
-3       capture channel with the bus column         at least 18
+3       capture channel with the bus column         18 or more
 4       SB1                                         16.72       R0, pins west
 5       PA0 above PA1, one column                   16.72       MY, pins east
 6       front end: shadow banks, window registers,  about 50
