@@ -75,15 +75,10 @@
       "+test=contexts",
       "+test=contexts_gaps",
       "+test=same_copy",
-      "+test=saturate",
       "+test=extremes",
       "+test=st_race",
       "+test=xcheck",
-      "+test=reset_edges",
-      "+test=refresh_cancel",
-      "+test=truncate_load",
-      "+test=quiet",
-      "+test=keep_defaults"
+      "+test=quiet"
     ]
   },
   "spec": "doc/spec.rst",

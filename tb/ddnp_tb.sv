@@ -915,8 +915,9 @@ module ddnp_tb;
         CTL_WAIT_BIT:
           while (current < int'(a) || (current == int'(a) && (!in_codeword || bit_index < int'(b))))
             @(negedge clk);
+        // every codeword expected so far has been checked
         CTL_WAIT_DONE:
-          while (current < expected_codewords)
+          while (current < int'(a))
             @(negedge clk);
         CTL_CORE_RESET:
           if (b[0])

@@ -211,7 +211,7 @@ class Case:
         self.control_command(CTL_WAIT_BIT, codeword, bit)
 
     def wait_done(self):
-        self.control_command(CTL_WAIT_DONE)
+        self.control_command(CTL_WAIT_DONE, len(self.expected))
 
     def core_reset(self, asserted, next_codeword=0):
         self.control_command(CTL_CORE_RESET, next_codeword, int(asserted))
@@ -292,6 +292,12 @@ class Case:
     def settle(self):
         self.wait_done()
         self.poll_status(ACTIVITY, 0, 0xF, 40)
+
+    # both resets asserted on a settled block, ahead of the next scenario's power_up
+    def restart(self):
+        self.apb_reset(True)
+        self.core_reset(True, len(self.expected))
+        self.model.reset_core()
 
     # output
 
@@ -737,8 +743,8 @@ def same_copy(taps):
     return [case]
 
 
-def saturate(taps):
-    case = Case("saturate", taps)
+def saturate(taps, case=None):
+    case = case if case is not None else Case("saturate", taps)
     slot, context = 0, 6
     channel = Channel(seed=82)
     rng = random.Random(83)
@@ -1101,8 +1107,8 @@ def xcheck(taps):
     return [case]
 
 
-def reset_edges(taps):
-    case = Case("reset_edges", taps)
+def reset_edges(taps, case=None):
+    case = case if case is not None else Case("reset_edges", taps)
     slot, context = 1, 19
     value = ctrl(1, 0, 0, slot, context)
 
@@ -1154,8 +1160,9 @@ def reset_edges(taps):
     return [case]
 
 
-def refresh_cancel(taps):
-    case = Case("refresh_cancel", taps)
+def refresh_cancel(taps, case=None):
+    case = case if case is not None else Case("refresh_cancel", taps)
+    first = len(case.expected)
     slot, context = 2, 5
     base = 8 * context
     channel = Channel(seed=132)
@@ -1178,7 +1185,7 @@ def refresh_cancel(taps):
     round_robin(case, slot, [(cw[0], case.detect(cw[0], context, 1, 1))], TIMED)
 
     # part 1: writes to PA after the fold of cw0 cancel its refresh
-    case.wait_bit(0, CODEWORD_BITS - 1)
+    case.wait_bit(first, CODEWORD_BITS - 1)
     case.wait_cycles(FOLD_MARGIN)
     case.write_context(context, new_pa[0], (PA0, PA1))
     case.wait_cycles(5 * REFRESH_BUDGET)
@@ -1187,14 +1194,14 @@ def refresh_cancel(taps):
     round_robin(case, slot, [(cw[1], case.detect(cw[1], context, 1, 1))], TIMED)
 
     # the refresh would have ended by this bit
-    case.wait_bit(1, 3700)
+    case.wait_bit(first + 1, 3700)
     case.check_parameters(context)
     case.set_mark(resume[1])
     case.bus_wait(resume[1])
     round_robin(case, slot, [(cw[i], case.detect(cw[i], context, 1, 1)) for i in (2, 3)], TIMED)
 
     # part 2: writes to PA and ST after the fold of cw3
-    case.wait_bit(3, CODEWORD_BITS - 1)
+    case.wait_bit(first + 3, CODEWORD_BITS - 1)
     case.wait_cycles(FOLD_MARGIN)
     case.write_context(context, new_pa[1], (PA0, PA1))
     case.write_context(context, new_st, (ST0, ST1))
@@ -1202,12 +1209,12 @@ def refresh_cancel(taps):
     case.set_mark(resume[2])
     case.bus_wait(resume[2])
     round_robin(case, slot, [(cw[4], case.detect(cw[4], context, 1, 1))], TIMED)
-    case.wait_bit(4, 3700)
+    case.wait_bit(first + 4, 3700)
     case.check_parameters(context)
     case.set_mark(resume[3])
     case.bus_wait(resume[3])
     round_robin(case, slot, [(cw[i], case.detect(cw[i], context, 1, 1)) for i in (5, 6)], TIMED)
-    case.wait_bit(6, CODEWORD_BITS - 1)
+    case.wait_bit(first + 6, CODEWORD_BITS - 1)
     case.wait_cycles(FOLD_MARGIN)
     case.check_context(context)
 
@@ -1225,7 +1232,7 @@ def refresh_cancel(taps):
     case.model.write_mem(PA0, base + 7, late_pa[0])
     case.model.pending = held
     case.stage(late_pa[1])
-    case.wait_bit(7, 0)
+    case.wait_bit(first + 7, 0)
     case.mem_write(PA1, base + 7, late_pa[1], REFRESH_WAIT)
     case.mem_write(PA0, base + 7, late_pa[0])
     case.poll_status(ACTIVITY, 0b0010, 0b1110, 1)
@@ -1241,8 +1248,8 @@ def refresh_cancel(taps):
     return [case]
 
 
-def truncate_load(taps):
-    case = Case("truncate_load", taps)
+def truncate_load(taps, case=None):
+    case = case if case is not None else Case("truncate_load", taps)
     slot = 0
     held, other = 5, 6
     channel = Channel(seed=142)
@@ -1320,8 +1327,9 @@ def quiet(taps):
     return [case]
 
 
-def keep_defaults(taps):
-    case = Case("keep_defaults", taps)
+def keep_defaults(taps, case=None):
+    case = case if case is not None else Case("keep_defaults", taps)
+    first = len(case.expected)
     slot, context = 1, 27
     defaults = training_words(163, taps)
     rng = random.Random(164)
@@ -1356,7 +1364,7 @@ def keep_defaults(taps):
     round_robin(case, slot, zip(cw[:3], detected), TIMED)
 
     # the refreshes from the folds of cw0 and cw1 have ended, and the one from cw2 is held
-    case.wait_bit(2, CODEWORD_BITS - 1)
+    case.wait_bit(first + 2, CODEWORD_BITS - 1)
     case.check_parameters(context)
     case.set_mark(resume)
 
@@ -1371,8 +1379,19 @@ def keep_defaults(taps):
     return [case]
 
 
-CASES = [workload, reset_core, reset_apb, config, framing, contexts, same_copy, saturate, extremes, st_race,
-         xcheck, reset_edges, refresh_cancel, truncate_load, quiet, keep_defaults]
+# The testbench takes twelve runs at most, so some runs hold two scenarios, with both resets between them.
+def joined(first, second):
+    def make(taps):
+        [case] = first(taps)
+        case.restart()
+        second(taps, case)
+        return [case]
+    return make
+
+
+CASES = [workload, joined(reset_core, reset_edges), reset_apb, config, joined(framing, truncate_load), contexts,
+         same_copy, joined(extremes, saturate), joined(st_race, refresh_cancel), xcheck,
+         joined(quiet, keep_defaults)]
 
 
 def main():
