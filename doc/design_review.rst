@@ -24,7 +24,7 @@ R3     High      Configuration written while ``rst_n`` was    The APB side resen
                  held was lost; after ``presetn`` alone a     whenever either domain leaves reset;
                  read-modify-write pushed reset values        ``apb_pready`` low until the APB reset
                                                               synchronizer releases; ``CFG_SYNC``
-R4     High      A worst-case codeword needs about 31 bits    Block floating point ST words with widths    ``saturate``
+R4     High      A worst-case codeword needs about 31 bits    Block floating point ST words with widths    ``extremes`` (second part)
                  a field after forgetting, more than a fixed  per ``TAPS``; the fold aligns, forgets,
                  ST field holds                               adds and renormalizes
 R5     High      Clock gates with a write-decode enable kept  Every gate's enable is forced on while its   four-state reset simulation, and
@@ -54,7 +54,7 @@ worked five cases through the design as built. Four held and are listed below.
 The fifth, a capture truncated after its shadow load, did not: a held refresh
 is released by the start of detection, which a truncated capture never
 reaches, and the replacement codeword gets a load of its own. The run
-``truncate_load`` shows it.
+The second part of the run ``framing`` shows it.
 
 =====  ========  ===========================================  ===========================================  ==================================
 ID     Severity  Failing case                                 Fix                                          Covered by
@@ -66,15 +66,15 @@ R13    High      A quiet branch at level 100 with a noise     The adaptation acc
                  variance, so the covariance came out wrong   already plain integers. At TAPS 4 the
                  or negative                                  oldest taps still left the newest sample a
                                                               few bits, so the block uses TAPS 3
-R14    High      ``rst_n`` falling near a clock edge reached  Two plain flip-flops follow each reset       ``reset_edges`` at the ports, and
-                 the synchronous resets and clock-gate        synchronizer and drive every synchronous     the four-state reset simulation
-                 enables unclocked, so an SRAM write could    reset and forced gate enable
+R14    High      ``rst_n`` falling near a clock edge reached  Two plain flip-flops follow each reset       ``reset_core`` (second part) at the
+                 the synchronous resets and clock-gate        synchronizer and drive every synchronous     ports, and the four-state reset
+                 enables unclocked, so an SRAM write could    reset and forced gate enable                 simulation
                  take a reset address with a live enable
-R15    Medium    A pattern whose window carries no noise      A pivot below 16 leaves the pattern's PA     ``keep_defaults``, and the model's
+R15    Medium    A pattern whose window carries no noise      A pivot below 16 leaves the pattern's PA     ``quiet`` (second part), and the
                  gave a zero Cholesky pivot, and the clamp    words unchanged, as a branch count below 4   minimum-pivot tests
                  wrote meaningless coefficients over good     already did
                  defaults
-R16    High      A refresh held on an idle bus ran after      An APB write to the context between its      ``refresh_cancel``
+R16    High      A refresh held on an idle bus ran after      An APB write to the context between its      ``st_race`` (second part)
                  software had rewritten that context's PA,    fold and the next detection start cancels
                  and replaced the new words with ones from    the refresh; a later write waits for the
                  the old statistics                           refresh to end

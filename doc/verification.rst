@@ -47,44 +47,46 @@ Run                 Scenario
                     adaptation and refresh on; prints the throughput, latency and
                     pass-through figures and checks the refresh cycle count
 ``reset_core``      ``rst_n`` alone near the end of a codeword, ``CTRL`` written during the
-                    reset, a first word and a ``MEM_CMD`` in the first cycle after release
+                    reset, a first word and a ``MEM_CMD`` in the first cycle after release.
+                    Then ``rst_n`` falls during detection at eight points of a ``clk`` cycle,
+                    and ``presetn`` at eight points of the last cycle of a register read,
+                    with points within 10 ps on both sides of the edges; the read must end
+                    normally, and the next one is held across the reset
 ``reset_apb``       ``presetn`` alone for 20 ``pclk`` cycles with no write, a transfer in the
                     first cycle after release, return to the reset configuration
 ``config``          ``CFG_SYNC``, ``CTRL`` written during a capture and twice before it is
                     applied, slot and context changes
-``framing``         Framing errors, truncation and drops, with their counters
+``framing``         Framing errors, truncation and drops, with their counters. Then a capture
+                    of the context whose refresh is held, cut after 601 words and its shadow
+                    load; the replacement is detected with the older parameters, no refresh
+                    runs during its capture, and the counters show the cut
 ``contexts``        Back-to-back codewords of different contexts with adaptation and refresh
 ``contexts_gaps``   The same traffic with gaps, and the same expected outputs
 ``same_copy``       Two and three codewords in a row for one copy, and over 8,192 drops
-``saturate``        Constant extreme samples folded into one context, and out-of-range
-                    statistics
 ``extremes``        A codeword that reaches the full candidate spread of 2,044, and a silent
-                    codeword into a context with ten-bit statistics fields
+                    codeword into a context with ten-bit statistics fields. Then constant
+                    extreme samples folded into one context, and out-of-range statistics
 ``st_race``         APB writes and reads of ST timed against folds of the same context; either
-                    outcome that the interface allows is accepted
+                    outcome that the interface allows is accepted. Then APB writes to the PA
+                    words, and to the PA and ST words, of a context after its fold on a bus
+                    idle for over 10,000 cycles, which cancel the held refresh, and writes
+                    once the next codeword has started detection, which wait for that
+                    refresh and land after it; PA read back after each part
 ``xcheck``          Register map, ``MEM_CMD`` errors, a core reset during a ``MEM_CMD``, the
                     staging registers after writes on an idle bus, and no unknown output
-``reset_edges``     ``rst_n`` falls during detection at eight points of a ``clk`` cycle, and
-                    ``presetn`` at eight points of the last cycle of a register read, with
-                    points within 10 ps on both sides of the edges; the read must end
-                    normally, and the next one is held across the reset
-``refresh_cancel``  APB writes to the PA words, then to the PA and ST words, of a context
-                    after its fold on a bus idle for over 10,000 cycles, which cancel the
-                    held refresh; writes once the next codeword has started detection, which
-                    wait for that refresh and land after it; PA read back after each part
-``truncate_load``   A capture of the context whose refresh is held, cut after 601 words and
-                    its shadow load; the replacement is detected with the older parameters,
-                    no refresh runs during its capture, and the counters show the cut
 ``quiet``           Five codewords of a channel with a noise sigma of 3 to 4 on a peak of 90,
-                    with adaptation and refresh, and the refreshed words read back
-``keep_defaults``   A constant codeword that leaves branches unvisited and a noise-free one
+                    with adaptation and refresh, and the refreshed words read back. Then a
+                    constant codeword that leaves branches unvisited and a noise-free one
                     whose pivot falls to 0, both with refresh, then normal codewords; the PA
                     words read back in between equal the defaults
 ==================  ==========================================================================
 
-The longest run, ``refresh_cancel``, simulates about 96,000 ``clk`` cycles and
-takes about 1 s in Verilator 5.046, inside the 10 s that ``design.json`` allows
-a run. The sign-off command runs all seventeen on the RTL and draws mutants.
+The testbench takes twelve runs at most, so five runs hold a second scenario,
+which starts after both resets on a settled block.
+
+The longest run, ``st_race``, simulates about 150,000 ``clk`` cycles and takes
+under 2 s in Verilator 5.046, inside the 10 s that ``design.json`` allows a
+run. The sign-off command runs all twelve on the RTL and draws mutants.
 The draw of commit fd8b0d5, over the first twelve runs, catches 26 of 30
 mutants over all modules and 17 of 20 in control logic.
 
@@ -150,12 +152,12 @@ Not covered
 * The wrap of the 16-bit counters.
 * APB writes to PA racing a shadow load of the same context. Either allowed
   outcome changes the detected output, so the testbench cannot accept both, and
-  no run makes that race. ``refresh_cancel`` writes PA only where the outcome
+  no run makes that race. ``st_race`` writes PA only where the outcome
   is fixed.
 * The edge at which the core leaves reset. No ``clk`` output changes there,
   because ``det_valid`` is low on both sides of it and the configuration returns
   through the APB crossing, and the ``pclk`` side sees it only through a
-  synchronizer. ``reset_edges`` checks ``det_valid`` up to the fourth edge after
+  synchronizer. ``reset_core`` checks ``det_valid`` up to the fourth edge after
   ``rst_n`` rises and the detection after it.
 * All simulations are zero-delay. Gate-level timing is left to static timing.
 * A pattern whose noise sigma is below 4 saturates its newest coefficient,
