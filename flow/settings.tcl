@@ -39,10 +39,11 @@ set dont_use_cells {
 }
 
 # floorplan
-# 4600 sites by 460 rows, with these margins, give a die exactly twice as wide as tall. The south margin is
-# a whole number of M4 tracks, so the SRAMs sit on the core edge with their pins on track.
-set core_sites 4600
-set core_rows 460
+# Outline frozen at RTL freeze from the routed area of run r03 (spec, Floorplan). 4360 sites by 436 rows, with
+# these margins, give a die exactly twice as wide as tall. The south margin is a whole number of M4 tracks, so
+# the SRAMs sit on the core edge with their pins on track.
+set core_sites 4360
+set core_rows 436
 set core_margin {2.16 2.16 4.32 4.32}
 set utilization_target 56.0
 
