@@ -577,19 +577,25 @@ area and the utilization target of 56%, where utilization is the area of the
 standard cells (taps included) and macros over the core area, measured on the
 routed block.
 
+The outline is frozen at RTL freeze from the routed cell area of run r03, the
+full pass on the frozen RTL at ``TAPS`` = 3.
+
 ==============================================  ==================
 Item                                            Area
 ==============================================  ==================
-four ``fakeram_256x128`` (16.72 x 84.0 um)      5,618 um2
-two ``fakeram_256x64`` (16.72 x 42.0 um)        1,404 um2
-standard cells at synthesis (planned)           6,500 um2
-scan, clock tree and repair (about 30%)         1,900 um2
-core at 56%: (7,022 + 8,400) / 0.56             27,540 um2
+four ``fakeram_256x128`` (16.72 x 84.0 um)      5,618.0 um2
+two ``fakeram_256x64`` (16.72 x 42.0 um)        1,404.4 um2
+standard cells with taps, routed (r03)          8,311.2 um2
+core at 56%: (7,022.4 + 8,311.2) / 0.56         27,381 um2
 ==============================================  ==================
 
-A 2:1 core of 27,540 um2 is about 235 x 117 um. This is the outline of the first
-layouts. The outline is fixed at RTL freeze from the routed cell area of the
-first full pass.
+A 2:1 core of 27,381 um2 is 234.0 x 117.0 um. It is rounded up to whole rows,
+436 rows of 0.27 um and 4,360 sites of 0.054 um, which also leaves about half a
+percent for the repair of the denser placement. The core is then 235.44 x
+117.72 um (27,715.8 um2, 55.3% at the area of r03), and with margins of 4.32 um
+west and east and 2.16 um south and north the die is 244.08 x 122.04 um
+(29,787.5 um2). Before freeze the layouts used a core of 248.4 x 124.2 um, from
+the plan's estimate of 27,540 um2 grown for four taps.
 
 Every SRAM sits flush with the south core edge and is never rotated by 90
 degrees, so the 33 um of rows above the 84 um columns form one row region along
