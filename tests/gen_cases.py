@@ -1170,6 +1170,7 @@ def refresh_cancel(taps, case=None):
     new_pa = [training_words(seed, taps, sigma=[sigma] * 8) for seed, sigma in ((134, 12.0), (135, 8.0))]
     new_st = training_st(Channel(seed=136, sigma=[10.0] * 8), taps, codewords=2)
     late_pa = training_words(137, taps, sigma=[14.0] * 8)[7]
+    later_pa = training_words(138, taps, sigma=[9.0] * 8)[6]
 
     # The bus idles after cw0, cw3 and cw6 with their refreshes held. The first
     # two gaps hold the APB writes, and each is longer than a refresh after them.
@@ -1241,6 +1242,20 @@ def refresh_cancel(taps, case=None):
     case.bus_wait(resume[5])
     round_robin(case, slot, [(cw[8], case.detect(cw[8], context, 1, 1))], TIMED)
     case.idle(64)
+
+    # Once more with cw8, so that the codeword whose refresh holds the write sits
+    # in the other sample buffer from the one before.
+    held = case.model.pending
+    case.model.pending = None
+    case.model.write_mem(PA1, base + 6, later_pa[1])
+    case.model.write_mem(PA0, base + 6, later_pa[0])
+    case.model.pending = held
+    case.stage(later_pa[1])
+    case.wait_bit(first + 8, 0)
+    case.mem_write(PA1, base + 6, later_pa[1], REFRESH_WAIT)
+    case.mem_write(PA0, base + 6, later_pa[0])
+    case.poll_status(ACTIVITY, 0b0010, 0b1110, 1)
+    case.check_parameters(context)
 
     case.settle()
     case.counters(9)
