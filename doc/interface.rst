@@ -179,6 +179,10 @@ APB reset during a configuration         The core may take the reset value early
 transfer                                  follows.
 ========================================  ============================================================
 
+A codeword's shadow load starts with its capture, so an APB write to PA
+reaches a codeword only if it lands before that codeword's first word, and
+every codeword after it.
+
 Software sequence
 =================
 
