@@ -175,7 +175,7 @@ Core reset during a fold or refresh       The words of that context in ST or PA 
                                           rewritten.
 Core reset during a ``MEM_CMD``           The transfer ends with ``apb_pslverr``; a write may or may
                                           not have been done.
-APB reset during a configuration         The core may take the reset value early; the same value
+APB reset during a configuration          The core may take the reset value early; the same value
 transfer                                  follows.
 ========================================  ============================================================
 
