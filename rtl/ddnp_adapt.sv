@@ -281,11 +281,11 @@ module ddnp_adapt
 
   // the deviations and the delayed product belong to the step
   for (genvar i = 0; i < TAPS; i++) begin : g_deviation_check
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       step_accumulate |-> step_deviation[i] + DEVIATION_W'(reference_level(step_pattern, step_branch, i))
                           == DEVIATION_W'($past(sample_delay[DELAY-1+i])));
     for (genvar j = i; j < TAPS; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (core_rst)
+      assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
         step_accumulate |-> step_product[pair_index(i, j)] == step_deviation[i] * step_deviation[j]);
     end
   end

@@ -273,16 +273,16 @@ module ddnp_apb_regs (
       wait_cycles <= wait_cycles + 10'd1;
   end
 
-  assert property (@(posedge pclk) disable iff (apb_rst)
+  assert property (@(posedge pclk) disable iff (apb_rst !== 1'b0)
     wait_cycles <= (mem_write ? 10'd699 : 10'd40))
     else $error("memory access waited longer than its bound");
 
   // crossing data held while its request is up
-  assert property (@(posedge pclk) disable iff (apb_rst)
+  assert property (@(posedge pclk) disable iff (apb_rst !== 1'b0)
     !(cfg_request && $past(cfg_request)) || (cfg_word == $past(cfg_word)))
     else $error("configuration word changed under its request");
 
-  assert property (@(posedge pclk) disable iff (apb_rst)
+  assert property (@(posedge pclk) disable iff (apb_rst !== 1'b0)
     !(mem_request && $past(mem_request) && $past(mem_sent)) ||
     ({mem_write, mem_target, mem_address, mem_write_data} == $past({mem_write, mem_target, mem_address, mem_write_data})))
     else $error("memory command changed under its request");

@@ -150,11 +150,11 @@ module ddnp_capture
   end
 
   // assertions
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(capture_start && buffer_full[chosen]))
     else $error("capture started in a full buffer");
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(line_write && buffer_full[capture_buffer]))
     else $error("line write into a full buffer");
 

@@ -270,12 +270,12 @@ module ddnp_core_ctrl
   end
 
   // assertions
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     ({cfg_context, cfg_slot, cfg_refresh_en, cfg_adapt_en, cfg_det_en} ==
      $past({cfg_context, cfg_slot, cfg_refresh_en, cfg_adapt_en, cfg_det_en})) || !$past(capture_busy))
     else $error("configuration applied during a capture");
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(apb_st_grant && !apb_st_request) && !(apb_pa_grant && !apb_pa_request))
     else $error("store grant without an apb request");
 

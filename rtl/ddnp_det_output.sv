@@ -139,9 +139,9 @@ module ddnp_det_output
   end
 
   // a flush never meets the first outputs of the next codeword
-  assert property (@(posedge clk) disable iff (core_rst) !(from_survivor && flush_count != 0));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(from_survivor && flush_count != 0));
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     {post_valid, post_first, post_last, post_bit} == {det_valid, det_first, det_last, det_bit});
 
 endmodule

@@ -149,22 +149,22 @@ module ddnp_detect
   endfunction
 
   // candidates at one state never differ by more than four saturated metrics
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !stage_valid[6] || stage_first[6] || compare_in_range(path_metric, metric));
 
   // reads of a codeword are consecutive
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !$past(win_valid && !win_last) || (win_valid && !win_first) || $past(core_rst));
 
   // every bit leaves exactly 32 cycles after its window register load
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !det_valid || ($past(win_valid, WINDOW_TO_OUTPUT)
                    && det_first == $past(win_first, WINDOW_TO_OUTPUT)
                    && det_last == $past(win_last, WINDOW_TO_OUTPUT)
                    && det_bank == $past(win_bank[0], WINDOW_TO_OUTPUT)));
 
   // the bits of a codeword leave in consecutive cycles
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !$past(det_valid && !det_last) || det_valid || $past(core_rst));
 
 endmodule

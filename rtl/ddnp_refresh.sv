@@ -347,19 +347,19 @@ module ddnp_refresh
     else
       lock_cycles <= lock_cycles + 12'd1;
 
-  assert property (@(posedge clk) disable iff (core_rst) !(refresh_pa_grant && written_after_fold))
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(refresh_pa_grant && written_after_fold))
     else $error("refresh wrote PA of a context after an apb write to it");
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(fold_done && fold_done_refresh) ||
     (post_pending >= 2'd2 ? previous_refresh && previous_context == fold_done_context
                           : latest_refresh && latest_context == fold_done_context))
     else $error("refresh record does not match the fold");
 
-  assert property (@(posedge clk) disable iff (core_rst) post_pending != 2'd3)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) post_pending != 2'd3)
     else $error("three codewords wait for their fold or refresh");
 
-  assert property (@(posedge clk) disable iff (core_rst) !(write_lock && lock_cycles >= 12'd3500))
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(write_lock && lock_cycles >= 12'd3500))
     else $error("apb writes locked for more than 3500 cycles");
 
   always_ff @(posedge clk)

@@ -26,6 +26,8 @@ module ddnp_reset_sync (
 
   // The synchronizer asserts at once, and two plain registers follow so that every register of the domain
   // enters reset on the same edge. An unclocked assertion could reach an SRAM write's address before its enable.
+  // They have no reset, so the domain's reset is unknown for two edges after power-up, and the assertions of
+  // the design wait until it is known.
   always_ff @(posedge clk) begin
     retime1_q <= retime_d;
     retime2_q <= retime1_q;

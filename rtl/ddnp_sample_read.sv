@@ -189,24 +189,24 @@ module ddnp_sample_read
   end
 
   // assertions
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !det_start || |($past(buffer_full) & (2'b01 << read_bank)))
     else $error("read started before the capture completed");
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !$past(det_start, 2) || (win_valid && win_first))
     else $error("window register not loaded one cycle after the first read");
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !$past(win_valid && !win_last) || win_valid)
     else $error("reads of a codeword not consecutive");
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(sb_enable_q[0] && sb_enable_q[1] && sb_write_q[0] == sb_write_q[1]))
     else $error("both sample buffers accessed the same way");
 
   for (genvar c = 1; c < WINDOW_COPIES; c++) begin : g_copy_check
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       !win_valid || win_x[c] == win_x[0] && win_bank[c] == win_bank[0])
       else $error("window register copies differ");
   end

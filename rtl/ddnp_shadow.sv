@@ -164,7 +164,7 @@ module ddnp_shadow
     assign shadow_mean[b*MEAN_BITS +: MEAN_BITS] = mean_q;
     assign shadow_lv[b*LV_BITS +: LV_BITS] = lv_q;
 
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       !(shift && bank_busy_q[b]))
       else $error("shadow bank written while in use");
   end

@@ -24,7 +24,7 @@ proc output_assign {port} {
     return $index
 }
 
-# back from a scan output through the buffers that repair put ahead of it
+# back from a scan output through the buffers and inverters that repair put ahead of it
 proc last_flop {port} {
     regexp {=\s*(\S+)} [lindex $::statements [output_assign $port]] -> net
     for {set step 0} {$step < 16} {incr step} {
@@ -33,7 +33,7 @@ proc last_flop {port} {
         set statement [lindex $::statements $index]
         regexp {^\s*(\S+)} $statement -> cell
         if {[string match SDFH* $cell]} { return $index }
-        if {![string match BUF* $cell]} { error "scan_out\[$port\] is driven through $cell" }
+        if {![string match BUF* $cell] && ![string match INV* $cell]} { error "scan_out\[$port\] is driven through $cell" }
         regexp "\\.A\\(\\s*$::pin_net\\s*\\)" $statement -> net
     }
     error "no scan flop drives scan_out\[$port\]"
