@@ -304,7 +304,7 @@ test-cases:
 # the testbench on the RTL and its mutants, judged by sign-off
 FUNCTION_THREADS ?= 6
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(FUNCTION_THREADS) --out $(BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(BUILD)/function
 
 test-flow: check-tools
 	$(MAKE) ci-flow

@@ -18,6 +18,11 @@ c01    1b2a61e*    clock trees                 +44.6     0.0       +10.0       n
 r01    1e4acc6*    detailed route, 1 marker    not kept  not kept  not kept    0         1      not kept     not kept
 r02    282d4e8     GDS                         +33.9     0.0       +8.8        0         0      57,888       54.0
 so01   282d4e8     whole sign-off run          passes    0.0       passes      n/a       0      57,888       54.0
+v01    e244713*    views, registered APB       n/a       n/a       n/a         n/a       n/a    not kept     not kept
+r03    489dcf8     GDS, three taps             +40.6     0.0       +3.3        0         0      50,595       49.7
+r04    28d0117     GDS, frozen outline         +50.0     0.0       +4.0        0         0      51,116       55.6
+so02   28d0117     whole sign-off run          +60.0     0.0       +6.3        n/a       0      51,116       55.6
+so03   28d0117     whole sign-off, recorded    +60.0     0.0       +6.3        n/a       0      51,116       55.6
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -32,3 +37,8 @@ func and shift. Shift setup met only from efc5c4e on (r02). Figures of c01 use
 estimated wires, r01 the global routes, and r02 the extracted wires of the
 routed block. The timing and size of r01 were overwritten by the next run
 before they were recorded.
+Run v01 ran on the working tree of a branch over the commit shown, whose
+change was then merged. Runs so02 and so03 took the build of r04; so02 failed
+only its record check, which needs a recorded run, and so03 recorded the
+figures and passed. The WNS of r03 and r04 is the flow's own at SS, and that of
+so02 and so03 is sign-off's; their hold is the worst at FF.

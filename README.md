@@ -10,46 +10,55 @@ east to the LDPC decoder. It learns the noise statistics of 32 head-and-zone
 contexts from its own decisions and refreshes its predictors in the
 background.
 
-![Routed layout](runs/r02-routed.png)
+![Routed layout](runs/r04-routed.png)
 
-The block is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size, and the block is routed to GDS at its
-targets with zero router violations. The first whole sign-off run (so01)
-passed slack, electrical, clocks, routing, DRC, LVS, equivalence, gate
-simulation, coverage, power and IR drop. The reset bypass structure and the
-SS Liberty model stand open in `signoff/pending`; the crossing listings and
-the fold's merged registers, which so01 also failed on, are listed since and
-wait for the next whole run.
+The RTL is frozen and the block is routed to GDS on its frozen outline. A
+whole sign-off run (so03) on that build gives **SIGNOFF PASS** at the level
+`ddnp`, in both modes, and the project's own checks pass on it (run r04). The
+timing rests on the typical-only views of the SRAM macros, so its figures are
+estimates, and the block is signed off against those views. Nothing stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit 282d4e8 (routed block, run r02, and sign-off run
-so01) and fd8b0d5 (testbench and mutants). Timing figures rest on the
-typical-only SRAM model and are estimates.
+Figures come from the build of commit 7d9aeae (run r04, sign-off runs so02 and
+so03, own checks); its netlist and layout equal those of commit 28d0117, on
+which so02 and so03 ran. Timing figures rest on the typical-only SRAM model
+and are estimates.
 
 | Target | Limit | Result | Run | State |
 | --- | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C, 5% OCV, func setup | 941 ps | WNS +33.9 ps; sign-off slack passes in both modes | r02, so01 | met |
-| Hold at FF, func and shift | 0 ps | +7.8 ps | r02, so01 | met |
-| Scan shift at 10 ns, setup at SS | 0 ps | +590.6 ps | r02 | met |
-| Sustained throughput | 1,000,000 bits per Mcycle | 1,000,000 | bench `workload` | met |
-| Channel rate, four copies | 4.25 Gb/s | 4.251 Gb/s | bench `workload` | met |
-| Soft-output latency | at most 35 cycles | 34 | bench `workload` | met |
-| Pass-through, north pin to south pin | exactly 1 cycle | 1 | bench `workload` | met |
-| Size | about 51,000 cells | 49,369 synthesized, 57,888 routed | so01, r02 | met |
-| SLVT share | at most 32% | 8.7% | r02 | met |
-| Utilization, routed | 56% | 54.0% | r02 | met; outline fixed at RTL freeze |
-| Outline | 2:1 rectangle | 257.0 x 128.5 um die | r02 | interim |
-| Clock insertion delay and skew at SS | 350 ps, 80 ps | clk 287.6 ps and 39.5 ps; pclk 182.5 ps and 10.1 ps | r02 | met |
-| Routing layers | M1 to M7 | M7 and below; 0 router violations | r02, so01 | met |
-| Static IR drop per rail | 3% | VDD 0.79%; sign-off ir passes on both rails | so01 | met (estimate) |
-| Abutment of two copies | zero opens | 0 opens, LEF and merged GDS | r02 views | met |
-| Liberty models against the block | within 10 ps | TT 8.96 ps, FF 8.78 ps; SS 10.4 ps on APB input hold | r02 views | open |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI | met |
-| Coverage of lines and branches | 90% | passes | so01 | met |
+| Core clock, SS 0.63 V 100 C, 5% OCV, func setup | 941 ps | WNS +60.0 ps, TNS 0 | so03 | met |
+| Hold, func and shift, SS, TT and FF | 0 ps | worst +6.3 ps at FF | so03 | met |
+| Scan shift at 10 ns, setup at SS | 0 ps | +636.7 ps | so03 | met |
+| Sustained throughput | 1,000,000 bits per Mcycle | 1,000,000 | so03 bench `workload` | met |
+| Channel rate, four copies | 4.25 Gb/s | 4.2508 Gb/s | so03 | met |
+| Soft-output latency | at most 35 cycles | 34 | so03 bench `workload` | met |
+| Pass-through, north pin to south pin | exactly 1 cycle | 1 | so03 bench `workload` | met |
+| Size | about 51,000 cells | 43,971 synthesized, 51,116 routed | so03, r04 | met at three taps |
+| SLVT share | at most 32% | 8.9% | r04 | met |
+| Utilization, routed | 56% | 55.62% | r04, so03 | met |
+| Outline, frozen | 2:1 rectangle | die 244.08 x 122.04 um (29,787.5 um2), core 235.44 x 117.72 um | r03, r04 | met |
+| Clock insertion delay and skew at SS | 350 ps, 80 ps | CLOCK_FIGURES | r04 own check | met |
+| Routing layers | M1 to M7 | M7 and below; 0 router violations | so03 | met |
+| DRC and LVS | no error beyond a stock block's | 0 violations; LVS passes | so03 | met |
+| Static IR drop per rail | 3% | VDD 0.42%, VSS 0.43% | so03 | met (estimate) |
+| Abutment of two copies | zero opens | ABUTMENT_FIGURES | r04 own check | met |
+| Liberty models against the block | within 10 ps | VIEW_FIGURES | r04 own check | met |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | so03 | met |
+| Coverage of lines and branches | 90% | 99.6% of lines, 97.5% of branches | so03 | met |
 
-The figures of runs r02 and so01 and of the view checks are on the build of
-commit 282d4e8; the README's own commit may be later.
+The block uses three filter taps. Four came nearest the planned 51,000 cells,
+but at four taps the statistics store cannot keep the noise of the newest
+sample (run r03 and the specification's Parameters section), so the block has
+43,971 cells at synthesis.
+
+## RTL freeze
+
+The RTL is frozen at commit 7d9aeae. The outline was computed from the routed
+cell area of run r03 for 56% utilization as a 2:1 rectangle (runs/r03, and the
+specification's Floorplan section). After freeze an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -74,7 +83,7 @@ The test command, which CI runs from a clean clone, is
     make test
 
 It runs the model's unit tests, regenerates the testbench cases and fails on a
-difference, runs the testbench and its mutants through sign-off, and runs the
+difference, runs the testbench, its mutants and coverage through sign-off, and runs the
 flow from synthesis to placement with the equivalence check, the early
 sign-off checks and the floorplan check. `make gds` builds the block to GDS in
 `build/ddnp`, `make views` writes the hand-off views (GDS, LEF, Liberty at SS,
