@@ -87,8 +87,9 @@ which starts after both resets on a settled block.
 The longest run, ``st_race``, simulates about 150,000 ``clk`` cycles and takes
 under 2 s in Verilator 5.046, inside the 10 s that ``design.json`` allows a
 run. The sign-off command runs all twelve on the RTL and draws mutants.
-The draw of commit fd8b0d5, over the first twelve runs, catches 26 of 30
-mutants over all modules and 17 of 20 in control logic.
+The draw of run so03 (build of commit 28d0117) catches 27 of 30 mutants over
+all modules and 17 of 20 in control logic, and the twelve runs reach 99.6% of
+the lines and 97.5% of the branches, with no exclusion.
 
 Own checks
 ==========
@@ -112,8 +113,8 @@ Mutants that no port shows
 ==========================
 
 Six mutants of the draw survive. Each was judged from the RTL and the
-specified timing, and a scratch monitor over the twelve runs supported the
-judgement where it rests on timing.
+specified timing, and a scratch monitor over the runs of the first draw
+supported the judgement where it rests on timing.
 
 ``ddnp_refresh.sv``, READ holds as CHECK
    The refresh engine waits in READ only while a fold holds ST, and a refresh
