@@ -39,12 +39,12 @@ and are estimates.
 | SLVT share | at most 32% | 8.9% | r04 | met |
 | Utilization, routed | 56% | 55.62% | r04, so03 | met |
 | Outline, frozen | 2:1 rectangle | die 244.08 x 122.04 um (29,787.5 um2), core 235.44 x 117.72 um | r03, r04 | met |
-| Clock insertion delay and skew at SS | 350 ps, 80 ps | CLOCK_FIGURES | r04 own check | met |
+| Clock insertion delay and skew at SS | 350 ps, 80 ps | clk 268.9 ps and 37.4 ps, SRAM pins included; pclk 165.0 ps and 6.3 ps | r04 own check | met |
 | Routing layers | M1 to M7 | M7 and below; 0 router violations | so03 | met |
 | DRC and LVS | no error beyond a stock block's | 0 violations; LVS passes | so03 | met |
 | Static IR drop per rail | 3% | VDD 0.42%, VSS 0.43% | so03 | met (estimate) |
-| Abutment of two copies | zero opens | ABUTMENT_FIGURES | r04 own check | met |
-| Liberty models against the block | within 10 ps | VIEW_FIGURES | r04 own check | met |
+| Abutment of two copies | zero opens | 0 opens, LEF and merged GDS | r04 own check | met |
+| Liberty models against the block | within 10 ps | SS 6.27 ps, TT 5.99 ps, FF 5.21 ps | r04 own check | met |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | so03 | met |
 | Coverage of lines and branches | 90% | 99.6% of lines, 97.5% of branches | so03 | met |
 
