@@ -95,3 +95,8 @@ max = 35
 figure = "bench_passthrough_cycles"       # north pin to south pin
 min = 1
 max = 1
+
+# outline frozen at RTL freeze: 2:1 die of 244.08 x 122.04 um for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29788
