@@ -32,3 +32,8 @@ proc router_violations {} {
 proc wiring_faults {} {
     check_wiring
 }
+
+# hold buffers only where an end misses the margin, none to pad ends that meet it
+proc repair_hold_misses {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
