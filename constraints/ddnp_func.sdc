@@ -4,11 +4,19 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# functional mode holds the test controls low
+# The tester holds test_mode and scan_en low in functional mode, so the scan muxes pass functional data and the
+# reset synchronizers and clock gates work as in the application.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ddnp_shared.sdc
+
+# clk and pclk are asynchronous. Every crossing is bounded by one core period and its hold check is cut,
+# because each one ends on a synchronizer or on data that a synchronized handshake holds still.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Asynchronous resets are bounded to the synchronizers that release them, and their hold is cut. Their other
 # paths run through the test_mode bypass, which synthesis builds glitch-free, so case analysis cannot cut them.

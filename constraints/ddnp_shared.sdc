@@ -12,10 +12,3 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports det_*]
-
-# clk and pclk are asynchronous. Every crossing is bounded by one core period and its hold check is cut,
-# because each one ends on a synchronizer or on data that a synchronized handshake holds still.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

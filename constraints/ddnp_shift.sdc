@@ -1,31 +1,19 @@
-# clocks, both from the tester at the shift rate
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+# one tester clock drives clk and pclk in phase at the shift rate, so the two domains are timed together here
+create_clock -name shift -period 10000 [get_ports {clk pclk}]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode holds the test controls high
+# test_mode is held high for the whole test, so the reset bypass and the clock gates' test path are fixed
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/ddnp_shared.sdc
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+set tester [at_mean_arrival shift]
 
-# chains 0 to 6 shift on clk, chain 7 on pclk
-set core_inputs [get_ports {rst_n bus_in_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_outputs [get_ports {bus_out_* det_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set apb_inputs [get_ports {presetn scan_in[7] apb_p*} -filter "direction == input"]
-set apb_outputs [get_ports {scan_out[7] apb_p*} -filter "direction == output"]
-
-# every port has 2 ns
-set_input_delay {*}$core -max 2000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 2000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
-set_input_delay {*}$apb -max 2000 $apb_inputs
-set_input_delay {*}$apb -min 0 $apb_inputs
-set_output_delay {*}$apb -max 2000 $apb_outputs
-set_output_delay {*}$apb -min 0 $apb_outputs
+# every port has 2 ns, scan_en included, which is left free here so that its tree to every SE pin and clock
+# gate is buffered and timed at the shift rate
+set_input_delay {*}$tester -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$tester -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$tester -max 2000 [all_outputs]
+set_output_delay {*}$tester -min 0 [all_outputs]

@@ -556,12 +556,16 @@ applied the value, which it does whenever no capture is running. Both sides
 return to idle on either reset, so no reset creates a false transfer. A request
 that meets an APB reset can deliver the reset value early, which is harmless
 because the same value follows. The memory access crossing uses the same
-handshake. Every crossing and asynchronous input is bounded by
+handshake. In ``func`` every crossing and asynchronous input is bounded by
 ``set_max_delay`` of 0.941 ns with ``-ignore_clock_latency``, with hold cut by
 ``set_false_path -hold``.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
-(both held at 1, both clocks at 10 ns). ``test_mode`` takes each reset
+(``test_mode`` held at 1). In ``shift`` one tester clock of 10 ns, ``shift``,
+drives ``clk`` and ``pclk`` in phase, so the two domains are timed together
+and no path between them is a crossing. ``scan_en`` is an input like any other
+there, with 2.0 ns of input delay, so its buffer tree to every SE pin and clock
+gate is timed at the shift rate and repaired for hold. ``test_mode`` takes each reset
 pin past its synchronizer to the first plain flip-flop, so that the resets are
 controllable in test. Clock gates are
 ``ICGx1_ASAP7_75t_L`` behind one wrapper, with SE driven by ``scan_en``. The
