@@ -2,7 +2,7 @@ DESIGN := ddnp
 BUILD ?= build/ddnp
 THREADS ?= 4
 
-.PHONY: all synth floorplan place cts route final gds ci-flow eqcheck early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan place cts route eco final gds ci-flow eqcheck early check-floorplan check-floorplan-fault \
     check-clock check-clock-fault check-utilization-fault check-slvt-fault test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
     check-tools tool-versions FORCE
@@ -61,12 +61,13 @@ place: $(BUILD)/detail_place.odb
 $(BUILD)/cts.inputs: $(BUILD)/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(BUILD)/global_route.inputs: $(BUILD)/cts.odb flow/global_route.tcl $(FLOW_COMMON)
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
-$(BUILD)/final.inputs: $(BUILD)/detail_route.odb flow/final.tcl $(FLOW_COMMON)
+$(BUILD)/eco.inputs: $(BUILD)/detail_route.odb flow/eco.tcl $(FLOW_COMMON)
+$(BUILD)/final.inputs: $(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)
 $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # the router alone gets more threads
 ROUTE_THREADS ?= 8
-$(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/detail_route.odb $(BUILD)/eco.odb: private THREADS = $(ROUTE_THREADS)
 
 cts: $(BUILD)/cts.odb
 	@cat $(BUILD)/reports/cts.summary
@@ -74,6 +75,10 @@ cts: $(BUILD)/cts.odb
 
 route: $(BUILD)/detail_route.odb
 	@cat $(BUILD)/reports/detail_route.summary
+
+# post-route repair on extracted wires, with incremental routing of the nets that it changed
+eco: $(BUILD)/eco.odb
+	@cat $(BUILD)/reports/eco.summary
 
 # final timing, one mode and one corner a session, on the extracted wires
 TIMING_VIEWS := func_SS func_FF shift_SS shift_FF
@@ -92,6 +97,9 @@ final: $(BUILD)/final.odb $(TIMING_SUMMARIES)
 	DEF=$(BUILD)/final.def openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
 	    > $(BUILD)/reports/final.floorplan 2>&1 || { grep -E "^(PASS|FAIL)" $(BUILD)/reports/final.floorplan; exit 1; }
 	@grep -E "^(PASS|FAIL|check_)" $(BUILD)/reports/final.floorplan
+	DEF=$(BUILD)/final.def OUT=$(BUILD)/reports/final.hold_buffers openroad -threads $(THREADS) -no_splash -exit \
+	    scripts/hold_buffers.tcl > $(BUILD)/reports/hold_buffers.log 2>&1 || { tail -5 $(BUILD)/reports/hold_buffers.log; exit 1; }
+	@head -5 $(BUILD)/reports/final.hold_buffers
 
 # stream of the final DEF with the cells' layouts; the SRAMs have none
 flow_setting = $(shell echo 'source flow/settings.tcl; puts [join $(1) :]' | tclsh)

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
-read_stage_scenes detail_route
+read_stage_scenes eco
 
 # fill every gap in the rows
 filler_placement $filler_cells

@@ -30,3 +30,29 @@ puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative
 puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 close $summary
+
+# scan enable tree, timed in shift mode alone
+if {$::env(MODE) eq "shift"} {
+    set source [get_ports scan_en]
+    set start [get_property $source arrival_max]
+    set latest ""
+    set latest_delay -1
+    set pins 0
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SE"] {
+        incr pins
+        set delay [expr {[get_property $pin arrival_max] - $start}]
+        if {$delay > $latest_delay} {
+            set latest_delay $delay
+            set latest [get_full_name $pin]
+        }
+    }
+    if {!$pins} { error "no SE pin found" }
+    report_checks -from $source -path_delay max -group_path_count 3 -sort_by_slack > $prefix.scan_en
+    report_checks -from $source -path_delay min -group_path_count 3 -sort_by_slack >> $prefix.scan_en
+    set summary [open $prefix.summary a]
+    puts $summary [format "scan_en_pins %d" $pins]
+    puts $summary [format "scan_en_setup_wns_ps %.1f" [get_property $source slack_max]]
+    puts $summary [format "scan_en_hold_wns_ps %.1f" [get_property $source slack_min]]
+    puts $summary [format "scan_en_latest_ps %.1f %s" $latest_delay $latest]
+    close $summary
+}
