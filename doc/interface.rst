@@ -157,8 +157,12 @@ codeword n, after its fold and before     finished. The write lands, and every o
 detection of codeword n+1 starts          context keeps its value.
 The same write once detection of n+1 has  The write waits until the refresh from the fold of n ends,
 started                                   then lands.
-APB write to PA during a shadow load of   Free: the load takes the old or the new word.
-the same context
+APB write to PA of the context of         Once detection of n+1 has started, as in the row above.
+codeword n during the fold of n           Before that, the write lands at once and does not cancel
+                                          the refresh from that fold, which overwrites the words of
+                                          the patterns it refreshes when n+1 starts.
+APB write to PA during a shadow load of   Free: the load takes the old or the new word. The write
+the same context                          lands in both cases.
 Fold, refresh and APB on ST in one cycle  Fold first, then the refresh engine, then APB.
 Shadow load, refresh and APB on PA        Shadow load first, then the refresh engine, then APB.
 Capture and detection on a sample buffer  Never: a buffer is either being filled or being read.
@@ -181,7 +185,10 @@ transfer                                  follows.
 
 A codeword's shadow load starts with its capture, so an APB write to PA
 reaches a codeword only if it lands before that codeword's first word, and
-every codeword after it.
+every codeword after it. A fold runs for 44 ``clk`` cycles, starting just after
+the codeword's last bit. Software that writes PA words on an idle bus to
+replace a held refresh therefore waits until ``CW_COUNT`` shows the codeword and
+then until the fold bit of ``ACTIVITY`` reads 0.
 
 Software sequence
 =================

@@ -12,6 +12,12 @@ errors, the counters and the final contents of the statistics and parameter
 stores. Where the interface fixes the timing, it also checks the cycle of the
 first bit of each codeword.
 
+Where the interface leaves the order of two requests free, the generator runs
+the model once for each order, and the testbench accepts exactly those two
+results. This holds for a memory read and for the detected output of a
+codeword, whose bits and LLRs must follow one of the two outputs from the
+first bit to the last. The log names the outcome that occurred.
+
 A ``MEM_CMD`` transfer may wait 40 ``pclk`` cycles. A write that a run marks as
 meeting a running refresh of its context may wait 3,500 ``clk`` cycles more
 (659 ``pclk`` cycles at 941 ps), and no other transfer may.
@@ -62,7 +68,9 @@ Run                 Scenario
                     runs during its capture, and the counters show the cut
 ``contexts``        Back-to-back codewords of different contexts with adaptation and refresh
 ``contexts_gaps``   The same traffic with gaps, and the same expected outputs
-``same_copy``       Two and three codewords in a row for one copy, and over 8,192 drops
+``same_copy``       Two and three codewords in a row for one copy, and over 8,192 drops.
+                    Then ``TRUNC_COUNT``, ``DROP_COUNT`` and ``FRAME_COUNT`` past 65,536,
+                    each read just below the wrap and again after it
 ``extremes``        A codeword that reaches the full candidate spread of 2,044, and a silent
                     codeword into a context with ten-bit statistics fields. Then constant
                     extreme samples folded into one context, and out-of-range statistics
@@ -71,9 +79,17 @@ Run                 Scenario
                     words, and to the PA and ST words, of a context after its fold on a bus
                     idle for over 10,000 cycles, which cancel the held refresh, and writes
                     once the next codeword has started detection, which wait for that
-                    refresh and land after it; PA read back after each part
+                    refresh and land after it; PA read back after each part. Last, an
+                    ``ACTIVITY`` read that finds a fold running, a PA write during a fold
+                    on an idle bus, which reaches the next codeword and is then
+                    overwritten by the refresh, and one during a fold with the next
+                    codeword detecting, which waits for the refresh
 ``xcheck``          Register map, ``MEM_CMD`` errors, a core reset during a ``MEM_CMD``, the
-                    staging registers after writes on an idle bus, and no unknown output
+                    staging registers after writes on an idle bus, and no unknown output.
+                    Then six codewords, each with a write to a PA word of its context,
+                    and each 4 cycles later against its write than the one before, so
+                    that the write moves across the shadow load; either output is
+                    accepted
 ``quiet``           Five codewords of a channel with a noise sigma of 3 to 4 on a peak of 90,
                     with adaptation and refresh, and the refreshed words read back. Then a
                     constant codeword that leaves branches unvisited and a noise-free one
@@ -81,12 +97,12 @@ Run                 Scenario
                     words read back in between equal the defaults
 ==================  ==========================================================================
 
-The testbench takes twelve runs at most, so five runs hold a second scenario,
+The testbench takes twelve runs at most, so seven runs hold a second scenario,
 which starts after both resets on a settled block.
 
-The longest run, ``st_race``, simulates about 150,000 ``clk`` cycles and takes
-under 2 s in Verilator 5.046, inside the 10 s that ``design.json`` allows a
-run. The sign-off command runs all twelve on the RTL and draws mutants.
+The longest run, ``same_copy``, simulates about 254,000 ``clk`` cycles and
+takes about 2 s in Verilator 5.046, inside the 10 s that ``design.json`` allows
+a run. The sign-off command runs all twelve on the RTL and draws mutants.
 The draw of run so03 (build of commit 28d0117) catches 27 of 30 mutants over
 all modules and 17 of 20 in control logic, and the twelve runs reach 99.6% of
 the lines and 97.5% of the branches, with no exclusion.
@@ -97,7 +113,7 @@ Own checks
 =====================  ================================================================
 Target                 Check
 =====================  ================================================================
-``make test-model``    79 unit tests of the model with hand-computed cases, among them
+``make test-model``    82 unit tests of the model with hand-computed cases, among them
                        every Cholesky pivot of a quiet channel within 10% of floating
                        point; at four taps that test is kept as an expected failure
 ``make test-cases``    the committed cases equal the generator's output
@@ -145,16 +161,24 @@ supported the judgement where it rests on timing.
    The queued context differs only if another fold starts before the queued
    refresh starts, and the next fold comes more than 4,000 cycles later.
 
+Findings
+========
+
+A PA write that lands during the fold of codeword n, before codeword n+1 has
+started detection, does not cancel the refresh from that fold, which then
+overwrites the word once n+1 starts. The specification's rule for the reference
+model lets any such write before the start of n+1 cancel the refresh, and its
+demand that a waiting refresh must not undo a software write is met only from
+the end of the fold. The model and ``st_race`` follow the RTL, and the
+interface states the outcome. A case generated from the specification's rule
+fails in ``st_race`` at the read of the overwritten word.
+
 Not covered
 ===========
 
-* The fold bit of the ``ACTIVITY`` status word. A fold is too short to be
-  caught through ``MEM_CMD``.
-* The wrap of the 16-bit counters.
-* APB writes to PA racing a shadow load of the same context. Either allowed
-  outcome changes the detected output, so the testbench cannot accept both, and
-  no run makes that race. ``st_race`` writes PA only where the outcome
-  is fixed.
+* The wrap of ``CW_COUNT``. It takes 65,536 codewords, about 268 million
+  ``clk`` cycles, which no run can hold. The other three counters wrap in
+  ``same_copy``, and ``CW_COUNT`` is built the same way.
 * The edge at which the core leaves reset. No ``clk`` output changes there,
   because ``det_valid`` is low on both sides of it and the configuration returns
   through the APB crossing, and the ``pclk`` side sees it only through a

@@ -497,7 +497,10 @@ class DdnpModel:
         base = 8 * context
         return params_from_pa(self.pa0[base:base + 8], self.pa1[base:base + 8], self.taps)
 
-    def process(self, samples, context, adapt, refresh, trace=None):
+    # Writes are the APB writes that land once this codeword has started
+    # detection and before its fold is done. They wait for the refresh from the
+    # fold before, and cancel neither that refresh nor this codeword's own.
+    def process(self, samples, context, adapt, refresh, trace=None, writes=()):
         base = 8 * context
         params = self.shadow(context)
 
@@ -506,6 +509,9 @@ class DdnpModel:
                 self.pa0[addr] = pa0_word
                 self.pa1[addr] = pa1_word
             self.pending = None
+
+        for target, addr, value in writes:
+            self.write_mem(target, addr, value)
 
         out = detect(samples, params, trace)
 

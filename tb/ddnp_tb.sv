@@ -7,7 +7,8 @@ module ddnp_tb;
   localparam int MAX_BUS_COMMANDS = 4096;
   localparam int MAX_CONTROL_COMMANDS = 8192;
   localparam int MAX_SAMPLE_WORDS = 65536;
-  localparam int MAX_EXPECTED = 16;
+  localparam int MAX_CODEWORDS = 64;
+  localparam int MAX_OUTPUTS = 32;
   localparam int MARKS = 256;
   localparam int HISTORY = 8;
   localparam int NO_CODEWORD = 65535;
@@ -22,6 +23,7 @@ module ddnp_tb;
   localparam logic [7:0] BUS_WAIT_MARK = 8'h04;
   localparam logic [7:0] BUS_PROBE = 8'h05;
   localparam logic [7:0] BUS_FIRST_WORDS = 8'h06;
+  localparam logic [7:0] BUS_LATER_WORDS = 8'h07;
 
   localparam logic [7:0] CTL_APB_WRITE = 8'h01;
   localparam logic [7:0] CTL_APB_READ = 8'h02;
@@ -41,6 +43,7 @@ module ddnp_tb;
   localparam logic [7:0] CTL_CORE_RESET_LATER = 8'h10;
   localparam logic [7:0] CTL_CORE_RESET_AT = 8'h11;
   localparam logic [7:0] CTL_APB_RESET_AT = 8'h12;
+  localparam logic [7:0] CTL_OUTPUT = 8'h13;
 
   // memory read checks
   localparam logic [3:0] READ_EXACT = 4'd0;
@@ -55,6 +58,7 @@ module ddnp_tb;
   localparam int MAY_WAIT = 4;
   localparam int MUST_WAIT = 8;
   localparam int REFRESH_WAIT = 16;
+  localparam int SHOW_CYCLE = 32;
 
   // codeword flags
   localparam int TIMED = 1;
@@ -143,7 +147,7 @@ module ddnp_tb;
   logic [127:0] bus_commands [0:MAX_BUS_COMMANDS-1];
   logic [319:0] control_commands [0:MAX_CONTROL_COMMANDS-1];
   logic [31:0]  sample_words [0:MAX_SAMPLE_WORDS-1];
-  logic [7:0]   expected_bits [0:MAX_EXPECTED*CODEWORD_BITS-1];
+  logic [7:0]   expected_bits [0:MAX_OUTPUTS*CODEWORD_BITS-1];
 
   string test_name;
   string case_folder;
@@ -153,6 +157,7 @@ module ddnp_tb;
   int    control_command_count;
   int    sample_codewords;
   int    expected_codewords;
+  int    output_count;
   int    watchdog_cycles;
   int    failures;
   int    max_failures;
@@ -163,8 +168,13 @@ module ddnp_tb;
   int    bus_index;
   int    control_index;
   bit    checking;
-  int    last_word_cycle [0:MAX_EXPECTED-1];
-  int    codeword_flags [0:MAX_EXPECTED-1];
+  int    last_word_cycle [0:MAX_CODEWORDS-1];
+  int    codeword_flags [0:MAX_CODEWORDS-1];
+
+  // expected output of each codeword, and the second allowed one where a race leaves the choice free
+  int    output_entry [0:MAX_CODEWORDS-1];
+  int    second_entry [0:MAX_CODEWORDS-1];
+
   logic [35:0] bus_history [0:HISTORY-1];
   logic [31:0] noise;
   int    probe_cycle;
@@ -177,6 +187,10 @@ module ddnp_tb;
   bit    cut_pending;
   int    cut_next;
   int    codeword_start;
+  bit    first_allowed;
+  bit    second_allowed;
+  int    first_left;
+  int    second_left;
   realtime codeword_start_time;
   int    previous_last_cycle;
   int    window_first_cycle;
@@ -254,9 +268,11 @@ module ddnp_tb;
     passthrough_cycles = -1;
     for (int i = 0; i < MARKS; i++)
       marks[i] = 1'b0;
-    for (int i = 0; i < MAX_EXPECTED; i++) begin
+    for (int i = 0; i < MAX_CODEWORDS; i++) begin
       last_word_cycle[i] = -1;
       codeword_flags[i] = 0;
+      output_entry[i] = i;
+      second_entry[i] = -1;
     end
     for (int i = 0; i < HISTORY; i++)
       bus_history[i] = '0;
@@ -288,12 +304,16 @@ module ddnp_tb;
     control_command_count = int'(control_commands[0][311:288]);
     expected_codewords = int'(control_commands[0][287:256]);
     watchdog_cycles = int'(control_commands[0][159:128]);
+    output_count = int'(control_commands[0][31:0]);
+    if (expected_codewords > MAX_CODEWORDS || output_count > MAX_OUTPUTS ||
+        sample_codewords * CODEWORD_WORDS > MAX_SAMPLE_WORDS) begin
+      fail("case larger than the testbench arrays");
+      $finish;
+    end
     if (sample_codewords > 0)
       $readmemh({case_folder, "samples.hex"}, sample_words, 0, sample_codewords * CODEWORD_WORDS - 1);
-    if (expected_codewords > 0)
-      $readmemh({case_folder, "expected.hex"}, expected_bits, 0, expected_codewords * CODEWORD_BITS - 1);
-    if (expected_codewords > MAX_EXPECTED || sample_codewords * CODEWORD_WORDS > MAX_SAMPLE_WORDS)
-      fail("case larger than the testbench arrays");
+    if (output_count > 0)
+      $readmemh({case_folder, "expected.hex"}, expected_bits, 0, output_count * CODEWORD_BITS - 1);
     if (bus_commands[bus_command_count - 1][127:120] != OP_END ||
         control_commands[control_command_count - 1][319:312] != OP_END)
       fail("case files cut short");
@@ -379,7 +399,7 @@ module ddnp_tb;
               $display("bus: codeword %0d words %0d to %0d on slot %0d from cycle %0d%s", index, word, stop - 1,
                        slot, cycle, detected >= 0 ? $sformatf(", detected as %0d", detected) : "");
           end
-          BUS_IDLE, BUS_FIRST_WORDS: begin
+          BUS_IDLE, BUS_FIRST_WORDS, BUS_LATER_WORDS: begin
             slot = command[113:112];
             cycles_left = int'(command[95:64]);
             busy = cycles_left > 0;
@@ -411,9 +431,12 @@ module ddnp_tb;
         drive_bus({1'b0, 1'b0, 2'd0, 32'h5ca1_ab1e});
       else if (!busy)
         drive_bus(idle_word(noise));
-      else if (op == BUS_IDLE || op == BUS_FIRST_WORDS) begin
-        // a lone first word is a codeword cut after its first word
-        drive_bus(op == BUS_IDLE ? idle_word(noise) : {1'b1, 1'b1, slot, noise});
+      else if (op == BUS_IDLE || op == BUS_FIRST_WORDS || op == BUS_LATER_WORDS) begin
+        // a lone first word is a codeword cut after its first word, a later word one whose start was lost
+        if (op == BUS_IDLE)
+          drive_bus(idle_word(noise));
+        else
+          drive_bus({1'b1, op == BUS_FIRST_WORDS, slot, noise});
         cycles_left--;
         if (cycles_left == 0) begin
           busy = 1'b0;
@@ -540,6 +563,10 @@ module ddnp_tb;
       window_last_time = $realtime;
       window_bits += CODEWORD_BITS;
     end
+    if (second_entry[current] >= 0 && first_allowed)
+      $display("codeword %0d matched the first of its two allowed outputs", current);
+    else if (second_entry[current] >= 0)
+      $display("codeword %0d matched the second of its two allowed outputs", current);
     $display("codeword %0d matched, bits %0d to %0d", current, codeword_start, cycle);
     previous_last_cycle = cycle;
     in_codeword = 1'b0;
@@ -599,14 +626,39 @@ module ddnp_tb;
           in_codeword = 1'b1;
           bit_index = 0;
           codeword_start = cycle;
+          first_allowed = 1'b1;
+          second_allowed = 1'b1;
+          first_left = -1;
+          second_left = -1;
           codeword_start_time = $realtime;
         end else if (det_first)
           fail($sformatf("det_first inside codeword %0d at bit %0d", current, bit_index));
 
-        expected = expected_bits[current * CODEWORD_BITS + bit_index];
-        if (det_bit !== expected[6] || det_llr !== expected[5:0])
-          fail($sformatf("codeword %0d bit %0d: expected bit %0d llr %0d, got bit %0d llr %0d",
-                         current, bit_index, expected[6], $signed(expected[5:0]), det_bit, $signed(det_llr)));
+        expected = expected_bits[output_entry[current] * CODEWORD_BITS + bit_index];
+        if (second_entry[current] < 0) begin
+          if (det_bit !== expected[6] || det_llr !== expected[5:0])
+            fail($sformatf("codeword %0d bit %0d: expected bit %0d llr %0d, got bit %0d llr %0d",
+                           current, bit_index, expected[6], $signed(expected[5:0]), det_bit, $signed(det_llr)));
+        end else begin
+          logic [7:0] other;
+          bit first_now;
+          bit second_now;
+          other = expected_bits[second_entry[current] * CODEWORD_BITS + bit_index];
+          first_now = first_allowed && det_bit === expected[6] && det_llr === expected[5:0];
+          second_now = second_allowed && det_bit === other[6] && det_llr === other[5:0];
+          if (first_allowed && !first_now)
+            first_left = bit_index;
+          if (second_allowed && !second_now)
+            second_left = bit_index;
+          if ((first_allowed || second_allowed) && !first_now && !second_now)
+            fail({$sformatf("codeword %0d follows neither allowed output, the first from bit %0d and the second",
+                            current, first_left),
+                  $sformatf(" from bit %0d on", second_left),
+                  $sformatf(" (bit %0d llr %0d here, expected bit %0d llr %0d or bit %0d llr %0d)", det_bit,
+                            $signed(det_llr), expected[6], $signed(expected[5:0]), other[6], $signed(other[5:0]))});
+          first_allowed = first_now;
+          second_allowed = second_now;
+        end
         if (det_last !== (bit_index == CODEWORD_BITS - 1))
           fail($sformatf("codeword %0d bit %0d: det_last %0d", current, bit_index, det_last));
         if ((codeword_flags[current] & TIMED) != 0) begin
@@ -713,6 +765,12 @@ module ddnp_tb;
     if ((flags & REFRESH_WAIT) != 0)
       $display("write of target %0d address %0d waited %0d pclk cycles, limit %0d",
                target_address[10:8], target_address[7:0], last_waits, limit);
+    if ((flags & SHOW_CYCLE) != 0 && write)
+      $display("write of target %0d address %0d ended in cycle %0d",
+               target_address[10:8], target_address[7:0], cycle);
+    else if ((flags & SHOW_CYCLE) != 0)
+      $display("read of target %0d address %0d ended in cycle %0d",
+               target_address[10:8], target_address[7:0], cycle);
   endtask
 
   function automatic int data_words(input logic [2:0] target);
@@ -757,13 +815,13 @@ module ddnp_tb;
     end
   endtask
 
-  task automatic check_memory(input logic [10:0] target_address, input logic [3:0] mode,
+  task automatic check_memory(input logic [10:0] target_address, input logic [3:0] mode, input int flags,
                               input logic [127:0] expected, input logic [127:0] alternative);
     logic [127:0] value;
     logic error;
     string where;
     where = $sformatf("target %0d address %0d", target_address[10:8], target_address[7:0]);
-    memory_read(target_address, 0, value, error);
+    memory_read(target_address, flags, value, error);
     if (mode == READ_ERROR) begin
       if (error !== 1'b1)
         fail({"read of ", where, " ended without pslverr"});
@@ -869,13 +927,17 @@ module ddnp_tb;
             fail($sformatf("register 0x%03h reads %h, expected %h under mask %h",
                            a[11:0], value, b, alternative[31:0]));
         end
+        CTL_OUTPUT: begin
+          output_entry[a] = int'(b);
+          second_entry[a] = data[31:0] == 32'hffff_ffff ? -1 : int'(data[31:0]);
+        end
         CTL_STAGE:
           for (int i = 0; i < 4; i++)
             register_write(REG_DATA0 + 12'(4 * i), data[32*i +: 32], 0);
         CTL_MEM_WRITE:
           memory_write(a[10:0], data, int'(b));
         CTL_MEM_READ:
-          check_memory(a[10:0], b[3:0], data, alternative);
+          check_memory(a[10:0], b[3:0], int'(b[31:8]), data, alternative);
         CTL_POLL_STATUS: begin
           tries = 0;
           forever begin

@@ -26,6 +26,7 @@ BUS_MARK = 0x03
 BUS_WAIT_MARK = 0x04
 BUS_PROBE = 0x05
 BUS_FIRST_WORDS = 0x06
+BUS_LATER_WORDS = 0x07
 HEADER = 0xFE
 
 # control commands
@@ -48,6 +49,7 @@ CTL_STAGE = 0x0F
 CTL_CORE_RESET_LATER = 0x10
 CTL_CORE_RESET_AT = 0x11
 CTL_APB_RESET_AT = 0x12
+CTL_OUTPUT = 0x13
 
 # memory read checks
 READ_EXACT = 0
@@ -62,6 +64,7 @@ EITHER_OUTCOME = 2
 MAY_WAIT = 4
 MUST_WAIT = 8
 REFRESH_WAIT = 16
+SHOW_CYCLE = 32
 
 # codeword flags
 TIMED = 1
@@ -85,6 +88,13 @@ REFRESH_BUDGET = 3500
 
 # clk cycles from the last output bit of a codeword to the end of its fold, with room
 FOLD_MARGIN = 400
+
+# clk cycles from the last output bit of a codeword to a status read and a PA write that meet its fold
+FOLD_READ_DELAY = 6
+FOLD_WRITE_DELAY = 6
+
+# idle clk cycles from the start of a PA write to the first word of the codeword whose load it races
+LOAD_RACE_LEADS = [0, 4, 8, 12, 16, 20]
 
 # rough costs in clk cycles for the watchdog
 REGISTER_COST = 12
@@ -112,6 +122,7 @@ class Case:
         self.control = []
         self.samples = []
         self.expected = []
+        self.alternatives = {}
         self.marks = 0
         self.bus_cycles = 0
         self.control_cycles = 0
@@ -155,6 +166,10 @@ class Case:
         self.bus_command(BUS_FIRST_WORDS, slot, start=count >> 16, stop=count & 0xFFFF)
         self.bus_cycles += count
 
+    def later_words(self, slot, count):
+        self.bus_command(BUS_LATER_WORDS, slot, start=count >> 16, stop=count & 0xFFFF)
+        self.bus_cycles += count
+
     def probe(self):
         self.bus_command(BUS_PROBE)
         self.bus_cycles += 1
@@ -178,8 +193,8 @@ class Case:
         cost = MEMORY_COST + (REFRESH_BUDGET if flags & REFRESH_WAIT else 0)
         self.control_command(CTL_MEM_WRITE, (target << 8) | address, flags, value, cost=cost)
 
-    def mem_read(self, target, address, expected=0, mode=READ_EXACT, alternative=0):
-        self.control_command(CTL_MEM_READ, (target << 8) | address, mode, expected, alternative,
+    def mem_read(self, target, address, expected=0, mode=READ_EXACT, alternative=0, flags=0):
+        self.control_command(CTL_MEM_READ, (target << 8) | address, mode | (flags << 8), expected, alternative,
                              cost=MEMORY_COST)
 
     def status(self, address, expected):
@@ -230,8 +245,8 @@ class Case:
 
     # model
 
-    def detect(self, index, context, adapt, refresh):
-        out = self.model.process(self.samples[index], context, adapt, refresh)
+    def detect(self, index, context, adapt, refresh, writes=()):
+        out = self.model.process(self.samples[index], context, adapt, refresh, writes=writes)
         self.expected.append(out)
         return len(self.expected) - 1
 
@@ -311,12 +326,26 @@ class Case:
             out.write(stamp)
             out.writelines("%032x\n" % word for word in bus)
 
+        # equal outputs are written once
+        outputs = []
+        choices = []
+        for number, detected in enumerate(self.expected):
+            entries = []
+            for allowed in [detected] + ([self.alternatives[number]] if number in self.alternatives else []):
+                if allowed not in outputs:
+                    outputs.append(allowed)
+                entries.append(outputs.index(allowed))
+            if entries != [number]:
+                second = entries[1] if len(entries) > 1 else 0xFFFF_FFFF
+                choices.append((CTL_OUTPUT << 312) | (number << 288) | (entries[0] << 256) | (second << 128))
+
         # A poll that runs out of tries fails by itself, so the watchdog counts
         # only a few tries of each and catches a stalled wait or transfer.
         watchdog = 3 * (self.bus_cycles + self.control_cycles) // 2 + 10000
-        header = ((HEADER << 312) | ((len(self.control) + 2) << 288) | (len(self.expected) << 256) |
-                  (watchdog << 128))
-        control = [header] + self.control + [CTL_END << 312]
+        length = len(choices) + len(self.control) + 2
+        header = ((HEADER << 312) | (length << 288) | (len(self.expected) << 256) | (watchdog << 128) |
+                  len(outputs))
+        control = [header] + choices + self.control + [CTL_END << 312]
         with open(os.path.join(folder, "control.hex"), "w") as out:
             out.write(stamp)
             out.writelines("%080x\n" % word for word in control)
@@ -332,7 +361,7 @@ class Case:
 
         with open(os.path.join(folder, "expected.hex"), "w") as out:
             out.write(stamp)
-            for codeword in self.expected:
+            for codeword in outputs:
                 assert len(codeword) == CODEWORD_BITS
                 out.writelines("%02x\n" % ((bit << 6) | (llr & 0x3F)) for bit, llr in codeword)
 
@@ -743,6 +772,82 @@ def same_copy(taps):
     return [case]
 
 
+def counter_wrap(taps, case=None):
+    case = case if case is not None else Case("counter_wrap", taps)
+    slot, context = 3, 15
+    channel = Channel(seed=182)
+    index = case.add_codeword(channel.codeword()[1])
+    wrap = 1 << 16
+
+    case.power_up()
+    case.program_context(context, training_words(183, taps), clear_st=False)
+    case.configure(ctrl(1, 0, 0, slot, context))
+    go = case.mark()
+    paused = [case.mark() for _ in range(2)]
+    resumed = [case.mark() for _ in range(2)]
+    late = case.mark()
+    case.set_mark(go)
+    case.bus_wait(go)
+    case.idle(8)
+
+    # Every lone first word but the first cuts the capture before it, and cw0
+    # cuts the last. The counter is read once just below the wrap.
+    truncs = wrap + 300
+    below = wrap - 40
+    case.first_words(slot, below)
+    case.bus_mark(paused[0])
+    case.wait_mark(paused[0])
+    case.status(TRUNC_COUNT, below - 1)
+    case.set_mark(resumed[0])
+    case.bus_wait(resumed[0])
+    case.first_words(slot, truncs - below)
+
+    # From cw1 on, each codeword is captured while the one before is detected,
+    # and the lone first words after it find no buffer free, as in same_copy.
+    # Cycles count from the first word of cw0.
+    def last_read(k):
+        return CODEWORD_WORDS - 1 + READ_DELAY + CODEWORD_BITS * (k + 1) - 1
+
+    lead, margin, gap = 4, 12, 8
+    case.send(index, slot, case.detect(index, context, 0, 0), TIMED)
+    at = CODEWORD_WORDS
+    k = 1
+    drops = 0
+    while drops < wrap + 200:
+        assert at + CODEWORD_WORDS - 1 + READ_DELAY <= last_read(k - 1) + 1
+        case.send(index, slot, case.detect(index, context, 0, 0), CHAINED)
+        case.idle(lead)
+        at += CODEWORD_WORDS + lead
+        count = last_read(k - 1) - margin - at
+        if drops < wrap - 4000 <= drops + count:
+            case.bus_mark(late)
+            case.wait_mark(late)
+            case.status_range(DROP_COUNT, drops, drops + count)
+        case.first_words(slot, count)
+        drops += count
+        at += count
+        case.idle(last_read(k - 1) + gap - at)
+        at = last_read(k - 1) + gap
+        k += 1
+
+    # later words of the slot after a complete capture, with no capture running
+    assert at + CODEWORD_WORDS - 1 + READ_DELAY <= last_read(k - 1) + 1
+    case.send(index, slot, case.detect(index, context, 0, 0), CHAINED)
+    frames = wrap + 200
+    case.later_words(slot, below)
+    case.bus_mark(paused[1])
+    case.wait_mark(paused[1])
+    case.status(FRAME_COUNT, below)
+    case.set_mark(resumed[1])
+    case.bus_wait(resumed[1])
+    case.later_words(slot, frames - below)
+    case.idle(64)
+
+    case.settle()
+    case.counters(k + 1, drops=drops % wrap, truncs=truncs % wrap, frames=frames % wrap)
+    return [case]
+
+
 def saturate(taps, case=None):
     case = case if case is not None else Case("saturate", taps)
     slot, context = 0, 6
@@ -1107,6 +1212,49 @@ def xcheck(taps):
     return [case]
 
 
+def load_race(taps, case=None):
+    case = case if case is not None else Case("load_race", taps)
+    slot, context, pattern = 1, 26, 2
+    address = 8 * context + pattern
+    channel = Channel(seed=172)
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in LOAD_RACE_LEADS]
+    defaults = training_words(173, taps)
+    other = training_words(174, taps, sigma=[16.0] * 8)[pattern][1]
+
+    case.power_up()
+    case.program_context(context, defaults, clear_st=False)
+    case.configure(ctrl(1, 0, 0, slot, context))
+    marks = [case.mark() for _ in cw]
+
+    # Each codeword follows its mark a few cycles later than the one before,
+    # while the write to PA1 of one of its patterns starts at the mark, so the
+    # write moves across the shadow load. The first allowed output is that of a
+    # load that takes the new word, the second that of one that takes the old.
+    for i, (index, lead, mark) in enumerate(zip(cw, LOAD_RACE_LEADS, marks)):
+        word = other if i % 2 == 0 else defaults[pattern][1]
+        takes_new = copy.deepcopy(case.model)
+        takes_new.write_mem(PA1, address, word)
+        number = case.detect(index, context, 0, 0, writes=[(PA1, address, word)])
+        case.alternatives[number] = case.expected[number]
+        case.expected[number] = takes_new.process(case.samples[index], context, 0, 0)
+        assert case.expected[number] != case.alternatives[number]
+        assert takes_new.pa1 == case.model.pa1
+
+        case.stage(word)
+        case.set_mark(mark)
+        case.mem_write(PA1, address, word, SHOW_CYCLE)
+        case.wait_done()
+        case.bus_wait(mark)
+        case.idle(lead)
+        case.send(index, slot, number, TIMED)
+    case.idle(64)
+
+    case.settle()
+    case.counters(len(cw))
+    case.check_parameters(context)
+    return [case]
+
+
 def reset_edges(taps, case=None):
     case = case if case is not None else Case("reset_edges", taps)
     slot, context = 1, 19
@@ -1166,11 +1314,13 @@ def refresh_cancel(taps, case=None):
     slot, context = 2, 5
     base = 8 * context
     channel = Channel(seed=132)
-    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(9)]
+    cw = [case.add_codeword(channel.codeword()[1]) for _ in range(13)]
     new_pa = [training_words(seed, taps, sigma=[sigma] * 8) for seed, sigma in ((134, 12.0), (135, 8.0))]
     new_st = training_st(Channel(seed=136, sigma=[10.0] * 8), taps, codewords=2)
     late_pa = training_words(137, taps, sigma=[14.0] * 8)[7]
     later_pa = training_words(138, taps, sigma=[9.0] * 8)[6]
+    fold_pa = training_words(139, taps, sigma=[13.0] * 8)[5]
+    locked_pa = training_words(140, taps, sigma=[7.0] * 8)[4]
 
     # The bus idles after cw0, cw3 and cw6 with their refreshes held. The first
     # two gaps hold the APB writes, and each is longer than a refresh after them.
@@ -1178,7 +1328,7 @@ def refresh_cancel(taps, case=None):
     case.program_context(context, training_words(133, taps))
     case.configure(ctrl(1, 1, 1, slot, context))
     go = case.mark()
-    resume = [case.mark() for _ in range(6)]
+    resume = [case.mark() for _ in range(9)]
     case.set_mark(go)
 
     case.bus_wait(go)
@@ -1219,19 +1369,13 @@ def refresh_cancel(taps, case=None):
     case.wait_cycles(FOLD_MARGIN)
     case.check_context(context)
 
-    # part 3: writes once cw7 has started detection
+    # part 3: writes once cw7 has started detection. The first write waits for
+    # the refresh from the fold of cw6, and the second meets none. Both land
+    # before the fold of cw7, which the status read after them shows.
+    late_writes = [(PA1, base + 7, late_pa[1]), (PA0, base + 7, late_pa[0])]
     case.set_mark(resume[4])
     case.bus_wait(resume[4])
-    round_robin(case, slot, [(cw[7], case.detect(cw[7], context, 1, 1))], TIMED)
-
-    # The first write waits for the refresh from the fold of cw6, and the second
-    # meets none. Both land before the fold of cw7, which the status read after
-    # them shows, so the model must not cancel the refresh it queued for cw7.
-    held = case.model.pending
-    case.model.pending = None
-    case.model.write_mem(PA1, base + 7, late_pa[1])
-    case.model.write_mem(PA0, base + 7, late_pa[0])
-    case.model.pending = held
+    round_robin(case, slot, [(cw[7], case.detect(cw[7], context, 1, 1, late_writes))], TIMED)
     case.stage(late_pa[1])
     case.wait_bit(first + 7, 0)
     case.mem_write(PA1, base + 7, late_pa[1], REFRESH_WAIT)
@@ -1240,16 +1384,12 @@ def refresh_cancel(taps, case=None):
     case.check_parameters(context)
     case.set_mark(resume[5])
     case.bus_wait(resume[5])
-    round_robin(case, slot, [(cw[8], case.detect(cw[8], context, 1, 1))], TIMED)
-    case.idle(64)
 
     # Once more with cw8, so that the codeword whose refresh holds the write sits
     # in the other sample buffer from the one before.
-    held = case.model.pending
-    case.model.pending = None
-    case.model.write_mem(PA1, base + 6, later_pa[1])
-    case.model.write_mem(PA0, base + 6, later_pa[0])
-    case.model.pending = held
+    later_writes = [(PA1, base + 6, later_pa[1]), (PA0, base + 6, later_pa[0])]
+    round_robin(case, slot, [(cw[8], case.detect(cw[8], context, 1, 1, later_writes))], TIMED)
+    case.idle(64)
     case.stage(later_pa[1])
     case.wait_bit(first + 8, 0)
     case.mem_write(PA1, base + 6, later_pa[1], REFRESH_WAIT)
@@ -1257,8 +1397,53 @@ def refresh_cancel(taps, case=None):
     case.poll_status(ACTIVITY, 0b0010, 0b1110, 1)
     case.check_parameters(context)
 
+    # part 4: the fold of cw9 in the status word, alone on an idle bus
+    case.set_mark(resume[6])
+    case.bus_wait(resume[6])
+    round_robin(case, slot, [(cw[9], case.detect(cw[9], context, 1, 1))], TIMED)
+    case.idle(64)
+    case.wait_bit(first + 9, CODEWORD_BITS - 1)
+    case.wait_cycles(FOLD_READ_DELAY)
+    case.mem_read(CORE_STATUS, ACTIVITY, 0b0100, flags=SHOW_CYCLE)
+
+    # A write to PA during the fold of cw10, with the bus idle, lands at once and
+    # leaves the refresh from that fold queued. cw11 is loaded with the written
+    # word, and the refresh overwrites it once cw11 starts.
+    fold_write = [(PA1, base + 5, fold_pa[1])]
+    case.set_mark(resume[7])
+    case.bus_wait(resume[7])
+    round_robin(case, slot, [(cw[10], case.detect(cw[10], context, 1, 1, fold_write))], TIMED)
+    refreshed = dict(case.model.pending)
+    assert base + 5 in refreshed and refreshed[base + 5][1] != fold_pa[1]
+    case.idle(64)
+    case.stage(fold_pa[1])
+    case.wait_bit(first + 10, CODEWORD_BITS - 1)
+    case.wait_cycles(FOLD_WRITE_DELAY)
+    case.mem_write(PA1, base + 5, fold_pa[1], SHOW_CYCLE)
+    case.check_parameters(context)
+
+    # The same write during the fold of cw11, with cw12 detecting, waits for the
+    # refresh from that fold and lands after it.
+    locked_write = [(PA1, base + 4, locked_pa[1])]
+    case.set_mark(resume[8])
+    case.bus_wait(resume[8])
+    eleventh = case.detect(cw[11], context, 1, 1)
+    overwritten = case.model.read_mem(PA1, base + 5)
+    twelfth = case.detect(cw[12], context, 1, 1, locked_write)
+    round_robin(case, slot, [(cw[11], eleventh), (cw[12], twelfth)], TIMED)
+    case.idle(64)
+
+    # the refresh from the fold of cw10 has ended by this bit
+    case.wait_bit(eleventh, 3700)
+    case.mem_read(PA1, base + 5, overwritten)
+    case.stage(locked_pa[1])
+    case.wait_bit(eleventh, CODEWORD_BITS - 1)
+    case.wait_cycles(FOLD_WRITE_DELAY)
+    case.mem_write(PA1, base + 4, locked_pa[1], REFRESH_WAIT | SHOW_CYCLE)
+    case.check_parameters(context)
+
     case.settle()
-    case.counters(9)
+    case.counters(13)
     case.check_context(context)
     return [case]
 
@@ -1405,8 +1590,8 @@ def joined(first, second):
 
 
 CASES = [workload, joined(reset_core, reset_edges), reset_apb, config, joined(framing, truncate_load), contexts,
-         same_copy, joined(extremes, saturate), joined(st_race, refresh_cancel), xcheck,
-         joined(quiet, keep_defaults)]
+         joined(same_copy, counter_wrap), joined(extremes, saturate), joined(st_race, refresh_cancel),
+         joined(xcheck, load_race), joined(quiet, keep_defaults)]
 
 
 def main():

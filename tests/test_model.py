@@ -891,29 +891,59 @@ def test_write_before_the_fold_leaves_the_refresh():
     assert context_words(model, 5) == refreshed
 
 
-class WriteAtFirstStep:
-    # stands in for the trace list, so the write lands once detection has started
-    def __init__(self, model, target, address, value):
-        self.write = (model, target, address, value)
-
-    def append(self, step):
-        if self.write is not None:
-            model, target, address, value = self.write
-            model.write_mem(target, address, value)
-            self.write = None
-
-
 @pytest.mark.parametrize("target, address, value", CANCEL_WRITES, ids=CANCEL_IDS)
 def test_write_after_the_next_codeword_starts_lands_on_the_refresh(target, address, value):
     model, _, refreshed, codewords = folded_model()
     if value is None:
         value = model.read_mem(target, address)
-    model.process(codewords[1], 5, False, False, WriteAtFirstStep(model, target, address, value))
+    model.process(codewords[1], 5, False, False, writes=[(target, address, value)])
     expected = with_write(refreshed, target, address, value)
     assert context_words(model, 5) == expected
     model.process(codewords[2], 5, False, False)
     assert context_words(model, 5) == expected
     assert model.read_mem(target, address) == value
+
+
+def test_write_during_the_next_detection_keeps_the_refresh_of_that_codeword():
+    model, _, refreshed, codewords = folded_model()
+    value = dm.encode_pa1([40, -40], 60)
+    model.process(codewords[1], 5, True, True, writes=[(3, 47, value)])
+    assert context_words(model, 5) == with_write(refreshed, 3, 47, value)
+    assert model.pending_context == 5 and 47 in dict(model.pending)
+
+    st = [(model.read_mem(0, 40 + p), model.read_mem(1, 40 + p)) for p in range(8)]
+    model.process(codewords[2], 5, False, False)
+    later = with_write(refreshed, 3, 47, value)
+    for p, (st0, st1) in enumerate(st):
+        later[p] = dm.refresh(st0, st1, p) or later[p]
+    assert context_words(model, 5) == later
+    assert model.read_mem(3, 47) != value
+
+
+def test_pa_write_during_the_fold_reaches_the_next_codeword_and_then_yields_to_the_refresh():
+    unfolded, _, initial, refreshed, codewords = cancel_snapshot()
+    model = copy.deepcopy(unfolded)
+    value = dm.encode_pa1([40, -40], 60)
+    model.process(codewords[0], 5, True, True, writes=[(3, 47, value)])
+    written = with_write(initial, 3, 47, value)
+    assert context_words(model, 5) == written
+
+    trace = []
+    model.process(codewords[1], 5, False, False, trace)
+    params = dm.params_from_pa([w[0] for w in written], [w[1] for w in written])
+    assert trace == dm.detect_trace(codewords[1], params)[1]
+    assert context_words(model, 5) == refreshed
+
+
+def test_st_write_during_the_fold_lands_ahead_of_it():
+    unfolded, _, _, _, codewords = cancel_snapshot()
+    during = copy.deepcopy(unfolded)
+    during.process(codewords[0], 5, True, True, writes=[(1, 47, 0)])
+    ahead = copy.deepcopy(unfolded)
+    ahead.write_mem(1, 47, 0)
+    ahead.process(codewords[0], 5, True, True)
+    assert during.st1 == ahead.st1 and during.pending == ahead.pending
+    assert during.read_mem(1, 47) != 0
 
 
 def test_cancel_covers_only_the_refresh_of_that_fold():
