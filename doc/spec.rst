@@ -470,6 +470,38 @@ position of its leading one, the four bits below the leading one are
 and ``L4 = 16*(h-8) + f4``. The factor 355/256 is ``2 ln 2`` in the metric's
 scale of 16 per unit of squared normalized error.
 
+Coefficient range
+-----------------
+
+With ``sigma = L[T-1][T-1] / 256``, the standard deviation of the pattern's
+prediction error in sample units, the newest coefficient is ``c[0] = K / sigma``
+and each older one is ``c[i] = -K * a[i] / sigma``, where ``a[i]`` is the
+weight of sample ``i`` in the prediction of the newest sample. The coefficient
+format ends at 511/256, so no coefficient saturates while
+
+.. code-block:: text
+
+   sigma >= 4.01 * max(1, |a[1]|, .., |a[T-1]|)        # 4.01 = K * 256 / 511
+
+In the integer listing, ``c[0]`` stays in range for ``L[T-1][T-1] >= 1026``,
+which is a last pivot ``d`` of at least 4,113 (a prediction-error variance of
+16.07). ``sigma`` is estimated per pattern and is at most the noise sigma of
+that pattern. Correlated noise lowers it, so first-order noise with a
+correlation of 0.5 between neighbouring samples reaches the edge of the range
+at a noise sigma of 4.6.
+
+Below the range, the coefficients that leave it are written saturated. While
+every ``|a[i]|`` is below 1, as for the noise of the channel model, the newest
+coefficient saturates first, at 511, and the older ones keep their values down
+to ``sigma = 4.01 * |a[i]|``. The branch means are computed from the saturated
+coefficients, so they match the filter, and detection continues with these
+words. The filter is then no longer a scaled whitening filter. The older
+samples weigh more against the newest than the prediction calls for, and the
+squared error of the metric weighs less against ``lv`` than the scale of 16 per
+unit. The refresh still writes the pattern down to a last pivot of 16
+(``sigma`` = 0.25), where the pivot test starts to keep its words. The cost
+measured at ``sigma`` = 3 is given under Limits.
+
 Schedule
 --------
 
@@ -643,3 +675,69 @@ The clock enters at the middle of the west edge. The tree uses LVT buffers with
 wire on M5 and M6, and the SRAM clock pins are balanced with the register tree,
 for an insertion delay of at most 350 ps and a skew of at most 80 ps at SS,
 SRAM pins included.
+
+Limits
+======
+
+The known limits of the design are listed here with the figures that bound
+them.
+
+Coefficient saturation at low noise
+-----------------------------------
+
+Below the coefficient range of the refresh (``sigma`` under 4.01) the newest
+coefficient of a pattern saturates at 511 and detection continues with it, as
+described under Refresh engine. The cost at ``sigma`` = 3 is measured by
+``test_saturated_newest_coefficient_at_sigma_3`` in
+``tests/test_operating_range.py``.
+
+The test runs the channel model with a noise sigma of 3 on every pattern and
+its other settings at their defaults, from seed 5. The context is loaded from
+four codewords of known bits, adapts and refreshes on its own decisions for 8
+codewords, and then holds its statistics. From these ST words the model's
+refresh gives the specified parameter words, and a floating-point refresh gives
+coefficients without the 10-bit limit. Both sets detect the same 100 codewords.
+The floating-point detector also leaves out the rounding of the products and
+of the metric, the clip at 511 and the modulo 4096, and it takes
+``lv = 32 ln(sigma)``. Its decisions, hard-bit survivors and output order are
+those of this specification.
+
+The estimated ``sigma`` is 2.6 to 3.1, and the newest coefficient saturates in
+all eight patterns, at 1.996 against 2.63 to 3.06 without the limit.
+
+=================================  ==========  =======  ==============
+Detector                           Bit errors  Bits     Bit error rate
+=================================  ==========  =======  ==============
+specified, saturating              0           409,600  below 7.3e-6
+floating point, without the limit  0           409,600  below 7.3e-6
+=================================  ==========  =======  ==============
+
+The bound is the 95% upper confidence bound for no error in 409,600 bits.
+
+The errors do not show the distortion of the filter, but the prediction error
+does. It is ``(w[p] - m[p][beta]) / c[p][0]`` on the true branch, with the
+coefficient read as a number (1.996 when saturated), in sample units over steps
+64 to 4095 of the measured codewords. Its mean square in the specified detector
+exceeds that of the floating-point detector as follows.
+
+===================  ================
+Patterns             Increase
+===================  ================
+2 and 5              0.45 and 0.43 dB
+0, 1, 3, 4, 6 and 7  0.06 to 0.13 dB
+===================  ================
+
+Patterns 2 and 5 have two transitions and the strongest noise correlation of
+the channel model (0.5), so their prediction leans most on the older sample,
+which the saturation overweights.
+Part of the smaller increases comes from the rounding of the fixed-point path
+rather than from the saturation. The test requires no bit error from either
+detector, the newest coefficient saturated in every pattern, no increase above
+0.6 dB, and a largest increase of at least 0.3 dB.
+
+At ``sigma`` = 3 the saturation therefore costs little. No bit error is seen,
+and the prediction error of the two most correlated patterns grows by less than
+half a decibel. The levels of the channel model lie 45 apart, 15 times the
+noise sigma, so no error rate can be measured at this noise in a test of this
+length. The test does not measure the cost at a lower signal level or a smaller
+``sigma``, where the distortion is larger.
