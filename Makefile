@@ -301,7 +301,7 @@ test: test-model test-cases test-function test-flow
 
 # the reference model's own unit tests
 test-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_operating_range.py
 
 # the committed testbench cases are the generator's output
 test-cases:

@@ -293,13 +293,17 @@ codeword ``n``, done after the fold of ``n`` and before detection of codeword
 ``n+1`` starts, cancels the refresh from that fold, and the cancelled refresh
 counts as finished for interlock 2. Such a write done once detection of
 ``n+1`` has started waits until that refresh ends, so it is never overwritten
-by it.
+by it. A PA write that lands while the fold of ``n`` is still running (44
+cycles from the end of its last bit) and before detection of ``n+1`` starts
+does not cancel the refresh, which then overwrites the words of the patterns it
+refreshes once ``n+1`` starts. Software that replaces a held refresh therefore
+waits until the fold bit of ``ACTIVITY`` reads 0.
 
 The result does not depend on bus timing, so the reference model needs no
 cycle timing. Its rule is: after detecting codeword ``n``, fold it (if its
 ``ADAPT_EN`` is set), then refresh its context (if both its ``ADAPT_EN`` and
 ``REFRESH_EN`` are set) unless an APB write to that context's ST or PA words
-comes before detection of codeword ``n+1`` starts, and use the parameter store
+comes after that fold and before detection of codeword ``n+1`` starts, and use the parameter store
 as it then is from codeword ``n+2`` on.
 
 Adaptation
