@@ -444,7 +444,8 @@ check-abutment-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp.gds
 	@echo "check-abutment detects the shifted pin in the abstract and in the layout"
 
 # sign-off: the block from a clean checkout to GDS, the sign-off command, then every own check and the faults
-# that each must find. Both halves run, and the target fails if either does.
+# that each must find. Both halves run, and the target fails if either does. SIGNOFF_FLAGS passes --record
+# or --release to the command.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 own-checks: gds
@@ -456,8 +457,10 @@ own-checks: gds
 	$(MAKE) check-views check-views-fault
 	$(MAKE) check-abutment check-abutment-fault
 
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
