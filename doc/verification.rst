@@ -103,9 +103,10 @@ which starts after both resets on a settled block.
 The longest run, ``same_copy``, simulates about 254,000 ``clk`` cycles and
 takes about 2 s in Verilator 5.046, inside the 10 s that ``design.json`` allows
 a run. The sign-off command runs all twelve on the RTL and draws mutants.
-The draw of run so03 (build of commit 28d0117) catches 27 of 30 mutants over
-all modules and 17 of 20 in control logic, and the twelve runs reach 99.6% of
-the lines and 97.5% of the branches, with no exclusion.
+The draw of run so04 (build of commit c3dbe78, with the races and wraps above)
+catches 27 of 30 mutants over all modules and 17 of 20 in control logic, and
+the twelve runs reach 99.6% of the lines and 97.5% of the branches, with no
+exclusion.
 
 Own checks
 ==========
@@ -166,12 +167,14 @@ Findings
 
 A PA write that lands during the fold of codeword n, before codeword n+1 has
 started detection, does not cancel the refresh from that fold, which then
-overwrites the word once n+1 starts. The specification's rule for the reference
-model lets any such write before the start of n+1 cancel the refresh, and its
-demand that a waiting refresh must not undo a software write is met only from
-the end of the fold. The model and ``st_race`` follow the RTL, and the
-interface states the outcome. A case generated from the specification's rule
-fails in ``st_race`` at the read of the overwritten word.
+overwrites the word once n+1 starts. A waiting refresh therefore leaves a
+software write alone only from the end of the fold. The RTL is frozen, so the
+specification and the interface state this outcome and the software rule that
+avoids it (wait for the fold bit of ``ACTIVITY`` to read 0), and the model and
+``st_race`` follow it. A case generated with the write cancelling the refresh
+fails in ``st_race`` at the read of the overwritten word. Arming the cancel
+while a refreshing fold of the same context runs would remove the case in a
+later revision.
 
 Not covered
 ===========
@@ -188,4 +191,7 @@ Not covered
 * A pattern whose noise sigma is below 4 saturates its newest coefficient,
   because the gain ``K`` = 8 over sigma exceeds the coefficient range of 2.
   ``quiet`` runs at sigma 3 to 4 and compares with the model, which saturates
-  the same way, but the effect on the error rate is not measured.
+  the same way. ``tests/test_operating_range.py`` measures the cost at sigma 3
+  against unsaturated floating-point coefficients: no bit error in either of
+  409,600 bits, and at most 0.45 dB of prediction-error power. An error rate at
+  a lower signal level is not measured.
