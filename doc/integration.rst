@@ -1,0 +1,410 @@
+=====================================
+Marshfield-DDNP integration
+=====================================
+
+The block ``ddnp`` is a hard ASAP7 macro of 244.08 x 122.04 um that the SoC
+places four times in a vertical stack. The sample bus enters the top copy at
+its north edge and passes from copy to copy through abutted pins, each copy
+sends its detected bits east to the LDPC decoder, and the clocks, resets, APB
+and scan ports are on the west edge. The block is closed at a ``clk`` period
+of 941 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +60.0 ps (run
+so03).
+
+The SRAM macros have Liberty views at the typical corner alone. All timing
+figures in this document rest on them and are estimates. At SS and FF the
+SRAMs are timed with their typical view and 10% derates instead of 5%.
+
+Figures that name a make target or a script instead of a run were measured on
+a build with the post-route ECO stage, which has no run record yet.
+
+The ports, registers and the outcome of requests that meet are defined in the
+interface document (``doc/interface.rst``), and the function, resets and
+floorplan in the block specification (``doc/spec.rst``).
+
+Views
+=====
+
+``make views`` writes the hand-off views into ``build/ddnp/views/``. All of
+them come from the routed database ``final.odb``, which ``flow/final.tcl``
+writes after fill from the database of the post-route ECO stage
+(``flow/eco.tcl``), which in turn repairs the detailed routing on extracted
+wires.
+
+==================  ================  =========================  ================================================
+File                Target            Written by                 Rests on
+==================  ================  =========================  ================================================
+``ddnp.gds``        ``make gds``,     ``flow/gds.py``            ``final.def`` and the cell layouts of the kit. The
+                    ``make views``                               SRAMs are empty cells (``fakeram_256x128``,
+                                                                 ``fakeram_256x64``), because the kit has no
+                                                                 layout for them.
+``ddnp.lef``        ``make lef``      ``flow/abstract.tcl``      ``final.odb``. M1 to M7 are closed over the
+                                                                 whole die, and only the pins are open.
+``ddnp.v``          ``make views``    ``flow/abstract.tcl``      ``final.odb``, with fill and tap cells removed
+``ddnp.spef``       ``make views``    ``flow/abstract.tcl``      extraction of ``final.odb`` with the rules of
+                                                                 the platform, one set for all corners
+``ddnp_SS.lib``,    ``make liberty``  ``flow/timing_model.tcl``  ``final.odb``, ``ddnp.spef`` and the ``func``
+``ddnp_TT.lib``,                                                 constraints without their driving cell, with
+``ddnp_FF.lib``                                                  the Liberty of the kit at that corner, one
+                                                                 corner a session
+``ddnp_func.sdc``,  ``make views``    ``flow/mode_sdc.tcl``      ``constraints/ddnp_func.sdc`` or
+``ddnp_shift.sdc``                                               ``ddnp_shift.sdc`` with ``ddnp_shared.sdc``,
+                                                                 the port budgets resolved on the routed tree
+                                                                 at SS
+==================  ================  =========================  ================================================
+
+The Liberty models describe the ``func`` mode alone. ``scan_en`` and
+``test_mode`` have no arcs in them, and ``scan_in`` has hold arcs alone.
+Shift-mode timing of the ports at chip level therefore needs the flat block,
+read as ``ddnp.v`` with ``ddnp.spef`` and ``ddnp_shift.sdc``. The written SDC
+names register clock pins inside the block (see `Port budgets`_) and serves
+the flat block, not a model.
+
+Each model carries the clock trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and a minimum period of
+920.1 ps on ``clk`` and 714.4 ps on ``pclk`` at SS (``make liberty``).
+``make check-views`` times all ports of each model against the flat block at
+its own corner with the same constraints and fails on a difference above 10
+ps. On the present views the worst difference is on the setup of ``apb_psel``
+at SS, 0.5 ps inside that limit.
+
+=======  ============================  ===============================
+Corner   Worst difference (ps)         Run
+=======  ============================  ===============================
+SS       6.27                          r04
+TT       5.99                          r04
+FF       5.21                          r04
+SS       9.48                          ``make check-views``
+TT       7.13                          ``make check-views``
+FF       6.04                          ``make check-views``
+=======  ============================  ===============================
+
+Placing four copies
+===================
+
+The die is 244.08 x 122.04 um (r04), which is 4,520 sites of 0.054 um by 452
+rows of 0.27 um. The copies are stacked at a pitch of the die height, 122.04
+um, all at the same x, so that the south edge of each copy lies on the north
+edge of the one below. The stack of four is 244.08 x 488.16 um.
+
+Every copy is placed in R0. An MX copy would have its ``bus_in_*`` pins on its
+south edge, facing the ``bus_in_*`` pins of the copy below, and the same holds
+for R180. An MY copy moves the bus column from x = 41.148 .. 57.948 um to x =
+186.132 .. 202.932 um and cannot abut an R0 copy. A stack made entirely of MY
+copies would keep the twins aligned, but it turns the ``det_*`` pins away from
+the decoder and the clock and APB pins to the east edge, and no check has been
+run on it (``scripts/check_abutment.tcl`` refuses any orientation but R0). The
+abstract states no ``SYMMETRY``.
+
+Bus twins
+---------
+
+Each ``bus_out_*`` pin lies exactly under its ``bus_in_*`` twin, on M5, 10 M5
+tracks (0.48 um) from its neighbour. Every pin is 0.024 um wide and 0.084 um
+deep, at y = 121.956 .. 122.04 um for ``bus_in_*`` and y = 0 .. 0.084 um for
+``bus_out_*`` (``ddnp.lef``). Two abutted copies join every pair with no wire.
+
+=======================================  ===========================
+Pins                                     Center x (um)
+=======================================  ===========================
+``bus_in_valid``, ``bus_out_valid``      41.148
+``bus_in_first``, ``bus_out_first``      41.628
+``bus_in_slot[n]``, ``bus_out_slot[n]``  42.108 + 0.48 n
+``bus_in_data[n]``, ``bus_out_data[n]``  43.068 + 0.48 n
+=======================================  ===========================
+
+``bus_out_*`` equals ``bus_in_*`` exactly one ``clk`` cycle later, through one
+register a bit with no reset, whatever the state of the block (so03, bench
+``workload``). Copy ``k`` of the stack, counting from 0 at the top, sees a bus
+word ``k`` cycles after the top copy does. The ``bus_out_*`` pins of the
+bottom copy can be left unconnected.
+
+``make check-abutment`` stacks two copies from the abstract (in OpenROAD) and
+from the layout (in KLayout, with the metal merged across the seam). Both
+found 36 pairs joined on M5 and zero opens, in r04 and again on the present
+views. ``make check-abutment-fault`` shows both checks failing on a
+``bus_out`` pin moved one M5 track east.
+
+The hop from one copy to the next is timed in neither copy alone.
+``scripts/bus_hop.py`` takes the port times that ``make check-views`` writes,
+pairs each ``bus_out_*`` pin of the upper copy with the ``bus_in_*`` twin of
+the lower one, and gives the slack of the worst pair with the edge at both
+``clk`` pins at the same time. The times include the block's uncertainty and
+derates, a BUFx2 drive at ``bus_in_*`` and 5 fF at ``bus_out_*``.
+
+=======  =================  ================  ========================================
+Corner   Setup slack (ps)   Hold slack (ps)   Source
+=======  =================  ================  ========================================
+SS       516.9              167.7             ``scripts/bus_hop.py model``
+TT       632.5              112.8             ``scripts/bus_hop.py model``
+FF       698.1              82.3              ``scripts/bus_hop.py model``
+=======  =================  ================  ========================================
+
+The ``clk`` edge at the pin of a lower copy may therefore come at most 82.3 ps
+later or 516.9 ps earlier than at the pin of the copy above it.
+
+Tracks
+------
+
+The pins of one copy are on the track grid of the kit, counted from the origin
+of the copy. The stack pitch of 122.04 um is a whole number of rows but not of
+the M4 pitch (0.048 um) or the M6 pitch (0.064 um). With one track grid over
+the stack and the bottom copy on it, the west and east pins on M4 of the
+second and fourth copies from the bottom lie half a track (0.024 um) off the
+grid, and those on M6 of the second, third and fourth lie 0.008, 0.016 and
+0.024 um off it. The bus pins on M5 and the supply pins on M7 have the same x
+in all copies and are not affected.
+
+``scripts/stack_access.tcl`` stacks four copies of the abstract in this way
+and routes the 113 side pins of each copy to pins of a top level with the
+detailed router of OpenROAD. At the pitch of 122.04 um the router found no
+access point for ``apb_paddr[0]`` (M4) of the second and fourth copies from
+the bottom and for ``apb_paddr[11]`` (M6) of the third, and stopped
+(DRT-0073). With the copies 122.112 um apart, a whole number of M4 and M6
+tracks, all 452 pins were routed with no violation. The router of the chip
+must therefore reach the side pins of the upper copies off its tracks.
+
+Port budgets
+============
+
+All inputs are driven by ``BUFx2_ASAP7_75t_L`` (pin Y), the clock pins
+included. The outputs drive 5 fF, and ``det_*`` 10 fF toward the decoder
+across the die. Clock uncertainty is 28 ps for setup and 8 ps for hold, and
+the derates are 5% early and late on cells and nets. The modes are ``func``,
+with ``clk`` at 941 ps and ``pclk`` at 5.0 ns, and ``shift``, in which one
+tester clock of 10.0 ns, named ``shift``, drives both clock pins in phase.
+
+===============================  =====  ============  ==============  ==============
+Ports                            Dir    ``func``      ``func``        ``shift``
+                                        clock         min / max (ps)  min / max (ps)
+===============================  =====  ============  ==============  ==============
+``bus_in_*``                     in     ``clk``       0 / 470         0 / 2,000
+``bus_out_*``                    out    ``clk``       0 / 470         0 / 2,000
+``det_*``                        out    ``clk``       0 / 515         0 / 2,000
+``apb_psel``, ``apb_penable``,   in     ``pclk``      0 / 2,000       0 / 2,000
+``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata``
+``apb_prdata``, ``apb_pready``,  out    ``pclk``      0 / 2,000       0 / 2,000
+``apb_pslverr``
+``scan_in[6:0]``                 in     ``clk``       0, hold only    0 / 2,000
+``scan_out[6:0]``                out    ``clk``       0, hold only    0 / 2,000
+``scan_in[7]``                   in     ``pclk``      0, hold only    0 / 2,000
+``scan_out[7]``                  out    ``pclk``      0, hold only    0 / 2,000
+``scan_en``                      in     held at 0     none            0 / 2,000
+``test_mode``                    in     held at 0     none            held at 1
+``rst_n``, ``presetn``           in     none          bound 941       0 / 2,000
+===============================  =====  ============  ==============  ==============
+
+In ``func`` the scan ports carry no data. Their setup is not timed, and their
+budget of 0 ps serves the hold check alone. The resets have no input delay in
+``func``. Each is bounded by ``set_max_delay`` of 941 ps from its pin to the
+synchronizers that release it, without clock latency, and its hold is cut. The
+chip needs no timing relation between a reset pin and the clocks. The
+crossings between ``clk`` and ``pclk`` inside the block are bounded in the
+same way, in ``func`` alone.
+
+In ``shift`` every port is timed against the clock ``shift``, ``scan_en``
+included, so its buffer tree to the SE pins and clock gates is timed at the
+shift rate. The two domains are timed together there, and no path between them
+is a crossing.
+
+Mean clock arrival
+------------------
+
+The budgets count from the mean arrival of the clock at the block's registers,
+not from the clock pin (``at_mean_arrival`` in the constraints). In the
+written SDC this is a ``-reference_pin`` on the register clock pin nearest the
+mean. At SS the mean arrival of ``clk`` is 237.7 ps after the edge at the pin
+(``scripts/clock_latency.tcl``), so a ``bus_in_*`` word with the full 470 ps
+of input delay reaches the pin 707.7 ps after the edge there.
+
+The budgets hold when the registers of the chip that talk to the block get the
+edge at the same time as the registers of the block. The clock tree of the
+chip must therefore reach the ``clk`` and ``pclk`` pins of each copy early by
+the latency of the block. The models carry that latency as their clock-tree
+arcs, and section `Clocks`_ gives its mean for each corner. A chip run that
+times the block through its models sees the latency in each arc and needs no
+other setting.
+
+Clocks
+======
+
+``clk`` and ``pclk`` enter on M4 at the west edge (x = 0), near its middle,
+between the two reset pins (``ddnp.lef``). Inside, each has a tree of LVT
+buffers with wire on M5 and M6, and the SRAM clock pins are balanced with the
+registers of ``clk``.
+
+=============  =====  ==============  ==============
+Pin            Layer  Center y (um)   Size (um)
+=============  =====  ==============  ==============
+``rst_n``      M4     59.868          0.084 x 0.024
+``clk``        M4     61.020          0.084 x 0.024
+``pclk``       M4     62.172          0.084 x 0.024
+``presetn``    M4     63.324          0.084 x 0.024
+=============  =====  ==============  ==============
+
+The insertion delay is the latest arrival at a register or SRAM clock pin and
+the skew is the spread of the latest arrivals, both with the late derate. The
+earliest arrival is taken with the early derate. The mean arrival is the one
+that the port budgets count from. ``scripts/clock_latency.tcl`` measures all
+four on the views at one corner. At SS it gives the same insertion and skew as
+``make check-clock`` on the routed block.
+
+=======  ======  ===============  ==========  ================  ==============
+Clock    Corner  Insertion (ps)   Skew (ps)   Earliest (ps)     Mean (ps)
+=======  ======  ===============  ==========  ================  ==============
+clk      SS      267.2            37.2        198.4             237.7
+clk      TT      204.2            28.6        152.1             181.7
+clk      FF      168.7            24.8        125.1             149.7
+pclk     SS      191.5            16.5        151.5             171.7
+pclk     TT      145.5            11.3        116.1             130.7
+pclk     FF      119.1            8.9         94.5              107.2
+=======  ======  ===============  ==========  ================  ==============
+
+The ``clk`` tree reaches 10,783 pins, six of them SRAM clock pins, and the
+``pclk`` tree 222 (``scripts/clock_latency.tcl``). The specification's limits
+are 350 ps of insertion and 80 ps of skew at SS. Run r04 measured 268.9 ps and
+37.4 ps for ``clk`` and 165.0 ps and 6.3 ps for ``pclk``, and sign-off counted
+a mean arrival of 241.9 ps with 19.3 ps of skew over the registers of ``clk``
+(so03).
+
+Because the four copies are the same layout, their pins need the same arrival,
+within the hop window of `Bus twins`_.
+
+Power
+=====
+
+The supply pins are M7 straps, 22 for each net, which run north to south over
+the core. M8 and M9 are left to the chip grid, which drops onto the straps.
+The block routes on M7 and below, and its abstract closes M1 to M7 over the
+whole die.
+
+=====  ==================  ==========  ==========  =====  ======================
+Net    Center x (um)       Width (um)  Pitch (um)  Count  y (um)
+=====  ==================  ==========  ==========  =====  ======================
+VSS    6.320 + 10.8 n      0.544       10.8        22     2.151 .. 119.889
+VDD    7.408 + 10.8 n      0.544       10.8        22     2.151 .. 119.889
+=====  ==================  ==========  ==========  =====  ======================
+
+The first VSS strap is centered 2.0 um east of the west core edge at x =
+4.32 um (``flow/settings.tcl``), and each VDD strap lies 0.544 um east of a
+VSS strap (``ddnp.lef``). The straps of stacked copies have the same x but stop
+2.151 um short of the north and south edges. They do not meet across the seam, and the chip grid must reach each
+copy separately.
+
+Sign-off feeds each net at the M7 pins and takes the static drop at the power
+of the ``workload`` bench at TT, with 2.5 mW added for each 256x128 SRAM (SB0,
+SB1, ST0, ST1) and 1.5 mW for each 256x64 SRAM (PA0, PA1). The limit of 3% a
+rail covers the block and the chip grid together.
+
+=====  ==============  =============  =========================================
+Net    Drop in block   Left to chip   Run
+=====  ==============  =============  =========================================
+VDD    0.42%, 2.95 mV  2.58%          so03, at ``clkbuf_leaf_8_clk``
+VSS    0.43%, 2.98 mV  2.57%          so03, at ``clkbuf_leaf_88_clk``
+=====  ==============  =============  =========================================
+
+The ``workload`` bench draws 51.4 mW at TT, of which 30.9 mW are the SRAM
+macros' figures (so03), and four copies draw about 206 mW. The drop is an
+estimate, because the SRAM power figures are.
+
+Resets
+======
+
+``rst_n`` resets the core (``clk`` domain) and ``presetn`` the APB side
+(``pclk`` domain). Both are asynchronous and active low. Each sets a two-stage
+synchronizer in its domain, and two plain flip-flops follow. The reset of the
+domain is asserted at the second rising edge of its clock after the pin falls
+and released at the fourth after it rises, and the clock must run while the
+pin is low. ``test_mode`` must be 0 in operation, because it takes the pins
+past the synchronizers.
+
+At power-up both resets are applied, and once both are released software
+follows the sequence in the interface document (section "Software sequence").
+The block does not initialize its SRAMs. The two pins need no order between
+them, because the configuration crossing returns to idle on either reset and
+the configuration is sent again after each. Either reset can also be asserted
+alone:
+
+=====================  ===============================================================
+Reset                  Effect
+=====================  ===============================================================
+``rst_n`` alone        Capture and detection stop, ``det_valid`` is low, and a fold or
+                       refresh in progress is abandoned, leaving that context's ST and
+                       PA words undefined. SRAM contents are kept. ``MEM_CMD`` ends with
+                       ``apb_pslverr``. On release the APB side sends the configuration
+                       again.
+``presetn`` alone      The APB registers return to their reset values and
+                       ``apb_pready`` is low until release. The core then takes the
+                       reset configuration at the next codeword boundary, so detection
+                       stops after the current codewords.
+=====================  ===============================================================
+
+The full rules are in the specification (section "Clocks, resets and modes").
+
+APB
+===
+
+The APB slave follows the APB3 protocol with ``PREADY`` and ``PSLVERR``, on
+``pclk``. A register access takes one wait state. A write to ``MEM_CMD`` holds
+``apb_pready`` low until the core has done the access, at most 40 ``pclk``
+cycles. A write to ST or PA that waits for the end of the refresh of its
+context waits at most 3,500 ``clk`` cycles more. ``apb_pslverr`` is returned
+with ``apb_pready``, and no access is made, on a ``MEM_CMD`` write while the
+core is in reset, with ``TARGET`` 5 to 7, or with ``TARGET`` 4 and ``WRITE``
+set. No other transfer ends with an error. While ``presetn`` holds the APB
+side in reset, ``apb_pready`` is low. The register map is in the interface
+document (section "APB registers").
+
+Scan
+====
+
+The block has eight scan chains, stitched by placement, and their order
+changes with the layout. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. Each flop drives the scan input of the next from its inverted
+output, and the data is inverted at each flop of a chain.
+
+=======  ========  ========================  ===============================
+Chain    Clock     Flops                     Run
+=======  ========  ========================  ===============================
+0 to 5   ``clk``   1,538 each                r04, ``make final``
+6        ``clk``   1,536                     r04, ``make final``
+7        ``pclk``  215                       r04, ``make final``
+=======  ========  ========================  ===============================
+
+In shift mode the tester clock of 10.0 ns drives ``clk`` and ``pclk`` in
+phase, and the eight chains shift together. The scan pins are on the west
+edge, alternating M4 and M6, with ``scan_out[0]`` to ``scan_out[7]`` at y =
+1.980 .. 10.128 um, ``scan_in[0]`` to ``scan_in[7]`` at y = 11.244 .. 19.344
+um, ``scan_en`` at 20.508 um (M4) and ``test_mode`` at 21.648 um (M6)
+(``ddnp.lef``).
+
+``test_mode`` is set to 1 before the first shift and held there for the whole
+test, as shift mode is timed. It takes each reset pin past its synchronizer to
+the flops behind it, and scan controls the resets. ``scan_en`` then switches
+between shift (1) and capture (0). Like the other ports in shift mode, it may
+change from 0 to 2.0 ns after the edge of the tester clock at the registers of
+the block. At the end of the test ``scan_en`` returns to 0 before
+``test_mode``, and both resets are asserted before the block is used, because
+scan leaves the registers in an arbitrary state.
+
+No chain description file is handed off. The chains are traced from
+``ddnp.v``, as ``scripts/scan_sim.py`` does for ``make scan-sim``.
+
+Not checked
+===========
+
+* The SRAMs at SS and FF. Their typical view stands in at every corner, with
+  10% derates.
+* Crosstalk. Coupling capacitance is extracted but timed as grounded, and no
+  noise or crosstalk delay analysis was run.
+* Electromigration. Sign-off does not judge current density.
+* Corners of the extraction. ASAP7 has one set of rules, and all corners read
+  the same SPEF.
+* Antennas. ASAP7 has no antenna rules.
+* The SRAM layouts, which ``ddnp.gds`` does not contain. In so03 the DRC deck
+  ran on 65 windows of the block and found no violation, beside 30,972 markers
+  in 13 rules that stock blocks break too.
+* Orientations other than R0.
+* Capture at the ``clk`` period with ``test_mode`` at 1, which is not a timed
+  mode. Shift mode times capture at 10 ns only.
+* Static drop of four copies together. Each copy was analyzed alone.
