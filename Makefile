@@ -326,7 +326,8 @@ FORCE:
 
 # hand-off views of the routed block: abstract, netlist, parasitics, constraints, layout and a Liberty model
 # at each corner. VIEW_DB may name an earlier stage's database, which then stands for the routed block.
-.PHONY: lef liberty views check-views check-views-fault check-abutment check-abutment-fault
+.PHONY: lef liberty views check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
+    check-stack check-stack-fault
 
 VIEW_DB ?= $(BUILD)/final.odb
 VIEW_GDS ?= $(BUILD)/final.gds
@@ -443,6 +444,40 @@ check-abutment-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp.gds
 	grep "^FAIL abutment gds: open: bus_out_data\[5\] of u_upper" $(ABUTMENT_FAULT_DIR)/gds.log
 	@echo "check-abutment detects the shifted pin in the abstract and in the layout"
 
+# clock insertion, skew and mean arrival of each clock at each corner, from the views
+clock-latency: $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef
+	@mkdir -p $(BUILD)/reports
+	@for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner NETLIST=$(VIEW_DIR)/ddnp.v SPEF=$(VIEW_DIR)/ddnp.spef \
+	        sta -threads $(THREADS) -no_splash -exit scripts/clock_latency.tcl > $(BUILD)/reports/clock_latency_$$corner.log 2>&1 \
+	        || { tail -5 $(BUILD)/reports/clock_latency_$$corner.log; exit 1; }; \
+	    grep -h "^clock_latency" $(BUILD)/reports/clock_latency_$$corner.log; \
+	done
+
+# slack of one hop of the bus from a copy to the copy below, from the port times of check-views
+bus-hop: check-views
+	python3 scripts/bus_hop.py model $(addprefix $(VIEW_CHECK_DIR)/,$(VIEW_CORNERS))
+
+# four copies stacked at the die height, their side pins routed by the detailed router, and the same check
+# seen failing at a pitch half an M4 track longer
+STACK_DIR = $(BUILD)/stack
+define check_stack
+LEF=$(VIEW_DIR)/ddnp.lef LIB=$(VIEW_DIR)/ddnp_SS.lib OUT=$(1) PITCH=$(2) \
+    openroad -threads $(THREADS) -no_splash -exit scripts/stack_access.tcl > $(1)/stack.log 2>&1
+endef
+
+check-stack: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp_SS.lib
+	@rm -rf $(STACK_DIR) && mkdir -p $(STACK_DIR)
+	$(call check_stack,$(STACK_DIR),) || { grep -E "ERROR|Error" $(STACK_DIR)/stack.log | head -5; exit 1; }
+	@grep "^stack_access" $(STACK_DIR)/stack.log
+
+check-stack-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp_SS.lib
+	@rm -rf $(FAULT_DIR)/stack && mkdir -p $(FAULT_DIR)/stack
+	pitch=$$(awk '/^ *SIZE / {print $$4 + 0.024; exit}' $(VIEW_DIR)/ddnp.lef); \
+	! $(call check_stack,$(FAULT_DIR)/stack,$$pitch)
+	grep -q "DRT-0073" $(FAULT_DIR)/stack/stack.log
+	@echo "check-stack detects side pins off the tracks"
+
 # sign-off: the block from a clean checkout to GDS, the sign-off command, then every own check and the faults
 # that each must find. Both halves run, and the target fails if either does. SIGNOFF_FLAGS passes --record
 # or --release to the command.
@@ -456,6 +491,8 @@ own-checks: gds
 	$(MAKE) check-clock-fault
 	$(MAKE) check-views check-views-fault
 	$(MAKE) check-abutment check-abutment-fault
+	$(MAKE) check-stack check-stack-fault
+	$(MAKE) clock-latency bus-hop
 
 SIGNOFF_FLAGS ?=
 

@@ -39,12 +39,13 @@ set dont_use_cells {
 }
 
 # floorplan
-# Outline frozen at RTL freeze from the routed area of run r03 (spec, Floorplan). 4360 sites by 436 rows, with
-# these margins, give a die exactly twice as wide as tall. The south margin is a whole number of M4 tracks, so
-# the SRAMs sit on the core edge with their pins on track.
+# Outline frozen at RTL freeze from the routed area of run r03 (spec, Floorplan): 4360 sites by 436 rows. The
+# south and west margins put the SRAMs' pins on track. The north and east margins make the die 121.92 um tall, a
+# whole number of M4 and M6 tracks, so that copies stacked at the die height keep their side pins on the chip's
+# tracks, and exactly half as tall as wide.
 set core_sites 4360
 set core_rows 436
-set core_margin {2.16 2.16 4.32 4.32}
+set core_margin {2.16 2.04 4.32 4.08}
 set utilization_target 56.0
 
 # macro columns from west to east; widths are row area between the halos, in um

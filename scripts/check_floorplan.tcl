@@ -324,7 +324,7 @@ proc is_repeater {inst} {
 proc loads_through_repeaters {net} {
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach term [$net getBTerms] { lappend found [list port [$term getName]] }
