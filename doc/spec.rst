@@ -632,9 +632,15 @@ core at 56%: (7,022.4 + 8,311.2) / 0.56         27,381 um2
 A 2:1 core of 27,381 um2 is 234.0 x 117.0 um. It is rounded up to whole rows,
 436 rows of 0.27 um and 4,360 sites of 0.054 um, which also leaves about half a
 percent for the repair of the denser placement. The core is then 235.44 x
-117.72 um (27,715.8 um2, 55.3% at the area of r03), and with margins of 4.32 um
-west and east and 2.16 um south and north the die is 244.08 x 122.04 um
-(29,787.5 um2). Before freeze the layouts used a core of 248.4 x 124.2 um, from
+117.72 um (27,715.8 um2, 55.3% at the area of r03). The die is 243.84 x
+121.92 um (29,728.9 um2), with margins of 2.16 um south, 2.04 um north, 4.32 um
+west and 4.08 um east. The south and west margins put the SRAM pins on track.
+The die height is a whole number of M4 tracks (0.048 um) and of M6 tracks
+(0.064 um), because the copies are stacked at the die height: the west and
+east pins of every copy then lie on the chip's tracks, and ``make check-stack``
+routes them in a stack of four. The die of 244.08 x 122.04 um that the freeze
+first gave left them half an M4 track off in alternate copies, where the router
+found no access. Before freeze the layouts used a core of 248.4 x 124.2 um, from
 the plan's estimate of 27,540 um2 grown for four taps.
 
 Every SRAM sits flush with the south core edge and is never rotated by 90
