@@ -2,20 +2,20 @@
 Marshfield-DDNP integration
 =====================================
 
-The block ``ddnp`` is a hard ASAP7 macro of 244.08 x 122.04 um that the SoC
+The block ``ddnp`` is a hard ASAP7 macro of 243.84 x 121.92 um that the SoC
 places four times in a vertical stack. The sample bus enters the top copy at
 its north edge and passes from copy to copy through abutted pins, each copy
 sends its detected bits east to the LDPC decoder, and the clocks, resets, APB
 and scan ports are on the west edge. The block is closed at a ``clk`` period
-of 941 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +60.0 ps (run
-so03).
+of 941 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +48.9 ps (run
+so05).
 
 The SRAM macros have Liberty views at the typical corner alone. All timing
 figures in this document rest on them and are estimates. At SS and FF the
 SRAMs are timed with their typical view and 10% derates instead of 5%.
 
-Figures that name a make target or a script instead of a run were measured on
-a build with the post-route ECO stage, which has no run record yet.
+Figures that name a make target or a script were measured on the build of run
+so05 (commit 918452d), where ``make signoff`` ran them among its own checks.
 
 The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
@@ -61,35 +61,32 @@ the flat block, not a model.
 
 Each model carries the clock trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and a minimum period of
-920.1 ps on ``clk`` and 714.4 ps on ``pclk`` at SS (``make liberty``).
+908.3 ps on ``clk`` and 1,039.4 ps on ``pclk`` at SS (``make liberty``).
 ``make check-views`` times all ports of each model against the flat block at
 its own corner with the same constraints and fails on a difference above 10
-ps. On the present views the worst difference is on the setup of ``apb_psel``
-at SS, 0.5 ps inside that limit.
+ps. The worst difference is on the setup of ``apb_psel`` at SS, 0.58 ps inside
+that limit.
 
 =======  ============================  ===============================
 Corner   Worst difference (ps)         Run
 =======  ============================  ===============================
-SS       6.27                          r04
-TT       5.99                          r04
-FF       5.21                          r04
-SS       9.48                          ``make check-views``
-TT       7.13                          ``make check-views``
-FF       6.04                          ``make check-views``
+SS       9.42                          so05, ``make check-views``
+TT       5.35                          so05, ``make check-views``
+FF       5.31                          so05, ``make check-views``
 =======  ============================  ===============================
 
 Placing four copies
 ===================
 
-The die is 244.08 x 122.04 um (r04), which is 4,520 sites of 0.054 um by 452
-rows of 0.27 um. The copies are stacked at a pitch of the die height, 122.04
-um, all at the same x, so that the south edge of each copy lies on the north
-edge of the one below. The stack of four is 244.08 x 488.16 um.
+The die is 243.84 x 121.92 um (r06), around a core of 4,360 sites of 0.054 um
+by 436 rows of 0.27 um. The copies are stacked at a pitch of the die height,
+121.92 um, all at the same x, so that the south edge of each copy lies on the
+north edge of the one below. The stack of four is 243.84 x 487.68 um.
 
 Every copy is placed in R0. An MX copy would have its ``bus_in_*`` pins on its
 south edge, facing the ``bus_in_*`` pins of the copy below, and the same holds
 for R180. An MY copy moves the bus column from x = 41.148 .. 57.948 um to x =
-186.132 .. 202.932 um and cannot abut an R0 copy. A stack made entirely of MY
+185.892 .. 202.692 um and cannot abut an R0 copy. A stack made entirely of MY
 copies would keep the twins aligned, but it turns the ``det_*`` pins away from
 the decoder and the clock and APB pins to the east edge, and no check has been
 run on it (``scripts/check_abutment.tcl`` refuses any orientation but R0). The
@@ -100,7 +97,7 @@ Bus twins
 
 Each ``bus_out_*`` pin lies exactly under its ``bus_in_*`` twin, on M5, 10 M5
 tracks (0.48 um) from its neighbour. Every pin is 0.024 um wide and 0.084 um
-deep, at y = 121.956 .. 122.04 um for ``bus_in_*`` and y = 0 .. 0.084 um for
+deep, at y = 121.836 .. 121.92 um for ``bus_in_*`` and y = 0 .. 0.084 um for
 ``bus_out_*`` (``ddnp.lef``). Two abutted copies join every pair with no wire.
 
 =======================================  ===========================
@@ -113,15 +110,14 @@ Pins                                     Center x (um)
 =======================================  ===========================
 
 ``bus_out_*`` equals ``bus_in_*`` exactly one ``clk`` cycle later, through one
-register a bit with no reset, whatever the state of the block (so03, bench
+register a bit with no reset, whatever the state of the block (so05, bench
 ``workload``). Copy ``k`` of the stack, counting from 0 at the top, sees a bus
 word ``k`` cycles after the top copy does. The ``bus_out_*`` pins of the
 bottom copy can be left unconnected.
 
 ``make check-abutment`` stacks two copies from the abstract (in OpenROAD) and
 from the layout (in KLayout, with the metal merged across the seam). Both
-found 36 pairs joined on M5 and zero opens, in r04 and again on the present
-views. ``make check-abutment-fault`` shows both checks failing on a
+found 36 pairs joined on M5 and zero opens (so05). ``make check-abutment-fault`` shows both checks failing on a
 ``bus_out`` pin moved one M5 track east.
 
 The hop from one copy to the next is timed in neither copy alone.
@@ -134,34 +130,29 @@ derates, a BUFx2 drive at ``bus_in_*`` and 5 fF at ``bus_out_*``.
 =======  =================  ================  ========================================
 Corner   Setup slack (ps)   Hold slack (ps)   Source
 =======  =================  ================  ========================================
-SS       516.9              167.7             ``scripts/bus_hop.py model``
-TT       632.5              112.8             ``scripts/bus_hop.py model``
-FF       698.1              82.3              ``scripts/bus_hop.py model``
+SS       490.4              157.2             so05, ``make bus-hop``
+TT       609.3              105.5             so05, ``make bus-hop``
+FF       675.2              76.6              so05, ``make bus-hop``
 =======  =================  ================  ========================================
 
 The ``clk`` edge at the pin of a lower copy may therefore come at most 82.3 ps
-later or 516.9 ps earlier than at the pin of the copy above it.
+later or 490.4 ps earlier than at the pin of the copy above it.
 
 Tracks
 ------
 
 The pins of one copy are on the track grid of the kit, counted from the origin
-of the copy. The stack pitch of 122.04 um is a whole number of rows but not of
-the M4 pitch (0.048 um) or the M6 pitch (0.064 um). With one track grid over
-the stack and the bottom copy on it, the west and east pins on M4 of the
-second and fourth copies from the bottom lie half a track (0.024 um) off the
-grid, and those on M6 of the second, third and fourth lie 0.008, 0.016 and
-0.024 um off it. The bus pins on M5 and the supply pins on M7 have the same x
-in all copies and are not affected.
+of the copy. The die height of 121.92 um is 2,540 M4 tracks of 0.048 um and
+1,905 M6 tracks of 0.064 um, so with one track grid over the stack and the
+bottom copy on it, the west and east pins of every copy lie on the grid. The
+bus pins on M5 and the supply pins on M7 have the same x in all copies.
 
-``scripts/stack_access.tcl`` stacks four copies of the abstract in this way
-and routes the 113 side pins of each copy to pins of a top level with the
-detailed router of OpenROAD. At the pitch of 122.04 um the router found no
-access point for ``apb_paddr[0]`` (M4) of the second and fourth copies from
-the bottom and for ``apb_paddr[11]`` (M6) of the third, and stopped
-(DRT-0073). With the copies 122.112 um apart, a whole number of M4 and M6
-tracks, all 452 pins were routed with no violation. The router of the chip
-must therefore reach the side pins of the upper copies off its tracks.
+``make check-stack`` stacks four copies of the abstract in this way and routes
+the 113 side pins of each copy to pins of a top level with the detailed router
+of OpenROAD: all 452 pins route with no violation (so05). ``make
+check-stack-fault`` shows the check failing at a pitch half an M4 track longer,
+where the router finds no access point for the off-track pins (DRT-0073). That
+was the case of the first frozen die, 122.04 um high (r06).
 
 Port budgets
 ============
@@ -213,9 +204,9 @@ Mean clock arrival
 The budgets count from the mean arrival of the clock at the block's registers,
 not from the clock pin (``at_mean_arrival`` in the constraints). In the
 written SDC this is a ``-reference_pin`` on the register clock pin nearest the
-mean. At SS the mean arrival of ``clk`` is 237.7 ps after the edge at the pin
-(``scripts/clock_latency.tcl``), so a ``bus_in_*`` word with the full 470 ps
-of input delay reaches the pin 707.7 ps after the edge there.
+mean. At SS the mean arrival of ``clk`` is 253.3 ps after the edge at the pin
+(so05, ``make clock-latency``), so a ``bus_in_*`` word with the full 470 ps of
+input delay reaches the pin 723.3 ps after the edge there.
 
 The budgets hold when the registers of the chip that talk to the block get the
 edge at the same time as the registers of the block. The clock tree of the
@@ -236,36 +227,34 @@ registers of ``clk``.
 =============  =====  ==============  ==============
 Pin            Layer  Center y (um)   Size (um)
 =============  =====  ==============  ==============
-``rst_n``      M4     59.868          0.084 x 0.024
-``clk``        M4     61.020          0.084 x 0.024
-``pclk``       M4     62.172          0.084 x 0.024
-``presetn``    M4     63.324          0.084 x 0.024
+``rst_n``      M4     59.820          0.084 x 0.024
+``clk``        M4     60.972          0.084 x 0.024
+``pclk``       M4     62.124          0.084 x 0.024
+``presetn``    M4     63.276          0.084 x 0.024
 =============  =====  ==============  ==============
 
 The insertion delay is the latest arrival at a register or SRAM clock pin and
 the skew is the spread of the latest arrivals, both with the late derate. The
 earliest arrival is taken with the early derate. The mean arrival is the one
 that the port budgets count from. ``scripts/clock_latency.tcl`` measures all
-four on the views at one corner. At SS it gives the same insertion and skew as
-``make check-clock`` on the routed block.
+four on the views at one corner (``make clock-latency``). At SS it gives the
+same insertion and skew as ``make check-clock`` on the routed block.
 
 =======  ======  ===============  ==========  ================  ==============
 Clock    Corner  Insertion (ps)   Skew (ps)   Earliest (ps)     Mean (ps)
 =======  ======  ===============  ==========  ================  ==============
-clk      SS      267.2            37.2        198.4             237.7
-clk      TT      204.2            28.6        152.1             181.7
-clk      FF      168.7            24.8        125.1             149.7
-pclk     SS      191.5            16.5        151.5             171.7
-pclk     TT      145.5            11.3        116.1             130.7
-pclk     FF      119.1            8.9         94.5              107.2
+clk      SS      282.7            44.4        205.4             253.3
+clk      TT      217.8            35.2        158.0             194.5
+clk      FF      179.9            29.6        130.6             160.5
+pclk     SS      160.6            5.7         132.7             146.6
+pclk     TT      124.0            5.7         100.9             112.4
+pclk     FF      103.4            6.6         82.8              93.0
 =======  ======  ===============  ==========  ================  ==============
 
 The ``clk`` tree reaches 10,783 pins, six of them SRAM clock pins, and the
-``pclk`` tree 222 (``scripts/clock_latency.tcl``). The specification's limits
-are 350 ps of insertion and 80 ps of skew at SS. Run r04 measured 268.9 ps and
-37.4 ps for ``clk`` and 165.0 ps and 6.3 ps for ``pclk``, and sign-off counted
-a mean arrival of 241.9 ps with 19.3 ps of skew over the registers of ``clk``
-(so03).
+``pclk`` tree 222 (so05). The specification's limits are 350 ps of insertion
+and 80 ps of skew at SS. Sign-off counted a mean arrival over the registers of
+254.7 ps for ``clk`` and 147.9 ps for ``pclk`` at SS (so05).
 
 Because the four copies are the same layout, their pins need the same arrival,
 within the hop window of `Bus twins`_.
@@ -299,12 +288,12 @@ rail covers the block and the chip grid together.
 =====  ==============  =============  =========================================
 Net    Drop in block   Left to chip   Run
 =====  ==============  =============  =========================================
-VDD    0.42%, 2.95 mV  2.58%          so03, at ``clkbuf_leaf_8_clk``
-VSS    0.43%, 2.98 mV  2.57%          so03, at ``clkbuf_leaf_88_clk``
+VDD    0.45%, 3.17 mV  2.55%          so05, at ``clkbuf_leaf_7_clk``
+VSS    0.40%, 2.77 mV  2.60%          so05, at ``clkbuf_3_1_0_clk``
 =====  ==============  =============  =========================================
 
 The ``workload`` bench draws 51.4 mW at TT, of which 30.9 mW are the SRAM
-macros' figures (so03), and four copies draw about 206 mW. The drop is an
+macros' figures (so05), and four copies draw about 206 mW. The drop is an
 estimate, because the SRAM power figures are.
 
 Resets
@@ -366,15 +355,15 @@ output, and the data is inverted at each flop of a chain.
 =======  ========  ========================  ===============================
 Chain    Clock     Flops                     Run
 =======  ========  ========================  ===============================
-0 to 5   ``clk``   1,538 each                r04, ``make final``
-6        ``clk``   1,536                     r04, ``make final``
-7        ``pclk``  215                       r04, ``make final``
+0 to 5   ``clk``   1,538 each                so05, ``make final``
+6        ``clk``   1,536                     so05, ``make final``
+7        ``pclk``  215                       so05, ``make final``
 =======  ========  ========================  ===============================
 
 In shift mode the tester clock of 10.0 ns drives ``clk`` and ``pclk`` in
 phase, and the eight chains shift together. The scan pins are on the west
 edge, alternating M4 and M6, with ``scan_out[0]`` to ``scan_out[7]`` at y =
-1.980 .. 10.128 um, ``scan_in[0]`` to ``scan_in[7]`` at y = 11.244 .. 19.344
+1.980 .. 10.064 um, ``scan_in[0]`` to ``scan_in[7]`` at y = 11.244 .. 19.344
 um, ``scan_en`` at 20.508 um (M4) and ``test_mode`` at 21.648 um (M6)
 (``ddnp.lef``).
 
@@ -401,9 +390,9 @@ Not checked
 * Corners of the extraction. ASAP7 has one set of rules, and all corners read
   the same SPEF.
 * Antennas. ASAP7 has no antenna rules.
-* The SRAM layouts, which ``ddnp.gds`` does not contain. In so03 the DRC deck
-  ran on 65 windows of the block and found no violation, beside 30,972 markers
-  in 13 rules that stock blocks break too.
+* The SRAM layouts, which ``ddnp.gds`` does not contain. In so05 the DRC deck
+  ran on 65 windows of the block and found no violation, beside 30,994 markers
+  in 13 rules that stock blocks break too (so05).
 * Orientations other than R0.
 * Capture at the ``clk`` period with ``test_mode`` at 1, which is not a timed
   mode. Shift mode times capture at 10 ns only.
