@@ -23,6 +23,10 @@ r03    489dcf8     GDS, three taps             +40.6     0.0       +3.3        0
 r04    28d0117     GDS, frozen outline         +50.0     0.0       +4.0        0         0      51,116       55.6
 so02   28d0117     whole sign-off run          +60.0     0.0       +6.3        n/a       0      51,116       55.6
 so03   28d0117     whole sign-off, recorded    +60.0     0.0       +6.3        n/a       0      51,116       55.6
+r05    072fbf9     GDS, ECO stage              +40.4     0.0       +10.1       0         0      51,803       55.7
+so04   c3dbe78*    whole sign-off, recorded    +52.7     0.0       +9.7        n/a       0      51,803       55.7
+r06    918452d     GDS, die on track           +40.5     0.0       +10.1       0         0      51,707       55.8
+so05   918452d     whole sign-off, recorded    +48.9     0.0       +9.1        n/a       0      51,707       55.8
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -42,3 +46,8 @@ change was then merged. Runs so02 and so03 took the build of r04; so02 failed
 only its record check, which needs a recorded run, and so03 recorded the
 figures and passed. The WNS of r03 and r04 is the flow's own at SS, and that of
 so02 and so03 is sign-off's; their hold is the worst at FF.
+Runs r05 and r06 put a post-route ECO stage between detailed routing and
+final, and time ``scan_en`` in shift mode; their WNS and hold are the flow's
+own after that stage. so04 ran on the working tree of c3dbe78, whose layout
+inputs are those of r05, and so05 on the build of r06; both wrote
+``runs/signoff.csv`` and ran every own check.

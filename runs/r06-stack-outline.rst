@@ -19,6 +19,8 @@ tracks, so in a stack with one track grid the M4 pins of alternate copies lie
 half a track off, and the M6 pins of three copies 8 to 24 nm off. The bus and
 supply pins run north to south on M5 and M7 and keep their x in every copy.
 
+.. image:: r06-routed.png
+
 The fix trims the north and east margins by 0.12 um each. The die is now
 243.84 x 121.92 um: 2,540 M4 tracks and 1,905 M6 tracks high, still exactly
 twice as wide as tall, and 29,728.9 um2 against the goal of at most 29,788
