@@ -27,6 +27,8 @@ r05    072fbf9     GDS, ECO stage              +40.4     0.0       +10.1       0
 so04   c3dbe78*    whole sign-off, recorded    +52.7     0.0       +9.7        n/a       0      51,803       55.7
 r06    918452d     GDS, die on track           +40.5     0.0       +10.1       0         0      51,707       55.8
 so05   918452d     whole sign-off, recorded    +48.9     0.0       +9.1        n/a       0      51,707       55.8
+so06   9088e3b     clean clone, make signoff   +48.9     0.0       +9.1        n/a       0      51,707       55.8
+so07   9088e3b     release run (--release)     +48.9     0.0       +9.1        n/a       0      51,707       55.8
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -51,3 +53,5 @@ final, and time ``scan_en`` in shift mode; their WNS and hold are the flow's
 own after that stage. so04 ran on the working tree of c3dbe78, whose layout
 inputs are those of r05, and so05 on the build of r06; both wrote
 ``runs/signoff.csv`` and ran every own check.
+so06 and so07 are release 1.0: a clean clone of 9088e3b with an empty
+``build/``, ``make signoff``, ``make views`` and then the release run.

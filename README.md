@@ -24,7 +24,8 @@ those views.
 
 Figures come from run so05, a whole recorded sign-off with every own check
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record`) on the build of commit
-918452d, and from its flow run r06. Timing, power and IR figures rest on the
+918452d, and from its flow run r06. The release runs so06 and so07, from a
+clean clone of commit 9088e3b, gave the same figures. Timing, power and IR figures rest on the
 typical-only SRAM model and are estimates.
 
 | Target | Limit | Result | Run | State |
@@ -68,6 +69,21 @@ The block uses three filter taps. Four came nearest the planned 51,000 cells,
 but at four taps the statistics store cannot keep the noise of the newest
 sample (run r03 and the specification's Parameters section), so the block has
 43,971 cells at synthesis.
+
+## Release 1.0
+
+Release 1.0 is commit 9088e3b (tag `v1.0`). From a clean clone of it, with
+`build/` empty, `make signoff THREADS=8` rebuilt the block to GDS through the
+ECO stage and gave **SIGNOFF PASS** with every own check passing (run so06);
+`make views` built the hand-off views, and `signoff run signoff/ddnp.toml
+--release` gave **SIGNOFF PASS** with nothing open (run so07). so06 matched
+every recorded figure of so05, so the table above holds for the release. On
+that build the Liberty models agree with the block within 9.42 ps (SS), 5.35
+ps (TT) and 5.31 ps (FF), two copies abut with zero opens in the abstract and
+the GDS, and the side pins of four stacked copies route cleanly. Everything in
+the table is signed off, against the typical-only SRAM views; the items below
+are not targets and stay open. The record of the release is
+`runs/so06-release.rst`.
 
 ## Open items
 
