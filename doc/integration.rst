@@ -16,6 +16,8 @@ SRAMs are timed with their typical view and 10% derates instead of 5%.
 
 Figures that name a make target or a script were measured on the build of run
 so05 (commit 918452d), where ``make signoff`` ran them among its own checks.
+The release 1.0 runs so06 and so07, from a clean clone of commit 9088e3b, gave
+the same figures.
 
 The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
