@@ -2,7 +2,7 @@ DESIGN := ddnp
 BUILD ?= build/ddnp
 THREADS ?= 4
 
-.PHONY: all synth floorplan place cts route eco final gds ci-flow eqcheck early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault \
     check-clock check-clock-fault check-utilization-fault check-slvt-fault test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
     check-tools tool-versions FORCE
@@ -128,7 +128,7 @@ picture-routed: $(BUILD)/final.def
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
 EQUIV_STAGE ?= scan_stitch
 
-eqcheck: $(BUILD)/$(EQUIV_STAGE).odb
+equivalence: $(BUILD)/$(EQUIV_STAGE).odb
 	$(call run_equivalence,$(EQUIV_STAGE))
 
 # sign-off's early checks of constraints and taps, on the placed DEF
@@ -316,7 +316,7 @@ test-function:
 
 test-flow: check-tools
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early EARLY_DEF=$(BUILD)/scan_stitch.def
 	$(MAKE) check-floorplan-fault CHECK_DEF=$(BUILD)/scan_stitch.def
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/scan_stitch.def
