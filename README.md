@@ -13,9 +13,10 @@ background.
 ![Routed layout](runs/r06-routed.png)
 
 The RTL is frozen and the block is routed to GDS on its frozen core, through a
-post-route ECO stage. A whole sign-off run (so05) on that build gives
-**SIGNOFF PASS** at the level `ddnp`, in both modes, and the project's own
-checks pass on it, each with the fault that it must find. Nothing stands in
+post-route ECO stage. Release 1.0 (commit 9088e3b) gives **SIGNOFF PASS** at
+the level `ddnp`, in both modes, from a clean clone and with `--release`
+(runs so06 and so07), and the project's own checks pass on that build, each
+with the fault that it must find. Nothing stands in
 `signoff/pending`. The timing rests on the typical-only views of the SRAM
 macros, so its figures are estimates, and the block is signed off against
 those views.
@@ -25,8 +26,8 @@ those views.
 Figures come from run so05, a whole recorded sign-off with every own check
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record`) on the build of commit
 918452d, and from its flow run r06. The release runs so06 and so07, from a
-clean clone of commit 9088e3b, gave the same figures. Timing, power and IR figures rest on the
-typical-only SRAM model and are estimates.
+clean clone of commit 9088e3b, gave the same figures. Timing, power and IR
+figures rest on the typical-only SRAM model and are estimates.
 
 | Target | Limit | Result | Run | State |
 | --- | --- | --- | --- | --- |
