@@ -150,17 +150,19 @@ Where two requests meet on one address or resource, the outcome is as follows.
 Requests                                  Outcome
 ========================================  ============================================================
 APB write to ST during a fold of the      Free: the write lands before the fold's first read (and is
-same context                              folded) or after its last write (and stands). Never inside.
+same context                              folded) or after its last write (and stands, with the
+                                          outcome of the next row). Never inside.
 APB read of ST during a fold              Free: the old or the folded word, never a mixture.
 APB write to ST or PA of the context of   The refresh from that fold is cancelled and counts as
-codeword n, after its fold and before     finished. The write lands, and every other word of the
-detection of codeword n+1 starts          context keeps its value.
+codeword n, from the first cycle of its   finished. The write lands, and every other word of the
+fold until detection of n+1 starts        context keeps its value. A PA write during the fold
+                                          lands at once, and its cancel takes effect when the
+                                          fold is done.
 The same write once detection of n+1 has  The write waits until the refresh from the fold of n ends,
 started                                   then lands.
-APB write to PA of the context of         Once detection of n+1 has started, as in the row above.
-codeword n during the fold of n           Before that, the write lands at once and does not cancel
-                                          the refresh from that fold, which overwrites the words of
-                                          the patterns it refreshes when n+1 starts.
+APB write to ST or PA of the context of   The write lands and cancels nothing. The fold of n folds
+codeword n before its fold starts         an ST word, and the refresh from it overwrites a PA word
+                                          of every pattern that it does not skip when n+1 starts.
 APB write to PA during a shadow load of   Free: the load takes the old or the new word. The write
 the same context                          lands in both cases.
 Fold, refresh and APB on ST in one cycle  Fold first, then the refresh engine, then APB.
@@ -185,10 +187,25 @@ transfer                                  follows.
 
 A codeword's shadow load starts with its capture, so an APB write to PA
 reaches a codeword only if it lands before that codeword's first word, and
-every codeword after it. A fold runs for 44 ``clk`` cycles, starting just after
-the codeword's last bit. Software that writes PA words on an idle bus to
-replace a held refresh therefore waits until ``CW_COUNT`` shows the codeword and
-then until the fold bit of ``ACTIVITY`` reads 0.
+every codeword after it. If the last bit of a codeword is on ``det_*`` in cycle
+``L``, its fold holds ST in cycles ``L+3`` to ``L+46``, the cycles in which the
+fold bit of ``ACTIVITY`` is set, and is done in cycle ``L+47``. Software that
+writes PA words on an idle bus to replace a held refresh waits until
+``CW_COUNT`` shows the codeword, because by then its fold has started.
+
+With ideal clocks, as in simulation, a ``MEM_CMD`` access that meets no other
+requester and no refresh lock is made in the ``clk`` cycle that starts at the
+third rising edge of ``clk`` after the rising edge of ``pclk`` that ends the
+first access-phase cycle of the ``MEM_CMD`` write. In silicon the request
+synchronizer can add one cycle.
+
+Release 1.0 has one erratum here. A PA write to the context of codeword ``n``
+that lands while the fold of ``n`` runs, before detection of ``n+1`` starts,
+does not cancel the refresh from that fold, which overwrites the words of the
+patterns it refreshes when ``n+1`` starts. Software for 1.0 waits, after
+``CW_COUNT`` shows the codeword, until the fold bit of ``ACTIVITY`` reads 0.
+Release 1.1 cancels the refresh as the table above states. Nothing else seen at
+the ports differs between the two releases.
 
 Software sequence
 =================

@@ -289,22 +289,38 @@ the replacement still reads the parameter store as interlock 3 left it.
 
 A refresh that waits on an idle bus must not undo what software writes in the
 meantime. An APB write to ST0, ST1, PA0 or PA1 at an address of the context of
-codeword ``n``, done after the fold of ``n`` and before detection of codeword
-``n+1`` starts, cancels the refresh from that fold, and the cancelled refresh
-counts as finished for interlock 2. Such a write done once detection of
-``n+1`` has started waits until that refresh ends, so it is never overwritten
-by it. A PA write that lands while the fold of ``n`` is still running (44
-cycles from the end of its last bit) and before detection of ``n+1`` starts
-does not cancel the refresh, which then overwrites the words of the patterns it
-refreshes once ``n+1`` starts. Software that replaces a held refresh therefore
-waits until the fold bit of ``ACTIVITY`` reads 0.
+codeword ``n`` that lands from the first cycle of the fold of ``n`` until
+detection of codeword ``n+1`` starts cancels the refresh from that fold. The
+write lands and stands, and the cancelled refresh counts as finished for
+interlock 2. A PA write can land while the fold runs, and its cancel then takes
+effect in the cycle in which the fold is done. An ST write can't land inside the
+fold, which holds ST. It lands either before the fold's first read, where it is
+folded and the refresh follows, or from the cycle in which the fold is done,
+where it cancels. A write of either store done once detection of ``n+1`` has
+started waits until that refresh ends, so it is never overwritten by it. A
+write that lands before the fold of ``n`` starts, while ``n`` is still being
+detected, is overwritten by the refresh from that fold in the patterns that the
+refresh does not skip. A codeword detected with ``ADAPT_EN`` or ``REFRESH_EN``
+clear has no refresh to cancel, and a write to another context cancels nothing.
+
+If the last bit of codeword ``n`` is on ``det_*`` in cycle ``L``, its fold holds
+ST in cycles ``L+3`` to ``L+46`` and is done in cycle ``L+47``. The fold bit of
+``ACTIVITY`` is set in the cycles that hold ST. A core reset abandons the fold,
+the refresh and any cancel waiting for the fold's end.
 
 The result does not depend on bus timing, so the reference model needs no
 cycle timing. Its rule is: after detecting codeword ``n``, fold it (if its
 ``ADAPT_EN`` is set), then refresh its context (if both its ``ADAPT_EN`` and
 ``REFRESH_EN`` are set) unless an APB write to that context's ST or PA words
-comes after that fold and before detection of codeword ``n+1`` starts, and use the parameter store
-as it then is from codeword ``n+2`` on.
+lands after that fold starts and before detection of codeword ``n+1`` starts,
+and use the parameter store as it then is from codeword ``n+2`` on.
+
+Release 1.0 differs in one case, which is its erratum. There a PA write that
+lands while the fold of ``n`` runs, before detection of ``n+1`` starts, does not
+cancel the refresh, which overwrites the words of the patterns it refreshes
+once ``n+1`` starts. Software for release 1.0 therefore waits until the fold
+bit of ``ACTIVITY`` reads 0 before it replaces a held refresh. Release 1.1
+removes the case with an ECO on the 1.0 layout (see the integration notes).
 
 Adaptation
 ==========
