@@ -2,7 +2,7 @@ DESIGN := ddnp
 BUILD ?= build/ddnp
 THREADS ?= 4
 
-.PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault eco1-sources \
     check-clock check-clock-fault check-utilization-fault check-slvt-fault test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
     check-tools tool-versions FORCE
@@ -501,3 +501,18 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# release 1.1: the RTL and bench patches of eco/ applied to copies, so that rtl/ and tb/ keep building 1.0
+ECO1_BUILD ?= build/eco1
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
+
+$(ECO1_BUILD)/src.inputs: $(ECO1_PATCHES) $(RTL_LIST) $(RTL_FILES) tb/ddnp_tb.sv
+$(ECO1_SRC)/rtl/files.f: $(ECO1_BUILD)/src.inputs
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch
+	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
+	sed 's|^rtl/|$(ECO1_SRC)/rtl/|' $(RTL_LIST) > $@.new && mv $@.new $@
+
+eco1-sources: $(ECO1_SRC)/rtl/files.f
