@@ -2,7 +2,9 @@ source flow/settings.tcl
 source flow/common.tcl
 source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
-read_stage_scenes detail_route
+# the routed database before this stage: detail_route, or a functional ECO's patch
+set source [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "detail_route"}]
+read_stage_scenes $source
 set_wire_parasitics
 
 set reports $::env(BUILD)/reports
@@ -67,8 +69,8 @@ set setup_repair [misses $before max]
 set hold_repair [misses $before min]
 if {!$setup_repair && !$hold_repair} {
     puts "eco: every scene meets its margins on the extracted wires, nothing to repair; the routed database passes unchanged"
-    file copy -force $::env(BUILD)/detail_route.odb $::env(BUILD)/eco.odb
-    file copy -force $::env(BUILD)/detail_route.def $::env(BUILD)/eco.def
+    file copy -force $::env(BUILD)/$source.odb $::env(BUILD)/eco.odb
+    file copy -force $::env(BUILD)/$source.def $::env(BUILD)/eco.def
     set after $before
     set changes {sized 0 added 0 moved 0 removed 0 rerouted 0}
 } else {
