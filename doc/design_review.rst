@@ -79,3 +79,50 @@ R16    High      A refresh held on an idle bus ran after      An APB write to th
                  and replaced the new words with ones from    the refresh; a later write waits for the
                  the old statistics                           refresh to end
 =====  ========  ===========================================  ===========================================  ==================================
+
+Release 1.1 change
+==================
+
+The change that lets a store write during a fold cancel that fold's refresh
+was reviewed in the same way, from the changed sections of the specification
+and the patch alone, with cases worked cycle by cycle. Cycle ``L`` is the cycle
+in which the last bit of codeword ``n`` is on ``det_*``.
+
+=====  ========  ===========================================  ===========================================  ==================================
+ID     Severity  Failing case                                 Fix                                          Covered by
+=====  ========  ===========================================  ===========================================  ==================================
+E1     High      The refresh from codeword ``n-1`` still      None needed: that refresh starts at most 50  RTL assertions on the refresh cycle
+                 running when the fold of ``n`` starts, in    cycles after detection of ``n`` starts,      count (under 3,500) and on the
+                 another context: the pending count is 2, so  takes at most 3,500 cycles, and the fold of  refresh record at every fold, in
+                 a write during the fold would not be         ``n`` starts more than 4,096 cycles after    every run of both benches
+                 remembered and the refresh from ``n`` would  that start. The specification now states
+                 overwrite it                                 this
+E2     Medium    The same overlap at the cycle the fold is    As E1; the case is unreachable, and the      As E1
+                 done, present in 1.0 too                     record assertion fires if it ever occurs
+E3     Medium    An ST write held by the fold while ``n+1``   The specification and the interface now say  ``st_race`` of the 1.1 bench (ST
+                 starts detection: the documents said it      that it cancels only if ``n+1`` has not      write during the fold)
+                 cancels, the general rule that it waits      started, and otherwise waits
+E4     Low       A write in the cycle in which detection of   Stated: that cycle still cancels             Reasoning from the patch; not
+                 ``n+1`` starts had no stated outcome                                                      driven by a run
+E5     Low       The row for a write before the fold          The row is bounded to writes after           ``st_race`` of the 1.1 bench (write
+                 overlapped the cancel window of ``n-1``,     detection of ``n`` starts; the cycles up to  in cycle ``L+2``)
+                 and cycles ``L+1`` and ``L+2`` were not      ``L+2`` are named
+                 covered
+E6     Low       The 1.0 workaround and the claim that        The cycle in which ``CW_COUNT`` counts the   Interface document; the fold cycles
+                 ``CW_COUNT`` shows a codeword only once its  codeword (``L+2``) is stated, and the 1.0    are checked by the 1.1 bench
+                 fold has started could not be checked        workaround reads the same in both documents
+E7     Low       A PA write that lands during the fold and    Stated: the word keeps its value, since the  ``st_race`` of the 1.1 bench (core
+                 then a core reset: whether the word stands   fold writes only ST                          reset with a cancel pending)
+                 was not said
+E8     Low       "Does not depend on bus timing" against the  The rule now says that the outcome depends   Model unit tests of the release
+                 free order of an ST write and a fold         only on the landing order against the fold   switch
+                                                              and the next detection, which the model
+                                                              takes as an input
+=====  ========  ===========================================  ===========================================  ==================================
+
+The cases worked and found correct were a write in the fold's first cycle,
+its last cycle and the cycle in which it is done, a write one cycle before the
+fold, a write to another context, a fold without refresh, ``REFRESH_EN`` and
+``ADAPT_EN`` clear, back-to-back folds of one context, a core reset with a
+cancel pending, an ST write during the fold, a write during the fold followed
+by the start of ``n+1`` before the fold is done, and two writes in one fold.

@@ -155,14 +155,15 @@ same context                              folded) or after its last write (and s
 APB read of ST during a fold              Free: the old or the folded word, never a mixture.
 APB write to ST or PA of the context of   The refresh from that fold is cancelled and counts as
 codeword n, from the first cycle of its   finished. The write lands, and every other word of the
-fold until detection of n+1 starts        context keeps its value. A PA write during the fold
-                                          lands at once, and its cancel takes effect when the
+fold up to the cycle in which detection   context keeps its value. A PA write during the fold
+of n+1 starts                             lands at once, and its cancel takes effect when the
                                           fold is done.
-The same write once detection of n+1 has  The write waits until the refresh from the fold of n ends,
-started                                   then lands.
+The same write arriving once detection    The write waits until the refresh from the fold of n ends,
+of n+1 has started, an ST write held by   then lands.
+the fold included
 APB write to ST or PA of the context of   The write lands and cancels nothing. The fold of n folds
-codeword n before its fold starts         an ST word, and the refresh from it overwrites a PA word
-                                          of every pattern that it does not skip when n+1 starts.
+codeword n after detection of n starts    an ST word, and the refresh from it overwrites a PA word
+and before its fold starts                of every pattern that it does not skip when n+1 starts.
 APB write to PA during a shadow load of   Free: the load takes the old or the new word. The write
 the same context                          lands in both cases.
 Fold, refresh and APB on ST in one cycle  Fold first, then the refresh engine, then APB.
@@ -191,7 +192,9 @@ every codeword after it. If the last bit of a codeword is on ``det_*`` in cycle
 ``L``, its fold holds ST in cycles ``L+3`` to ``L+46``, the cycles in which the
 fold bit of ``ACTIVITY`` is set, and is done in cycle ``L+47``. Software that
 writes PA words on an idle bus to replace a held refresh waits until
-``CW_COUNT`` shows the codeword, because by then its fold has started.
+``CW_COUNT`` shows the codeword. ``CW_COUNT`` counts it from cycle ``L+2``, and a
+write issued after the read that shows it lands after ``L+3``, once the fold has
+started.
 
 With ideal clocks, as in simulation, a ``MEM_CMD`` access that meets no other
 requester and no refresh lock is made in the ``clk`` cycle that starts at the

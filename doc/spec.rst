@@ -289,27 +289,36 @@ the replacement still reads the parameter store as interlock 3 left it.
 
 A refresh that waits on an idle bus must not undo what software writes in the
 meantime. An APB write to ST0, ST1, PA0 or PA1 at an address of the context of
-codeword ``n`` that lands from the first cycle of the fold of ``n`` until
-detection of codeword ``n+1`` starts cancels the refresh from that fold. The
-write lands and stands, and the cancelled refresh counts as finished for
-interlock 2. A PA write can land while the fold runs, and its cancel then takes
-effect in the cycle in which the fold is done. An ST write can't land inside the
-fold, which holds ST. It lands either before the fold's first read, where it is
-folded and the refresh follows, or from the cycle in which the fold is done,
-where it cancels. A write of either store done once detection of ``n+1`` has
-started waits until that refresh ends, so it is never overwritten by it. A
-write that lands before the fold of ``n`` starts, while ``n`` is still being
-detected, is overwritten by the refresh from that fold in the patterns that the
-refresh does not skip. A codeword detected with ``ADAPT_EN`` or ``REFRESH_EN``
-clear has no refresh to cancel, and a write to another context cancels nothing.
+codeword ``n`` that lands from the first cycle of the fold of ``n`` up to and
+including the cycle in which detection of codeword ``n+1`` starts cancels the
+refresh from that fold. The write lands and stands, and the cancelled refresh
+counts as finished for interlock 2. A PA write can land while the fold runs,
+and its cancel then takes effect in the cycle in which the fold is done. An ST
+write can't land inside the fold, which holds ST. It lands either before the
+fold's first read, where it is folded and the refresh follows, or from the cycle
+in which the fold is done, where it cancels unless detection of ``n+1`` has
+started by then. A write of either store that arrives once detection of ``n+1``
+has started waits until that refresh ends, so it is never overwritten by it. A
+write that lands after detection of ``n`` has started and before the fold of
+``n`` starts (up to cycle ``L+2`` below) is overwritten by the refresh from that
+fold in the patterns that the refresh does not skip, or folded if it is an ST
+write. A codeword detected with ``ADAPT_EN`` or ``REFRESH_EN`` clear has no
+refresh to cancel, and a write to another context cancels nothing.
 
 If the last bit of codeword ``n`` is on ``det_*`` in cycle ``L``, its fold holds
 ST in cycles ``L+3`` to ``L+46`` and is done in cycle ``L+47``. The fold bit of
-``ACTIVITY`` is set in the cycles that hold ST. A core reset abandons the fold,
-the refresh and any cancel waiting for the fold's end.
+``ACTIVITY`` is set in the cycles that hold ST, and ``CW_COUNT`` counts the
+codeword from cycle ``L+2``. The refresh from the fold of ``n-1`` has always
+ended before the fold of ``n`` starts, because it starts at most 50 cycles after
+detection of ``n`` starts, takes at most 3,500 cycles, and the fold of ``n``
+starts more than 4,096 cycles after that start. A core reset abandons the fold,
+the refresh and any cancel waiting for the fold's end. A PA write that has
+landed before the reset keeps its value, because the fold writes only ST.
 
-The result does not depend on bus timing, so the reference model needs no
-cycle timing. Its rule is: after detecting codeword ``n``, fold it (if its
+The result depends only on the order in which an APB write lands against the
+start of a fold and the start of the next detection, never on bus timing
+otherwise. The reference model takes that order as an input and needs no cycle
+timing. Its rule is: after detecting codeword ``n``, fold it (if its
 ``ADAPT_EN`` is set), then refresh its context (if both its ``ADAPT_EN`` and
 ``REFRESH_EN`` are set) unless an APB write to that context's ST or PA words
 lands after that fold starts and before detection of codeword ``n+1`` starts,
@@ -318,8 +327,9 @@ and use the parameter store as it then is from codeword ``n+2`` on.
 Release 1.0 differs in one case, which is its erratum. There a PA write that
 lands while the fold of ``n`` runs, before detection of ``n+1`` starts, does not
 cancel the refresh, which overwrites the words of the patterns it refreshes
-once ``n+1`` starts. Software for release 1.0 therefore waits until the fold
-bit of ``ACTIVITY`` reads 0 before it replaces a held refresh. Release 1.1
+once ``n+1`` starts. Software for release 1.0 therefore waits until
+``CW_COUNT`` shows the codeword and then until the fold bit of ``ACTIVITY``
+reads 0 before it replaces a held refresh. Release 1.1
 removes the case with an ECO on the 1.0 layout (see the integration notes).
 
 Adaptation
