@@ -170,15 +170,30 @@ define rvt_netlist
 	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(1) > $(2)
 endef
 
-# scan shift through every chain of a stitched stage
+# scan description of a stitched design, its chains traced in the DEF: $(1) DEF, $(2) description, $(3) log
+define scan_description
+	@mkdir -p $(dir $(2)) $(dir $(3))
+	DEF=$(1) SDC=$(SHIFT_SDC) OUT=$(2) openroad -threads $(THREADS) -no_splash -exit scripts/scan_description.tcl \
+	    > $(3) 2>&1 || { grep -E "^(FAIL|Error)" $(3) || tail -5 $(3); exit 1; }
+	@grep "^PASS" $(3)
+endef
+
+SCAN_CHAIN_DIR = $(BUILD)/scan_chains
+
+$(SCAN_CHAIN_DIR)/%.txt: $(BUILD)/%.def $(SHIFT_SDC) scripts/scan_description.tcl flow/settings.tcl
+	$(call scan_description,$<,$@,$(SCAN_CHAIN_DIR)/$*.log)
+
+# Scan shift through every chain of a stitched stage. The chain lengths come from the stage's own scan
+# description, so that a chain changed after stitching is expected as it stands in the database.
 SCAN_STAGE ?= detail_place
 SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE).v
+SCAN_LIST ?= $(SCAN_CHAIN_DIR)/$(SCAN_STAGE).txt
 SCAN_DIR ?= $(BUILD)/scan_sim
 
-scan-sim: $(BUILD)/$(SCAN_STAGE).odb
+scan-sim: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_LIST)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(call rvt_netlist,$(SCAN_NETLIST),$(SCAN_DIR)/netlist.v)
-	python3 scripts/scan_sim.py $(SCAN_DIR)/netlist.v $(BUILD)/scan_stitch.log $(SCAN_DIR)/chains.f
+	python3 scripts/scan_sim.py $(SCAN_DIR)/netlist.v $(SCAN_LIST) $(SCAN_DIR)/chains.f
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_DIR)/netlist.v tb/scan_tb.sv "-f $(SCAN_DIR)/chains.f" \
 	    > $(SCAN_DIR)/files.f
 	$(call run_simulation,$(SCAN_DIR)/files.f,scan_tb,$(SCAN_DIR)/sim.log)
@@ -188,7 +203,7 @@ scan-sim: $(BUILD)/$(SCAN_STAGE).odb
 # chains swapped, shortened and cut, and a scan flop left out, in copies of the netlist that scan-sim must fail
 SCAN_FAULT_DIR = $(BUILD)/scan_faults
 
-scan-sim-fault: $(BUILD)/$(SCAN_STAGE).odb
+scan-sim-fault: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_LIST)
 	@rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
 	@for fault in swap short cut orphan; do \
 	    tclsh tests/cases/scan_chain_faults.tcl $$fault $(SCAN_NETLIST) > $(SCAN_FAULT_DIR)/$$fault.v || exit 1; \
@@ -199,7 +214,7 @@ scan-sim-fault: $(BUILD)/$(SCAN_STAGE).odb
 	    fi; \
 	done
 	grep "chain 2: scan_out\[2\] carries scan_in\[5\]" $(SCAN_FAULT_DIR)/swap/sim.log
-	grep "chain 3: length [0-9]* (1 marker bits), the stitching reports" $(SCAN_FAULT_DIR)/short/sim.log
+	grep "chain 3: length [0-9]* (1 marker bits), the description gives" $(SCAN_FAULT_DIR)/short/sim.log
 	grep "chain 1: no marker at scan_out\[1\]" $(SCAN_FAULT_DIR)/cut/sim.log
 	grep "the chains hold [0-9]* flops, the netlist has" $(SCAN_FAULT_DIR)/orphan/sim.log
 	@echo "scan-sim detects the swapped, short and cut chains and the flop left out"
@@ -330,7 +345,8 @@ FORCE:
 # hand-off views of the routed block: abstract, netlist, parasitics, constraints, layout and a Liberty model
 # at each corner. VIEW_DB may name an earlier stage's database, which then stands for the routed block.
 .PHONY: lef liberty views views-1.0 build-views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
-    check-stack check-stack-fault
+    check-stack check-stack-fault scan-description scan-description-fault check-scan-description \
+    check-scan-description-fault
 
 VIEW_DB ?= $(BUILD)/final.odb
 VIEW_GDS ?= $(BUILD)/final.gds
@@ -371,11 +387,21 @@ $(VIEW_DIR)/ddnp.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# scan chains for the tester, traced in the DEF that goes with VIEW_DB
+VIEW_DEF = $(VIEW_DB:.odb=.def)
+
+$(VIEW_DIR)/ddnp_scan.txt: $(VIEW_DEF) $(SHIFT_SDC) scripts/scan_description.tcl flow/settings.tcl
+	$(call scan_description,$(VIEW_DEF),$@,$(VIEW_RUNS)/scan_description.log)
+
 lef: $(VIEW_DIR)/ddnp.lef
 
 liberty: $(LIBERTY_VIEWS)
 
-build-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS)
+scan-description: $(VIEW_DIR)/ddnp_scan.txt
+	@cat $<
+
+build-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS) \
+    $(VIEW_DIR)/ddnp_scan.txt
 	@ls -l $^
 
 # the views of the release, 1.1, come from the ECO's database; those of 1.0 from its own
@@ -421,6 +447,69 @@ check-views-fault: $(VIEW_DIR)/ddnp_SS.lib $(VIEW_CHECK_DIR)/SS/ports_block.txt
 	! python3 scripts/compare_views.py $(VIEW_LIMIT_PS) $(VIEW_FAULT_DIR)/SS > $(VIEW_FAULT_DIR)/compare.txt
 	grep "^FAIL views SS: bus_out_data\[5\] max" $(VIEW_FAULT_DIR)/compare.txt
 	@echo "check-views detects the slow arc"
+
+# Scan shift through the hand-off netlist with the chain lengths of the scan description, and each chain's
+# length and parity as the shift measured them compared with the description. The log is kept only once
+# the shift has passed.
+SCAN_CHECK_DIR = $(BUILD)/scan_check
+VIEW_STAGE = $(basename $(notdir $(VIEW_DB)))
+
+$(SCAN_CHECK_DIR)/sim.log: $(VIEW_DIR)/ddnp_scan.txt $(VIEW_DIR)/ddnp.v tb/scan_tb.sv scripts/scan_sim.py scripts/compare_scan.py
+	@rm -f $@
+	$(MAKE) --no-print-directory -o $(BUILD)/$(VIEW_STAGE).odb scan-sim SCAN_STAGE=$(VIEW_STAGE) \
+	    SCAN_NETLIST=$(VIEW_DIR)/ddnp.v SCAN_LIST=$(VIEW_DIR)/ddnp_scan.txt SCAN_DIR=$(SCAN_CHECK_DIR)/shift
+	cp $(SCAN_CHECK_DIR)/shift/sim.log $@
+
+check-scan-description: $(VIEW_DIR)/ddnp_scan.txt $(SCAN_CHECK_DIR)/sim.log
+	@python3 scripts/compare_scan.py $^ > $(SCAN_CHECK_DIR)/compare.txt; status=$$?; \
+	    cat $(SCAN_CHECK_DIR)/compare.txt; exit $$status
+
+# copies of the description with chain 3 one flop longer, chain 7 of the other parity and chain 5 left out, and
+# the shift log without chain 6, each of which the comparison must refuse
+SCAN_DESCRIPTION_FAULT_DIR = $(FAULT_DIR)/scan_description
+
+check-scan-description-fault: $(VIEW_DIR)/ddnp_scan.txt $(SCAN_CHECK_DIR)/sim.log
+	@rm -rf $(SCAN_DESCRIPTION_FAULT_DIR) && mkdir -p $(SCAN_DESCRIPTION_FAULT_DIR)
+	awk '$$1 == 3 && $$2 == "scan_in[3]" { $$4 += 1 } { print }' $< > $(SCAN_DESCRIPTION_FAULT_DIR)/longer.txt
+	! python3 scripts/compare_scan.py $(SCAN_DESCRIPTION_FAULT_DIR)/longer.txt $(SCAN_CHECK_DIR)/sim.log \
+	    > $(SCAN_DESCRIPTION_FAULT_DIR)/longer.log 2>&1
+	grep "^FAIL scan description: chain 3: length [0-9]* described, [0-9]* simulated" $(SCAN_DESCRIPTION_FAULT_DIR)/longer.log
+	awk '$$1 == 7 && $$2 == "scan_in[7]" { $$7 = 1 - $$7 } { print }' $< > $(SCAN_DESCRIPTION_FAULT_DIR)/parity.txt
+	! python3 scripts/compare_scan.py $(SCAN_DESCRIPTION_FAULT_DIR)/parity.txt $(SCAN_CHECK_DIR)/sim.log \
+	    > $(SCAN_DESCRIPTION_FAULT_DIR)/parity.log 2>&1
+	grep "^FAIL scan description: chain 7: parity [01] described, [01] simulated" $(SCAN_DESCRIPTION_FAULT_DIR)/parity.log
+	awk '!($$1 == 5 && $$2 == "scan_in[5]")' $< > $(SCAN_DESCRIPTION_FAULT_DIR)/dropped.txt
+	! python3 scripts/compare_scan.py $(SCAN_DESCRIPTION_FAULT_DIR)/dropped.txt $(SCAN_CHECK_DIR)/sim.log \
+	    > $(SCAN_DESCRIPTION_FAULT_DIR)/dropped.log 2>&1
+	grep "no row for chains \[5\]" $(SCAN_DESCRIPTION_FAULT_DIR)/dropped.log
+	grep -v "^flush chain 6:" $(SCAN_CHECK_DIR)/sim.log > $(SCAN_DESCRIPTION_FAULT_DIR)/sim_without_6.log
+	! python3 scripts/compare_scan.py $< $(SCAN_DESCRIPTION_FAULT_DIR)/sim_without_6.log \
+	    > $(SCAN_DESCRIPTION_FAULT_DIR)/unshifted.log 2>&1
+	grep "^FAIL scan description: chain 6 has no result" $(SCAN_DESCRIPTION_FAULT_DIR)/unshifted.log
+	@echo "check-scan-description detects the longer chain, the changed parity and the missing chains"
+
+# the generator on copies of the DEF with a chain cut, a gate in a chain, a chain joined to another and a scan
+# flop in no chain, each of which it must refuse
+SCAN_DEF_FAULT_DIR = $(FAULT_DIR)/scan_def
+
+scan-description-fault: $(VIEW_DEF)
+	@rm -rf $(SCAN_DEF_FAULT_DIR) && mkdir -p $(SCAN_DEF_FAULT_DIR)
+	@for fault in cut gate joined orphan; do \
+	    FAULT=$$fault DEF=$(VIEW_DEF) OUT=$(SCAN_DEF_FAULT_DIR)/$$fault.def openroad -threads $(THREADS) -no_splash -exit \
+	        tests/cases/scan_def_faults.tcl > $(SCAN_DEF_FAULT_DIR)/$${fault}_edit.log 2>&1 \
+	        || { tail -5 $(SCAN_DEF_FAULT_DIR)/$${fault}_edit.log; exit 1; }; \
+	    if DEF=$(SCAN_DEF_FAULT_DIR)/$$fault.def SDC=$(SHIFT_SDC) OUT=$(SCAN_DEF_FAULT_DIR)/$$fault.txt \
+	        openroad -threads $(THREADS) -no_splash -exit scripts/scan_description.tcl > $(SCAN_DEF_FAULT_DIR)/$$fault.log 2>&1; then \
+	        echo "scan_description.tcl passes the $$fault fault"; exit 1; \
+	    fi; \
+	    test ! -e $(SCAN_DEF_FAULT_DIR)/$$fault.txt || { echo "scan_description.tcl wrote a description of the $$fault fault"; exit 1; }; \
+	    rm $(SCAN_DEF_FAULT_DIR)/$$fault.def; \
+	done
+	grep "^FAIL scan description: chain 1 does not reach scan_out\[1\]" $(SCAN_DEF_FAULT_DIR)/cut.log
+	grep "^FAIL scan description: chain 4 passes through scan_fault_gate (AND2x2_ASAP7_75t_L)" $(SCAN_DEF_FAULT_DIR)/gate.log
+	grep "^FAIL scan description: chain 3 meets .*, which chain 2 holds" $(SCAN_DEF_FAULT_DIR)/joined.log
+	grep "^FAIL scan description: no chain holds scan_fault_orphan" $(SCAN_DEF_FAULT_DIR)/orphan.log
+	@echo "scan_description.tcl refuses the cut chain, the gate, the joined chains and the flop in no chain"
 
 # two copies stacked, the upper one's south edge on the lower one's north edge, from the abstract and from
 # the layout, and the same checks seen failing on a bus_out pin one M5 track east of its twin
@@ -509,6 +598,7 @@ release-checks:
 	$(MAKE) --no-print-directory check-views check-views-fault
 	$(MAKE) --no-print-directory check-abutment check-abutment-fault
 	$(MAKE) --no-print-directory check-stack check-stack-fault
+	$(MAKE) --no-print-directory check-scan-description check-scan-description-fault scan-description-fault
 	$(MAKE) --no-print-directory clock-latency bus-hop
 
 SIGNOFF_FLAGS ?=

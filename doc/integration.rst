@@ -32,27 +32,30 @@ writes after fill from the database of the post-route ECO stage
 (``flow/eco.tcl``), which in turn repairs the detailed routing on extracted
 wires.
 
-==================  ================  =========================  ================================================
-File                Target            Written by                 Rests on
-==================  ================  =========================  ================================================
-``ddnp.gds``        ``make gds``,     ``flow/gds.py``            ``final.def`` and the cell layouts of the kit. The
-                    ``make views``                               SRAMs are empty cells (``fakeram_256x128``,
-                                                                 ``fakeram_256x64``), because the kit has no
-                                                                 layout for them.
-``ddnp.lef``        ``make lef``      ``flow/abstract.tcl``      ``final.odb``. M1 to M7 are closed over the
-                                                                 whole die, and only the pins are open.
-``ddnp.v``          ``make views``    ``flow/abstract.tcl``      ``final.odb``, with fill and tap cells removed
-``ddnp.spef``       ``make views``    ``flow/abstract.tcl``      extraction of ``final.odb`` with the rules of
-                                                                 the platform, one set for all corners
-``ddnp_SS.lib``,    ``make liberty``  ``flow/timing_model.tcl``  ``final.odb``, ``ddnp.spef`` and the ``func``
-``ddnp_TT.lib``,                                                 constraints without their driving cell, with
-``ddnp_FF.lib``                                                  the Liberty of the kit at that corner, one
-                                                                 corner a session
-``ddnp_func.sdc``,  ``make views``    ``flow/mode_sdc.tcl``      ``constraints/ddnp_func.sdc`` or
-``ddnp_shift.sdc``                                               ``ddnp_shift.sdc`` with ``ddnp_shared.sdc``,
-                                                                 the port budgets resolved on the routed tree
-                                                                 at SS
-==================  ================  =========================  ================================================
+==================  ================  ================================  ================================================
+File                Target            Written by                        Rests on
+==================  ================  ================================  ================================================
+``ddnp.gds``        ``make gds``,     ``flow/gds.py``                   ``final.def`` and the cell layouts of the kit. The
+                    ``make views``                                      SRAMs are empty cells (``fakeram_256x128``,
+                                                                        ``fakeram_256x64``), because the kit has no
+                                                                        layout for them.
+``ddnp.lef``        ``make lef``      ``flow/abstract.tcl``             ``final.odb``. M1 to M7 are closed over the
+                                                                        whole die, and only the pins are open.
+``ddnp.v``          ``make views``    ``flow/abstract.tcl``             ``final.odb``, with fill and tap cells removed
+``ddnp.spef``       ``make views``    ``flow/abstract.tcl``             extraction of ``final.odb`` with the rules of
+                                                                        the platform, one set for all corners
+``ddnp_SS.lib``,    ``make liberty``  ``flow/timing_model.tcl``         ``final.odb``, ``ddnp.spef`` and the ``func``
+``ddnp_TT.lib``,                                                        constraints without their driving cell, with
+``ddnp_FF.lib``                                                         the Liberty of the kit at that corner, one
+                                                                        corner a session
+``ddnp_func.sdc``,  ``make views``    ``flow/mode_sdc.tcl``             ``constraints/ddnp_func.sdc`` or
+``ddnp_shift.sdc``                                                      ``ddnp_shift.sdc`` with ``ddnp_shared.sdc``,
+                                                                        the port budgets resolved on the routed tree
+                                                                        at SS
+``ddnp_scan.txt``   ``make views``    ``scripts/scan_description.tcl``  ``final.def``, which ``flow/final.tcl`` writes
+                                                                        with ``final.odb``, and the ``shift``
+                                                                        constraints (see `Scan description`_)
+==================  ================  ================================  ================================================
 
 The Liberty models describe the ``func`` mode alone. ``scan_en`` and
 ``test_mode`` have no arcs in them, and ``scan_in`` has hold arcs alone.
@@ -378,8 +381,55 @@ the block. At the end of the test ``scan_en`` returns to 0 before
 ``test_mode``, and both resets are asserted before the block is used, because
 scan leaves the registers in an arbitrary state.
 
-No chain description file is handed off. The chains are traced from
-``ddnp.v``, as ``scripts/scan_sim.py`` does for ``make scan-sim``.
+Scan description
+----------------
+
+``ddnp_scan.txt`` describes the chains for the tester. ``make views`` writes
+it with the other views, and ``make scan-description`` writes it alone, from
+the DEF that goes with ``VIEW_DB``. ``scripts/scan_description.tcl`` traces
+each chain in that DEF from ``scan_out[n]`` back to ``scan_in[n]``, through
+the QN and SI pins of its scan flops and the buffers and inverters between
+them, so the file follows the database as it stands, with any change made
+after stitching. The script writes no file and exits with an error when a
+chain does not reach its scan output, a cell other than a scan flop, buffer or
+inverter stands on a chain, a flop is met twice, or a scan flop is in no
+chain.
+
+Three comment lines name the script and its inputs, the shift period and the
+meaning of the parity. A header line and one row for each chain follow.
+
+===================  =========================================================
+Column               Content
+===================  =========================================================
+``chain``            chain number n
+``scan_in``          input port, ``scan_in[n]``
+``scan_out``         output port, ``scan_out[n]``
+``length``           scan flops in the chain, which is the number of shift
+                     clocks from ``scan_in`` to ``scan_out``
+``clock_port``       port that clocks every flop of the chain, ``clk`` or
+                     ``pclk``
+``sdc_clock``        clock that the ``shift`` constraints define on that port
+``parity``           0 when ``scan_out`` shows the bit applied at ``scan_in``
+                     ``length`` shift clocks earlier, 1 when it shows its
+                     complement
+``test_mode``        value during the test, from the case analysis of the
+                     ``shift`` constraints
+``scan_en_shift``    ``scan_en`` value that selects SI at every scan flop
+``scan_en_capture``  ``scan_en`` value for capture
+===================  =========================================================
+
+Every flop inverts, so a chain's parity is that of its length unless an odd
+number of inverters stands between its flops. The values of ``scan_en`` follow
+from the polarity of its buffer tree to every SE pin.
+
+``make check-scan-description`` shifts through ``ddnp.v`` with the lengths of
+the description and fails unless the length and parity that the shift measures
+on each chain equal those of the description. The comparison is
+``scripts/compare_scan.py``. ``make check-scan-description-fault`` runs it on
+copies of the description with a chain longer, a parity inverted and a chain
+missing, and ``make scan-description-fault`` runs the script on copies of the
+DEF with a chain cut, a gate in a chain, two chains joined and a scan flop in
+no chain. Each must fail.
 
 Not checked
 ===========

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Expected scan chains of a stitched netlist, as plusargs for tb/scan_tb.sv."""
+"""Expected scan chains of a stitched netlist and its scan description, as plusargs for tb/scan_tb.sv."""
 import argparse
 import re
 import sys
 from collections import defaultdict
+
+from compare_scan import read_description
 
 CHAINS = 8
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign"}
@@ -35,20 +37,6 @@ def read_netlist(path):
             cells[name] = cell
             pins[name] = dict(PIN.findall(body))
     return cells, pins, aliases
-
-
-# The stitching step writes its chain lengths to its log alone.
-def read_lengths(path):
-    lengths = {}
-    with open(path) as log:
-        for line in log:
-            match = re.match(r"chain (\d+): (\d+) flops", line)
-            if match:
-                lengths[int(match.group(1))] = int(match.group(2))
-    missing = [chain for chain in range(CHAINS) if chain not in lengths]
-    if missing:
-        sys.exit(f"{path}: no length for chains {missing}")
-    return lengths
 
 
 def trace(chain, cells, pins, aliases, loads):
@@ -98,11 +86,11 @@ def trace(chain, cells, pins, aliases, loads):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("stitch_log")
+    parser.add_argument("description")
     parser.add_argument("plusargs")
     args = parser.parse_args()
 
-    lengths = read_lengths(args.stitch_log)
+    described = read_description(args.description)
     cells, pins, aliases = read_netlist(args.netlist)
     loads = defaultdict(list)
     for name, connections in pins.items():
@@ -111,16 +99,17 @@ def main():
 
     scan_flops = sum(cell.startswith("SDFH") for cell in cells.values())
     print(f"{scan_flops} scan flops")
-    print(f"{'chain':>5} {'stitching':>9} {'traced':>6}  {'ends at':<12} parity")
+    print(f"{'chain':>5} {'described':>9} {'traced':>6}  {'ends at':<12} parity")
     with open(args.plusargs, "w") as out:
         out.write(f"+scan_flops={scan_flops}\n")
         for chain in range(CHAINS):
             flops, inversions, port = trace(chain, cells, pins, aliases, loads)
-            # where the trace breaks off, every flop of the reported length is taken to invert
-            parity = inversions % 2 if port >= 0 else lengths[chain] % 2
+            # where the trace breaks off, the described parity stands in
+            length = described[chain]["length"]
+            parity = inversions % 2 if port >= 0 else described[chain]["parity"]
             end = f"scan_out[{port}]" if port >= 0 else "nowhere"
-            print(f"{chain:>5} {lengths[chain]:>9} {flops:>6}  {end:<12} {parity}")
-            out.write(f"+length{chain}={lengths[chain]}\n")
+            print(f"{chain:>5} {length:>9} {flops:>6}  {end:<12} {parity}")
+            out.write(f"+length{chain}={length}\n")
             out.write(f"+traced{chain}={flops}\n")
             out.write(f"+traced_end{chain}={port}\n")
             out.write(f"+parity{chain}={parity}\n")

@@ -122,7 +122,7 @@ module scan_tb;
         $error("chain %0d: the netlist trace finds no single next element after %0d flops", chain, traced[chain]);
         errors++;
       end else if (traced[chain] != length[chain] || traced_end[chain] != chain) begin
-        $error("chain %0d: the netlist trace finds %0d flops ending at scan_out[%0d], the stitching reports %0d",
+        $error("chain %0d: the netlist trace finds %0d flops ending at scan_out[%0d], the description gives %0d",
                chain, traced[chain], traced_end[chain], length[chain]);
         errors++;
       end
@@ -158,12 +158,12 @@ module scan_tb;
         $error("chain %0d: no marker at scan_out[%0d] within %0d shifts", chain, chain, seen.size() - marker);
         errors++;
       end else if (hits > 1 || found != length[chain]) begin
-        $error("chain %0d: length %0d (%0d marker bits), the stitching reports %0d", chain, found, hits,
+        $error("chain %0d: length %0d (%0d marker bits), the description gives %0d", chain, found, hits,
                length[chain]);
         errors++;
       end
-      $display("flush chain %0d: %0d flops, parity %0d, marker after %0d shifts", chain, length[chain],
-               parity[chain], found);
+      $display("flush chain %0d: marker after %0d shifts (%0d marker bits), parity %b seen, %0d flops and parity %0d expected",
+               chain, found, hits, seen[marker][chain], length[chain], parity[chain]);
     end
 
     // pattern: random bits through every chain at once

@@ -145,7 +145,8 @@ difference, runs the testbench, its mutants and coverage through sign-off, and r
 flow from synthesis to placement with the equivalence check, the early
 sign-off checks and the floorplan check. `make gds` builds the block to GDS in
 `build/ddnp`, `make views` writes the hand-off views (GDS, LEF, Liberty at SS,
-TT and FF, netlist, SPEF, SDC), and `make signoff` rebuilds the block from a
+TT and FF, netlist, SPEF, SDC, and the scan chains for the tester in
+`ddnp_scan.txt`), and `make signoff` rebuilds the block from a
 clean checkout, runs the sign-off command and then every own check with the
 fault it must find. The block is one flat level, so flat timing across a
 hierarchy does not apply. `make eco` stops after the post-route ECO stage;
