@@ -1,5 +1,6 @@
 DESIGN := ddnp
 BUILD ?= build/ddnp
+ECO1_BUILD ?= build/eco1
 THREADS ?= 4
 
 .PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault eco1-sources \
@@ -13,10 +14,17 @@ include tools/tools.mk
 
 # A stage's .inputs file holds the hash of everything that the stage reads. It is rewritten only when that hash
 # changes, so a stage is redone when the content of its inputs changes, not when their dates do.
-$(BUILD)/%.inputs: FORCE
+define hash_inputs
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/%.inputs: FORCE
+	$(hash_inputs)
+
+$(ECO1_BUILD)/%.inputs: FORCE
+	$(hash_inputs)
 
 # synthesis
 RTL_LIST ?= rtl/files.f
@@ -320,11 +328,13 @@ test: test-model test-cases test-function test-flow
 test-model:
 	python3 -m pytest -q tests/test_model.py tests/test_operating_range.py
 
-# the committed testbench cases are the generator's output
+# the committed testbench cases are the generator's output, those of release 1.1 in tests/cases/eco1
 test-cases:
-	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases/eco1
 	python3 tests/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases/gen.log
-	diff -r -q -x gen.log -x '*.tcl' tests/cases $(BUILD)/cases
+	python3 tests/gen_cases.py --release 1.1 --out $(BUILD)/cases/eco1 > $(BUILD)/cases/eco1/gen.log
+	diff -r -q -x gen.log -x '*.tcl' -x eco1 tests/cases $(BUILD)/cases
+	diff -r -q -x gen.log tests/cases/eco1 $(BUILD)/cases/eco1
 
 # the testbench on the RTL and its mutants, judged by sign-off
 FUNCTION_THREADS ?= 6
@@ -612,7 +622,6 @@ signoff: gds eco1
 	exit $$status
 
 # release 1.1: the RTL and bench patches of eco/ applied to copies, so that rtl/ and tb/ keep building 1.0
-ECO1_BUILD ?= build/eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := eco/rtl.patch eco/tb.patch
 

@@ -199,7 +199,7 @@ started.
 With ideal clocks, as in simulation, a ``MEM_CMD`` access that meets no other
 requester and no refresh lock is made in the ``clk`` cycle that starts at the
 third rising edge of ``clk`` after the rising edge of ``pclk`` that ends the
-first access-phase cycle of the ``MEM_CMD`` write. In silicon the request
+second access-phase cycle of the ``MEM_CMD`` write. In silicon the request
 synchronizer can add one cycle.
 
 Release 1.0 has one erratum here. A PA write to the context of codeword ``n``

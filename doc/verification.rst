@@ -108,16 +108,117 @@ catches 27 of 30 mutants over all modules and 17 of 20 in control logic, and
 the twelve runs reach 99.6% of the lines and 97.5% of the branches, with no
 exclusion.
 
+Release 1.1 runs
+----------------
+
+Release 1.1 is built from copies of ``rtl/`` and ``tb/`` that ``make
+eco1-sources`` patches with ``eco/rtl.patch`` and ``eco/tb.patch`` in
+``build/eco1/src``, and ``signoff/ddnp_eco1.toml`` runs the twelve runs on
+them. Eleven runs take the 1.0 cases. ``st_race`` takes
+``tests/cases/eco1/st_race``, which ``tests/gen_cases.py --release 1.1`` writes
+from the model of release 1.1, and holds three scenarios. In the second,
+``refresh_cancel``, the PA write during the fold of cw10 now cancels the
+refresh, and the read after cw11 expects the written word. The third,
+``fold_write_timing``, places writes in given cycles around the fold of a
+codeword whose last bit is on ``det_*`` in cycle L.
+
+The patched testbench has a memory write placed in a given cycle after L and a
+wait for such a cycle. The APB side raises the request to the core at the
+rising ``pclk`` edge that ends the second access cycle of the ``MEM_CMD``
+write, and the core makes the access in the ``clk`` cycle that starts at the
+third rising ``clk`` edge after it. The testbench puts that ``pclk`` edge in the
+middle of the ``clk`` cycle three before the target. It starts the transfer on
+a chosen falling ``pclk`` edge and stretches the low half period after it by
+less than one ``pclk`` period. It prints the cycle in which it expects the
+access, and fails if that is not the target or if the edge lies within 0.2 ns
+of a ``clk`` edge. A scratch monitor of the core's store writes, over one
+simulation of ``st_race``, saw every write land in its target cycle, and the ST
+write in the cycle in which the fold is done. The codewords are numbered within
+the scenario.
+
+====  ==========================================  ==========================================
+cw    Write                                       Expected
+====  ==========================================  ==========================================
+0     PA1 of its context at L+2, the cycle        lands, and the refresh overwrites it when
+      before the fold                             cw1 starts
+1     PA0 at L+3, the first cycle of the fold     lands and cancels the refresh
+2     PA1 at L+46, the last cycle of the fold     lands and cancels
+3     PA0 at L+47, the cycle in which the fold    lands and cancels
+      is done
+4     PA1 of another context at L+20              lands, and the refresh of cw4's context
+                                                  follows when cw5 starts
+5     ST1 placed at L+20                          waits for the fold, lands at L+47 and
+                                                  cancels
+6     PA1 at L+20, ``REFRESH_EN`` clear           lands and stands
+7     PA1 at L+10, cw8 starting at L+20           cancels, although cw8 starts before the
+                                                  fold is done
+8     PA0 at L+20, cw9 starting at L+48           cancels, and the start of cw9 releases no
+                                                  refresh
+9     PA1 at L+5, ``rst_n`` falling at L+30       the reset abandons the fold and the cancel;
+                                                  after the context is written again, cw10
+                                                  and cw11 are detected, folded and refreshed
+====  ==========================================  ==========================================
+
+Every codeword is compared bit by bit with the model of release 1.1. The PA
+words of the written pattern are read back at bit 3,600 of the next codeword,
+when a refresh that was not cancelled has ended, and the ST word right after its
+write. For every write to the codeword's own context the generator asserts that
+the refresh would change the words read back, so a refresh that should have been
+cancelled shows there. cw8 and cw9 are loaded before the write in the fold
+before them lands, so those two writes put back the word that PA already holds,
+and their cancel shows in the read-back and in the codeword after the next. A
+codeword with ``ADAPT_EN`` and ``REFRESH_EN`` both clear has no fold, so a write
+after it is a write to an idle context, which the other runs cover, and no case
+was added for it.
+
+Each release was also run against the other's testbench and cases, once, with
+the simulator, and the new cancel term was damaged in a copy.
+
+==========================================  ==============================================================
+Run                                         Result
+==========================================  ==============================================================
+1.0 RTL, 1.1 testbench and cases            ``st_race`` fails at the read after the fold write of cw10 in
+                                            ``refresh_cancel``: ``target 3 address 45 reads ..13bf8800,
+                                            expected ..12ff7800`` (cycle 142,430). With the failure limit
+                                            raised, ``fold_write_timing`` first fails at the L+3 case
+                                            (``target 2 address 73``)
+1.1 RTL, 1.0 testbench and cases            ``st_race`` fails at the same read, ``reads ..12ff7800,
+                                            expected ..13bf8800``
+1.1 RTL with the fault                      ``st_race`` fails at the same read as the 1.0 RTL, and the
+                                            other eleven runs pass
+==========================================  ==============================================================
+
+The fault, ``tests/faults/fold_write_kept.tcl``, makes the patched copy again
+and sets the condition of ``fold_written`` in its ``ddnp_refresh.sv`` to 0, as
+the build step of a sign-off fault would. No mutant of the draw lies in the new
+term.
+
+The figures come from runs of the sign-off command on this revision, named by
+their output folders.
+
+=====================  =================  ==================================================
+Checks                 Folder             Result
+=====================  =================  ==================================================
+1.1 design and bench   ``eco1_bench``     12 of 12 runs pass in 6.5 s of simulation, of
+                                          which ``st_race`` takes 1.4 s
+1.0 design and bench   ``bench10``        12 of 12 runs pass in 6.4 s
+1.1 mutants, coverage  ``eco1_function``  27 of 30 mutants caught over all modules and 17
+                                          of 20 in control logic, with the six survivors
+                                          described below; 99.6% of the lines and 97.5%
+                                          of the branches
+=====================  =================  ==================================================
+
 Own checks
 ==========
 
 =====================  ================================================================
 Target                 Check
 =====================  ================================================================
-``make test-model``    82 unit tests of the model with hand-computed cases, among them
+``make test-model``    90 unit tests of the model with hand-computed cases, among them
                        every Cholesky pivot of a quiet channel within 10% of floating
-                       point; at four taps that test is kept as an expected failure
-``make test-cases``    the committed cases equal the generator's output
+                       point and the writes during a fold in both releases; at four
+                       taps the pivot test is kept as an expected failure
+``make test-cases``    the committed cases of both releases equal the generator's output
 ``make scan-sim``      flush, marker and pattern through all eight scan chains
 ``make reset-sim``     both resets from an all-X start, RTL and synthesized netlist,
                        with no unknown output after release
@@ -172,9 +273,17 @@ software write alone only from the end of the fold. The RTL is frozen, so the
 specification and the interface state this outcome and the software rule that
 avoids it (wait for the fold bit of ``ACTIVITY`` to read 0), and the model and
 ``st_race`` follow it. A case generated with the write cancelling the refresh
-fails in ``st_race`` at the read of the overwritten word. Arming the cancel
-while a refreshing fold of the same context runs would remove the case in a
-later revision.
+fails in ``st_race`` at the read of the overwritten word. Release 1.1 arms the
+cancel while a refreshing fold of the same context runs (see Release 1.1 runs).
+
+The first text of the 1.1 interface placed the access of a ``MEM_CMD`` write
+with ideal clocks three ``clk`` edges after the rising ``pclk`` edge that ends
+the first access cycle. In simulation of both releases the APB side raises the
+request one ``pclk`` period later, at the edge that ends the second access
+cycle, and the access follows three ``clk`` edges after that edge. Placed by
+the first text, the write meant for L+2 landed at L+7, inside the fold, and
+cancelled the refresh. The interface now gives the second access cycle, which
+the testbench follows.
 
 Not covered
 ===========

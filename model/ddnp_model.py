@@ -25,6 +25,10 @@ ST_SHAPE = {
     3: (6, 20, 6, 15),
     4: (10, 12, 8, 11),
 }
+
+# release 1.1 cancels a refresh from a PA write that lands while its fold runs
+RELEASES = ("1.0", "1.1")
+
 COUNT_BITS = 16
 COUNT_MAX = (1 << COUNT_BITS) - 1
 ST1_SUM_BASE = 2 * COUNT_BITS
@@ -468,8 +472,11 @@ def refresh_cycles(counts, patterns=PATTERNS, overhead=12):
 # block model
 
 class DdnpModel:
-    def __init__(self, taps=TAPS):
+    def __init__(self, taps=TAPS, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError("release %r" % release)
         self.taps = taps
+        self.release = release
         self.st0 = [0] * 256
         self.st1 = [0] * 256
         self.pa0 = [0] * 256
@@ -498,9 +505,12 @@ class DdnpModel:
         return params_from_pa(self.pa0[base:base + 8], self.pa1[base:base + 8], self.taps)
 
     # Writes are the APB writes that land once this codeword has started
-    # detection and before its fold is done. They wait for the refresh from the
+    # detection and before its fold starts. They wait for the refresh from the
     # fold before, and cancel neither that refresh nor this codeword's own.
-    def process(self, samples, context, adapt, refresh, trace=None, writes=()):
+    # Fold writes land from the first cycle of the fold until it is done. Release
+    # 1.0 takes them as writes, and 1.1 as writes after the fold, which cancel
+    # the refresh from it.
+    def process(self, samples, context, adapt, refresh, trace=None, writes=(), fold_writes=()):
         base = 8 * context
         params = self.shadow(context)
 
@@ -510,7 +520,10 @@ class DdnpModel:
                 self.pa1[addr] = pa1_word
             self.pending = None
 
-        for target, addr, value in writes:
+        early = list(writes)
+        if self.release == "1.0":
+            early += fold_writes
+        for target, addr, value in early:
             self.write_mem(target, addr, value)
 
         out = detect(samples, params, trace)
@@ -524,6 +537,10 @@ class DdnpModel:
             if refresh:
                 self.pending = self.refresh_context(context)
                 self.pending_context = context
+
+        if self.release != "1.0":
+            for target, addr, value in fold_writes:
+                self.write_mem(target, addr, value)
 
         self.number += 1
         return out

@@ -38,3 +38,8 @@ max = 0                        # every start cell is held in legalization
 [[goal]]
 figure = "nets_rerouted"
 max = 300                      # the 190 nets on the added and removed cells, half again for neighbours the router moves
+
+# the new cancel term, stuck off in a patched copy: the 1.1 bench must fail
+[[fault]]
+build = "tclsh tests/faults/fold_write_kept.tcl"
+fails = "bench"

@@ -699,9 +699,9 @@ def test_default_taps_is_the_package_value():
     assert len(dm.decode_pa0(initial_pa(channel)[0][0])) == 3
 
 
-def make_model(seed=21, context=5):
+def make_model(seed=21, context=5, release="1.0"):
     channel = Channel(seed=seed)
-    model = dm.DdnpModel()
+    model = dm.DdnpModel(release=release)
     load_context(model, context, initial_pa(channel))
     return channel, model
 
@@ -820,9 +820,9 @@ def test_a_pattern_with_a_noiseless_newest_sample_keeps_its_words():
 # refresh cancel
 
 @functools.lru_cache(maxsize=None)
-def cancel_snapshot():
+def cancel_snapshot(release="1.0"):
     # short codewords keep these quick; the refresh of the first fold is pending
-    channel, model = make_model()
+    channel, model = make_model(release=release)
     initial = context_words(model, 5)
     codewords = [channel.codeword(1024)[1] for _ in range(3)]
     unfolded = copy.deepcopy(model)
@@ -956,6 +956,66 @@ def test_cancel_covers_only_the_refresh_of_that_fold():
     model.process(codewords[2], 5, False, False)
     assert context_words(model, 5) == [dm.refresh(st0, st1, p) or initial[p] for p, (st0, st1) in enumerate(st)]
     assert context_words(model, 5) != initial
+
+
+# writes during the fold, by release
+
+def test_unknown_release_is_refused():
+    with pytest.raises(ValueError):
+        dm.DdnpModel(release="1.2")
+
+
+@pytest.mark.parametrize("release", dm.RELEASES)
+def test_fold_write_to_its_context(release):
+    unfolded, _, initial, refreshed, codewords = cancel_snapshot(release)
+    model = copy.deepcopy(unfolded)
+    value = dm.encode_pa1([40, -40], 60)
+    model.process(codewords[0], 5, True, True, fold_writes=[(3, 47, value)])
+    written = with_write(initial, 3, 47, value)
+    assert context_words(model, 5) == written
+    assert (model.pending is None) == (release == "1.1")
+
+    # the next codeword is loaded with the written word in both releases
+    trace = []
+    model.process(codewords[1], 5, False, False, trace)
+    params = dm.params_from_pa([w[0] for w in written], [w[1] for w in written])
+    assert trace == dm.detect_trace(codewords[1], params)[1]
+    assert context_words(model, 5) == (written if release == "1.1" else refreshed)
+
+
+@pytest.mark.parametrize("release", dm.RELEASES)
+def test_fold_write_to_another_context_leaves_the_refresh(release):
+    unfolded, _, _, refreshed, codewords = cancel_snapshot(release)
+    model = copy.deepcopy(unfolded)
+    value = dm.encode_pa1([40, -40], 60)
+    model.process(codewords[0], 5, True, True, fold_writes=[(3, 48, value), (0, 39, 0)])
+    assert model.pending_context == 5 and len(model.pending) == 8
+    model.process(codewords[1], 5, False, False)
+    assert context_words(model, 5) == refreshed
+    assert model.read_mem(3, 48) == value
+
+
+@pytest.mark.parametrize("release", dm.RELEASES)
+def test_fold_write_without_refresh_lands_and_stands(release):
+    unfolded, _, initial, _, codewords = cancel_snapshot(release)
+    model = copy.deepcopy(unfolded)
+    value = dm.encode_pa0([256, 0, 0, 0])
+    model.process(codewords[0], 5, True, False, fold_writes=[(2, 43, value)])
+    assert model.pending is None
+    written = with_write(initial, 2, 43, value)
+    assert context_words(model, 5) == written
+    model.process(codewords[1], 5, False, False)
+    assert context_words(model, 5) == written
+
+
+def test_fold_write_to_st_lands_after_the_fold_in_1_1():
+    models = {}
+    for release in dm.RELEASES:
+        model = copy.deepcopy(cancel_snapshot(release)[0])
+        model.process(cancel_snapshot(release)[4][0], 5, True, True, fold_writes=[(1, 47, 0)])
+        models[release] = model
+    assert models["1.1"].read_mem(1, 47) == 0 and models["1.1"].pending is None
+    assert models["1.0"].read_mem(1, 47) != 0 and models["1.0"].pending is not None
 
 
 def test_synthetic_channel_detects_with_few_errors():
