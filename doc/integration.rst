@@ -23,6 +23,25 @@ The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
 floorplan in the block specification (``doc/spec.rst``).
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional ECO made on the signed-off 1.0
+layout. A store write to the context of a codeword that lands while that
+codeword's fold runs now cancels the refresh from the fold, as a write after
+the fold already did (interface document, "Requests that meet"). The software
+rule of 1.0, to wait for the fold bit of ``ACTIVITY`` to read 0 before
+replacing a held refresh, is no longer needed. Nothing changes at the pins:
+ports, pin shapes and order, outline, rows, placement and clock tree of 1.0
+are kept, as the ECO's sign-off configuration checks (``[frozen]``). For the
+chip, the differences are these:
+
+* scan chain 2 holds one more flop (1,539), and its parity is now 1, so test
+  patterns are generated again from ``ddnp_scan.txt``;
+* the timing views are written again from the ECO's database, and their port
+  times differ from those of 1.0 by a few picoseconds at most (table below);
+* the GDS, netlist and SPEF are those of the ECO's database.
+
 Views
 =====
 

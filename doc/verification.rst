@@ -227,6 +227,39 @@ Target                 Check
 Each of these has been seen to fail on a bad input. ``make scan-sim-fault``
 and ``make reset-sim-fault`` repeat those failures.
 
+Equivalence
+===========
+
+Four comparisons cover the netlists of each release. The sign-off command
+runs two of them, and the equivalence tool of ``tools/`` the other two.
+
+=============================  =============================  ==================================================
+Comparison                     Run by                         Result
+=============================  =============================  ==================================================
+Stitched netlist (flow stage   ``make equivalence``, in CI    Full proof (verdict EQUIVALENT)
+``scan_stitch``) against the
+RTL
+Routed netlist against the     sign-off ``equiv``             Full proof: an undecided point fails the check
+synthesized netlist
+Routed netlist against the     sign-off ``rtl``               Not a full proof: 631 of 33,840 compare points
+RTL                                                           (``u_detect.g_branch[*].u_branch_metric.quarter[*]``
+                                                              and others) rest on 64 random runs of 20,000
+                                                              cycles, as the check's note says (so08)
+Routed netlist against the     ``make equivalence-final``,    Full proof (verdict EQUIVALENT), 1.0 against
+RTL                            in ``make signoff``            ``rtl/`` and the ECO against the patched RTL
+=============================  =============================  ==================================================
+
+The points that sign-off's ``rtl`` check leaves to random cycles are therefore
+proved by ``make equivalence-final``, which compares the whole routed netlist
+with the RTL. That proof holds ``scan_en`` at 0, leaves the scan outputs out,
+pairs no registers one to one, lets the RTL start in any state that serves,
+takes an X of the RTL as either value, and does not look for glitches on
+clocks and resets. The same holds for the netlist of the ECO: sign-off's
+``equiv`` proves it equal to the resynthesized patched RTL, its ``rtl`` check
+leaves 636 of 33,843 compare points to random cycles, in the same units as for
+1.0 (so09), and ``make equivalence-final`` proves it equal to the patched RTL. The CI step proves the stitched netlist of
+1.0 only, before clock tree, repair and routing.
+
 Mutants that no port shows
 ==========================
 

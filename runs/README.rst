@@ -29,6 +29,9 @@ r06    918452d     GDS, die on track           +40.5     0.0       +10.1       0
 so05   918452d     whole sign-off, recorded    +48.9     0.0       +9.1        n/a       0      51,707       55.8
 so06   9088e3b     clean clone, make signoff   +48.9     0.0       +9.1        n/a       0      51,707       55.8
 so07   9088e3b     release run (--release)     +48.9     0.0       +9.1        n/a       0      51,707       55.8
+so08   d866390*    whole sign-off of 1.0       +48.9     0.0       +9.1        n/a       0      51,707       55.8
+e01    d866390     GDS, functional ECO         +40.5     0.0       +10.1       0         0      51,785       55.9
+so09   a2ad3d7*    whole sign-off of the ECO   +48.9     0.0       +9.1        n/a       0      51,785       55.9
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -55,3 +58,10 @@ inputs are those of r05, and so05 on the build of r06; both wrote
 ``runs/signoff.csv`` and ran every own check.
 so06 and so07 are release 1.0: a clean clone of 9088e3b with an empty
 ``build/``, ``make signoff``, ``make views`` and then the release run.
+so08 signed off the 1.0 database as this revision's flow rebuilds it, on the
+working tree of c94259e with the change of ``flow/eco.tcl`` that d866390
+commits, and matched every recorded figure of so05. e01 is the ECO of release
+1.1 on that database (``make eco1``); its WNS and hold are the flow's own. so09
+signed off the ECO's build with ``signoff/ddnp_eco1.toml`` and wrote its
+figures to ``runs/signoff.csv``. Its ``faults`` check stopped on a fault entry
+without a name, and passed once the entry was named and the check run alone.

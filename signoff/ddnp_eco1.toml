@@ -41,5 +41,6 @@ max = 300                      # the 190 nets on the added and removed cells, ha
 
 # the new cancel term, stuck off in a patched copy: the 1.1 bench must fail
 [[fault]]
+name = "fold_write_kept"
 build = "tclsh tests/faults/fold_write_kept.tcl"
 fails = "bench"
