@@ -7,17 +7,18 @@ places four times in a vertical stack. The sample bus enters the top copy at
 its north edge and passes from copy to copy through abutted pins, each copy
 sends its detected bits east to the LDPC decoder, and the clocks, resets, APB
 and scan ports are on the west edge. The block is closed at a ``clk`` period
-of 941 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +48.9 ps (run
-so05).
+of 941 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +48.9 ps in
+release 1.0 and in release 1.1 (runs so05 and so09).
 
 The SRAM macros have Liberty views at the typical corner alone. All timing
 figures in this document rest on them and are estimates. At SS and FF the
 SRAMs are timed with their typical view and 10% derates instead of 5%.
 
-Figures that name a make target or a script were measured on the build of run
-so05 (commit 918452d), where ``make signoff`` ran them among its own checks.
-The release 1.0 runs so06 and so07, from a clean clone of commit 9088e3b, gave
-the same figures.
+Figures that name a make target or a script were measured on the build of the
+ECO of release 1.1, run e01 (``build/eco1``), where ``make signoff`` runs them
+among its own checks, and sign-off figures come from run so09 on that build.
+Release 1.0 was measured in the same way on the build of run so05 (commit
+918452d), and its release runs so06 and so07 gave the same figures.
 
 The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
@@ -45,7 +46,9 @@ chip, the differences are these:
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/ddnp/views/``. All of
+``make views`` writes the hand-off views of release 1.1 into
+``build/eco1/views/``, from the ECO's database, and ``make views-1.0`` those of
+release 1.0 into ``build/ddnp/views/``. All of
 them come from the routed database ``final.odb``, which ``flow/final.tcl``
 writes after fill from the database of the post-route ECO stage
 (``flow/eco.tcl``), which in turn repairs the detailed routing on extracted
@@ -85,18 +88,19 @@ the flat block, not a model.
 
 Each model carries the clock trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and a minimum period of
-908.3 ps on ``clk`` and 1,039.4 ps on ``pclk`` at SS (``make liberty``).
+908.4 ps on ``clk`` and 1,043.1 ps on ``pclk`` at SS (``make liberty``, e01).
 ``make check-views`` times all ports of each model against the flat block at
 its own corner with the same constraints and fails on a difference above 10
-ps. The worst difference is on the setup of ``apb_psel`` at SS, 0.58 ps inside
-that limit.
+ps. The worst difference is on the setup of ``apb_psel`` at SS, 2.69 ps inside
+that limit. The views of 1.0 had 9.42 ps there (so05, and again on the 1.0
+build of this revision).
 
 =======  ============================  ===============================
 Corner   Worst difference (ps)         Run
 =======  ============================  ===============================
-SS       9.42                          so05, ``make check-views``
-TT       5.35                          so05, ``make check-views``
-FF       5.31                          so05, ``make check-views``
+SS       7.31                          e01, ``make check-views``
+TT       5.35                          e01, ``make check-views``
+FF       4.83                          e01, ``make check-views``
 =======  ============================  ===============================
 
 Placing four copies
@@ -134,14 +138,14 @@ Pins                                     Center x (um)
 =======================================  ===========================
 
 ``bus_out_*`` equals ``bus_in_*`` exactly one ``clk`` cycle later, through one
-register a bit with no reset, whatever the state of the block (so05, bench
+register a bit with no reset, whatever the state of the block (so09, bench
 ``workload``). Copy ``k`` of the stack, counting from 0 at the top, sees a bus
 word ``k`` cycles after the top copy does. The ``bus_out_*`` pins of the
 bottom copy can be left unconnected.
 
 ``make check-abutment`` stacks two copies from the abstract (in OpenROAD) and
 from the layout (in KLayout, with the metal merged across the seam). Both
-found 36 pairs joined on M5 and zero opens (so05). ``make check-abutment-fault`` shows both checks failing on a
+found 36 pairs joined on M5 and zero opens (e01). ``make check-abutment-fault`` shows both checks failing on a
 ``bus_out`` pin moved one M5 track east.
 
 The hop from one copy to the next is timed in neither copy alone.
@@ -154,9 +158,9 @@ derates, a BUFx2 drive at ``bus_in_*`` and 5 fF at ``bus_out_*``.
 =======  =================  ================  ========================================
 Corner   Setup slack (ps)   Hold slack (ps)   Source
 =======  =================  ================  ========================================
-SS       490.4              157.2             so05, ``make bus-hop``
-TT       609.3              105.5             so05, ``make bus-hop``
-FF       675.2              76.6              so05, ``make bus-hop``
+SS       490.4              157.3             e01, ``make bus-hop``
+TT       609.3              105.6             e01, ``make bus-hop``
+FF       675.2              76.6              e01, ``make bus-hop``
 =======  =================  ================  ========================================
 
 The ``clk`` edge at the pin of a lower copy may therefore come at most 82.3 ps
@@ -173,7 +177,7 @@ bus pins on M5 and the supply pins on M7 have the same x in all copies.
 
 ``make check-stack`` stacks four copies of the abstract in this way and routes
 the 113 side pins of each copy to pins of a top level with the detailed router
-of OpenROAD: all 452 pins route with no violation (so05). ``make
+of OpenROAD: all 452 pins route with no violation (e01). ``make
 check-stack-fault`` shows the check failing at a pitch half an M4 track longer,
 where the router finds no access point for the off-track pins (DRT-0073). That
 was the case of the first frozen die, 122.04 um high (r06).
@@ -229,7 +233,7 @@ The budgets count from the mean arrival of the clock at the block's registers,
 not from the clock pin (``at_mean_arrival`` in the constraints). In the
 written SDC this is a ``-reference_pin`` on the register clock pin nearest the
 mean. At SS the mean arrival of ``clk`` is 253.3 ps after the edge at the pin
-(so05, ``make clock-latency``), so a ``bus_in_*`` word with the full 470 ps of
+(e01, ``make clock-latency``), so a ``bus_in_*`` word with the full 470 ps of
 input delay reaches the pin 723.3 ps after the edge there.
 
 The budgets hold when the registers of the chip that talk to the block get the
@@ -276,9 +280,10 @@ pclk     FF      103.4            6.6         82.8              93.0
 =======  ======  ===============  ==========  ================  ==============
 
 The ``clk`` tree reaches 10,783 pins, six of them SRAM clock pins, and the
-``pclk`` tree 222 (so05). The specification's limits are 350 ps of insertion
-and 80 ps of skew at SS. Sign-off counted a mean arrival over the registers of
-254.7 ps for ``clk`` and 147.9 ps for ``pclk`` at SS (so05).
+``pclk`` tree 222 (e01), one more register pin of ``clk`` than in 1.0. The
+specification's limits are 350 ps of insertion and 80 ps of skew at SS.
+Sign-off counted a mean arrival over the port registers of 254.8 ps for ``clk``
+and 147.9 ps for ``pclk`` at SS (so09).
 
 Because the four copies are the same layout, their pins need the same arrival,
 within the hop window of `Bus twins`_.
@@ -312,12 +317,12 @@ rail covers the block and the chip grid together.
 =====  ==============  =============  =========================================
 Net    Drop in block   Left to chip   Run
 =====  ==============  =============  =========================================
-VDD    0.45%, 3.17 mV  2.55%          so05, at ``clkbuf_leaf_7_clk``
-VSS    0.40%, 2.77 mV  2.60%          so05, at ``clkbuf_3_1_0_clk``
+VDD    0.45%, 3.17 mV  2.55%          so09, at ``clkbuf_leaf_7_clk``
+VSS    0.40%, 2.77 mV  2.60%          so09, at ``clkbuf_3_1_0_clk``
 =====  ==============  =============  =========================================
 
 The ``workload`` bench draws 51.4 mW at TT, of which 30.9 mW are the SRAM
-macros' figures (so05), and four copies draw about 206 mW. The drop is an
+macros' figures (so09), and four copies draw about 206 mW. The drop is an
 estimate, because the SRAM power figures are.
 
 Resets
@@ -379,9 +384,11 @@ output, and the data is inverted at each flop of a chain.
 =======  ========  ========================  ===============================
 Chain    Clock     Flops                     Run
 =======  ========  ========================  ===============================
-0 to 5   ``clk``   1,538 each                so05, ``make final``
-6        ``clk``   1,536                     so05, ``make final``
-7        ``pclk``  215                       so05, ``make final``
+0, 1     ``clk``   1,538 each                e01, ``ddnp_scan.txt``
+2        ``clk``   1,539                     e01, ``ddnp_scan.txt``
+3 to 5   ``clk``   1,538 each                e01, ``ddnp_scan.txt``
+6        ``clk``   1,536                     e01, ``ddnp_scan.txt``
+7        ``pclk``  215                       e01, ``ddnp_scan.txt``
 =======  ========  ========================  ===============================
 
 In shift mode the tester clock of 10.0 ns drives ``clk`` and ``pclk`` in
@@ -461,9 +468,9 @@ Not checked
 * Corners of the extraction. ASAP7 has one set of rules, and all corners read
   the same SPEF.
 * Antennas. ASAP7 has no antenna rules.
-* The SRAM layouts, which ``ddnp.gds`` does not contain. In so05 the DRC deck
-  ran on 65 windows of the block and found no violation, beside 30,994 markers
-  in 13 rules that stock blocks break too (so05).
+* The SRAM layouts, which ``ddnp.gds`` does not contain. In so09 the DRC deck
+  ran on 65 windows of the block and found no violation, beside 31,010 markers
+  in 13 rules that stock blocks break too.
 * Orientations other than R0.
 * Capture at the ``clk`` period with ``test_mode`` at 1, which is not a timed
   mode. Shift mode times capture at 10 ns only.

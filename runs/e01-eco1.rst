@@ -124,5 +124,8 @@ What failed on the way
 * so09's ``faults`` check stopped on a fault entry without a name; the entry
   was named and the check run alone (see the run table).
 
+``runs/e01-routed.png`` is the routed layout of the ECO's build, with its
+signal and clock wires (``make picture-routed`` on ``build/eco1``).
+
 Not run: a hold-time simulation of the new paths, which static timing covers,
 and a scan test of the new flop beyond the shift simulation of its chain.
