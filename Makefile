@@ -6,7 +6,7 @@ THREADS ?= 4
 .PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault eco1-sources \
     check-clock check-clock-fault check-utilization-fault check-slvt-fault test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
-    check-tools tool-versions eco1 equivalence-final FORCE
+    check-tools tool-versions eco1 equivalence-final equivalence-final-fault FORCE
 
 all: place
 
@@ -598,7 +598,7 @@ own-checks: gds eco1
 	$(MAKE) check-utilization-fault check-slvt-fault
 	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
 	$(MAKE) check-clock-fault
-	$(MAKE) equivalence-final
+	$(MAKE) equivalence-final equivalence-final-fault
 	$(ECO1_MAKE) release-checks
 
 # the checks of the released layout, run on the ECO's build
@@ -655,3 +655,13 @@ eco1: $(BASE_BUILD)/final.gds $(ECO1_SRC)/rtl/files.f
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=final
 	$(ECO1_MAKE) equivalence EQUIV_STAGE=final
+
+# the routed 1.0 netlist against the patched RTL, which the proof must not pass; -o keeps make from
+# rebuilding the 1.0 database from that RTL
+EQUIV_FAULT_DIR = $(shell readlink -f $(BUILD))/equivalence_fault
+
+equivalence-final-fault: $(BUILD)/final.odb $(ECO1_SRC)/rtl/files.f
+	! $(MAKE) --no-print-directory equivalence -o $(BUILD)/final.odb EQUIV_STAGE=final RTL_LIST=$(ECO1_SRC)/rtl/files.f \
+	    EQUIV_DIR=$(EQUIV_FAULT_DIR) > $(BUILD)/equivalence_fault.log 2>&1
+	grep -E "Verdict: (NOT EQUIVALENT|INCONCLUSIVE)" $(EQUIV_FAULT_DIR)/run.log
+	@echo "the proof does not pass the 1.0 netlist against the patched RTL"

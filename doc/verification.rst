@@ -211,21 +211,28 @@ Checks                 Folder             Result
 Own checks
 ==========
 
-=====================  ================================================================
-Target                 Check
-=====================  ================================================================
-``make test-model``    90 unit tests of the model with hand-computed cases, among them
-                       every Cholesky pivot of a quiet channel within 10% of floating
-                       point and the writes during a fold in both releases; at four
-                       taps the pivot test is kept as an expected failure
-``make test-cases``    the committed cases of both releases equal the generator's output
-``make scan-sim``      flush, marker and pattern through all eight scan chains
-``make reset-sim``     both resets from an all-X start, RTL and synthesized netlist,
-                       with no unknown output after release
-=====================  ================================================================
+================================  ================================================================
+Target                            Check
+================================  ================================================================
+``make test-model``               90 unit tests of the model with hand-computed cases, among them
+                                  every Cholesky pivot of a quiet channel within 10% of floating
+                                  point and the writes during a fold in both releases; at four
+                                  taps the pivot test is kept as an expected failure
+``make test-cases``               the committed cases of both releases equal the generator's output
+``make scan-sim``                 flush, marker and pattern through all eight scan chains
+``make reset-sim``                both resets from an all-X start, RTL and synthesized netlist,
+                                  with no unknown output after release
+``make check-scan-description``   the scan description of the hand-off against the length and
+                                  parity of each chain in a scan shift of the routed netlist
+``make equivalence-final``        each routed netlist, 1.0 and the ECO's, proved equal to its RTL
+                                  (see Equivalence)
+================================  ================================================================
 
-Each of these has been seen to fail on a bad input. ``make scan-sim-fault``
-and ``make reset-sim-fault`` repeat those failures.
+Each of these has been seen to fail on a bad input. ``make scan-sim-fault``,
+``make reset-sim-fault``, ``make check-scan-description-fault`` and ``make
+equivalence-final-fault`` repeat those failures. The last compares the routed
+1.0 netlist with the patched RTL, which the proof must not pass: it ends with
+no proof (verdict INCONCLUSIVE, exit 2), which fails the check.
 
 Equivalence
 ===========
