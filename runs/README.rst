@@ -32,6 +32,8 @@ so07   9088e3b     release run (--release)     +48.9     0.0       +9.1        n
 so08   d866390*    whole sign-off of 1.0       +48.9     0.0       +9.1        n/a       0      51,707       55.8
 e01    d866390     GDS, functional ECO         +40.5     0.0       +10.1       0         0      51,785       55.9
 so09   a2ad3d7*    whole sign-off of the ECO   +48.9     0.0       +9.1        n/a       0      51,785       55.9
+so10   3b6b0cc     clean clone, make signoff   +48.9     0.0       +9.1        n/a       0      51,785       55.9
+so11   3b6b0cc     release run of the ECO      +48.9     0.0       +9.1        n/a       0      51,785       55.9
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -65,3 +67,7 @@ commits, and matched every recorded figure of so05. e01 is the ECO of release
 signed off the ECO's build with ``signoff/ddnp_eco1.toml`` and wrote its
 figures to ``runs/signoff.csv``. Its ``faults`` check stopped on a fault entry
 without a name, and passed once the entry was named and the check run alone.
+so10 and so11 are release 1.1: a clean clone of 3b6b0cc with an empty
+``build/``, ``make signoff`` (both configurations and every own check), ``make
+views`` and the release run of the ECO's configuration. Their row gives the
+ECO's figures; so10's 1.0 configuration gave those of so08.

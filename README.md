@@ -23,7 +23,11 @@ clock tree (`make eco1`, run e01). Its own sign-off configuration,
 `signoff/ddnp_eco1.toml`, gives **SIGNOFF PASS** on that build with every
 check passed (run so09, the fault check run alone after its entry was named),
 and `signoff/ddnp.toml` still gives **SIGNOFF PASS** on the 1.0 database that
-`make` rebuilds (run so08). Nothing stands in `signoff/pending`. The timing
+`make` rebuilds (run so08). Release 1.1 is commit 3b6b0cc (tag `v1.1`): from
+a clean clone of it, `make signoff` gave **SIGNOFF PASS** for both
+configurations with every own check passing (run so10), and the release run
+of the ECO's configuration gave **SIGNOFF PASS** with nothing open (run so11).
+Nothing stands in `signoff/pending`. The timing
 rests on the typical-only views of the SRAM macros, so its figures are
 estimates, and the block is signed off against those views.
 
@@ -31,7 +35,9 @@ estimates, and the block is signed off against those views.
 
 Figures of release 1.1 come from its sign-off run so09 on the build of the ECO
 run e01 (commit e94b9b7, whose layout inputs are those of d866390), and from
-the own checks on that build. Where 1.0 differs, its figure (so05, equal in
+the own checks on that build. The release runs so10 and so11, from a clean
+clone of commit 3b6b0cc, rebuilt the same layout byte for byte and gave the
+same figures. Where 1.0 differs, its figure (so05, equal in
 so08) follows in parentheses. Timing, power and IR figures rest on the
 typical-only SRAM model and are estimates.
 
@@ -98,6 +104,16 @@ the fold already did. Software no longer needs to wait for the fold bit of
 `eco/tb.patch`; `make` applies both to copies in `build/eco1`, so `rtl/` and
 `tb/` still build 1.0 exactly. The ECO and what it changed are recorded in
 `runs/e01-eco1.rst`, and the review of the change in `doc/design_review.rst`.
+
+Release 1.1 is commit 3b6b0cc (tag `v1.1`). From a clean clone of it, with
+`build/` empty, `make signoff THREADS=8` rebuilt 1.0 and the ECO and gave
+**SIGNOFF PASS** for `signoff/ddnp.toml` (29 checks passed) and for
+`signoff/ddnp_eco1.toml` (31 passed, the frozen, goal, fault and record checks
+among them), with every own check passing (run so10). The layout repeated byte
+for byte, and both configurations matched every recorded figure. `make views`
+then built the 1.1 views, and `signoff run signoff/ddnp_eco1.toml --release`
+gave **SIGNOFF PASS** with nothing open (run so11). The record of the release is
+`runs/so10-release.rst`.
 
 ## Release 1.0
 
