@@ -17,8 +17,10 @@ SRAMs are timed with their typical view and 10% derates instead of 5%.
 Figures that name a make target or a script were measured on the build of the
 ECO of release 1.1, run e01 (``build/eco1``), where ``make signoff`` runs them
 among its own checks, and sign-off figures come from run so09 on that build.
-Release 1.0 was measured in the same way on the build of run so05 (commit
-918452d), and its release runs so06 and so07 gave the same figures.
+The release runs of 1.1, so10 and so11 from a clean clone of commit
+3b6b0cc, rebuilt that layout byte for byte and gave the same figures. Release
+1.0 was measured in the same way on the build of run so05 (commit 918452d),
+and its release runs so06 and so07 gave the same figures.
 
 The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
