@@ -1,12 +1,11 @@
 DESIGN := ddnp
 BUILD ?= build/ddnp
-ECO1_BUILD ?= build/eco1
 THREADS ?= 4
 
-.PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault eco1-sources \
+.PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault \
     check-clock check-clock-fault check-utilization-fault check-slvt-fault test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
-    check-tools tool-versions eco1 equivalence-final equivalence-final-fault FORCE
+    check-tools tool-versions equivalence-final equivalence-final-fault FORCE
 
 all: place
 
@@ -21,9 +20,6 @@ define hash_inputs
 endef
 
 $(BUILD)/%.inputs: FORCE
-	$(hash_inputs)
-
-$(ECO1_BUILD)/%.inputs: FORCE
 	$(hash_inputs)
 
 # synthesis
@@ -77,7 +73,7 @@ $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # the router alone gets more threads
 ROUTE_THREADS ?= 8
-$(BUILD)/detail_route.odb $(BUILD)/eco.odb $(BUILD)/eco1_patch.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/detail_route.odb $(BUILD)/eco.odb: private THREADS = $(ROUTE_THREADS)
 
 cts: $(BUILD)/cts.odb
 	@cat $(BUILD)/reports/cts.summary
@@ -328,19 +324,16 @@ test: test-model test-cases test-function test-flow
 test-model:
 	python3 -m pytest -q tests/test_model.py tests/test_operating_range.py
 
-# the committed testbench cases are the generator's output, those of release 1.1 in tests/cases/eco1
+# the committed testbench cases are the generator's output
 test-cases:
-	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases/eco1
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 tests/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases/gen.log
-	python3 tests/gen_cases.py --release 1.1 --out $(BUILD)/cases/eco1 > $(BUILD)/cases/eco1/gen.log
-	diff -r -q -x gen.log -x '*.tcl' -x eco1 tests/cases $(BUILD)/cases
-	diff -r -q -x gen.log tests/cases/eco1 $(BUILD)/cases/eco1
+	diff -r -q -x gen.log -x '*.tcl' tests/cases $(BUILD)/cases
 
 # the testbench on the RTL and its mutants, judged by sign-off
 FUNCTION_THREADS ?= 6
-test-function: eco1-sources
+test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(BUILD)/function
-	signoff run $(ECO1_CONFIG) --only design,bench -j $(FUNCTION_THREADS) --out $(ECO1_BUILD)/function
 
 test-flow: check-tools
 	$(MAKE) ci-flow
@@ -354,7 +347,7 @@ FORCE:
 
 # hand-off views of the routed block: abstract, netlist, parasitics, constraints, layout and a Liberty model
 # at each corner. VIEW_DB may name an earlier stage's database, which then stands for the routed block.
-.PHONY: lef liberty views views-1.0 build-views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
+.PHONY: lef liberty views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
     check-stack check-stack-fault scan-description scan-description-fault check-scan-description \
     check-scan-description-fault
 
@@ -410,16 +403,9 @@ liberty: $(LIBERTY_VIEWS)
 scan-description: $(VIEW_DIR)/ddnp_scan.txt
 	@cat $<
 
-build-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS) \
+views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS) \
     $(VIEW_DIR)/ddnp_scan.txt
 	@ls -l $^
-
-# the views of the release, 1.1, come from the ECO's database; those of 1.0 from its own
-views: eco1
-	$(ECO1_MAKE) build-views
-
-views-1.0: gds
-	$(MAKE) --no-print-directory build-views
 
 # Each model against the flat block at its own corner, with the same constraints in both sessions, and every
 # port's times compared. Sessions can run side by side (make -j3 check-views THREADS=1). The timer is
@@ -592,19 +578,17 @@ check-stack-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp_SS.lib
 # or --release to the command.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-own-checks: gds eco1
+own-checks: gds
 	$(MAKE) test-dft
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def
 	$(MAKE) check-utilization-fault check-slvt-fault
 	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
 	$(MAKE) check-clock-fault
 	$(MAKE) equivalence-final equivalence-final-fault
-	$(ECO1_MAKE) release-checks
+	$(MAKE) release-checks
 
-# the checks of the released layout, run on the ECO's build
+# the checks of the hand-off views
 release-checks:
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/final.def
-	$(MAKE) --no-print-directory check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
 	$(MAKE) --no-print-directory check-views check-views-fault
 	$(MAKE) --no-print-directory check-abutment check-abutment-fault
 	$(MAKE) --no-print-directory check-stack check-stack-fault
@@ -612,56 +596,13 @@ release-checks:
 	$(MAKE) --no-print-directory clock-latency bus-hop
 
 SIGNOFF_FLAGS ?=
-ECO1_CONFIG := signoff/ddnp_eco1.toml
 
-signoff: gds eco1
+signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)_eco1 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# release 1.1: the RTL and bench patches of eco/ applied to copies, so that rtl/ and tb/ keep building 1.0
-ECO1_SRC := $(ECO1_BUILD)/src
-ECO1_PATCHES := eco/rtl.patch eco/tb.patch
-
-BASE_RTL_FILES := $(shell sed -e 's|//.*||' -e '/^ *+/d' rtl/files.f)
-
-$(ECO1_BUILD)/src.inputs: $(ECO1_PATCHES) rtl/files.f $(BASE_RTL_FILES) tb/ddnp_tb.sv
-$(ECO1_SRC)/rtl/files.f: $(ECO1_BUILD)/src.inputs
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch
-	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
-	sed 's|^rtl/|$(ECO1_SRC)/rtl/|' rtl/files.f > $@.new && mv $@.new $@
-
-eco1-sources: $(ECO1_SRC)/rtl/files.f
-
-# The ECO of release 1.1 on the 1.0 database, in its own build folder: the patched RTL is synthesized, the
-# fan-in cones of the changed registers are copied into the routed 1.0 database and routed, and the stages
-# from the post-route repair on run as for 1.0.
-BASE_BUILD := build/ddnp
-export BASE_DB := $(BASE_BUILD)/final.odb
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) RTL_LIST=$(ECO1_SRC)/rtl/files.f ECO_FROM=eco1_patch
-
-$(BUILD)/eco1_patch.inputs: $(BASE_DB) $(NETLIST) flow/eco1_patch.tcl $(FLOW_COMMON)
-
-eco1: $(BASE_BUILD)/final.gds $(ECO1_SRC)/rtl/files.f
-	$(ECO1_MAKE) $(ECO1_BUILD)/eco1_patch.odb
-	@cat $(ECO1_BUILD)/reports/eco1_patch.summary
-	$(ECO1_MAKE) final gds
-
-# the routed netlist of 1.0, and that of the ECO, against their RTL
+# the routed netlist against the RTL
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=final
-	$(ECO1_MAKE) equivalence EQUIV_STAGE=final
-
-# the routed 1.0 netlist against the patched RTL, which the proof must not pass; -o keeps make from
-# rebuilding the 1.0 database from that RTL
-EQUIV_FAULT_DIR = $(shell readlink -f $(BUILD))/equivalence_fault
-
-equivalence-final-fault: $(BUILD)/final.odb $(ECO1_SRC)/rtl/files.f
-	! $(MAKE) --no-print-directory equivalence -o $(BUILD)/final.odb EQUIV_STAGE=final RTL_LIST=$(ECO1_SRC)/rtl/files.f \
-	    EQUIV_DIR=$(EQUIV_FAULT_DIR) > $(BUILD)/equivalence_fault.log 2>&1
-	grep -E "Verdict: (NOT EQUIVALENT|INCONCLUSIVE)" $(EQUIV_FAULT_DIR)/run.log
-	@echo "the proof does not pass the 1.0 netlist against the patched RTL"

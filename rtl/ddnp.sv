@@ -486,6 +486,7 @@ module ddnp
     .fold_done(fold_done),
     .fold_done_refresh(fold_done_refresh),
     .fold_done_context(fold_done_context),
+    .fold_busy(activity_fold),
     .post_pending(post_pending),
     .refresh_cycles(refresh_cycles),
     .activity_refresh(activity_refresh),

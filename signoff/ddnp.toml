@@ -5,3 +5,9 @@ design = "design.json"
 synth = "build/ddnp/synth/ddnp.v"
 def = "build/ddnp/final.def"
 gds = "build/ddnp/final.gds"
+
+# the cancel term of a store write during a fold, stuck off: the bench must fail
+[[fault]]
+name = "fold_write_kept"
+build = "tclsh tests/faults/fold_write_kept.tcl"
+fails = "bench"

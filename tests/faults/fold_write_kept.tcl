@@ -1,9 +1,5 @@
-# deliberate test bug: the refresh engine of release 1.1 forgets a store write that lands while a fold runs
-set path build/eco1/src/rtl/ddnp_refresh.sv
-
-# a fresh patched copy, so that the damage is made exactly once
-file delete -force build/eco1/src
-exec make eco1-sources >@ stdout 2>@ stderr
+# deliberate test bug: the refresh engine forgets a store write that lands while a fold runs
+set path rtl/ddnp_refresh.sv
 
 set file [open $path]
 set text [read $file]
