@@ -102,8 +102,10 @@ E2     Medium    The same overlap at the cycle the fold is    As E1; the case is
 E3     Medium    An ST write held by the fold while ``n+1``   The specification and the interface now say  ``st_race`` of the 1.1 bench (ST
                  starts detection: the documents said it      that it cancels only if ``n+1`` has not      write during the fold)
                  cancels, the general rule that it waits      started, and otherwise waits
-E4     Low       A write in the cycle in which detection of   Stated: that cycle still cancels             Reasoning from the patch; not
-                 ``n+1`` starts had no stated outcome                                                      driven by a run
+E4     Low       A write in the cycle in which detection of   Stated: that cycle still cancels             ``st_race`` of the 1.1 bench
+                 ``n+1`` starts had no stated outcome                                                      (``next_start_write``, PA writes
+                                                                                                           in that cycle inside and after
+                                                                                                           the fold, and one cycle later)
 E5     Low       The row for a write before the fold          The row is bounded to writes after           ``st_race`` of the 1.1 bench (write
                  overlapped the cancel window of ``n-1``,     detection of ``n`` starts; the cycles up to  in cycle ``L+2``)
                  and cycles ``L+1`` and ``L+2`` were not      ``L+2`` are named

@@ -116,11 +116,13 @@ eco1-sources`` patches with ``eco/rtl.patch`` and ``eco/tb.patch`` in
 ``build/eco1/src``, and ``signoff/ddnp_eco1.toml`` runs the twelve runs on
 them. Eleven runs take the 1.0 cases. ``st_race`` takes
 ``tests/cases/eco1/st_race``, which ``tests/gen_cases.py --release 1.1`` writes
-from the model of release 1.1, and holds three scenarios. In the second,
+from the model of release 1.1, and holds four scenarios. In the second,
 ``refresh_cancel``, the PA write during the fold of cw10 now cancels the
 refresh, and the read after cw11 expects the written word. The third,
 ``fold_write_timing``, places writes in given cycles around the fold of a
-codeword whose last bit is on ``det_*`` in cycle L.
+codeword whose last bit is on ``det_*`` in cycle L. The fourth,
+``next_start_write``, places PA writes in the cycle in which the next codeword
+starts detection, and one cycle later.
 
 The patched testbench has a memory write placed in a given cycle after L and a
 wait for such a cycle. The APB side raises the request to the core at the
@@ -171,6 +173,37 @@ codeword with ``ADAPT_EN`` and ``REFRESH_EN`` both clear has no fold, so a write
 after it is a write to an idle context, which the other runs cover, and no case
 was added for it.
 
+``next_start_write`` sends four codewords of one context with adaptation and
+refresh in a chain, each starting detection a given number of cycles after the
+last bit of the one before, and a fifth once the last write has landed. All five
+carry the same samples, because the testbench holds at most 32 distinct
+expected outputs, so cw0 to cw3, which are detected with the programmed words,
+share one.
+
+====  ==========================================  ==========================================
+cw    Write                                       Expected
+====  ==========================================  ==========================================
+0     PA1 at L+20, cw1 starting at L+20, inside   lands and cancels the refresh when the
+      the fold                                    fold is done
+1     PA0 at L+600, cw2 starting at L+600, after  lands and cancels the held refresh
+      the fold
+2     PA1 at L+601, cw3 starting at L+600         waits for the refresh, which starts at
+                                                  L+601, and lands after it. The refreshed
+                                                  words of the other patterns stand
+====  ==========================================  ==========================================
+
+The writes of cw0 and cw1 put back the word that the next codeword was loaded
+with, as for cw8 and cw9 above, and the generator asserts that the refresh would
+change both PA words of the written pattern. Both words are read back at bit
+3,600 of the next codeword, so a write that waited and landed after the refresh
+fails there too. The write of cw2 carries a new word, and every PA word of the
+context is read back once it has landed. cw2 and cw3 are detected with the
+programmed words, and cw4 with the refreshed words and the new one. A scratch
+monitor of the refresh engine, over one simulation of ``st_race``, saw the writes
+of cw0 and cw1 in the cycle in which the next codeword started detection, with
+one codeword still pending, and the write of cw2 held from L+601 to L+2,866, the
+cycle after the refresh ended.
+
 Each release was also run against the other's testbench and cases, once, with
 the simulator, and the new cancel term was damaged in a copy.
 
@@ -193,6 +226,28 @@ and sets the condition of ``fold_written`` in its ``ddnp_refresh.sv`` to 0, as
 the build step of a sign-off fault would. No mutant of the draw lies in the new
 term.
 
+``next_start_write`` was also run alone, written by its generator function to a
+scratch folder, with the fault and with one write placed a cycle later in a
+scratch copy of the generator, where the transfer may wait for a refresh. The
+fault removes only the cancel that a write during the fold leaves for the end of
+the fold, so it does not reach the write of cw1, which the moved write of cw1
+covers.
+
+==========================================  ==============================================================
+Run                                         Result
+==========================================  ==============================================================
+1.1 RTL with the fault                      Fails at the read after the write of cw0, ``target 2 address
+                                            98 reads ..000edc9b, expected ..3ffec499`` (cycle 10,673).
+                                            With the failure limit raised, the LLRs of cw2 differ at 123
+                                            bits, and no hard bit differs
+Write of cw0 at L+21                        The write waits 437 ``pclk`` cycles for the refresh, and the
+                                            run fails at the same read. The LLRs of cw2 differ at 140
+                                            bits
+Write of cw1 at L+601                       Fails at the read after that write, ``target 3 address 99
+                                            reads ..1300e82b, expected ..1300f829``. The LLRs of cw3
+                                            differ at 137 bits
+==========================================  ==============================================================
+
 The figures come from runs of the sign-off command on this revision, named by
 their output folders.
 
@@ -202,6 +257,9 @@ Checks                 Folder             Result
 1.1 design and bench   ``eco1_bench``     12 of 12 runs pass in 6.5 s of simulation, of
                                           which ``st_race`` takes 1.4 s
 1.0 design and bench   ``bench10``        12 of 12 runs pass in 6.4 s
+Design and bench       ``bench``          12 of 12 runs pass in 6.1 s of simulation, of
+                                          which ``st_race`` with ``next_start_write``
+                                          takes 1.5 s
 1.1 mutants, coverage  ``eco1_function``  27 of 30 mutants caught over all modules and 17
                                           of 20 in control logic, with the six survivors
                                           described below; 99.6% of the lines and 97.5%

@@ -206,8 +206,9 @@ class Case:
 
     # the access is placed `offset` cycles after the last bit of the detected codeword
     def mem_write_at(self, target, address, value, codeword, offset, flags=0):
+        cost = MEMORY_COST + CODEWORD_BITS + (REFRESH_BUDGET if flags & REFRESH_WAIT else 0)
         self.control_command(CTL_MEM_WRITE_AT, (target << 8) | address, flags, value,
-                             (codeword << 32) | (offset & 0xFFFFFFFF), cost=MEMORY_COST + CODEWORD_BITS)
+                             (codeword << 32) | (offset & 0xFFFFFFFF), cost=cost)
 
     def mem_read(self, target, address, expected=0, mode=READ_EXACT, alternative=0, flags=0):
         self.control_command(CTL_MEM_READ, (target << 8) | address, mode | (flags << 8), expected, alternative,
@@ -1606,6 +1607,78 @@ def fold_write_timing(taps, case=None):
     return [case]
 
 
+def next_start_write(taps, case=None):
+    case = case if case is not None else Case("next_start_write", taps)
+    first = len(case.expected)
+    slot, context = 1, 12
+    base = 8 * context
+    new_pa = training_words(203, taps, sigma=[11.0] * 8)
+
+    # The testbench holds 32 distinct outputs, so every codeword here carries the
+    # same samples. cw0 to cw3 are detected with the programmed words and share
+    # one output.
+    sample = case.add_codeword(Channel(seed=202).codeword()[1])
+
+    case.power_up()
+    case.program_context(context, training_words(204, taps))
+    case.configure(ctrl(1, 1, 1, slot, context))
+    go, resume = case.mark(), case.mark()
+    case.set_mark(go)
+
+    # A chain of four codewords, each starting detection `start` cycles after the
+    # last bit of the one before, with a PA write placed `offset` cycles after that
+    # bit. The first two writes land in the cycle in which the next codeword
+    # starts, inside the fold and after it is done, and cancel the refresh. The
+    # third lands one cycle later and waits for the refresh.
+    chained = [(20, 20, PA1, 2), (600, 600, PA0, 3), (600, 601, PA1, 4)]
+    case.bus_wait(go)
+    case.idle(8)
+    for k, (start, _, _, _) in enumerate(chained):
+        case.send(sample, slot, first + k, TIMED)
+        case.idle(start + CODEWORD_BITS - 1 + DETECT_LATENCY - CODEWORD_WORDS)
+    case.send(sample, slot, first + len(chained), TIMED)
+
+    for k, (start, offset, target, pattern) in enumerate(chained):
+        address = base + pattern
+        probe = copy.deepcopy(case.model)
+        probe.process(case.samples[sample], context, 1, 1)
+        refreshed = dict(probe.pending)[address]
+        held = word_at_start(case.model, target, address)
+
+        # both words change, so the read-back tells a cancel from a write that landed after the refresh
+        assert all(refreshed[store - PA0] != word_at_start(case.model, store, address) for store in (PA0, PA1))
+
+        if offset == start:
+            # the next codeword is loaded before the write lands, so the write puts back the word it was loaded with
+            assert case.detect(sample, context, 1, 1, fold_writes=[(target, address, held)]) == first + k
+            case.mem_write_at(target, address, held, first + k, offset)
+
+            # a refresh that was not cancelled has ended by this bit
+            case.wait_bit(first + k + 1, 3600)
+            for read_target in (PA0, PA1):
+                case.mem_read(read_target, address, case.model.read_mem(read_target, address))
+        else:
+            word = new_pa[pattern][target - PA0]
+            assert word != refreshed[target - PA0]
+            assert any(other != address and words != (probe.read_mem(PA0, other), probe.read_mem(PA1, other))
+                       for other, words in probe.pending)
+            assert case.detect(sample, context, 1, 1) == first + k
+            case.mem_write_at(target, address, word, first + k, offset, REFRESH_WAIT)
+            assert case.detect(sample, context, 1, 1, writes=[(target, address, word)]) == first + k + 1
+            case.check_parameters(context)
+
+    # cw4 is loaded with the refreshed words and the last write
+    case.set_mark(resume)
+    case.bus_wait(resume)
+    case.send(sample, slot, case.detect(sample, context, 1, 1), TIMED)
+    case.idle(64)
+
+    case.settle()
+    case.counters(5)
+    case.check_context(context)
+    return [case]
+
+
 def truncate_load(taps, case=None):
     case = case if case is not None else Case("truncate_load", taps)
     slot = 0
@@ -1750,8 +1823,9 @@ def joined(first, *more, **options):
 
 
 CASES = [workload, joined(reset_core, reset_edges), reset_apb, config, joined(framing, truncate_load), contexts,
-         joined(same_copy, counter_wrap), joined(extremes, saturate), joined(st_race, refresh_cancel, fold_write_timing),
-         joined(xcheck, load_race), joined(quiet, keep_defaults)]
+         joined(same_copy, counter_wrap), joined(extremes, saturate),
+         joined(st_race, refresh_cancel, fold_write_timing, next_start_write), joined(xcheck, load_race),
+         joined(quiet, keep_defaults)]
 
 # Release 1.0 differs only in st_race, whose fold writes the refresh overwrote.
 RELEASE_CASES = {
