@@ -3,7 +3,8 @@ BUILD ?= build/ddnp
 THREADS ?= 4
 
 .PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault \
-    check-clock check-clock-fault check-utilization-fault check-slvt-fault test test-model test-cases \
+    check-clock check-clock-fault check-utilization-fault check-slvt-fault check-hold-buffers check-hold-buffers-fault \
+    test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
     check-tools tool-versions equivalence-final equivalence-final-fault FORCE
 
@@ -61,9 +62,11 @@ ci-flow: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/detail_place.odb
 	@cat $(BUILD)/reports/detail_place.summary
 
-# clock tree, routing and fill
+# clock trees, chains in the trees' order, repair, routing and fill
 $(BUILD)/cts.inputs: $(BUILD)/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
-$(BUILD)/global_route.inputs: $(BUILD)/cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(BUILD)/scan_order.inputs: $(BUILD)/cts.odb flow/scan_order.tcl $(FLOW_COMMON)
+$(BUILD)/repair.inputs: $(BUILD)/scan_order.odb flow/repair.tcl $(FLOW_COMMON)
+$(BUILD)/global_route.inputs: $(BUILD)/repair.odb flow/global_route.tcl $(FLOW_COMMON)
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_FROM ?= detail_route
 export ECO_FROM
@@ -75,9 +78,9 @@ $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 ROUTE_THREADS ?= 8
 $(BUILD)/detail_route.odb $(BUILD)/eco.odb: private THREADS = $(ROUTE_THREADS)
 
-cts: $(BUILD)/cts.odb
-	@cat $(BUILD)/reports/cts.summary
-	$(call check_clock,$(BUILD)/cts.def,,$(BUILD)/reports/cts.clock)
+cts: $(BUILD)/repair.odb
+	@cat $(BUILD)/reports/repair.summary
+	$(call check_clock,$(BUILD)/repair.def,,$(BUILD)/reports/repair.clock)
 
 route: $(BUILD)/detail_route.odb
 	@cat $(BUILD)/reports/detail_route.summary
@@ -293,6 +296,33 @@ check-slvt-fault: $(ROUTED_DEF)
 	grep "FAIL slvt share" $(FAULT_DIR)/slvt_check.log
 	@echo "check-floorplan detects the SLVT-heavy netlist"
 
+# hold buffers of the routed design by class, against their bound, and the check seen failing once a copy of
+# the design holds more than the bound
+HOLD_BUFFER_LIMIT := 1500
+
+define check_hold_buffers
+	DEF=$(1) OUT=$(2) openroad -threads $(THREADS) -no_splash -exit scripts/hold_buffers.tcl > $(2).log 2>&1 \
+	    || { tail -5 $(2).log; exit 1; }
+	@awk -v limit=$(HOLD_BUFFER_LIMIT) '$$1 == "hold_buffers" { found = 1; count = $$2 } \
+	    END { if (!found) { print "FAIL hold buffers: no count"; exit 1 } \
+	          if (count > limit) { print "FAIL hold buffers: " count " over " limit; exit 1 } \
+	          print "PASS hold buffers (" count ", at most " limit ")" }' $(2)
+endef
+
+check-hold-buffers: $(ROUTED_DEF)
+	@mkdir -p $(BUILD)/reports
+	$(call check_hold_buffers,$(ROUTED_DEF),$(BUILD)/reports/check.hold_buffers)
+	@cat $(BUILD)/reports/check.hold_buffers
+
+check-hold-buffers-fault: $(ROUTED_DEF)
+	@mkdir -p $(FAULT_DIR)
+	DEF=$(ROUTED_DEF) OUT=$(FAULT_DIR)/extra_hold_buffers.def COUNT=$$(( $(HOLD_BUFFER_LIMIT) + 1 )) \
+	    openroad -threads $(THREADS) -no_splash -exit tests/cases/extra_hold_buffers.tcl > $(FAULT_DIR)/hold_edit.log 2>&1
+	! $(MAKE) --no-print-directory check-hold-buffers ROUTED_DEF=$(FAULT_DIR)/extra_hold_buffers.def \
+	    > $(FAULT_DIR)/hold_check.log 2>&1
+	grep "FAIL hold buffers: [0-9]* over $(HOLD_BUFFER_LIMIT)" $(FAULT_DIR)/hold_check.log
+	@echo "check-hold-buffers detects the added hold buffers"
+
 # clock insertion delay and skew at SS, and the check seen failing on an SRAM clocked from the root;
 # $(1) DEF, $(2) SPEF or nothing, $(3) report
 define check_clock
@@ -301,7 +331,7 @@ define check_clock
 	@grep -E "^(PASS|FAIL|check_)" $(3)
 endef
 
-CLOCK_DEF ?= $(BUILD)/cts.def
+CLOCK_DEF ?= $(BUILD)/repair.def
 CLOCK_SPEF ?=
 
 check-clock: $(CLOCK_DEF) $(CLOCK_SPEF)
@@ -582,6 +612,7 @@ own-checks: gds
 	$(MAKE) test-dft
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def
 	$(MAKE) check-utilization-fault check-slvt-fault
+	$(MAKE) check-hold-buffers check-hold-buffers-fault
 	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
 	$(MAKE) check-clock-fault
 	$(MAKE) equivalence-final equivalence-final-fault

@@ -42,64 +42,36 @@ dict for {mode sdc} [mode_constraints] {
 set_mode func
 estimate_parasitics -placement
 
-# limits, the test controls included, then setup and hold in both modes
-repair_all_limits
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
-check_flow
-
-# scan_en must reach every scan flop through buffers and inverter pairs alone
-proc buffer_tree {port} {
-    set level [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
-    set depth 0
-    set repeaters 0
-    set sinks 0
-    set inverted 0
-    set widest 0
-    while {[llength $level]} {
-        set next {}
-        foreach item $level {
-            lassign $item net parity
-            set loads 0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                incr loads
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|HB|INV)} $master -> kind]} {
-                    incr repeaters
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                            lappend next [list [$out getNet] [expr {$kind eq "INV" ? !$parity : $parity}]]
-                        }
-                    }
-                } else {
-                    incr sinks
-                    if {$parity} { incr inverted }
-                }
-            }
-            set widest [expr {max($widest, $loads)}]
-        }
-        if {[llength $next]} { incr depth }
-        set level $next
+# Shift mode clocks both trees from one tester clock, so the shorter pclk tree gets the difference as buffers
+# at its root. Otherwise every path between the domains, and the pclk chain's ports, need hold buffers at
+# their ends. In func mode the clocks stay asynchronous.
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
     }
-    list $sinks $inverted $repeaters $depth $widest
+    expr {$sum / $count}
 }
-set scan_flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in [dict values $scan_swap]} { incr scan_flops }
+set_scene func_SS
+set root_net [[[ord::get_db_block] findBTerm pclk] getNet]
+set delay_buffers 0
+set gap [expr {[mean_arrival clk] - [mean_arrival pclk]}]
+set step 0.0
+while {$gap > $step / 2.0} {
+    insert_buffer -buffer_cell $pclk_root_buffer -net [$root_net getName] -buffer_name pclk_delay -net_name pclk_delay
+    incr delay_buffers
+    estimate_parasitics -placement
+    set left [expr {[mean_arrival clk] - [mean_arrival pclk]}]
+    set step [expr {$gap - $left}]
+    set gap $left
+    if {$step <= 0} { error "a delay buffer at the pclk root added no delay" }
 }
-lassign [buffer_tree scan_en] sinks inverted repeaters depth widest
-puts "scan_en: $sinks pins behind $repeaters repeaters, $depth levels, at most $widest loads a net"
-if {$sinks < $scan_flops || $inverted || !$repeaters} {
-    error "scan_en reaches $sinks pins ($inverted inverted) for $scan_flops scan flops"
-}
+puts [format "pclk root: %d delay buffers, mean arrival %.1f ps against clk %.1f ps at SS" \
+    $delay_buffers [mean_arrival pclk] [mean_arrival clk]]
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
 report_clock_skew -scenes func_SS > $reports/cts.skew
-report_placement_summary $reports/cts $timing_scenes
 write_stage cts

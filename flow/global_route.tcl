@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
-read_stage_scenes cts
+read_stage_scenes repair
 
 set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $tree_route_layers

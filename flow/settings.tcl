@@ -39,13 +39,13 @@ set dont_use_cells {
 }
 
 # floorplan
-# Outline frozen at RTL freeze from the routed area of run r03 (spec, Floorplan): 4360 sites by 436 rows. The
-# south and west margins put the SRAMs' pins on track. The north and east margins make the die 121.92 um tall, a
-# whole number of M4 and M6 tracks, so that copies stacked at the die height keep their side pins on the chip's
-# tracks, and exactly half as tall as wide.
-set core_sites 4360
-set core_rows 436
-set core_margin {2.16 2.04 4.32 4.08}
+# Outline of release 2.0, sized from the routed area once the hold buffers of scan shift had gone (spec, Floorplan):
+# 4304 sites by 430 rows. The south and west margins put the SRAMs' pins on track. The north and east margins make
+# the die 120.384 um tall, a whole number of M4 and M6 tracks, so that copies stacked at the die height keep their
+# side pins on the chip's tracks, and exactly half as tall as wide.
+set core_sites 4304
+set core_rows 430
+set core_margin {2.16 2.124 4.32 4.032}
 set utilization_target 56.0
 
 # macro columns from west to east; widths are row area between the halos, in um
@@ -101,6 +101,8 @@ set scan_swap {
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
+# latch between two leaves of a chain whose skew would need hold buffers, transparent while its clock is low
+set lockup_latch DLLx1_ASAP7_75t_L
 # first stages of the data synchronizers and of the reset retiming, kept plain so that no chain runs through them
 set synchronizer_first_stages {*.stage1* *.retime1*}
 
@@ -115,6 +117,8 @@ set tree_route_layers M5-M6
 # The bound leaves 30 ps of the 80 ps skew target for routing and for the SRAM pins.
 set tree_max_skew 50
 set port_buffer BUFx2_ASAP7_75t_L
+# delay at the pclk root, one buffer at a time until the trees' mean arrivals meet
+set pclk_root_buffer BUFx4_ASAP7_75t_L
 
 # repair after the tree, in ps
 set setup_margin 10
