@@ -108,7 +108,7 @@ final: $(BUILD)/final.odb $(TIMING_SUMMARIES)
 	@grep -E "^(PASS|FAIL|check_)" $(BUILD)/reports/final.floorplan
 	DEF=$(BUILD)/final.def OUT=$(BUILD)/reports/final.hold_buffers openroad -threads $(THREADS) -no_splash -exit \
 	    scripts/hold_buffers.tcl > $(BUILD)/reports/hold_buffers.log 2>&1 || { tail -5 $(BUILD)/reports/hold_buffers.log; exit 1; }
-	@head -5 $(BUILD)/reports/final.hold_buffers
+	@head -6 $(BUILD)/reports/final.hold_buffers
 
 # stream of the final DEF with the cells' layouts; the SRAMs have none
 flow_setting = $(shell echo 'source flow/settings.tcl; puts [join $(1) :]' | tclsh)
@@ -514,13 +514,14 @@ check-scan-description-fault: $(VIEW_DIR)/ddnp_scan.txt $(SCAN_CHECK_DIR)/sim.lo
 	grep "^FAIL scan description: chain 6 has no result" $(SCAN_DESCRIPTION_FAULT_DIR)/unshifted.log
 	@echo "check-scan-description detects the longer chain, the changed parity and the missing chains"
 
-# the generator on copies of the DEF with a chain cut, a gate in a chain, a chain joined to another and a scan
-# flop in no chain, each of which it must refuse
+# the generator on copies of the DEF with a chain cut, a gate in a chain, a chain joined to another, a scan
+# flop in no chain, a lock-up latch on the wrong clock net and a latch transparent high, each of which it must
+# refuse
 SCAN_DEF_FAULT_DIR = $(FAULT_DIR)/scan_def
 
 scan-description-fault: $(VIEW_DEF)
 	@rm -rf $(SCAN_DEF_FAULT_DIR) && mkdir -p $(SCAN_DEF_FAULT_DIR)
-	@for fault in cut gate joined orphan; do \
+	@for fault in cut gate joined orphan lockup_clock lockup_high; do \
 	    FAULT=$$fault DEF=$(VIEW_DEF) OUT=$(SCAN_DEF_FAULT_DIR)/$$fault.def openroad -threads $(THREADS) -no_splash -exit \
 	        tests/cases/scan_def_faults.tcl > $(SCAN_DEF_FAULT_DIR)/$${fault}_edit.log 2>&1 \
 	        || { tail -5 $(SCAN_DEF_FAULT_DIR)/$${fault}_edit.log; exit 1; }; \
@@ -535,7 +536,10 @@ scan-description-fault: $(VIEW_DEF)
 	grep "^FAIL scan description: chain 4 passes through scan_fault_gate (AND2x2_ASAP7_75t_L)" $(SCAN_DEF_FAULT_DIR)/gate.log
 	grep "^FAIL scan description: chain 3 meets .*, which chain 2 holds" $(SCAN_DEF_FAULT_DIR)/joined.log
 	grep "^FAIL scan description: no chain holds scan_fault_orphan" $(SCAN_DEF_FAULT_DIR)/orphan.log
-	@echo "scan_description.tcl refuses the cut chain, the gate, the joined chains and the flop in no chain"
+	grep "^FAIL scan description: the latch lockup_scan_fault in chain 5 is clocked from" $(SCAN_DEF_FAULT_DIR)/lockup_clock.log
+	grep "^FAIL scan description: chain 6 passes through the latch lockup_scan_fault (DHLx1_ASAP7_75t_L)" \
+	    $(SCAN_DEF_FAULT_DIR)/lockup_high.log
+	@echo "scan_description.tcl refuses the cut chain, the gate, the joined chains, the flop in no chain and the two wrong latches"
 
 # two copies stacked, the upper one's south edge on the lower one's north edge, from the abstract and from
 # the layout, and the same checks seen failing on a bus_out pin one M5 track east of its twin

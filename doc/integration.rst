@@ -416,12 +416,21 @@ Scan description
 it with the other views, and ``make scan-description`` writes it alone, from
 the DEF that goes with ``VIEW_DB``. ``scripts/scan_description.tcl`` traces
 each chain in that DEF from ``scan_out[n]`` back to ``scan_in[n]``, through
-the QN and SI pins of its scan flops and the buffers and inverters between
-them, so the file follows the database as it stands, with any change made
-after stitching. The script writes no file and exits with an error when a
-chain does not reach its scan output, a cell other than a scan flop, buffer or
-inverter stands on a chain, a flop is met twice, or a scan flop is in no
-chain.
+the QN and SI pins of its scan flops and the buffers, inverters and lock-up
+latches between them, so the file follows the database as it stands, with any
+change made after stitching. The script writes no file and exits with an error
+when a chain does not reach its scan output, a cell other than a scan flop,
+buffer, inverter or lock-up latch stands on a chain, a flop is met twice, a
+scan flop is in no chain, or a latch breaks the rules below.
+
+A lock-up latch is a ``DLLx1_ASAP7_75t_L`` (transparent while its clock is
+low) named ``lockup_*``, placed where a chain crosses between two clock-tree
+leaves. Its D pin is on the net of the QN of the flop before it, and its Q
+drives the SI of the next flop or the scan output. Its CLK pin must be on the
+same clock net as the flop before it. A latch of another kind, such as
+``DHLx1``, is refused, because a latch that is open while the clock is high
+lets the hop race. A lock-up latch adds no shift clock to the chain and does
+not invert.
 
 Three comment lines name the script and its inputs, the shift period and the
 meaning of the parity. A header line and one row for each chain follow.
@@ -444,11 +453,19 @@ Column               Content
                      ``shift`` constraints
 ``scan_en_shift``    ``scan_en`` value that selects SI at every scan flop
 ``scan_en_capture``  ``scan_en`` value for capture
+``lockup_latches``   lock-up latches in the chain, which add nothing to
+                     ``length``
 ===================  =========================================================
 
 Every flop inverts, so a chain's parity is that of its length unless an odd
 number of inverters stands between its flops. The values of ``scan_en`` follow
 from the polarity of its buffer tree to every SE pin.
+
+A lock-up latch ahead of ``scan_out[n]`` holds the output through the high
+phase of the shift clock, so that output changes after the falling edge and
+must be strobed while the clock is low. The scan shift simulation reads the
+outputs at the falling edge and measures such a chain one shift longer than
+its ``length``, so ``make check-scan-description`` fails on it.
 
 ``make check-scan-description`` shifts through ``ddnp.v`` with the lengths of
 the description and fails unless the length and parity that the shift measures
@@ -456,8 +473,9 @@ on each chain equal those of the description. The comparison is
 ``scripts/compare_scan.py``. ``make check-scan-description-fault`` runs it on
 copies of the description with a chain longer, a parity inverted and a chain
 missing, and ``make scan-description-fault`` runs the script on copies of the
-DEF with a chain cut, a gate in a chain, two chains joined and a scan flop in
-no chain. Each must fail.
+DEF with a chain cut, a gate in a chain, two chains joined, a scan flop in no
+chain, a lock-up latch clocked from another leaf than the flop before it and a
+``DHLx1`` latch in a chain. Each must fail.
 
 Not checked
 ===========

@@ -308,7 +308,7 @@ dict for {name pin} $pins {
 }
 judge "bus twins" $faults "$twins pairs"
 
-# scan chains, traced from each scan_in through buffers to SI pins and on from QN
+# scan chains, traced from each scan_in through buffers and lock-up latches to SI pins and on from QN
 set scan_masters [dict values $scan_swap]
 proc first_stage {name} {
     foreach pattern $::synchronizer_first_stages {
@@ -333,7 +333,7 @@ proc loads_through_repeaters {net} {
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] getName] in $::scan_masters && [[$iterm getMTerm] getName] eq "SI"} {
                     lappend found [list flop $inst]
-                } elseif {[is_repeater $inst]} {
+                } elseif {[is_repeater $inst] || ([string match DLLx* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D")} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
                     }

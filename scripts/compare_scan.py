@@ -4,7 +4,7 @@ from pathlib import Path
 
 CHAINS = 8
 COLUMNS = ["chain", "scan_in", "scan_out", "length", "clock_port", "sdc_clock", "parity", "test_mode",
-           "scan_en_shift", "scan_en_capture"]
+           "scan_en_shift", "scan_en_capture", "lockup_latches"]
 FLUSH = re.compile(r"flush chain (\d+): marker after (-?\d+) shifts \((\d+) marker bits\), parity (\S+) seen")
 
 
@@ -31,8 +31,8 @@ def read_description(path):
         chain = int(row["chain"])
         if chain in chains or row["scan_in"] != f"scan_in[{chain}]" or row["scan_out"] != f"scan_out[{chain}]":
             sys.exit(f"{path}:{number}: chain {chain} repeated or on other ports")
-        if not row["length"].isdigit() or row["parity"] not in ("0", "1"):
-            sys.exit(f"{path}:{number}: length or parity of chain {chain} unreadable")
+        if not row["length"].isdigit() or row["parity"] not in ("0", "1") or not row["lockup_latches"].isdigit():
+            sys.exit(f"{path}:{number}: length, parity or lock-up latches of chain {chain} unreadable")
         row["length"] = int(row["length"])
         row["parity"] = int(row["parity"])
         chains[chain] = row

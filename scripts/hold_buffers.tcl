@@ -12,6 +12,10 @@ proc repeater {inst} {
     regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
+proc lockup_latch {inst} {
+    expr {[string match lockup_* [$inst getName]] && [string match DLLx* [[$inst getMaster] getName]]}
+}
+
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
@@ -42,6 +46,8 @@ proc chain_sinks {inst} {
             set load [$iterm getInst]
             if {[repeater $load]} {
                 lappend nets [output_net $load]
+            } elseif {[lockup_latch $load]} {
+                lappend sinks "lockup/[[$iterm getMTerm] getName]"
             } else {
                 lappend sinks "[[$load getMaster] getName]/[[$iterm getMTerm] getName]"
             }
@@ -73,7 +79,9 @@ proc chain_driver {inst} {
 set counts [dict create port 0 scan_shift 0 functional 0 mixed 0]
 set port_names {}
 set buffers 0
+set lockups 0
 foreach inst [$block getInsts] {
+    if {[lockup_latch $inst]} { incr lockups }
     if {![string match hold* [$inst getName]] || ![repeater $inst]} continue
     incr buffers
     set sinks [chain_sinks $inst]
@@ -85,7 +93,7 @@ foreach inst [$block getInsts] {
         foreach port $ports { dict incr port_names [string range $port 5 end] }
         continue
     }
-    set shift [llength [lsearch -all -inline -regexp $sinks {^SDF.*/SI$}]]
+    set shift [llength [lsearch -all -inline -regexp $sinks {^(SDF.*/SI|lockup/D)$}]]
     if {$shift == [llength $sinks] && $shift} {
         dict incr counts scan_shift
     } elseif {$shift} {
@@ -101,6 +109,7 @@ puts $report "hold_buffers $buffers"
 dict for {kind count} $counts {
     puts $report "$kind $count"
 }
+puts $report "lockup_latches $lockups"
 dict for {port count} $port_names {
     puts $report "port $port $count"
 }

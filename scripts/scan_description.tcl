@@ -23,6 +23,13 @@ proc repeater_inversion {master} {
     return ""
 }
 
+# lock-up latches must be transparent low, because a latch open while its clock is high lets the hop race
+proc latch_kind {master} {
+    if {[regexp {^DLLx\d+_ASAP7_75t_(R|L|SL)$} $master]} { return lockup }
+    if {[regexp {^D[HL]Lx\d+_ASAP7_75t_(R|L|SL)$} $master]} { return other }
+    return ""
+}
+
 # the one pin or input port that drives a net, as {pin object} or {port object}, or nothing
 proc driver {net} {
     set drivers {}
@@ -41,7 +48,7 @@ proc describe {iterm} {
     return "[$inst getName] ([[$inst getMaster] getName])"
 }
 
-# the scan flop or input port behind a net, through repeaters, as {kind object inversions}
+# the scan flop, latch or input port behind a net, through repeaters, as {kind object inversions}
 proc trace_back {net} {
     set inversions 0
     for {set depth 0} {$depth < 256} {incr depth} {
@@ -54,6 +61,7 @@ proc trace_back {net} {
             if {[[$source getMTerm] getName] ne "QN"} { fail "[describe $source] drives [$net getName] from its [[$source getMTerm] getName] pin" }
             return [list flop $inst [expr {$inversions + 1}]]
         }
+        if {[latch_kind $master] ne ""} { return [list latch $inst $inversions] }
         set inverts [repeater_inversion $master]
         if {$inverts eq ""} { return [list unknown $source $inversions] }
         incr inversions $inverts
@@ -104,6 +112,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$term eq "NULL" || [$term getNet] eq "NULL"} { fail "$scan_out is not connected" }
     set net [$term getNet]
     set length 0
+    set lockups 0
+    set latches {}
     set inversions 0
     set ports {}
     set after $scan_out
@@ -115,17 +125,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             unknown { fail "chain $chain passes through [describe $found], a cell that is neither a scan flop nor a buffer or inverter" }
             port {
                 if {$found ne $scan_in} { fail "chain $chain does not reach $scan_out: the path from it leads back to $found" }
+                if {[llength $latches]} { fail "chain $chain has the latch [lindex $latches 0] with no flop ahead of it" }
                 break
             }
         }
         set name [$found getName]
         if {[dict exists $chained $name]} { fail "chain $chain meets $name, which chain [dict get $chained $name] holds" }
         dict set chained $name $chain
+
+        # a latch waits for the flop that launches into it, whose clock net it must share
+        if {$kind eq "latch"} {
+            set master [[$found getMaster] getName]
+            if {[latch_kind $master] ne "lockup"} { fail "chain $chain passes through the latch $name ($master), which is not transparent low" }
+            set clock [[$found findITerm CLK] getNet]
+            if {$clock eq "NULL"} { fail "the CLK pin of the latch $name in chain $chain is open" }
+            lappend latches $name $clock
+            incr lockups
+            set net [[$found findITerm D] getNet]
+            if {$net eq "NULL"} { fail "chain $chain does not reach $scan_out: the D pin of $name is open" }
+            set after $name
+            continue
+        }
         incr length
 
         set port [clock_port [$found findITerm CLK]]
         if {$port eq ""} { fail "$name in chain $chain has no clock port" }
         dict set ports $port 1
+        set clock [[$found findITerm CLK] getNet]
+        foreach {latch latch_clock} $latches {
+            if {$latch_clock ne $clock} {
+                fail "the latch $latch in chain $chain is clocked from [$latch_clock getName], the flop $name ahead of it from [$clock getName]"
+            }
+        }
+        set latches {}
 
         # scan_en must reach SE, and its value in shift follows from the inverters on the way
         lassign [trace_back [[$found findITerm SE] getNet]] kind source steps
@@ -140,7 +172,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[dict size $ports] != 1} { fail "chain $chain is clocked from [join [dict keys $ports] { and }]" }
     set port [dict keys $ports]
     if {![dict exists $clocks $port]} { fail "no shift clock is defined on $port" }
-    lappend rows [list $chain $scan_in $scan_out $length $port [lindex [dict get $clocks $port] 0] [expr {$inversions % 2}]]
+    lappend rows [list $chain $scan_in $scan_out $length $port [lindex [dict get $clocks $port] 0] [expr {$inversions % 2}] $lockups]
 }
 
 # every scan flop in a chain
@@ -157,8 +189,8 @@ if {[dict size $shift_levels] != 1} { fail "scan_en reaches some SE pins inverte
 set scan_en_shift [dict keys $shift_levels]
 set scan_en_capture [expr {1 - $scan_en_shift}]
 
-set columns {chain scan_in scan_out length clock_port sdc_clock parity test_mode scan_en_shift scan_en_capture}
-set widths {5 11 12 6 10 9 6 9 13 15}
+set columns {chain scan_in scan_out length clock_port sdc_clock parity test_mode scan_en_shift scan_en_capture lockup_latches}
+set widths {5 11 12 6 10 9 6 9 13 15 14}
 proc row {values} {
     join [lmap value $values width $::widths { format %-*s $width $value }] "  "
 }
@@ -169,7 +201,9 @@ lappend text "# The shift clock period is [join $periods { and }] ps. At parity 
 lappend text "# at scan_in length shift clocks earlier."
 lappend text [string trimright [row $columns]]
 foreach values $rows {
-    lappend text [string trimright [row [concat $values $test_mode $scan_en_shift $scan_en_capture]]]
+    lassign $values chain scan_in scan_out length port clock parity lockups
+    set values [list $chain $scan_in $scan_out $length $port $clock $parity $test_mode $scan_en_shift $scan_en_capture $lockups]
+    lappend text [string trimright [row $values]]
 }
 set handle [open $env(OUT).new w]
 puts $handle [join $text "\n"]
@@ -177,4 +211,6 @@ close $handle
 file rename -force $env(OUT).new $env(OUT)
 
 puts [join $text "\n"]
-puts "PASS scan description: $scan_chains chains, [dict size $chained] scan flops"
+set flops [tcl::mathop::+ {*}[lmap values $rows { lindex $values 3 }]]
+set lockups [tcl::mathop::+ {*}[lmap values $rows { lindex $values 7 }]]
+puts "PASS scan description: $scan_chains chains, $flops scan flops, $lockups lock-up latches"

@@ -44,8 +44,8 @@ def trace(chain, cells, pins, aliases, loads):
         match = SCAN_OUT.fullmatch(aliases.get(net, net))
         return int(match.group(1)) if match else None
 
-    # Everything a net reaches through buffers and inverters that belongs to a chain: a scan flop's SI or a
-    # scan output. Inverters that feed only logic are dead ends.
+    # Everything a net reaches through buffers, inverters and lock-up latches that belongs to a chain: a scan
+    # flop's SI or a scan output. Inverters that feed only logic are dead ends.
     def next_elements(net):
         found = []
         stack = [(net, 0)]
@@ -64,6 +64,8 @@ def trace(chain, cells, pins, aliases, loads):
                     found.append(("flop", name, inversions + 1))
                 elif cell.startswith(("BUF", "HB", "INV")) and pin == "A" and "Y" in pins[name]:
                     stack.append((pins[name]["Y"], inversions + cell.startswith("INV")))
+                elif cell.startswith("DLLx") and pin == "D" and "Q" in pins[name]:
+                    stack.append((pins[name]["Q"], inversions))
         return found
 
     # from scan_in through the chain, counting flops and inversions

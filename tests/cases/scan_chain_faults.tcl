@@ -12,7 +12,7 @@ set pin_net {(\\\S+|[^()\s]+)}
 set drivers {}
 set index 0
 foreach statement $statements {
-    foreach {- net} [regexp -all -inline "\\.(?:QN|Y)\\(\\s*$pin_net\\s*\\)" $statement] {
+    foreach {- net} [regexp -all -inline "\\.(?:QN|Y|Q)\\(\\s*$pin_net\\s*\\)" $statement] {
         dict set drivers $net $index
     }
     incr index
@@ -24,7 +24,7 @@ proc output_assign {port} {
     return $index
 }
 
-# back from a scan output through the buffers and inverters that repair put ahead of it
+# back from a scan output through the buffers and inverters that repair put ahead of it, and a lock-up latch
 proc last_flop {port} {
     regexp {=\s*(\S+)} [lindex $::statements [output_assign $port]] -> net
     for {set step 0} {$step < 16} {incr step} {
@@ -33,8 +33,8 @@ proc last_flop {port} {
         set statement [lindex $::statements $index]
         regexp {^\s*(\S+)} $statement -> cell
         if {[string match SDFH* $cell]} { return $index }
-        if {![string match BUF* $cell] && ![string match INV* $cell]} { error "scan_out\[$port\] is driven through $cell" }
-        regexp "\\.A\\(\\s*$::pin_net\\s*\\)" $statement -> net
+        if {![regexp {^(BUF|INV|DLLx)} $cell]} { error "scan_out\[$port\] is driven through $cell" }
+        regexp "\\.(?:A|D)\\(\\s*$::pin_net\\s*\\)" $statement -> net
     }
     error "no scan flop drives scan_out\[$port\]"
 }

@@ -4,6 +4,9 @@
 #   gate    an AND gate ahead of the SI of the last flop of chain 4
 #   joined  the last flop of chain 3 fed from the last flop of chain 2
 #   orphan  a scan flop in no chain
+#   lockup_clock  a lock-up latch ahead of the last flop of chain 5, clocked from that flop's clock net and not
+#                 from the net of the flop before it
+#   lockup_high   a latch transparent high (DHLx1) ahead of the last flop of chain 6
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -15,9 +18,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_masters [dict values $scan_swap]
 
-# back from a scan output through its repeaters to the flop that drives it
-proc last_flop {chain} {
-    set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+# back from a net through its repeaters to the flop that drives it
+proc flop_behind {net} {
     for {set step 0} {$step < 256} {incr step} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -28,7 +30,30 @@ proc last_flop {chain} {
         if {[[$inst getMaster] getName] in $::scan_masters} { return $inst }
         set net [[$inst findITerm A] getNet]
     }
-    error "no scan flop drives scan_out\[$chain\]"
+    error "no scan flop drives [$net getName]"
+}
+
+proc last_flop {chain} {
+    flop_behind [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+}
+
+proc clock_net {inst} {
+    [$inst findITerm CLK] getNet
+}
+
+# a latch ahead of the SI of a flop, at the place of the flop before it
+proc lockup {flop master clock} {
+    set scan_input [[$flop findITerm SI] getNet]
+    set launch [flop_behind $scan_input]
+    set latch [odb::dbInst_create $::block [$::db findMaster $master] lockup_scan_fault]
+    set latched [odb::dbNet_create $::block lockup_scan_fault_q]
+    [$latch findITerm D] connect $scan_input
+    [$latch findITerm Q] connect $latched
+    [$latch findITerm CLK] connect $clock
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $latched
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
 }
 
 switch $env(FAULT) {
@@ -57,6 +82,16 @@ switch $env(FAULT) {
         foreach pin {CLK SE} {
             [$flop findITerm $pin] connect [[$twin findITerm $pin] getNet]
         }
+    }
+    lockup_clock {
+        set flop [last_flop 5]
+        set launch [flop_behind [[$flop findITerm SI] getNet]]
+        if {[clock_net $flop] eq [clock_net $launch]} { error "the last two flops of chain 5 share a clock net" }
+        lockup $flop DLLx1_ASAP7_75t_L [clock_net $flop]
+    }
+    lockup_high {
+        set flop [last_flop 6]
+        lockup $flop DHLx1_ASAP7_75t_L [clock_net [flop_behind [[$flop findITerm SI] getNet]]]
     }
     default {
         error "unknown fault $env(FAULT)"
