@@ -18,6 +18,10 @@ proc location {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc repeater {inst} {
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
 proc scan_flop {inst} {
     expr {[[$inst getMaster] getName] in [dict values $::scan_swap]}
 }
@@ -95,32 +99,39 @@ foreach inst [$block getInsts] {
 set ordered [llength [concat {*}[dict values $chains]]]
 if {$ordered != $scan_flops} { error "the clock trees reach $ordered of $scan_flops scan flops" }
 
-# Each chain keeps its ports and their buffers: its head is the net that the port's repeaters lead to, and its
-# tail the input nearest the flops of the repeaters before scan_out.
+# Each chain keeps its ports and the buffers that serve them alone: its head is the net that the scan_in
+# port's lone repeaters lead to, and its tail the input nearest the flops of the lone repeaters before scan_out.
+# A repeater whose net has other loads belongs to the logic and is not followed.
+proc sinks {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
 proc chain_head {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
-    while 1 {
+    while {[sinks $net] == 1} {
         set next NULL
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                set next [output_net [$iterm getInst]]
-            }
+            if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} { set next [output_net [$iterm getInst]] }
         }
-        if {$next eq "NULL"} { return $net }
+        if {$next eq "NULL"} break
         set net $next
     }
+    return $net
 }
 
 proc chain_tail {port} {
-    set term [[ord::get_db_block] findBTerm $port]
-    set tail $term
-    set net [$term getNet]
-    while {$net ne "NULL"} {
+    set tail [[ord::get_db_block] findBTerm $port]
+    set net [$tail getNet]
+    while {$net ne "NULL" && [sinks $net] == 1} {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        if {$driver eq "NULL" || ![repeater $driver]} break
         set tail [$driver findITerm A]
         set net [$tail getNet]
     }
@@ -135,10 +146,6 @@ dict for {chain flops} $chains {
 }
 
 # the old chains come apart
-proc repeater {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
-}
-
 proc remove_dead {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -154,6 +161,33 @@ proc remove_dead {name} {
     odb::dbNet_destroy $net
     incr ::removed
     if {$input ne "NULL"} { remove_dead [$input getName] }
+}
+
+# every other input keeps its net, which is checked once the chains stand again
+proc pin_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set chain_pins {}
+dict for {chain tail} $tails {
+    if {![string match *dbITerm* $tail]} continue
+    dict set chain_pins [pin_key $tail] 1
+    set net [output_net [$tail getInst]]
+    while {![llength [$net getBTerms]]} {
+        if {[sinks $net] != 1} { error "the repeaters before scan_out\[$chain\] drive other logic" }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set net [output_net [$iterm getInst]] }
+        }
+    }
+    if {[sinks $net] != 1} { error "the net of scan_out\[$chain\] drives other logic" }
+}
+set kept_nets {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[dict exists $chain_pins [pin_key $iterm]]} continue
+        dict set kept_nets [pin_key $iterm] [[$iterm getNet] getName]
+    }
 }
 
 set old_nets {}
@@ -195,6 +229,19 @@ foreach name [lsort -unique $old_nets] {
     remove_dead $name
 }
 puts "old chains: $removed repeaters removed"
+
+set moved 0
+dict for {key name} $kept_nets {
+    set slash [string last / $key]
+    set inst [$block findInst [string range $key 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm [string range $key [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getName] ne $name} {
+        incr moved
+        puts "moved: $key from $name"
+    }
+}
+if {$moved} { error "$moved pins outside the chains changed their nets" }
 
 # A hop between two leaves whose skew would need hold buffers gets a lock-up latch instead. The latch sits on
 # the launching flop's leaf and opens while its clock is low, so the next flop sees the new bit half a shift
