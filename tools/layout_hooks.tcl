@@ -37,3 +37,8 @@ proc wiring_faults {} {
 proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# no extra delay where inputs of a gate that carry one signal switch together, since sign-off's timer adds none
+proc ignore_simultaneous_switching {} {
+    set_joint_inputs 0
+}

@@ -38,12 +38,16 @@ endef
 # equivalence of a stage's netlist with the RTL, scan held off; $(1) stage name.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
 # with its inputs one level down. Where the reference's findings name an x, an x there may take any value.
+# EQUIV_EDIT, where set, is a command that rewrites the written netlist in place, for a fault that the proof
+# must find.
 EQUIV_WALL ?= 900
 EQUIV_DIR = $(shell readlink -f $(BUILD))/equivalence
+EQUIV_EDIT ?=
 define run_equivalence
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@STAGE_DB=$(BUILD)/$(1).odb REMOVE_CELLS="$(PHYSICAL_CELLS)" OUT=$(EQUIV_DIR)/in/netlist.v \
 	$(PNR) -threads $(THREADS) -no_splash -exit tools/eqcheck_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	$(if $(EQUIV_EDIT),$(EQUIV_EDIT) $(EQUIV_DIR)/in/netlist.v)
 	@$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v -f $(RTL_LIST) > $(EQUIV_DIR)/reference.log 2>&1
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
@@ -53,6 +57,12 @@ define run_equivalence
 	@grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt || true
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict" $(EQUIV_DIR)/run.log; exit $$status
+endef
+
+# a proof in folder $(1) that ended on a difference at output $(2)
+define equivalence_difference
+	grep "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/run.log
+	grep "Found difference for PO: $(2) " $(1)/run.log
 endef
 
 # four-state simulation: $(1) file list, $(2) top module, $(3) log. The cell models run without their specify
