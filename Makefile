@@ -387,7 +387,7 @@ VIEW_DIR ?= $(BUILD)/views
 VIEW_RUNS = $(BUILD)/view_runs
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEW_DIR)/ddnp_%.lib)
+LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEW_DIR)/ddnp_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/ddnp_shift_%.lib)
 SDC_VIEWS := $(VIEW_MODES:%=$(VIEW_DIR)/ddnp_%.sdc)
 VIEW_COMMON := flow/settings.tcl flow/common.tcl
 
@@ -401,20 +401,43 @@ $(VIEW_DIR)/ddnp_%.sdc: $(VIEW_DB) $(VIEW_DIR)/ddnp.spef constraints/ddnp_%.sdc 
 
 # The models are written from a copy of the constraints without set_driving_cell, so that no driver of the
 # clock port counts into their arcs.
-MODEL_SDC = $(VIEW_RUNS)/model_sdc/ddnp_func.sdc
+MODEL_SDC_DIR = $(VIEW_RUNS)/model_sdc
+MODEL_SDC = $(MODEL_SDC_DIR)/ddnp_func.sdc
+SHIFT_MODEL_SDC = $(MODEL_SDC_DIR)/ddnp_shift.sdc
 
-$(MODEL_SDC): $(FUNC_SDC) constraints/ddnp_shared.sdc
+$(MODEL_SDC_DIR)/ddnp_shared.sdc: constraints/ddnp_shared.sdc
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell /d' constraints/ddnp_shared.sdc > $(@D)/ddnp_shared.sdc
-	sed 's|^source constraints/ddnp_shared.sdc$$|source $(@D)/ddnp_shared.sdc|' $(FUNC_SDC) > $@
-	@grep -q "^set_driving_cell " constraints/ddnp_shared.sdc
-	@! grep -h "set_driving_cell" $@ $(@D)/ddnp_shared.sdc
-	@grep -q "^source $(@D)/ddnp_shared.sdc$$" $@
+	sed '/^set_driving_cell /d' $< > $@
+	@grep -q "^set_driving_cell " $<
+	@! grep -h "set_driving_cell" $@
 
-# one session for each corner
-$(VIEW_DIR)/ddnp_%.lib: $(VIEW_DB) $(VIEW_DIR)/ddnp.spef $(MODEL_SDC) flow/timing_model.tcl $(VIEW_COMMON)
+define model_sdc
+	sed 's|^source constraints/ddnp_shared.sdc$$|source $(@D)/ddnp_shared.sdc|' $< > $@
+	@! grep -h "set_driving_cell" $@
+	@grep -q "^source $(@D)/ddnp_shared.sdc$$" $@
+endef
+
+$(MODEL_SDC): $(FUNC_SDC) $(MODEL_SDC_DIR)/ddnp_shared.sdc
+	$(model_sdc)
+
+# A model relates every arc of a clock to the first of its ports. The shift copy therefore gives pclk a clock of
+# its own in phase with shift, so that the arcs of the pclk registers are written against pclk and its tree.
+$(SHIFT_MODEL_SDC): $(SHIFT_SDC) $(MODEL_SDC_DIR)/ddnp_shared.sdc
+	$(model_sdc)
+	sed -i 's|^\(create_clock -name shift -period \([0-9.]*\)\) \[get_ports {clk pclk}\]$$|\1 [get_ports clk]\ncreate_clock -name shift_pclk -period \2 [get_ports pclk]|' $@
+	@test $$(grep -c "^create_clock " $@) -eq 2
+	@grep -q "^create_clock -name shift -period [0-9.]* \[get_ports clk\]$$" $@
+
+# one session for each mode and corner
+MODEL_SCRIPTS := flow/timing_model.tcl $(LAYOUT_HOOKS) $(VIEW_COMMON)
+
+$(VIEW_DIR)/ddnp_%.lib: $(VIEW_DB) $(VIEW_DIR)/ddnp.spef $(MODEL_SDC) $(MODEL_SCRIPTS)
 	CORNER=$* VIEW_DB=$(VIEW_DB) SPEF=$(VIEW_DIR)/ddnp.spef SDC=$(MODEL_SDC) OUT=$@ \
 	    $(call run_view,flow/timing_model.tcl,$(VIEW_RUNS)/model_$*.log)
+
+$(VIEW_DIR)/ddnp_shift_%.lib: $(VIEW_DB) $(VIEW_DIR)/ddnp.spef $(SHIFT_MODEL_SDC) $(MODEL_SCRIPTS)
+	CORNER=$* VIEW_DB=$(VIEW_DB) SPEF=$(VIEW_DIR)/ddnp.spef SDC=$(SHIFT_MODEL_SDC) OUT=$@ \
+	    $(call run_view,flow/timing_model.tcl,$(VIEW_RUNS)/model_shift_$*.log)
 
 $(VIEW_DIR)/ddnp.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
@@ -437,42 +460,61 @@ views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/dd
     $(VIEW_DIR)/ddnp_scan.txt
 	@ls -l $^
 
-# Each model against the flat block at its own corner, with the same constraints in both sessions, and every
-# port's times compared. Sessions can run side by side (make -j3 check-views THREADS=1). The timer is
-# sign-off's, which also reads the models at the level above.
-# $(1) role, $(2) corner, $(3) model, $(4) output folder
+# Each model against the flat block at its own corner and mode, with the same constraints in both sessions,
+# and every port's times compared. The shift mode's folders are below shift/. Sessions can run side by side
+# (make -j4 check-views THREADS=1). The timer is sign-off's, which also reads the models at the level above.
+# $(1) role, $(2) corner, $(3) model, $(4) output folder, $(5) constraints
 VIEW_LIMIT_PS := 10
 VIEW_CHECK_DIR = $(BUILD)/view_check
+SHIFT_CHECK_DIR = $(VIEW_CHECK_DIR)/shift
 VIEW_TIMER ?= sta
 
 define time_ports
 	@mkdir -p $(4)
-	ROLE=$(1) CORNER=$(2) MODEL=$(3) NETLIST=$(VIEW_DIR)/ddnp.v SPEF=$(VIEW_DIR)/ddnp.spef SDC=$(FUNC_SDC) OUT_DIR=$(4) \
+	ROLE=$(1) CORNER=$(2) MODEL=$(3) NETLIST=$(VIEW_DIR)/ddnp.v SPEF=$(VIEW_DIR)/ddnp.spef SDC=$(5) OUT_DIR=$(4) \
 	    $(VIEW_TIMER) -threads $(THREADS) -no_splash -exit scripts/check_views.tcl > $(4)/$(1).log 2>&1 \
 	    || { tail -20 $(4)/$(1).log; exit 1; }
 endef
 
 $(VIEW_CHECK_DIR)/%/ports_block.txt: $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_FILES) scripts/check_views.tcl
-	$(call time_ports,block,$*,,$(@D))
+	$(call time_ports,block,$*,,$(@D),$(FUNC_SDC))
 
 $(VIEW_CHECK_DIR)/%/ports_model.txt: $(VIEW_DIR)/ddnp_%.lib $(VIEW_DIR)/ddnp.v $(SDC_FILES) scripts/check_views.tcl
-	$(call time_ports,model,$*,$<,$(@D))
+	$(call time_ports,model,$*,$<,$(@D),$(FUNC_SDC))
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/$(corner)/ports_model.txt $(VIEW_CHECK_DIR)/$(corner)/ports_block.txt)
-	@python3 scripts/compare_views.py $(VIEW_LIMIT_PS) $(addprefix $(VIEW_CHECK_DIR)/,$(VIEW_CORNERS)) \
-	    > $(VIEW_CHECK_DIR)/compare.txt; status=$$?; cat $(VIEW_CHECK_DIR)/compare.txt; exit $$status
+$(SHIFT_CHECK_DIR)/%/ports_block.txt: $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_FILES) scripts/check_views.tcl
+	$(call time_ports,block,$*,,$(@D),$(SHIFT_SDC))
 
-# the SS model with its late arc of bus_out_data[5] 20 ps slow, against the same flat times
+$(SHIFT_CHECK_DIR)/%/ports_model.txt: $(VIEW_DIR)/ddnp_shift_%.lib $(VIEW_DIR)/ddnp.v $(SDC_FILES) scripts/check_views.tcl
+	$(call time_ports,model,$*,$<,$(@D),$(SHIFT_SDC))
+
+PORT_TIMES := $(foreach folder,$(VIEW_CORNERS) $(VIEW_CORNERS:%=shift/%),$(foreach role,model block,\
+    $(VIEW_CHECK_DIR)/$(folder)/ports_$(role).txt))
+
+check-views: $(PORT_TIMES)
+	@status=0; { \
+	    python3 scripts/compare_views.py $(VIEW_LIMIT_PS) func $(addprefix $(VIEW_CHECK_DIR)/,$(VIEW_CORNERS)) || status=1; \
+	    python3 scripts/compare_views.py $(VIEW_LIMIT_PS) shift $(addprefix $(SHIFT_CHECK_DIR)/,$(VIEW_CORNERS)) || status=1; \
+	} > $(VIEW_CHECK_DIR)/compare.txt; cat $(VIEW_CHECK_DIR)/compare.txt; exit $$status
+
+# the SS models with a late clock-to-output arc 20 ps slow, bus_out_data[5] in func and scan_out[3] in shift,
+# against the same flat times
 VIEW_FAULT_DIR = $(FAULT_DIR)/view_check
 
-check-views-fault: $(VIEW_DIR)/ddnp_SS.lib $(VIEW_CHECK_DIR)/SS/ports_block.txt
-	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)/SS
+check-views-fault: $(VIEW_DIR)/ddnp_SS.lib $(VIEW_CHECK_DIR)/SS/ports_block.txt \
+    $(VIEW_DIR)/ddnp_shift_SS.lib $(SHIFT_CHECK_DIR)/SS/ports_block.txt
+	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)/SS $(VIEW_FAULT_DIR)/shift/SS
 	tclsh tests/cases/shifted_arc.tcl $(VIEW_DIR)/ddnp_SS.lib $(VIEW_FAULT_DIR)/ddnp_SS.lib
-	$(call time_ports,model,SS,$(VIEW_FAULT_DIR)/ddnp_SS.lib,$(VIEW_FAULT_DIR)/SS)
+	$(call time_ports,model,SS,$(VIEW_FAULT_DIR)/ddnp_SS.lib,$(VIEW_FAULT_DIR)/SS,$(FUNC_SDC))
 	cp $(VIEW_CHECK_DIR)/SS/ports_block.txt $(VIEW_FAULT_DIR)/SS/
-	! python3 scripts/compare_views.py $(VIEW_LIMIT_PS) $(VIEW_FAULT_DIR)/SS > $(VIEW_FAULT_DIR)/compare.txt
-	grep "^FAIL views SS: bus_out_data\[5\] max" $(VIEW_FAULT_DIR)/compare.txt
-	@echo "check-views detects the slow arc"
+	! python3 scripts/compare_views.py $(VIEW_LIMIT_PS) func $(VIEW_FAULT_DIR)/SS > $(VIEW_FAULT_DIR)/compare.txt
+	grep "^FAIL views func SS: bus_out_data\[5\] max" $(VIEW_FAULT_DIR)/compare.txt
+	tclsh tests/cases/shifted_arc.tcl $(VIEW_DIR)/ddnp_shift_SS.lib $(VIEW_FAULT_DIR)/ddnp_shift_SS.lib "scan_out[3]"
+	$(call time_ports,model,SS,$(VIEW_FAULT_DIR)/ddnp_shift_SS.lib,$(VIEW_FAULT_DIR)/shift/SS,$(SHIFT_SDC))
+	cp $(SHIFT_CHECK_DIR)/SS/ports_block.txt $(VIEW_FAULT_DIR)/shift/SS/
+	! python3 scripts/compare_views.py $(VIEW_LIMIT_PS) shift $(VIEW_FAULT_DIR)/shift/SS > $(VIEW_FAULT_DIR)/compare_shift.txt
+	grep "^FAIL views shift SS: scan_out\[3\] max" $(VIEW_FAULT_DIR)/compare_shift.txt
+	@echo "check-views detects the slow arc in both modes"
 
 # Scan shift through the hand-off netlist with the chain lengths of the scan description, and each chain's
 # length and parity as the shift measured them compared with the description. The log is kept only once
@@ -641,3 +683,14 @@ signoff: gds
 # the routed netlist against the RTL
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=final
+
+# the same proof with the gate behind apb_pready swapped for its twin of the other function, which must end on
+# a difference at that port; -o keeps make from checking the stages again
+EQUIV_FAULT_DIR = $(shell readlink -f $(BUILD))/equivalence_fault
+
+equivalence-final-fault: $(BUILD)/final.odb
+	! $(MAKE) --no-print-directory equivalence -o $(BUILD)/final.odb EQUIV_STAGE=final EQUIV_DIR=$(EQUIV_FAULT_DIR) \
+	    EQUIV_EDIT="tclsh tests/cases/swapped_gate.tcl" > $(BUILD)/equivalence_fault.log 2>&1
+	grep "^apb_pready: " $(BUILD)/equivalence_fault.log
+	$(call equivalence_difference,$(EQUIV_FAULT_DIR),apb_pready)
+	@echo "the proof finds the swapped gate"

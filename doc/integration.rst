@@ -56,46 +56,57 @@ writes after fill from the database of the post-route ECO stage
 (``flow/eco.tcl``), which in turn repairs the detailed routing on extracted
 wires.
 
-==================  ================  ================================  ================================================
-File                Target            Written by                        Rests on
-==================  ================  ================================  ================================================
-``ddnp.gds``        ``make gds``,     ``flow/gds.py``                   ``final.def`` and the cell layouts of the kit. The
-                    ``make views``                                      SRAMs are empty cells (``fakeram_256x128``,
-                                                                        ``fakeram_256x64``), because the kit has no
-                                                                        layout for them.
-``ddnp.lef``        ``make lef``      ``flow/abstract.tcl``             ``final.odb``. M1 to M7 are closed over the
-                                                                        whole die, and only the pins are open.
-``ddnp.v``          ``make views``    ``flow/abstract.tcl``             ``final.odb``, with fill and tap cells removed
-``ddnp.spef``       ``make views``    ``flow/abstract.tcl``             extraction of ``final.odb`` with the rules of
-                                                                        the platform, one set for all corners
-``ddnp_SS.lib``,    ``make liberty``  ``flow/timing_model.tcl``         ``final.odb``, ``ddnp.spef`` and the ``func``
-``ddnp_TT.lib``,                                                        constraints without their driving cell, with
-``ddnp_FF.lib``                                                         the Liberty of the kit at that corner, one
-                                                                        corner a session
-``ddnp_func.sdc``,  ``make views``    ``flow/mode_sdc.tcl``             ``constraints/ddnp_func.sdc`` or
-``ddnp_shift.sdc``                                                      ``ddnp_shift.sdc`` with ``ddnp_shared.sdc``,
-                                                                        the port budgets resolved on the routed tree
-                                                                        at SS
-``ddnp_scan.txt``   ``make views``    ``scripts/scan_description.tcl``  ``final.def``, which ``flow/final.tcl`` writes
-                                                                        with ``final.odb``, and the ``shift``
-                                                                        constraints (see `Scan description`_)
-==================  ================  ================================  ================================================
+======================  ================  ================================  ================================================
+File                    Target            Written by                        Rests on
+======================  ================  ================================  ================================================
+``ddnp.gds``            ``make gds``,     ``flow/gds.py``                   ``final.def`` and the cell layouts of the kit. The
+                        ``make views``                                      SRAMs are empty cells (``fakeram_256x128``,
+                                                                            ``fakeram_256x64``), because the kit has no
+                                                                            layout for them.
+``ddnp.lef``            ``make lef``      ``flow/abstract.tcl``             ``final.odb``. M1 to M7 are closed over the
+                                                                            whole die, and only the pins are open.
+``ddnp.v``              ``make views``    ``flow/abstract.tcl``             ``final.odb``, with fill and tap cells removed
+``ddnp.spef``           ``make views``    ``flow/abstract.tcl``             extraction of ``final.odb`` with the rules of
+                                                                            the platform, one set for all corners
+``ddnp_SS.lib``,        ``make liberty``  ``flow/timing_model.tcl``         ``final.odb``, ``ddnp.spef`` and the ``func``
+``ddnp_TT.lib``,                                                            constraints without their driving cell, with
+``ddnp_FF.lib``                                                             the Liberty of the kit at that corner, one
+                                                                            corner a session
+``ddnp_shift_SS.lib``,  ``make liberty``  ``flow/timing_model.tcl``         the same with the ``shift`` constraints, in
+``ddnp_shift_TT.lib``,                                                      which ``pclk`` has a clock of its own in phase
+``ddnp_shift_FF.lib``                                                       with ``shift`` (see below)
+``ddnp_func.sdc``,      ``make views``    ``flow/mode_sdc.tcl``             ``constraints/ddnp_func.sdc`` or
+``ddnp_shift.sdc``                                                          ``ddnp_shift.sdc`` with ``ddnp_shared.sdc``,
+                                                                            the port budgets resolved on the routed tree
+                                                                            at SS
+``ddnp_scan.txt``       ``make views``    ``scripts/scan_description.tcl``  ``final.def``, which ``flow/final.tcl`` writes
+                                                                            with ``final.odb``, and the ``shift``
+                                                                            constraints (see `Scan description`_)
+======================  ================  ================================  ================================================
 
-The Liberty models describe the ``func`` mode alone. ``scan_en`` and
-``test_mode`` have no arcs in them, and ``scan_in`` has hold arcs alone.
-Shift-mode timing of the ports at chip level therefore needs the flat block,
-read as ``ddnp.v`` with ``ddnp.spef`` and ``ddnp_shift.sdc``. The written SDC
-names register clock pins inside the block (see `Port budgets`_) and serves
-the flat block, not a model.
+In the ``func`` models ``scan_en`` and ``test_mode`` have no arcs, and
+``scan_in`` has hold arcs alone. The ``shift`` models time every port but
+``test_mode`` against the tester clock, at the pin that clocks its registers.
+The model writer relates every arc of a clock to the first of its ports, so
+with one clock on both pins the arcs of the ``pclk`` registers would stand on
+``clk``. The copy of the ``shift`` constraints that these models are written
+from therefore gives ``pclk`` a clock of its own in phase with ``shift``. All
+models are written with the inputs of a gate that carry one signal timed one
+at a time, as the sign-off timer times them. The written SDC names register
+clock pins inside the block (see `Port budgets`_) and serves the flat block,
+not a model.
 
 Each model carries the clock trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and a minimum period of
 908.4 ps on ``clk`` and 1,043.1 ps on ``pclk`` at SS (``make liberty``, e01).
 ``make check-views`` times all ports of each model against the flat block at
-its own corner with the same constraints and fails on a difference above 10
-ps. The worst difference is on the setup of ``apb_psel`` at SS, 2.69 ps inside
-that limit. The views of 1.0 had 9.42 ps there (so05, and again on the 1.0
-build of this revision).
+its own corner and in its own mode with the same constraints, and fails on a
+difference above 10 ps. Each line of its report names the mode and the corner.
+In ``func`` the worst difference is on the setup of ``apb_psel`` at SS, 2.69 ps
+inside that limit. The views of 1.0 had 9.42 ps there (so05, and again on the
+1.0 build of this revision). ``make check-views-fault`` shows the check failing
+on the SS models with one late arc 20 ps slow, ``bus_out_data[5]`` in ``func``
+and ``scan_out[3]`` in ``shift``.
 
 =======  ============================  ===============================
 Corner   Worst difference (ps)         Run

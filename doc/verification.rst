@@ -282,15 +282,22 @@ Target                            Check
                                   with no unknown output after release
 ``make check-scan-description``   the scan description of the hand-off against the length and
                                   parity of each chain in a scan shift of the routed netlist
+``make check-views``              every port of the ``func`` and ``shift`` models at SS, TT and FF
+                                  within 10 ps of the flat routed block in the same mode
 ``make equivalence-final``        each routed netlist, 1.0 and the ECO's, proved equal to its RTL
                                   (see Equivalence)
 ================================  ================================================================
 
 Each of these has been seen to fail on a bad input. ``make scan-sim-fault``,
-``make reset-sim-fault``, ``make check-scan-description-fault`` and ``make
-equivalence-final-fault`` repeat those failures. The last compares the routed
-1.0 netlist with the patched RTL, which the proof must not pass: it ends with
-no proof (verdict INCONCLUSIVE, exit 2), which fails the check.
+``make reset-sim-fault``, ``make check-scan-description-fault``, ``make
+check-views-fault`` and ``make equivalence-final-fault`` repeat those failures.
+The last runs the proof of the routed netlist on a copy in which the gate
+behind ``apb_pready`` is swapped for its twin of the other function (a NOR2
+for a NAND2, say), and passes only when the proof ends with a difference
+found at ``apb_pready``. A proof that ends undecided or equal, or no proof,
+fails it. The port is ``pready_q && !apb_rst`` in the RTL,
+so every build has such a gate, and the gate is found by tracing back from the
+port (``tests/cases/swapped_gate.tcl``).
 
 Equivalence
 ===========

@@ -2,12 +2,15 @@ import re
 import sys
 from pathlib import Path
 
-# The resets have no input delay. Their bound is a set_max_delay from the port to the synchronizers, which
-# the flat block times as it stands and the model holds as setup arcs that a level above times only
+# In func the resets have no input delay. Their bound is a set_max_delay from the port to the synchronizers,
+# which the flat block times as it stands and the model holds as setup arcs that a level above times only
 # against an input delay of its own. They are listed and left out of the comparison.
 UNMATCHED = {
-    ("rst_n", "setup", "rise", "clk"),
-    ("presetn", "setup", "rise", "pclk"),
+    "func": {
+        ("rst_n", "setup", "rise", "clk"),
+        ("presetn", "setup", "rise", "pclk"),
+    },
+    "shift": set(),
 }
 
 
@@ -29,20 +32,23 @@ def group_name(key):
     return f"{bus} {check} {clock}"
 
 
-# python3 scripts/compare_views.py LIMIT_PS FOLDER..., a folder for each corner, named after it
+# python3 scripts/compare_views.py LIMIT_PS MODE FOLDER..., a folder for each corner of the mode, named after it
 def main():
+    if len(sys.argv) < 4 or sys.argv[2] not in UNMATCHED:
+        sys.exit(f"usage: compare_views.py LIMIT_PS {'|'.join(UNMATCHED)} FOLDER...")
     limit = float(sys.argv[1])
-    if len(sys.argv) < 3:
-        sys.exit("no corner to compare")
+    mode = sys.argv[2]
+    unmatched = UNMATCHED[mode]
     failed = False
-    for folder in map(Path, sys.argv[2:]):
+    for folder in map(Path, sys.argv[3:]):
+        view = f"{mode} {folder.name}"
         model = read_times(folder / "ports_model.txt")
         block = read_times(folder / "ports_block.txt")
         faults = []
-        for key in sorted(UNMATCHED):
+        for key in sorted(unmatched):
             if key not in block or key in model:
                 faults.append(f"{' '.join(key)} is no longer the listed reset bound")
-        for key in sorted((set(model) ^ set(block)) - UNMATCHED):
+        for key in sorted((set(model) ^ set(block)) - unmatched):
             side = "model" if key in model else "block"
             faults.append(f"{' '.join(key)} is timed in the {side} alone")
 
@@ -58,16 +64,17 @@ def main():
         if not worst:
             faults.append("no port is timed in both sessions")
 
-        print(f"{folder.name}: model minus block, worst of each group, ps")
+        print(f"{view}: model minus block, worst of each group, ps")
         for group, (difference, port, edge) in sorted(worst.items()):
-            print(f"  {group:28s} {difference:8.2f}  {port} {edge}")
+            print(f"  {view:8s} {group:28s} {difference:8.2f}  {port} {edge}")
         for line in faults:
-            print(f"FAIL views {folder.name}: {line}")
+            print(f"FAIL views {view}: {line}")
         if faults:
             failed = True
         else:
-            largest = max(abs(entry[0]) for entry in worst.values())
-            print(f"PASS views {folder.name}: {len(worst)} groups, {len(model)} times, worst {largest:.2f} ps")
+            group, (difference, port, edge) = max(worst.items(), key=lambda item: abs(item[1][0]))
+            print(f"PASS views {view}: {len(worst)} groups, {len(model)} times, worst {abs(difference):.2f} ps "
+                  f"({port} {group.split()[1]} {edge})")
     sys.exit(1 if failed else 0)
 
 

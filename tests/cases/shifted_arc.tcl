@@ -1,6 +1,5 @@
-# tclsh tests/cases/shifted_arc.tcl IN.lib OUT.lib: a copy of a Liberty model whose late clock-to-output arc
-# of bus_out_data[5] is 20 ps slower, which check-views must refuse
-set port {bus_out_data[5]}
+# tclsh tests/cases/shifted_arc.tcl IN.lib OUT.lib [PORT]: a copy of a Liberty model whose late clock-to-output
+# arc of PORT (bus_out_data[5] unless named) is 20 ps slower, which check-views must refuse
 set shift 20.0
 
 proc closing_brace {text start} {
@@ -15,7 +14,8 @@ proc closing_brace {text start} {
     error "unbalanced braces"
 }
 
-lassign $argv source target
+lassign $argv source target port
+if {$port eq ""} { set port {bus_out_data[5]} }
 set channel [open $source]
 set text [read $channel]
 close $channel
