@@ -632,8 +632,32 @@ pin past its synchronizer to the first plain flip-flop, so that the resets are
 controllable in test. Clock gates are
 ``ICGx1_ASAP7_75t_L`` behind one wrapper, with SE driven by ``scan_en``. The
 gated groups are the two shadow banks, each pattern accumulator, the refresh
-engine, the capture word register and the APB registers. Scan uses eight
-chains stitched by location after placement, chain 7 for the pclk domain.
+engine, the capture word register and the APB registers.
+
+Scan uses eight chains, seven of ``clk`` flops and chain 7 of ``pclk`` flops,
+each between its own ``scan_in`` and ``scan_out`` pins. They are stitched by
+location after placement and stitched again once the clock trees are built.
+The second order takes the leaves of each tree depth first, so that
+neighbouring leaves share the longest common path, and the flops of a leaf
+nearest first. The ``clk`` order is then cut into seven equal chains. A hop
+from one flop to the next on the same leaf has about 15 ps of hold slack at FF
+in ``shift``, while a hop between leaves loses the skew and the derate of the
+paths that the two leaves do not share, which cost about 3,800 hold buffers in
+1.1. Where a hop between leaves still misses the 10 ps hold margin, a lock-up
+latch (``DLLx1_ASAP7_75t_L``, transparent while its clock is low) is placed on
+the launching flop's leaf, so the next flop sees the new bit half a shift cycle
+after its edge. A latch adds no bit to its chain and does not invert. No chain
+crosses between the two trees. The chains, their lengths, parities and
+latches stand in the scan description of the hand-off views.
+
+The ``pclk`` tree reaches 222 clock pins against 10,784 on ``clk``, so it
+comes out shorter. In ``shift`` one clock drives both trees,
+and every path between the domains and every port of chain 7 would need hold
+buffers for the difference. Buffers (``BUFx4_ASAP7_75t_L``) are therefore
+added at the ``pclk`` root, one at a time, until the mean arrival of ``pclk``
+at its registers is within half a buffer's delay of that of ``clk`` at SS. In
+``func`` the clocks stay asynchronous, and the port budgets of the APB count
+from the mean arrival of ``pclk``, so they move with it.
 
 Floorplan
 =========
@@ -643,34 +667,39 @@ area and the utilization target of 56%, where utilization is the area of the
 standard cells (taps included) and macros over the core area, measured on the
 routed block.
 
-The outline is frozen at RTL freeze from the routed cell area of run r03, the
-full pass on the frozen RTL at ``TAPS`` = 3.
+Release 2.0 sizes the outline from the routed cell area of run r08, the 1.1
+function laid out in the 1.1 outline with the scan chains in the clock trees'
+order and the two trees balanced in shift mode. Those two changes removed about
+5,300 hold buffers, so the 1.1 outline (r03's area) came out at 54.3%.
 
 ==============================================  ==================
 Item                                            Area
 ==============================================  ==================
 four ``fakeram_256x128`` (16.72 x 84.0 um)      5,618.0 um2
 two ``fakeram_256x64`` (16.72 x 42.0 um)        1,404.4 um2
-standard cells with taps, routed (r03)          8,311.2 um2
-core at 56%: (7,022.4 + 8,311.2) / 0.56         27,381 um2
+standard cells with taps, routed (r08)          8,018.0 um2
+core at 56%: (7,022.4 + 8,018.0) / 0.56         26,858 um2
 ==============================================  ==================
 
-A 2:1 core of 27,381 um2 is 234.0 x 117.0 um. It is rounded up to whole rows,
-436 rows of 0.27 um and 4,360 sites of 0.054 um, which also leaves about half a
-percent for the repair of the denser placement. The core is then 235.44 x
-117.72 um (27,715.8 um2, 55.3% at the area of r03). The die is 243.84 x
-121.92 um (29,728.9 um2), with margins of 2.16 um south, 2.04 um north, 4.32 um
-west and 4.08 um east. The south and west margins put the SRAM pins on track.
-The die height is a whole number of M4 tracks (0.048 um) and of M6 tracks
-(0.064 um), because the copies are stacked at the die height: the west and
-east pins of every copy then lie on the chip's tracks, and ``make check-stack``
-routes them in a stack of four. The die of 244.08 x 122.04 um that the freeze
-first gave left them half an M4 track off in alternate copies, where the router
-found no access. Before freeze the layouts used a core of 248.4 x 124.2 um, from
-the plan's estimate of 27,540 um2 grown for four taps.
+A 2:1 core of 26,858 um2 is 231.8 x 115.9 um, which is 430 rows of 0.27 um
+(116.10 um). The die height must be a whole number of M4 tracks (0.048 um) and
+of M6 tracks (0.064 um), because the copies are stacked at the die height: the
+west and east pins of every copy then lie on the chip's tracks, and ``make
+check-stack`` routes them in a stack of four. With the south margin of 2.16 um
+and a north margin of at least 2 um, the next such height is 120.384 um (627
+times 0.192 um), which leaves 2.124 um north. The die is twice as wide, 240.768
+um, and the core 4,304 sites of 0.054 um (232.416 um), with 4.32 um west and
+4.032 um east. The south and west margins put the SRAM pins on track.
+
+The core is 232.416 x 116.10 um (26,983.5 um2), which is 55.74% at the area of
+r08 and leaves about 70 um2 for the repair of the denser placement. The die is
+240.768 x 120.384 um (28,984.6 um2, 2.5% less than the 29,728.9 um2 of 1.1),
+and sign-off holds it to at most 28,985 um2. Releases 1.0 and 1.1 used a core
+of 235.44 x 117.72 um and a die of 243.84 x 121.92 um, from the routed area of
+r03.
 
 Every SRAM sits flush with the south core edge and is never rotated by 90
-degrees, so the 33 um of rows above the 84 um columns form one row region along
+degrees, so the 32 um of rows above the 84 um columns form one row region along
 the whole north side. The SRAM pins are on the west edge of the macro in R0, so
 a macro in MY has its pins on the east. The columns follow the data flow from
 west to east:
