@@ -670,18 +670,18 @@ routed block.
 Release 2.0 sizes the outline from the routed cell area of run r08, the 1.1
 function laid out in the 1.1 outline with the scan chains in the clock trees'
 order and the two trees balanced in shift mode. Those two changes removed about
-5,300 hold buffers, so the 1.1 outline (r03's area) came out at 54.3%.
+5,100 hold buffers, so the 1.1 outline (r03's area) came out at 54.26%.
 
 ==============================================  ==================
 Item                                            Area
 ==============================================  ==================
 four ``fakeram_256x128`` (16.72 x 84.0 um)      5,618.0 um2
-two ``fakeram_256x64`` (16.72 x 42.0 um)        1,404.4 um2
-standard cells with taps, routed (r08)          8,018.0 um2
-core at 56%: (7,022.4 + 8,018.0) / 0.56         26,858 um2
+two ``fakeram_256x64`` (16.72 x 42.0 um)        1,404.5 um2
+standard cells with taps, routed (r08)          8,016.3 um2
+core at 56%: (7,022.4 + 8,016.3) / 0.56         26,855 um2
 ==============================================  ==================
 
-A 2:1 core of 26,858 um2 is 231.8 x 115.9 um, which is 430 rows of 0.27 um
+A 2:1 core of 26,855 um2 is 231.8 x 115.9 um, which is 430 rows of 0.27 um
 (116.10 um). The die height must be a whole number of M4 tracks (0.048 um) and
 of M6 tracks (0.064 um), because the copies are stacked at the die height: the
 west and east pins of every copy then lie on the chip's tracks, and ``make
@@ -691,10 +691,11 @@ times 0.192 um), which leaves 2.124 um north. The die is twice as wide, 240.768
 um, and the core 4,304 sites of 0.054 um (232.416 um), with 4.32 um west and
 4.032 um east. The south and west margins put the SRAM pins on track.
 
-The core is 232.416 x 116.10 um (26,983.5 um2), which is 55.74% at the area of
+The core is 232.416 x 116.10 um (26,983.5 um2), which is 55.73% at the area of
 r08 and leaves about 70 um2 for the repair of the denser placement. The die is
-240.768 x 120.384 um (28,984.6 um2, 2.5% less than the 29,728.9 um2 of 1.1),
-and sign-off holds it to at most 28,985 um2. Releases 1.0 and 1.1 used a core
+240.768 x 120.384 um (28,984.6 um2, 2.5% less than the 29,729.0 um2 of 1.1).
+The project's sign-off configuration holds it to at most 28,985 um2 as a goal,
+under the specification's ceiling of 29,788 um2. Releases 1.0 and 1.1 used a core
 of 235.44 x 117.72 um and a die of 243.84 x 121.92 um, from the routed area of
 r03.
 

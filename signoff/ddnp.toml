@@ -1,6 +1,11 @@
 include = ["signoff/ddnp.limits.toml", "signoff/ddnp_block.toml"]
 design = "design.json"
 
+# the 2.0 outline, 240.768 x 120.384 um, inside the locked ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 28985
+
 [files]
 synth = "build/ddnp/synth/ddnp.v"
 def = "build/ddnp/final.def"

@@ -83,3 +83,8 @@ reason = "registers are word aligned, so the byte offset is ignored"
 [[retimed]]
 registers = ["u_fold.u_word0.*", "u_fold.u_word1.*"]
 reason = "synthesis merges the fold's equal sticky and range registers, which the register-by-register comparison cannot pair; the equivalence check proves the whole netlist equal to the RTL"
+
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lock-up latches between two clock-tree leaves of a scan chain, transparent while the clock is low; each drives only the SI of the next scan flop, which scan_en = 0 leaves unread in func"
