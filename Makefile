@@ -309,16 +309,19 @@ define check_hold_buffers
 	          print "PASS hold buffers (" count ", at most " limit ")" }' $(2)
 endef
 
+HOLD_BUFFER_REPORT ?= $(BUILD)/reports/check.hold_buffers
+
 check-hold-buffers: $(ROUTED_DEF)
-	@mkdir -p $(BUILD)/reports
-	$(call check_hold_buffers,$(ROUTED_DEF),$(BUILD)/reports/check.hold_buffers)
-	@cat $(BUILD)/reports/check.hold_buffers
+	@mkdir -p $(dir $(HOLD_BUFFER_REPORT))
+	$(call check_hold_buffers,$(ROUTED_DEF),$(HOLD_BUFFER_REPORT))
+	@cat $(HOLD_BUFFER_REPORT)
 
 check-hold-buffers-fault: $(ROUTED_DEF)
 	@mkdir -p $(FAULT_DIR)
 	DEF=$(ROUTED_DEF) OUT=$(FAULT_DIR)/extra_hold_buffers.def COUNT=$$(( $(HOLD_BUFFER_LIMIT) + 1 )) \
 	    openroad -threads $(THREADS) -no_splash -exit tests/cases/extra_hold_buffers.tcl > $(FAULT_DIR)/hold_edit.log 2>&1
-	! $(MAKE) --no-print-directory check-hold-buffers ROUTED_DEF=$(FAULT_DIR)/extra_hold_buffers.def \
+	! $(MAKE) --no-print-directory -o $(FAULT_DIR)/extra_hold_buffers.def check-hold-buffers \
+	    ROUTED_DEF=$(FAULT_DIR)/extra_hold_buffers.def HOLD_BUFFER_REPORT=$(FAULT_DIR)/extra_hold_buffers.txt \
 	    > $(FAULT_DIR)/hold_check.log 2>&1
 	grep "FAIL hold buffers: [0-9]* over $(HOLD_BUFFER_LIMIT)" $(FAULT_DIR)/hold_check.log
 	@echo "check-hold-buffers detects the added hold buffers"
