@@ -128,3 +128,48 @@ fold, a write to another context, a fold without refresh, ``REFRESH_EN`` and
 ``ADAPT_EN`` clear, back-to-back folds of one context, a core reset with a
 cancel pending, an ST write during the fold, a write during the fold followed
 by the start of ``n+1`` before the fold is done, and two writes in one fold.
+
+Release 2.0 change
+==================
+
+The layout changes of release 2.0 (the scan chains stitched again in the clock
+trees' order with lock-up latches, delay at the ``pclk`` root, and the smaller
+outline) were reviewed from the requirements and the changed sections of the
+specification alone.
+
+=====  ========  ===========================================  ===========================================  ==================================
+ID     Severity  Failing case                                 Fix                                          Covered by
+=====  ========  ===========================================  ===========================================  ==================================
+D1     Medium    The outline, sized from r08 at 55.73%,       None needed: the routed block in the 2.0     r09, ``check_floorplan.tcl``
+                 leaves about 70 um2 before utilization       outline, lock-up latches included, came to   (utilization at most 56%)
+                 passes 56%, and r08 was routed in the        55.81%; the floorplan check fails above
+                 larger core                                  56%
+D2     Medium    The outline changes after RTL freeze, the    The outline is a layout change of a new      so12 (goals), integration notes
+                 die bound of 28,985 um2 seemed enforced by   release with the function of 1.1; the        (Placing four copies)
+                 nothing, and the stack pitch changes         project's sign-off configuration holds the
+                                                              die to 28,985 um2 as a goal under the
+                                                              locked 29,788 um2, and the integration
+                                                              notes give the new pitch
+D3     Medium    Balancing mean arrivals at SS leaves the     Stated: the balance removes most of the      r09, ``scripts/hold_buffer_paths.tcl``
+                 derate of the unshared trees and any         difference, and the paths between the
+                 difference at FF on the paths between the    domains keep 83 hold buffers in ``shift``;
+                 domains in ``shift``                         the specification no longer says they need
+                                                              none
+D4     Medium    The tester clock reaches ``clk`` and         The integration notes state the allowance:   Integration notes (Scan)
+                 ``pclk`` of the chip through different       the block keeps at least 9.5 ps of hold
+                 paths, and a skew between the two pins       slack at FF in ``shift`` (so12), so the two
+                 adds to every path between the domains       pins may differ by at most that
+D5     Low       Padding at the ``pclk`` root has no cap      None needed in the rule: the clock check     ``make check-clock`` on every build
+                 against the 350 ps insertion limit           fails any tree over 350 ps; ``pclk`` came
+                                                              to 259.3 ps (r09)
+D6     Low       Two areas were rounded down (29,728.97 and   Corrected                                    Specification
+                 1,404.48 um2)
+=====  ========  ===========================================  ===========================================  ==================================
+
+The cases worked and found correct were the outline's rows, sites, margins,
+2:1 ratio and track multiples, the column widths in the narrower core, the bus
+twins' positions, the APB port budgets with the longer ``pclk`` tree, the
+crossings bounded with ``-ignore_clock_latency``, the lock-up latch's phase on
+the launching leaf, latches on clock-gated leaves in shift and capture, the
+chain ends at the scan ports, and the chain lengths and parities seen by a
+tester.

@@ -655,7 +655,10 @@ comes out shorter. In ``shift`` one clock drives both trees,
 and every path between the domains and every port of chain 7 would need hold
 buffers for the difference. Buffers (``BUFx4_ASAP7_75t_L``) are therefore
 added at the ``pclk`` root, one at a time, until the mean arrival of ``pclk``
-at its registers is within half a buffer's delay of that of ``clk`` at SS. In
+at its registers is within half a buffer's delay of that of ``clk`` at SS. The
+two trees share no path, so a path between the domains in ``shift`` still
+carries the derate of both trees and what is left of the difference at FF,
+and keeps some hold buffers (83 in run r09). In
 ``func`` the clocks stay asynchronous, and the port budgets of the APB count
 from the mean arrival of ``pclk``, so they move with it.
 
