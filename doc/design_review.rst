@@ -161,7 +161,7 @@ D4     Medium    The tester clock reaches ``clk`` and         The integration no
                  adds to every path between the domains       pins may differ by at most that
 D5     Low       Padding at the ``pclk`` root has no cap      None needed in the rule: the clock check     ``make check-clock`` on every build
                  against the 350 ps insertion limit           fails any tree over 350 ps; ``pclk`` came
-                                                              to 259.3 ps (r09)
+                                                              to 258.8 ps (r09)
 D6     Low       Two areas were rounded down (29,728.97 and   Corrected                                    Specification
                  1,404.48 um2)
 =====  ========  ===========================================  ===========================================  ==================================

@@ -2,29 +2,48 @@
 Marshfield-DDNP integration
 =====================================
 
-The block ``ddnp`` is a hard ASAP7 macro of 243.84 x 121.92 um that the SoC
+The block ``ddnp`` is a hard ASAP7 macro of 240.768 x 120.384 um that the SoC
 places four times in a vertical stack. The sample bus enters the top copy at
 its north edge and passes from copy to copy through abutted pins, each copy
 sends its detected bits east to the LDPC decoder, and the clocks, resets, APB
 and scan ports are on the west edge. The block is closed at a ``clk`` period
-of 941 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +48.9 ps in
-release 1.0 and in release 1.1 (runs so05 and so09).
+of 941 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +57.5 ps in
+release 2.0 (run so12).
 
 The SRAM macros have Liberty views at the typical corner alone. All timing
 figures in this document rest on them and are estimates. At SS and FF the
 SRAMs are timed with their typical view and 10% derates instead of 5%.
 
-Figures that name a make target or a script were measured on the build of the
-ECO of release 1.1, run e01 (``build/eco1``), where ``make signoff`` runs them
-among its own checks, and sign-off figures come from run so09 on that build.
-The release runs of 1.1, so10 and so11 from a clean clone of commit
-3b6b0cc, rebuilt that layout byte for byte and gave the same figures. Release
-1.0 was measured in the same way on the build of run so05 (commit 918452d),
-and its release runs so06 and so07 gave the same figures.
+Figures that name a make target or a script were measured on the build of run
+r09 (``build/ddnp``), where ``make signoff`` runs them among its own checks,
+and sign-off figures come from run so12 on that build. Releases 1.0 and 1.1
+were measured in the same way on the builds of runs so05 and e01, and their
+figures stand in the records of those runs.
 
 The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
 floorplan in the block specification (``doc/spec.rst``).
+
+Release 2.0
+===========
+
+Release 2.0 has the function and the pin list of release 1.1, laid out again
+in a smaller outline. For the chip, the differences are these:
+
+* the die is 240.768 x 120.384 um (28,984.6 um2) instead of 243.84 x 121.92
+  um, so the stack's pitch is 120.384 um and the stack of four is 240.768 x
+  481.536 um (`Placing four copies`_);
+* the west and east pins keep their order and tracks but move with the
+  smaller height, and the bus pins keep their x (`Bus twins`_);
+* the scan chains are stitched again after the clock trees, so their flops and
+  order differ from 1.1; chains 0 to 5 hold 1,538 flops, chain 6 1,537 and
+  chain 7 215, five lock-up latches stand in the chains, and the test patterns
+  are generated again from ``ddnp_scan.txt`` (`Scan`_);
+* the ``pclk`` tree is about 100 ps longer, because buffers at its root make
+  it meet the ``clk`` tree in shift mode (`Clocks`_);
+* in shift mode the tester clock must reach the ``clk`` and ``pclk`` pins of a
+  copy within 9.5 ps of each other (`Scan`_);
+* the Liberty models describe shift mode as well (`Views`_).
 
 Release 1.1
 ===========
@@ -48,9 +67,7 @@ chip, the differences are these:
 Views
 =====
 
-``make views`` writes the hand-off views of release 1.1 into
-``build/eco1/views/``, from the ECO's database, and ``make views-1.0`` those of
-release 1.0 into ``build/ddnp/views/``. All of
+``make views`` writes the hand-off views into ``build/ddnp/views/``. All of
 them come from the routed database ``final.odb``, which ``flow/final.tcl``
 writes after fill from the database of the post-route ECO stage
 (``flow/eco.tcl``), which in turn repairs the detailed routing on extracted
@@ -98,36 +115,39 @@ not a model.
 
 Each model carries the clock trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and a minimum period of
-908.4 ps on ``clk`` and 1,043.1 ps on ``pclk`` at SS (``make liberty``, e01).
+889.3 ps on ``clk`` and 660.9 ps on ``pclk`` at SS (``make liberty``, r09).
 ``make check-views`` times all ports of each model against the flat block at
 its own corner and in its own mode with the same constraints, and fails on a
 difference above 10 ps. Each line of its report names the mode and the corner.
-In ``func`` the worst difference is on the setup of ``apb_psel`` at SS, 2.69 ps
-inside that limit. The views of 1.0 had 9.42 ps there (so05, and again on the
-1.0 build of this revision). ``make check-views-fault`` shows the check failing
+The worst difference is on ``scan_in[2]``, 3.58 ps in ``shift`` at TT, well
+inside that limit. The ``func`` views of 1.1 had 7.31 ps on the setup of
+``apb_psel`` at SS (e01), which the simultaneous-switching delay of the model
+writer made. ``make check-views-fault`` shows the check failing
 on the SS models with one late arc 20 ps slow, ``bus_out_data[5]`` in ``func``
 and ``scan_out[3]`` in ``shift``.
 
-=======  ============================  ===============================
-Corner   Worst difference (ps)         Run
-=======  ============================  ===============================
-SS       7.31                          e01, ``make check-views``
-TT       5.35                          e01, ``make check-views``
-FF       4.83                          e01, ``make check-views``
-=======  ============================  ===============================
+=======  ============================  ============================  ===============================
+Corner   Worst difference, ``func``    Worst difference, ``shift``   Run
+=======  ============================  ============================  ===============================
+SS       2.71 ps, ``scan_in[2]``       3.13 ps, ``scan_in[2]``       r09, ``make check-views``
+TT       3.04 ps, ``scan_in[2]``       3.58 ps, ``scan_in[2]``       r09, ``make check-views``
+FF       2.72 ps, ``scan_in[2]``       3.22 ps, ``scan_in[2]``       r09, ``make check-views``
+=======  ============================  ============================  ===============================
 
 Placing four copies
 ===================
 
-The die is 243.84 x 121.92 um (r06), around a core of 4,360 sites of 0.054 um
-by 436 rows of 0.27 um. The copies are stacked at a pitch of the die height,
-121.92 um, all at the same x, so that the south edge of each copy lies on the
-north edge of the one below. The stack of four is 243.84 x 487.68 um.
+The die is 240.768 x 120.384 um (r09), around a core of 4,304 sites of 0.054
+um by 430 rows of 0.27 um. The copies are stacked at a pitch of the die
+height, 120.384 um, all at the same x, so that the south edge of each copy
+lies on the north edge of the one below. The stack of four is 240.768 x
+481.536 um. Releases 1.0 and 1.1 had a die of 243.84 x 121.92 um and a pitch
+of 121.92 um.
 
 Every copy is placed in R0. An MX copy would have its ``bus_in_*`` pins on its
 south edge, facing the ``bus_in_*`` pins of the copy below, and the same holds
 for R180. An MY copy moves the bus column from x = 41.148 .. 57.948 um to x =
-185.892 .. 202.692 um and cannot abut an R0 copy. A stack made entirely of MY
+182.82 .. 199.62 um and cannot abut an R0 copy. A stack made entirely of MY
 copies would keep the twins aligned, but it turns the ``det_*`` pins away from
 the decoder and the clock and APB pins to the east edge, and no check has been
 run on it (``scripts/check_abutment.tcl`` refuses any orientation but R0). The
@@ -138,7 +158,7 @@ Bus twins
 
 Each ``bus_out_*`` pin lies exactly under its ``bus_in_*`` twin, on M5, 10 M5
 tracks (0.48 um) from its neighbour. Every pin is 0.024 um wide and 0.084 um
-deep, at y = 121.836 .. 121.92 um for ``bus_in_*`` and y = 0 .. 0.084 um for
+deep, at y = 120.3 .. 120.384 um for ``bus_in_*`` and y = 0 .. 0.084 um for
 ``bus_out_*`` (``ddnp.lef``). Two abutted copies join every pair with no wire.
 
 =======================================  ===========================
@@ -151,14 +171,14 @@ Pins                                     Center x (um)
 =======================================  ===========================
 
 ``bus_out_*`` equals ``bus_in_*`` exactly one ``clk`` cycle later, through one
-register a bit with no reset, whatever the state of the block (so09, bench
+register a bit with no reset, whatever the state of the block (so12, bench
 ``workload``). Copy ``k`` of the stack, counting from 0 at the top, sees a bus
 word ``k`` cycles after the top copy does. The ``bus_out_*`` pins of the
 bottom copy can be left unconnected.
 
 ``make check-abutment`` stacks two copies from the abstract (in OpenROAD) and
 from the layout (in KLayout, with the metal merged across the seam). Both
-found 36 pairs joined on M5 and zero opens (e01). ``make check-abutment-fault`` shows both checks failing on a
+found 36 pairs joined on M5 and zero opens (r09). ``make check-abutment-fault`` shows both checks failing on a
 ``bus_out`` pin moved one M5 track east.
 
 The hop from one copy to the next is timed in neither copy alone.
@@ -171,9 +191,9 @@ derates, a BUFx2 drive at ``bus_in_*`` and 5 fF at ``bus_out_*``.
 =======  =================  ================  ========================================
 Corner   Setup slack (ps)   Hold slack (ps)   Source
 =======  =================  ================  ========================================
-SS       490.4              157.3             e01, ``make bus-hop``
-TT       609.3              105.6             e01, ``make bus-hop``
-FF       675.2              76.6              e01, ``make bus-hop``
+SS       485.7              184.7             r09, ``make bus-hop``
+TT       612.4              123.6             r09, ``make bus-hop``
+FF       679.9              90.0              r09, ``make bus-hop``
 =======  =================  ================  ========================================
 
 The ``clk`` edge at the pin of a lower copy may therefore come at most 82.3 ps
@@ -183,14 +203,14 @@ Tracks
 ------
 
 The pins of one copy are on the track grid of the kit, counted from the origin
-of the copy. The die height of 121.92 um is 2,540 M4 tracks of 0.048 um and
-1,905 M6 tracks of 0.064 um, so with one track grid over the stack and the
+of the copy. The die height of 120.384 um is 2,508 M4 tracks of 0.048 um and
+1,881 M6 tracks of 0.064 um, so with one track grid over the stack and the
 bottom copy on it, the west and east pins of every copy lie on the grid. The
 bus pins on M5 and the supply pins on M7 have the same x in all copies.
 
 ``make check-stack`` stacks four copies of the abstract in this way and routes
 the 113 side pins of each copy to pins of a top level with the detailed router
-of OpenROAD: all 452 pins route with no violation (e01). ``make
+of OpenROAD: all 452 pins route with no violation (r09). ``make
 check-stack-fault`` shows the check failing at a pitch half an M4 track longer,
 where the router finds no access point for the off-track pins (DRT-0073). That
 was the case of the first frozen die, 122.04 um high (r06).
@@ -245,9 +265,9 @@ Mean clock arrival
 The budgets count from the mean arrival of the clock at the block's registers,
 not from the clock pin (``at_mean_arrival`` in the constraints). In the
 written SDC this is a ``-reference_pin`` on the register clock pin nearest the
-mean. At SS the mean arrival of ``clk`` is 253.3 ps after the edge at the pin
-(e01, ``make clock-latency``), so a ``bus_in_*`` word with the full 470 ps of
-input delay reaches the pin 723.3 ps after the edge there.
+mean. At SS the mean arrival of ``clk`` is 238.5 ps after the edge at the pin
+(r09, ``make clock-latency``), so a ``bus_in_*`` word with the full 470 ps of
+input delay reaches the pin 708.5 ps after the edge there.
 
 The budgets hold when the registers of the chip that talk to the block get the
 edge at the same time as the registers of the block. The clock tree of the
@@ -263,15 +283,17 @@ Clocks
 ``clk`` and ``pclk`` enter on M4 at the west edge (x = 0), near its middle,
 between the two reset pins (``ddnp.lef``). Inside, each has a tree of LVT
 buffers with wire on M5 and M6, and the SRAM clock pins are balanced with the
-registers of ``clk``.
+registers of ``clk``. Three ``BUFx4_ASAP7_75t_L`` at the root of ``pclk``
+bring its mean arrival to that of ``clk``, so that shift mode, which clocks
+both trees from one tester clock, needs few hold buffers between them.
 
 =============  =====  ==============  ==============
 Pin            Layer  Center y (um)   Size (um)
 =============  =====  ==============  ==============
-``rst_n``      M4     59.820          0.084 x 0.024
-``clk``        M4     60.972          0.084 x 0.024
-``pclk``       M4     62.124          0.084 x 0.024
-``presetn``    M4     63.276          0.084 x 0.024
+``rst_n``      M4     59.052          0.084 x 0.024
+``clk``        M4     60.204          0.084 x 0.024
+``pclk``       M4     61.356          0.084 x 0.024
+``presetn``    M4     62.460          0.084 x 0.024
 =============  =====  ==============  ==============
 
 The insertion delay is the latest arrival at a register or SRAM clock pin and
@@ -284,19 +306,18 @@ same insertion and skew as ``make check-clock`` on the routed block.
 =======  ======  ===============  ==========  ================  ==============
 Clock    Corner  Insertion (ps)   Skew (ps)   Earliest (ps)     Mean (ps)
 =======  ======  ===============  ==========  ================  ==============
-clk      SS      282.7            44.4        205.4             253.3
-clk      TT      217.8            35.2        158.0             194.5
-clk      FF      179.9            29.6        130.6             160.5
-pclk     SS      160.6            5.7         132.7             146.6
-pclk     TT      124.0            5.7         100.9             112.4
-pclk     FF      103.4            6.6         82.8              93.0
+clk      SS      266.4            33.9        200.1             238.5
+clk      TT      202.2            25.4        152.9             180.8
+clk      FF      165.7            21.4        125.9             148.1
+pclk     SS      258.8            9.0         218.2             238.9
+pclk     TT      195.6            5.8         164.8             180.8
+pclk     FF      159.3            5.5         133.8             147.1
 =======  ======  ===============  ==========  ================  ==============
 
-The ``clk`` tree reaches 10,783 pins, six of them SRAM clock pins, and the
-``pclk`` tree 222 (e01), one more register pin of ``clk`` than in 1.0. The
-specification's limits are 350 ps of insertion and 80 ps of skew at SS.
-Sign-off counted a mean arrival over the port registers of 254.8 ps for ``clk``
-and 147.9 ps for ``pclk`` at SS (so09).
+The ``clk`` tree reaches 10,784 pins, six of them SRAM clock pins, and the
+``pclk`` tree 222 (r09). In 1.1 the ``pclk`` tree had an insertion of 160.6 ps
+and a mean arrival of 146.6 ps at SS (e01). The specification's limits are 350
+ps of insertion and 80 ps of skew at SS.
 
 Because the four copies are the same layout, their pins need the same arrival,
 within the hop window of `Bus twins`_.
@@ -312,8 +333,8 @@ whole die.
 =====  ==================  ==========  ==========  =====  ======================
 Net    Center x (um)       Width (um)  Pitch (um)  Count  y (um)
 =====  ==================  ==========  ==========  =====  ======================
-VSS    6.320 + 10.8 n      0.544       10.8        22     2.151 .. 119.889
-VDD    7.408 + 10.8 n      0.544       10.8        22     2.151 .. 119.889
+VSS    6.320 + 10.8 n      0.544       10.8        22     2.151 .. 118.269
+VDD    7.408 + 10.8 n      0.544       10.8        22     2.151 .. 118.269
 =====  ==================  ==========  ==========  =====  ======================
 
 The first VSS strap is centered 2.0 um east of the west core edge at x =
@@ -330,12 +351,14 @@ rail covers the block and the chip grid together.
 =====  ==============  =============  =========================================
 Net    Drop in block   Left to chip   Run
 =====  ==============  =============  =========================================
-VDD    0.45%, 3.17 mV  2.55%          so09, at ``clkbuf_leaf_7_clk``
-VSS    0.40%, 2.77 mV  2.60%          so09, at ``clkbuf_3_1_0_clk``
+VDD    0.77%, 5.36 mV  2.23%          so12, at ``_048251_`` (190.35, 69.93)
+VSS    0.66%, 4.63 mV  2.34%          so12, at ``u_fold.u_word0.held[0][0][13]``
 =====  ==============  =============  =========================================
 
-The ``workload`` bench draws 51.4 mW at TT, of which 30.9 mW are the SRAM
-macros' figures (so09), and four copies draw about 206 mW. The drop is an
+The ``workload`` bench draws 51.3 mW at TT, of which 30.9 mW are the SRAM
+macros' figures (so12), and four copies draw about 205 mW. In 1.1 the drop was
+0.45% on VDD and 0.40% on VSS (so09); the rise in the smaller outline was not
+analysed further. The drop is an
 estimate, because the SRAM power figures are.
 
 Resets
@@ -389,26 +412,29 @@ document (section "APB registers").
 Scan
 ====
 
-The block has eight scan chains, stitched by placement, and their order
-changes with the layout. Chain ``n`` runs from ``scan_in[n]`` to
+The block has eight scan chains. They are stitched by placement and again
+after the clock trees, leaf by leaf in the trees' order, so their order
+changes with the layout. Chains 0, 1, 4, 6 and 7 hold one lock-up latch each
+(r09), which adds no bit. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. Each flop drives the scan input of the next from its inverted
 output, and the data is inverted at each flop of a chain.
 
 =======  ========  ========================  ===============================
 Chain    Clock     Flops                     Run
 =======  ========  ========================  ===============================
-0, 1     ``clk``   1,538 each                e01, ``ddnp_scan.txt``
-2        ``clk``   1,539                     e01, ``ddnp_scan.txt``
-3 to 5   ``clk``   1,538 each                e01, ``ddnp_scan.txt``
-6        ``clk``   1,536                     e01, ``ddnp_scan.txt``
-7        ``pclk``  215                       e01, ``ddnp_scan.txt``
+0 to 5   ``clk``   1,538 each                r09, ``ddnp_scan.txt``
+6        ``clk``   1,537                     r09, ``ddnp_scan.txt``
+7        ``pclk``  215                       r09, ``ddnp_scan.txt``
 =======  ========  ========================  ===============================
 
 In shift mode the tester clock of 10.0 ns drives ``clk`` and ``pclk`` in
-phase, and the eight chains shift together. The scan pins are on the west
-edge, alternating M4 and M6, with ``scan_out[0]`` to ``scan_out[7]`` at y =
-1.980 .. 10.064 um, ``scan_in[0]`` to ``scan_in[7]`` at y = 11.244 .. 19.344
-um, ``scan_en`` at 20.508 um (M4) and ``test_mode`` at 21.648 um (M6)
+phase, and the eight chains shift together. The tester clock must reach the
+``clk`` and ``pclk`` pins of a copy within 9.5 ps of each other, the least
+hold slack of the block at FF in shift mode (so12), because the two trees
+share no path inside the block. The scan pins are on the west edge,
+alternating M4 and M6, with ``scan_out[0]`` to ``scan_out[7]`` at y = 1.980 ..
+10.000 um, ``scan_in[0]`` to ``scan_in[7]`` at y = 11.148 .. 19.088 um,
+``scan_en`` at 20.268 um (M4) and ``test_mode`` at 21.392 um (M6)
 (``ddnp.lef``).
 
 ``test_mode`` is set to 1 before the first shift and held there for the whole
@@ -472,9 +498,10 @@ Every flop inverts, so a chain's parity is that of its length unless an odd
 number of inverters stands between its flops. The values of ``scan_en`` follow
 from the polarity of its buffer tree to every SE pin.
 
-A lock-up latch ahead of ``scan_out[n]`` holds the output through the high
-phase of the shift clock, so that output changes after the falling edge and
-must be strobed while the clock is low. The scan shift simulation reads the
+The flow puts a lock-up latch only between two flops of a chain. A latch
+ahead of ``scan_out[n]`` would hold the output through the high phase of the
+shift clock, so that output would change after the falling edge and would
+have to be strobed while the clock is low. The scan shift simulation reads the
 outputs at the falling edge and measures such a chain one shift longer than
 its ``length``, so ``make check-scan-description`` fails on it.
 
@@ -499,8 +526,8 @@ Not checked
 * Corners of the extraction. ASAP7 has one set of rules, and all corners read
   the same SPEF.
 * Antennas. ASAP7 has no antenna rules.
-* The SRAM layouts, which ``ddnp.gds`` does not contain. In so09 the DRC deck
-  ran on 65 windows of the block and found no violation, beside 31,010 markers
+* The SRAM layouts, which ``ddnp.gds`` does not contain. In so12 the DRC deck
+  ran on 65 windows of the block and found no violation, beside 29,661 markers
   in 13 rules that stock blocks break too.
 * Orientations other than R0.
 * Capture at the ``clk`` period with ``test_mode`` at 1, which is not a timed

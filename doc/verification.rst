@@ -108,15 +108,13 @@ catches 27 of 30 mutants over all modules and 17 of 20 in control logic, and
 the twelve runs reach 99.6% of the lines and 97.5% of the branches, with no
 exclusion.
 
-Release 1.1 runs
-----------------
+Store writes during a fold
+--------------------------
 
-Release 1.1 is built from copies of ``rtl/`` and ``tb/`` that ``make
-eco1-sources`` patches with ``eco/rtl.patch`` and ``eco/tb.patch`` in
-``build/eco1/src``, and ``signoff/ddnp_eco1.toml`` runs the twelve runs on
-them. Eleven runs take the 1.0 cases. ``st_race`` takes
-``tests/cases/eco1/st_race``, which ``tests/gen_cases.py --release 1.1`` writes
-from the model of release 1.1, and holds four scenarios. In the second,
+Release 1.1 changed how a store write during a fold meets the refresh from
+that fold, and the mainline holds its RTL and testbench. ``st_race`` takes the
+cases that ``tests/gen_cases.py`` writes from the model of release 1.1 (``--release
+1.0`` writes the 1.0 cases of that run), and holds four scenarios. In the second,
 ``refresh_cancel``, the PA write during the fold of cw10 now cancels the
 refresh, and the read after cw11 expects the written word. The third,
 ``fold_write_timing``, places writes in given cycles around the fold of a
@@ -124,7 +122,7 @@ codeword whose last bit is on ``det_*`` in cycle L. The fourth,
 ``next_start_write``, places PA writes in the cycle in which the next codeword
 starts detection, and one cycle later.
 
-The patched testbench has a memory write placed in a given cycle after L and a
+The testbench has a memory write placed in a given cycle after L and a
 wait for such a cycle. The APB side raises the request to the core at the
 rising ``pclk`` edge that ends the second access cycle of the ``MEM_CMD``
 write, and the core makes the access in the ``clk`` cycle that starts at the
@@ -204,8 +202,9 @@ of cw0 and cw1 in the cycle in which the next codeword started detection, with
 one codeword still pending, and the write of cw2 held from L+601 to L+2,866, the
 cycle after the refresh ended.
 
-Each release was also run against the other's testbench and cases, once, with
-the simulator, and the new cancel term was damaged in a copy.
+On the commit of release 1.1 (3b6b0cc), each release was also run against the
+other's testbench and cases, once, with the simulator, and the new cancel term
+was damaged in a copy.
 
 ==========================================  ==============================================================
 Run                                         Result
@@ -221,9 +220,9 @@ Run                                         Result
                                             other eleven runs pass
 ==========================================  ==============================================================
 
-The fault, ``tests/faults/fold_write_kept.tcl``, makes the patched copy again
-and sets the condition of ``fold_written`` in its ``ddnp_refresh.sv`` to 0, as
-the build step of a sign-off fault would. No mutant of the draw lies in the new
+The fault, ``tests/faults/fold_write_kept.tcl``, sets the condition of
+``fold_written`` in ``ddnp_refresh.sv`` to 0 in sign-off's copy of the project,
+and sign-off's ``faults`` check requires the bench to fail on it (so12). No mutant of the draw lies in the new
 term.
 
 ``next_start_write`` was also run alone, written by its generator function to a
@@ -254,13 +253,10 @@ their output folders.
 =====================  =================  ==================================================
 Checks                 Folder             Result
 =====================  =================  ==================================================
-1.1 design and bench   ``eco1_bench``     12 of 12 runs pass in 6.5 s of simulation, of
-                                          which ``st_race`` takes 1.4 s
-1.0 design and bench   ``bench10``        12 of 12 runs pass in 6.4 s
 Design and bench       ``bench``          12 of 12 runs pass in 6.1 s of simulation, of
                                           which ``st_race`` with ``next_start_write``
                                           takes 1.5 s
-1.1 mutants, coverage  ``eco1_function``  27 of 30 mutants caught over all modules and 17
+Mutants, coverage      so12               27 of 30 mutants caught over all modules and 17
                                           of 20 in control logic, with the six survivors
                                           described below; 99.6% of the lines and 97.5%
                                           of the branches
@@ -274,9 +270,9 @@ Target                            Check
 ================================  ================================================================
 ``make test-model``               90 unit tests of the model with hand-computed cases, among them
                                   every Cholesky pivot of a quiet channel within 10% of floating
-                                  point and the writes during a fold in both releases; at four
+                                  point and the writes during a fold in both releases of the model; at four
                                   taps the pivot test is kept as an expected failure
-``make test-cases``               the committed cases of both releases equal the generator's output
+``make test-cases``               the committed cases equal the generator's output
 ``make scan-sim``                 flush, marker and pattern through all eight scan chains
 ``make reset-sim``                both resets from an all-X start, RTL and synthesized netlist,
                                   with no unknown output after release
@@ -284,13 +280,16 @@ Target                            Check
                                   parity of each chain in a scan shift of the routed netlist
 ``make check-views``              every port of the ``func`` and ``shift`` models at SS, TT and FF
                                   within 10 ps of the flat routed block in the same mode
-``make equivalence-final``        each routed netlist, 1.0 and the ECO's, proved equal to its RTL
-                                  (see Equivalence)
+``make equivalence-final``        the routed netlist proved equal to the RTL (see Equivalence)
+``make check-hold-buffers``       at most 1,500 hold buffers in the routed block, counted by
+                                  ``scripts/hold_buffers.tcl``
 ================================  ================================================================
 
 Each of these has been seen to fail on a bad input. ``make scan-sim-fault``,
 ``make reset-sim-fault``, ``make check-scan-description-fault``, ``make
-check-views-fault`` and ``make equivalence-final-fault`` repeat those failures.
+check-views-fault``, ``make check-hold-buffers-fault`` (1,501 buffers added
+to a copy of the DEF) and ``make equivalence-final-fault`` repeat those
+failures.
 The last runs the proof of the routed netlist on a copy in which the gate
 behind ``apb_pready`` is swapped for its twin of the other function (a NOR2
 for a NAND2, say), and passes only when the proof ends with a difference
@@ -302,7 +301,7 @@ port (``tests/cases/swapped_gate.tcl``).
 Equivalence
 ===========
 
-Four comparisons cover the netlists of each release. The sign-off command
+Four comparisons cover the netlists. The sign-off command
 runs two of them, and the equivalence tool of ``tools/`` the other two.
 
 =============================  =============================  ==================================================
@@ -313,12 +312,12 @@ Stitched netlist (flow stage   ``make equivalence``, in CI    Full proof (verdic
 RTL
 Routed netlist against the     sign-off ``equiv``             Full proof: an undecided point fails the check
 synthesized netlist
-Routed netlist against the     sign-off ``rtl``               Not a full proof: 631 of 33,840 compare points
+Routed netlist against the     sign-off ``rtl``               Not a full proof: 644 of 33,846 compare points
 RTL                                                           (``u_detect.g_branch[*].u_branch_metric.quarter[*]``
                                                               and others) rest on 64 random runs of 20,000
-                                                              cycles, as the check's note says (so08)
-Routed netlist against the     ``make equivalence-final``,    Full proof (verdict EQUIVALENT), 1.0 against
-RTL                            in ``make signoff``            ``rtl/`` and the ECO against the patched RTL
+                                                              cycles, as the check's note says (so12)
+Routed netlist against the     ``make equivalence-final``,    Full proof (verdict EQUIVALENT)
+RTL                            in ``make signoff``
 =============================  =============================  ==================================================
 
 The points that sign-off's ``rtl`` check leaves to random cycles are therefore
@@ -326,11 +325,11 @@ proved by ``make equivalence-final``, which compares the whole routed netlist
 with the RTL. That proof holds ``scan_en`` at 0, leaves the scan outputs out,
 pairs no registers one to one, lets the RTL start in any state that serves,
 takes an X of the RTL as either value, and does not look for glitches on
-clocks and resets. The same holds for the netlist of the ECO: sign-off's
-``equiv`` proves it equal to the resynthesized patched RTL, its ``rtl`` check
-leaves 636 of 33,843 compare points to random cycles, in the same units as for
-1.0 (so09), and ``make equivalence-final`` proves it equal to the patched RTL. The CI step proves the stitched netlist of
-1.0 only, before clock tree, repair and routing.
+clocks and resets. The CI step proves the stitched netlist of the placement
+flow, before the clock trees, the chains stitched again in the trees' order,
+repair and routing. In release 2.0 a fault of the new stitching stage passed
+the flow's own checks and was found by sign-off's ``crossings`` check (run
+r08's record); ``make equivalence-final`` would have refused it too.
 
 Mutants that no port shows
 ==========================
@@ -379,7 +378,7 @@ specification and the interface state this outcome and the software rule that
 avoids it (wait for the fold bit of ``ACTIVITY`` to read 0), and the model and
 ``st_race`` follow it. A case generated with the write cancelling the refresh
 fails in ``st_race`` at the read of the overwritten word. Release 1.1 arms the
-cancel while a refreshing fold of the same context runs (see Release 1.1 runs).
+cancel while a refreshing fold of the same context runs (see Store writes during a fold).
 
 The first text of the 1.1 interface placed the access of a ``MEM_CMD`` write
 with ideal clocks three ``clk`` edges after the rising ``pclk`` edge that ends

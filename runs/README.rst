@@ -34,6 +34,10 @@ e01    d866390     GDS, functional ECO         +40.5     0.0       +10.1       0
 so09   a2ad3d7*    whole sign-off of the ECO   +48.9     0.0       +9.1        n/a       0      51,785       55.9
 so10   3b6b0cc     clean clone, make signoff   +48.9     0.0       +9.1        n/a       0      51,785       55.9
 so11   3b6b0cc     release run of the ECO      +48.9     0.0       +9.1        n/a       0      51,785       55.9
+r07    bfe087c     GDS, 1.1 RTL in the flow    +48.6     0.0       +10.1       0         n/a    52,011       55.8
+r08    f5c90e9*    GDS, chains in tree order   +34.8     0.0       +10.2       0         n/a    46,753       54.3
+r09    d96ad44*    GDS, 2.0 outline            +48.1     0.0       +10.3       0         0      47,114       55.8
+so12   d96ad44*    whole sign-off, recorded    +57.5     0.0       +9.5        n/a       0      47,114       55.8
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -71,3 +75,13 @@ so10 and so11 are release 1.1: a clean clone of 3b6b0cc with an empty
 ``build/``, ``make signoff`` (both configurations and every own check), ``make
 views`` and the release run of the ECO's configuration. Their row gives the
 ECO's figures; so10's 1.0 configuration gave those of so08.
+
+r07 to r09 and so12 are release 2.0. r07 is the 1.1 RTL of the mainline
+through the 1.1 flow and outline. r08 ran on the working tree of f5c90e9 with
+the 1.1 outline put back in ``flow/settings.tcl`` (``THREADS=4``), to size the
+2.0 outline. r09 ran on the working tree of d96ad44, whose layout inputs are
+those of 8976dec; so12 signed off its build and wrote ``runs/signoff.csv``.
+Their WNS and hold are the flow's own for r07 to r09 and sign-off's for so12.
+Before r09 a first build in the 2.0 outline (not kept as a run) moved the core
+reset tree onto a scan flop in the new stitching stage; sign-off's crossings
+check found it, and r08 records the fix.

@@ -40,7 +40,7 @@ die                            243.84 x 121.92 um     240.768 x 120.384 um
 die area                       29,729.0 um2           28,984.6 um2
 cells, routed                  51,785                 47,114
 utilization                    55.86%                 55.81%
-SLVT share                     7.8%                   8.1%
+SLVT share                     7.8%                   8.6%
 hold buffers                   6,091                  1,232
 lock-up latches                0                      5
 func setup WNS, SS / TT / FF   +48.9 / +276.5 /       +57.5 / +277.2 /
@@ -52,8 +52,8 @@ shift setup WNS, SS / TT / FF  +7,183.1 ps at SS      +4,864.7 / +4,903.1 /
 shift hold WNS, SS / TT / FF   +27.3 / +16.6 /        +29.4 / +17.2 /
                                +9.1 ps                +9.5 ps
 TNS                            0                      0
-clk insertion, skew at SS      282.7, 44.4 ps         266.0, 33.8 ps
-pclk insertion, skew at SS     160.6, 5.7 ps          259.3, 8.3 ps
+clk insertion, skew at SS      282.7, 44.4 ps         266.4, 33.9 ps
+pclk insertion, skew at SS     160.6, 5.7 ps          258.8, 9.0 ps
 power at TT, workload          51.42 mW               51.33 mW
 of which SRAMs                 30.9 mW                30.94 mW
 IR drop VDD / VSS              0.45% / 0.40%          0.77% / 0.66%
