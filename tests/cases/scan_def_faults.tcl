@@ -85,9 +85,17 @@ switch $env(FAULT) {
     }
     lockup_clock {
         set flop [last_flop 5]
-        set launch [flop_behind [[$flop findITerm SI] getNet]]
-        if {[clock_net $flop] eq [clock_net $launch]} { error "the last two flops of chain 5 share a clock net" }
-        lockup $flop DLLx1_ASAP7_75t_L [clock_net $flop]
+        set launch [clock_net [flop_behind [[$flop findITerm SI] getNet]]]
+        set wrong ""
+        foreach chain {0 1 2 3 4 6 7} {
+            set other [clock_net [last_flop $chain]]
+            if {$other ne $launch} {
+                set wrong $other
+                break
+            }
+        }
+        if {$wrong eq ""} { error "every chain ends on the clock net of chain 5's last hop" }
+        lockup $flop DLLx1_ASAP7_75t_L $wrong
     }
     lockup_high {
         set flop [last_flop 6]
