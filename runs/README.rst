@@ -38,6 +38,8 @@ r07    bfe087c     GDS, 1.1 RTL in the flow    +48.6     0.0       +10.1       0
 r08    f5c90e9*    GDS, chains in tree order   +34.8     0.0       +10.2       0         n/a    46,753       54.3
 r09    d96ad44*    GDS, 2.0 outline            +48.1     0.0       +10.3       0         0      47,114       55.8
 so12   d96ad44*    whole sign-off, recorded    +57.5     0.0       +9.5        n/a       0      47,114       55.8
+so13   bc1180d     clean clone, make signoff   +57.5     0.0       +9.5        n/a       0      47,114       55.8
+so14   bc1180d     release run (--release)     +57.5     0.0       +9.5        n/a       0      47,114       55.8
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -85,3 +87,5 @@ Their WNS and hold are the flow's own for r07 to r09 and sign-off's for so12.
 Before r09 a first build in the 2.0 outline (not kept as a run) moved the core
 reset tree onto a scan flop in the new stitching stage; sign-off's crossings
 check found it, and r08 records the fix.
+so13 and so14 are release 2.0: a clean clone of bc1180d with an empty
+``build/``, ``make signoff``, ``make views`` and the release run.

@@ -21,8 +21,12 @@ the die shrank from 243.84 x 121.92 um to 240.768 x 120.384 um (28,984.6 um2,
 2.5% less) at 55.81% utilization. The build of run r09 gives **SIGNOFF PASS**
 at the level `ddnp`, in both modes, with every own check passing (run so12
 and the own checks on its build, working tree of d96ad44 with the layout
-inputs of 8976dec). Until the release runs from a clean clone of this
-revision have passed, release 1.1 stays the signed-off release.
+inputs of 8976dec). Release 2.0 is commit bc1180d: from a clean clone of it,
+with `build/` empty, `make signoff THREADS=8` rebuilt the same layout byte for
+byte and gave **SIGNOFF PASS** with every own check passing (run so13), and
+the release run, `signoff run signoff/ddnp.toml --release`, gave **SIGNOFF
+PASS** with nothing open (run so14, `runs/so13-release.rst`). Nothing stands
+in `signoff/pending`. Releases are named by commit.
 The timing rests on the typical-only views of the SRAM macros, so its figures
 are estimates, and the block is signed off against those views.
 
@@ -89,7 +93,8 @@ sample (run r03 and the specification's Parameters section), so the block has
 
 ## Release 2.0
 
-The records of the runs that decided 2.0 are `runs/r07-hold-buffers.rst`
+Release 2.0 is commit bc1180d; the commits after it hold only the release
+records and README text. The records of the runs that decided 2.0 are `runs/r07-hold-buffers.rst`
 (where the hold buffers of 1.1 come from), `runs/r08-chains-and-trees.rst`
 (the chains in the trees' order and the balanced trees, in the 1.1 outline)
 and `runs/r09-outline.rst` (the 2.0 outline, routed and signed off). The
