@@ -79,12 +79,13 @@ the stitched netlist of the placement flow, before the chains are stitched
 again, not the routed one (`doc/verification.rst`, Equivalence).
 
 Beyond the targets, the side pins of four copies stacked at the die height
-route with no violation (`make check-stack`), and the `bus_*` hop from one copy
-to the next has 485.7 ps of setup and 90.0 ps of hold slack at its worst corners (`make bus-hop`), both on the r09 build. The
-integration notes (`doc/integration.rst`) give the boundary conditions,
-clocks, power and scan of the hand-off, and what release 2.0 changes for the
-chip: the footprint, the stack's pitch of 120.384 um, the scan chains and the
-longer `pclk` tree. The function and the pin list are those of 1.1.
+route with no violation (`make check-stack`), and the `bus_*` hop from one
+copy to the next has 485.7 ps of setup and 90.0 ps of hold slack at its worst
+corners (`make bus-hop`), both on the r09 build. The integration notes
+(`doc/integration.rst`) give the boundary conditions, clocks, power and scan
+of the hand-off, and what release 2.0 changes for the chip: the footprint, the
+stack's pitch of 120.384 um, the scan chains and the longer `pclk` tree. The
+function and the pin list are those of 1.1.
 
 The block uses three filter taps. Four came nearest the planned 51,000 cells,
 but at four taps the statistics store cannot keep the noise of the newest
@@ -94,11 +95,12 @@ sample (run r03 and the specification's Parameters section), so the block has
 ## Release 2.0
 
 Release 2.0 is commit bc1180d; the commits after it hold only the release
-records and README text. The records of the runs that decided 2.0 are `runs/r07-hold-buffers.rst`
-(where the hold buffers of 1.1 come from), `runs/r08-chains-and-trees.rst`
-(the chains in the trees' order and the balanced trees, in the 1.1 outline)
-and `runs/r09-outline.rst` (the 2.0 outline, routed and signed off). The
-review of the change is in `doc/design_review.rst`.
+records and README text. The records of the runs that decided 2.0 are
+`runs/r07-hold-buffers.rst` (where the hold buffers of 1.1 come from),
+`runs/r08-chains-and-trees.rst` (the chains in the trees' order and the
+balanced trees, in the 1.1 outline) and `runs/r09-outline.rst` (the 2.0
+outline, routed and signed off). The review of the change is in
+`doc/design_review.rst`.
 
 ## Release 1.1
 
