@@ -135,7 +135,9 @@ reset (``rst_n`` asserted or the core's reset not yet released), when
 ``TARGET`` is 5 to 7, or for a write with ``TARGET`` 4. Every other transfer
 ends without error. A ``MEM_CMD`` transfer waits at most 40 ``pclk`` cycles,
 except a write to ST or PA that waits for the end of its context's refresh,
-which waits at most 3,500 ``clk`` cycles more.
+which waits at most 3,500 ``clk`` cycles more. The first ``MEM_CMD`` after an
+APB reset can also wait up to 3,500 ``clk`` cycles for a write that the core
+took before the reset.
 
 While the APB side's reset is asserted, from the second ``pclk`` edge after
 ``presetn`` falls to the fourth after it rises, ``apb_pready`` is low.
@@ -180,10 +182,16 @@ First word while a capture is running     The running capture is dropped (``TRUN
 First word with both buffers busy         The codeword is dropped whole (``DROP_COUNT``).
 Core reset during a fold or refresh       The words of that context in ST or PA are undefined until
                                           rewritten.
-Core reset during a ``MEM_CMD``           The transfer ends with ``apb_pslverr``; a write may or may
+Core reset during a ``MEM_CMD``           The transfer ends with ``apb_pslverr``. A write may or may
                                           not have been done.
-APB reset during a configuration          The core may take the reset value early; the same value
-transfer                                  follows.
+APB reset during a ``MEM_CMD``            The transfer is abandoned. If its request was raised, the
+                                          access is made: a write lands, and a read's data is
+                                          discarded.
+``MEM_CMD`` after an APB reset, while a   The new command waits until the earlier one is made, and
+command taken before it waits             is then made and answered with its own data. A read of
+                                          the word that the earlier write wrote returns that data.
+APB reset during a configuration          The core may apply the value in flight. The reset value
+transfer                                  follows at the next codeword boundary.
 ========================================  ============================================================
 
 A codeword's shadow load starts with its capture, so an APB write to PA
@@ -209,6 +217,16 @@ patterns it refreshes when ``n+1`` starts. Software for 1.0 waits, after
 ``CW_COUNT`` shows the codeword, until the fold bit of ``ACTIVITY`` reads 0.
 Release 1.1 cancels the refresh as the table above states. Nothing else seen at
 the ports differs between the two releases.
+
+Release 3.0 has one erratum here. If a ``MEM_CMD`` taken by the core is still
+waiting for its grant or for a refresh lock when an APB reset comes, its
+completion answers the first ``MEM_CMD`` after the reset. That command is
+never made: a read returns the earlier command's data in ``DATA0`` to
+``DATA3``, and a write is lost. Software for 3.0 waits 3,600 ``clk`` cycles
+(680 ``pclk`` cycles at a ``clk`` period of 941 ps) after an APB reset before
+its first ``MEM_CMD``.
+Release 3.1 answers each request with its own command, as the table above
+states, and nothing else seen at the ports differs between 3.0 and 3.1.
 
 Software sequence
 =================

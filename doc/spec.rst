@@ -622,15 +622,106 @@ APB reset alone
    configuration to the core, which applies it at the next codeword boundary:
    detection is disabled after the current codewords.
 
-The configuration crossing is a four-phase request and acknowledge handshake
-that carries the whole ``CTRL`` register. The core acknowledges once it has
-applied the value, which it does whenever no capture is running. Both sides
-return to idle on either reset, so no reset creates a false transfer. A request
-that meets an APB reset can deliver the reset value early, which is harmless
-because the same value follows. The memory access crossing uses the same
-handshake. In ``func`` every crossing and asynchronous input is bounded by
-``set_max_delay`` of one core period (0.833 ns) with ``-ignore_clock_latency``,
-with hold cut by ``set_false_path -hold``.
+Both crossings are four-phase request and acknowledge handshakes. The APB
+side raises a request with its word held still, the core acts on it and
+raises the acknowledge, the APB side sees the acknowledge and drops the
+request, and the core then drops the acknowledge. Each side sees the other's
+signal through a two-stage synchronizer. The configuration crossing carries
+the whole ``CTRL`` register, and the core acknowledges once it has applied the
+value, which it does whenever no capture is running. The memory access
+crossing carries one ``MEM_CMD`` command with its data, and the core
+acknowledges once it has made the access. In ``func`` every crossing and
+asynchronous input is bounded by ``set_max_delay`` of one core period
+(0.833 ns) with ``-ignore_clock_latency``, with hold cut by
+``set_false_path -hold``.
+
+Resets during a crossing
+------------------------
+
+Each side returns to idle on its own reset. The APB side drops its request
+at once and raises no new one while its synchronized acknowledge is still
+high. The core drops its acknowledge, and treats a request that is up during
+its reset or in the three cycles after it as stale, which it answers without
+acting on it: a memory request with an error and no access, a configuration
+request without applying it. A command that the core has taken is finished
+even if its request falls, and the core acknowledges a memory request only
+while the request for which it took the command is still up (release 3.1).
+A request is therefore answered only by its own command, and no reset
+creates a false transfer.
+
+Two relations between the clocks hold the handshakes together across a
+reset. With ``T`` the ``clk`` period, ``P`` the ``pclk`` period and ``B`` the
+bound on a crossing path (one ``clk`` period), the core acts on a change of a
+request at the latest ``B + 3T`` after it leaves its register (the path, the
+sampling edge, a metastable first stage and the second stage), and its action
+is registered by ``B + 4T``. That is 4.17 ns at 833 ps and 4.70 ns at 941 ps.
+
+1. The shortest request lasts ``P`` (5.0 ns). It occurs when the request is
+   raised at the edge at which the APB side's reset is asserted. Since ``P`` is
+   longer than ``B + 4T`` at both periods, an idle core takes every memory
+   request that is raised, and sees every configuration request.
+2. An APB reset lasts at least ``2P`` (10 ns), so the next request follows a
+   request dropped by it at least ``2P`` later. Since ``2P`` is longer than
+   ``B + 4T``, the acknowledge of the dropped request has fallen before the
+   next request reaches the core.
+
+The outcome of a reset of one domain alone depends on the phase of the
+handshake when that domain's reset is asserted.
+
+====================  ================================================  ================================================
+Phase                 APB reset alone (``presetn``)                     Core reset alone (``rst_n``)
+====================  ================================================  ================================================
+``MEM_CMD`` started,  No access is made.                                No access is made. The transfer ends with
+request not raised                                                      ``apb_pslverr`` once ``CORE_RESET`` is seen.
+Request up, not yet   The core takes the command (relation 1), and it   The core does not take it, and answers the
+taken                 is made as in the next row.                       request with an error after its reset. The
+                                                                        transfer ends with ``apb_pslverr``.
+Command taken,        The command is made when its grant comes. A       The command is dropped, so a write does not
+waiting for a grant   write lands, and a read's data is discarded.      land. The transfer ends with ``apb_pslverr``.
+or a refresh lock     Nothing is answered to the APB side.
+Read in progress      The read is made and its data discarded.          The transfer ends with ``apb_pslverr``.
+Acknowledge up        The access is done. Nothing more happens.         The access is done. The transfer ends with
+                                                                        ``apb_pslverr`` if ``CORE_RESET`` is seen
+                                                                        before the acknowledge.
+Acknowledge falling   No effect.                                        No effect.
+Configuration         The core applies the value in flight if it sees   The request is answered without being applied,
+request up            it with no capture running before the request     and the APB side sends the value it holds once
+                      falls, and nothing otherwise. The reset value     it sees the core out of reset. The core applies
+                      follows (below).                                  it at once, since no capture is running.
+Configuration         No effect. The reset value follows (below).       No effect. The value is sent again (below).
+acknowledge up or
+falling
+====================  ================================================  ================================================
+
+The APB transfer that an APB reset interrupts is abandoned, with
+``apb_pready`` low until release, and the response of a command made after
+the reset never reaches ``DATA0`` to ``DATA3``. After release every APB
+register holds its reset value. The APB side then sends the reset
+configuration, which the core applies at the next codeword boundary, and
+``CFG_SYNC`` reads 0 until it has. A ``MEM_CMD`` in the first cycle after
+release waits until the core has finished any command taken before the
+reset, which can add up to 3,500 ``clk`` cycles (a write behind a refresh
+lock), and is then made and answered by its own access. Commands are made in
+the order of their requests, so a read of a word that the earlier command
+wrote returns that write's data. A second APB reset while that request waits
+drops it before the core takes it, and its access is not made.
+
+After a core reset, ``CORE_RESET`` reads 1 until the core's reset has been
+released and seen through the synchronizer. Until then a ``MEM_CMD`` ends at
+once with ``apb_pslverr`` and no access. A later ``MEM_CMD`` waits until the
+core has answered any request still up from before the reset, and is then
+made normally. The core's applied configuration returns to its reset value
+with the core, and the APB side sends ``CTRL`` again once it sees the core out
+of reset. The status levels (``CORE_RESET`` and the core's flag that its
+configuration is not yet valid) cross through synchronizers that no reset
+clears, so the first read of ``STATUS`` after an APB reset shows the core's
+state.
+
+In release 3.0 the completion of a command taken before an APB reset
+acknowledged the first ``MEM_CMD`` after the reset, if that command was still
+waiting when the new request arrived. The new command was then never made, a
+read returned the earlier command's data, and a write was lost. That release's
+erratum and its software rule are given in the interface description.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
 (``test_mode`` held at 1). In ``shift`` one tester clock of 10 ns drives
