@@ -1,7 +1,40 @@
 diff -ru a/rtl/ddnp_apb_regs.sv b/rtl/ddnp_apb_regs.sv
 --- a/rtl/ddnp_apb_regs.sv
 +++ b/rtl/ddnp_apb_regs.sv
-@@ -263,18 +263,27 @@
+@@ -71,6 +71,7 @@
+   logic         mem_finish;
+   logic         mem_fail;
+   logic         response_load;
++  logic         command_reset;
+   logic [3:0]   data_write;
+   logic [3:0]   data_gclk;
+ 
+@@ -113,10 +114,14 @@
+       ctrl_q <= {apb_pwdata[12:8], apb_pwdata[5:4], apb_pwdata[2:0]};
+   end
+ 
++  // An APB reset clears the memory command and data one cycle after it drops their request. The core sees the
++  // request fall within one pclk cycle, so it never takes a word that is changing.
++  assign command_reset = apb_rst && !mem_request;
++
+   // mem_cmd
+   ddnp_clock_gate u_cmd_gate (
+     .clk(pclk),
+-    .enable(cmd_write || apb_rst),
++    .enable(cmd_write || command_reset),
+     .scan_en(scan_en),
+     .gated_clk(cmd_gclk)
+   );
+@@ -139,7 +144,7 @@
+   for (genvar i = 0; i < 4; i++) begin : g_data
+     ddnp_clock_gate u_data_gate (
+       .clk(pclk),
+-      .enable(data_write[i] || response_load || apb_rst),
++      .enable(data_write[i] || response_load || command_reset),
+       .scan_en(scan_en),
+       .gated_clk(data_gclk[i])
+     );
+@@ -263,18 +268,27 @@
    assign apb_prdata = prdata_q;
  
    // Wait bound of a memory access. A write can also wait for the end of a refresh of its context, up to
