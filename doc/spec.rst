@@ -659,7 +659,12 @@ is registered by ``B + 4T``. That is 4.17 ns at 833 ps and 4.70 ns at 941 ps.
 1. The shortest request lasts ``P`` (5.0 ns). It occurs when the request is
    raised at the edge at which the APB side's reset is asserted. Since ``P`` is
    longer than ``B + 4T`` at both periods, an idle core takes every memory
-   request that is raised, and sees every configuration request.
+   request that is raised, and sees every configuration request. For the
+   same reason the APB side keeps the command and data registers that a
+   memory request carries until the cycle after the request falls, and
+   resets them only then. A core that sees the request while it falls
+   therefore takes a whole command, never a word that is changing. The
+   configuration word has no reset.
 2. An APB reset lasts at least ``2P`` (10 ns), so the next request follows a
    request dropped by it at least ``2P`` later. Since ``2P`` is longer than
    ``B + 4T``, the acknowledge of the dropped request has fallen before the
