@@ -140,7 +140,10 @@ APB reset can also wait up to 3,500 ``clk`` cycles for a write that the core
 took before the reset.
 
 While the APB side's reset is asserted, from the second ``pclk`` edge after
-``presetn`` falls to the fourth after it rises, ``apb_pready`` is low.
+``presetn`` falls to the fourth after it rises, ``apb_pready`` is low. A pin
+that changes within the setup or recovery window of an edge can take one edge
+more at either end. An APB reset is applied between transfers, or to the APB
+master as well.
 
 Requests that meet
 ==================
@@ -182,14 +185,18 @@ First word while a capture is running     The running capture is dropped (``TRUN
 First word with both buffers busy         The codeword is dropped whole (``DROP_COUNT``).
 Core reset during a fold or refresh       The words of that context in ST or PA are undefined until
                                           rewritten.
-Core reset during a ``MEM_CMD``           The transfer ends with ``apb_pslverr``. A write may or may
-                                          not have been done.
-APB reset during a ``MEM_CMD``            The transfer is abandoned. If its request was raised, the
-                                          access is made: a write lands, and a read's data is
-                                          discarded.
+Core reset during a ``MEM_CMD``           The transfer ends with ``apb_pslverr``, unless the core
+                                          had acknowledged it and the acknowledge is seen first. A
+                                          write may or may not have been done.
+APB reset during a ``MEM_CMD``            The transfer is abandoned. If its request was raised
+                                          while the core was idle, the access is made: a write
+                                          lands, and a read's data is discarded. The specification
+                                          gives every phase (section "Resets during a crossing").
 ``MEM_CMD`` after an APB reset, while a   The new command waits until the earlier one is made, and
 command taken before it waits             is then made and answered with its own data. A read of
                                           the word that the earlier write wrote returns that data.
+A second APB reset while that command     Free: the command is made whole or not at all.
+waits
 APB reset during a configuration          The core may apply the value in flight. The reset value
 transfer                                  follows at the next codeword boundary.
 ========================================  ============================================================
@@ -222,7 +229,9 @@ Release 3.0 has one erratum here. If a ``MEM_CMD`` taken by the core is still
 waiting for its grant or for a refresh lock when an APB reset comes, its
 completion answers the first ``MEM_CMD`` after the reset. That command is
 never made: a read returns the earlier command's data in ``DATA0`` to
-``DATA3``, and a write is lost. Software for 3.0 waits 3,600 ``clk`` cycles
+``DATA3``, and a write is lost. A core reset while the APB side takes an
+acknowledge can also end a completed ``MEM_CMD`` with ``apb_pslverr``, or load
+part of a read's data. Software for 3.0 waits 3,600 ``clk`` cycles
 (680 ``pclk`` cycles at a ``clk`` period of 941 ps) after an APB reset before
 its first ``MEM_CMD``.
 Release 3.1 answers each request with its own command, as the table above

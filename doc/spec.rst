@@ -605,7 +605,9 @@ that falls close to a clock edge would otherwise reach some registers of one
 update before that edge and others after it, for example the address of an
 SRAM write before its enable, and the SRAMs keep no reset. The domain's reset
 is asserted at the second rising edge of its clock after the pin falls and
-released at the fourth after the pin rises.
+released at the fourth after the pin rises. A pin that changes within the
+setup or recovery window of an edge can take one edge more, so assertion
+comes at the second or third edge and release at the fourth or fifth.
 
 Core reset alone
    Capture ignores the bus, the buffers become free, detection stops and
@@ -640,14 +642,16 @@ Resets during a crossing
 
 Each side returns to idle on its own reset. The APB side drops its request
 at once and raises no new one while its synchronized acknowledge is still
-high. The core drops its acknowledge, and treats a request that is up during
-its reset or in the three cycles after it as stale, which it answers without
-acting on it: a memory request with an error and no access, a configuration
-request without applying it. A command that the core has taken is finished
-even if its request falls, and the core acknowledges a memory request only
-while the request for which it took the command is still up (release 3.1).
-A request is therefore answered only by its own command, and no reset
-creates a false transfer.
+high. The core raises no acknowledge during its reset, but keeps one that is
+already up until the request falls (release 3.1), so the response under it
+stays still while the APB side takes it. The core treats a request that it
+sees during its reset or in the two cycles after it as stale, and answers it
+without acting on it: a memory request with an error and no access, a
+configuration request without applying it. A command that the core has
+taken is finished even if its request falls, and the core acknowledges a
+memory request only while the request for which it took the command is still
+up (release 3.1). A request is therefore answered only by its own command,
+and no reset creates a false transfer.
 
 Two relations between the clocks hold the handshakes together across a
 reset. With ``T`` the ``clk`` period, ``P`` the ``pclk`` period and ``B`` the
@@ -671,23 +675,29 @@ is registered by ``B + 4T``. That is 4.17 ns at 833 ps and 4.70 ns at 941 ps.
    next request reaches the core.
 
 The outcome of a reset of one domain alone depends on the phase of the
-handshake when that domain's reset is asserted.
+handshake when that domain's reset is asserted. "May" marks an outcome that
+depends on the phase of the two clocks, which software cannot choose.
 
 ====================  ================================================  ================================================
 Phase                 APB reset alone (``presetn``)                     Core reset alone (``rst_n``)
 ====================  ================================================  ================================================
-``MEM_CMD`` started,  No access is made.                                No access is made. The transfer ends with
-request not raised                                                      ``apb_pslverr`` once ``CORE_RESET`` is seen.
-Request up, not yet   The core takes the command (relation 1), and it   The core does not take it, and answers the
-taken                 is made as in the next row.                       request with an error after its reset. The
-                                                                        transfer ends with ``apb_pslverr``.
+``MEM_CMD`` started,  No access is made.                                The transfer ends with ``apb_pslverr`` once
+request not raised                                                      ``CORE_RESET`` is seen. The request may still
+                                                                        be raised and reach the core after its reset,
+                                                                        and the access may then be made.
+Request up, not yet   An idle core takes the command (relation 1), and  The transfer ends with ``apb_pslverr``. The
+taken                 it is made as in the next row. A core still busy  core answers the request with an error and no
+                      with a command from before an earlier APB reset   access if it sees it as stale. After a short
+                      may take it before it sees the request fall, and  reset it may see the request only after its
+                      then makes it whole.                              stale window, and then make the access.
 Command taken,        The command is made when its grant comes. A       The command is dropped, so a write does not
 waiting for a grant   write lands, and a read's data is discarded.      land. The transfer ends with ``apb_pslverr``.
 or a refresh lock     Nothing is answered to the APB side.
 Read in progress      The read is made and its data discarded.          The transfer ends with ``apb_pslverr``.
-Acknowledge up        The access is done. Nothing more happens.         The access is done. The transfer ends with
-                                                                        ``apb_pslverr`` if ``CORE_RESET`` is seen
-                                                                        before the acknowledge.
+Acknowledge up        The access is done. Nothing more happens.         The access is done, and the acknowledge stays
+                                                                        up. The transfer ends with ``apb_pslverr`` if
+                                                                        ``CORE_RESET`` is seen before or with the
+                                                                        acknowledge, and normally otherwise.
 Acknowledge falling   No effect.                                        No effect.
 Configuration         The core applies the value in flight if it sees   The request is answered without being applied,
 request up            it with no capture running before the request     and the APB side sends the value it holds once
@@ -698,35 +708,42 @@ acknowledge up or
 falling
 ====================  ================================================  ================================================
 
-The APB transfer that an APB reset interrupts is abandoned, with
-``apb_pready`` low until release, and the response of a command made after
-the reset never reaches ``DATA0`` to ``DATA3``. After release every APB
-register holds its reset value. The APB side then sends the reset
-configuration, which the core applies at the next codeword boundary, and
-``CFG_SYNC`` reads 0 until it has. A ``MEM_CMD`` in the first cycle after
-release waits until the core has finished any command taken before the
-reset, which can add up to 3,500 ``clk`` cycles (a write behind a refresh
-lock), and is then made and answered by its own access. Commands are made in
-the order of their requests, so a read of a word that the earlier command
-wrote returns that write's data. A second APB reset while that request waits
-drops it before the core takes it, and its access is not made.
+An APB reset is applied between transfers, or to the APB master as well. A
+transfer in progress when the APB side's reset is asserted is abandoned by a
+master that is reset with it. A master that is not reset and keeps its
+transfer through the reset has it made again after release on the reset
+registers, so a ``MEM_CMD`` write held in this way writes ``DATA0`` to
+``DATA3`` at their reset value of 0. The response of a command made after the
+reset never reaches ``DATA0`` to ``DATA3``. After release every APB register
+holds its reset value. The APB side then sends the reset configuration, which
+the core applies at the next codeword boundary, and ``CFG_SYNC`` reads 0
+until it has. A ``MEM_CMD`` in the first cycle after release waits until the
+core has finished any command taken before the reset, which can add up to
+3,500 ``clk`` cycles (a write behind a refresh lock), and is then made and
+answered by its own access. Commands are made in the order of their requests,
+so a read of a word that the earlier command wrote returns that write's data.
 
 After a core reset, ``CORE_RESET`` reads 1 until the core's reset has been
-released and seen through the synchronizer. Until then a ``MEM_CMD`` ends at
+released and seen through the synchronizer. ``rst_n`` held low for at least
+one ``pclk`` period is always seen there. A shorter pulse can go unseen, and
+a ``MEM_CMD`` in flight then ends as the core answers it. Until then a ``MEM_CMD`` ends at
 once with ``apb_pslverr`` and no access. A later ``MEM_CMD`` waits until the
 core has answered any request still up from before the reset, and is then
-made normally. The core's applied configuration returns to its reset value
-with the core, and the APB side sends ``CTRL`` again once it sees the core out
-of reset. The status levels (``CORE_RESET`` and the core's flag that its
-configuration is not yet valid) cross through synchronizers that no reset
-clears, so the first read of ``STATUS`` after an APB reset shows the core's
-state.
+made normally. A core reset abandons any refresh, so no refresh lock holds
+such a request, and the wait stays within 40 ``pclk`` cycles. The core's
+applied configuration returns to its reset value with the core, and the APB
+side sends ``CTRL`` again once it sees the core out of reset. The status
+levels (``CORE_RESET`` and the core's flag that its configuration is not yet
+valid) cross through synchronizers that no reset clears, so the first read
+of ``STATUS`` after an APB reset shows the core's state.
 
 In release 3.0 the completion of a command taken before an APB reset
 acknowledged the first ``MEM_CMD`` after the reset, if that command was still
 waiting when the new request arrived. The new command was then never made, a
-read returned the earlier command's data, and a write was lost. That release's
-erratum and its software rule are given in the interface description.
+read returned the earlier command's data, and a write was lost. A core reset
+while the APB side took an acknowledge could also change the error flag under
+it. That release's erratum and its software rule are given in the interface
+description.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
 (``test_mode`` held at 1). In ``shift`` one tester clock of 10 ns drives

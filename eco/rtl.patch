@@ -99,3 +99,22 @@ diff -ru a/rtl/ddnp_core_ctrl.sv b/rtl/ddnp_core_ctrl.sv
  
    always_ff @(posedge clk) begin
      if (core_rst) begin
+diff -ru a/rtl/ddnp_handshake_sink.sv b/rtl/ddnp_handshake_sink.sv
+--- a/rtl/ddnp_handshake_sink.sv
++++ b/rtl/ddnp_handshake_sink.sv
+@@ -16,12 +16,10 @@
+ 
+   assign pending = request_sync && !acknowledge;
+ 
+-  // acknowledge rises on completion and follows the request down
++  // Acknowledge rises on completion and follows the request down. An acknowledge that is up stays up through a
++  // reset of this side, so the response under it stays still while the other side takes it.
+   always_ff @(posedge clk) begin
+-    if (reset)
+-      acknowledge <= 1'b0;
+-    else
+-      acknowledge <= request_sync && (acknowledge || complete);
++    acknowledge <= request_sync && (acknowledge || (complete && !reset));
+   end
+ 
+ endmodule
