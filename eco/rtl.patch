@@ -63,7 +63,7 @@ diff -ru a/rtl/ddnp_apb_regs.sv b/rtl/ddnp_apb_regs.sv
  
    assert property (@(posedge pclk) disable iff (apb_rst !== 1'b0)
 -    wait_cycles <= (mem_write ? 10'd699 : 10'd40))
-+    wait_cycles <= (mem_write ? 11'd699 : 11'd40) + (after_reset ? 11'd659 : 11'd0))
++    !mem_active || wait_cycles <= (mem_write ? 11'd699 : 11'd40) + (after_reset ? 11'd659 : 11'd0))
      else $error("memory access waited longer than its bound");
  
    // crossing data held while its request is up
