@@ -362,11 +362,13 @@ test: test-model test-cases test-function test-flow
 test-model:
 	python3 -m pytest -q tests/test_model.py tests/test_operating_range.py
 
-# the committed testbench cases are the generator's output
+# the committed testbench cases are the generator's output, those of release 3.1 in tests/cases/eco31
 test-cases:
-	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases/eco31
 	python3 tests/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases/gen.log
-	diff -r -q -x gen.log -x '*.tcl' tests/cases $(BUILD)/cases
+	python3 tests/gen_cases.py --release 3.1 --out $(BUILD)/cases/eco31 > $(BUILD)/cases/eco31/gen.log
+	diff -r -q -x gen.log -x '*.tcl' -x eco31 tests/cases $(BUILD)/cases
+	diff -r -q -x gen.log tests/cases/eco31 $(BUILD)/cases/eco31
 
 # the testbench on the RTL and its mutants, judged by sign-off
 FUNCTION_THREADS ?= 6
