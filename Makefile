@@ -1,8 +1,10 @@
 DESIGN := ddnp
 BUILD ?= build/ddnp
+ECO31_BUILD ?= build/eco31
 THREADS ?= 4
 
 .PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault \
+    eco31-sources eco31 eco31-checks \
     check-clock check-clock-fault check-utilization-fault check-slvt-fault check-hold-buffers check-hold-buffers-fault \
     test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
@@ -21,6 +23,9 @@ define hash_inputs
 endef
 
 $(BUILD)/%.inputs: FORCE
+	$(hash_inputs)
+
+$(ECO31_BUILD)/%.inputs: FORCE
 	$(hash_inputs)
 
 # synthesis
@@ -76,7 +81,7 @@ $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # the router alone gets more threads
 ROUTE_THREADS ?= 8
-$(BUILD)/detail_route.odb $(BUILD)/eco.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/detail_route.odb $(BUILD)/eco.odb $(BUILD)/eco31_patch.odb: private THREADS = $(ROUTE_THREADS)
 
 cts: $(BUILD)/repair.odb
 	@cat $(BUILD)/reports/repair.summary
@@ -372,8 +377,9 @@ test-cases:
 
 # the testbench on the RTL and its mutants, judged by sign-off
 FUNCTION_THREADS ?= 6
-test-function:
+test-function: eco31-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(BUILD)/function
+	signoff run $(ECO31_CONFIG) --only design,bench -j $(FUNCTION_THREADS) --out $(ECO31_BUILD)/function
 
 test-flow: check-tools
 	$(MAKE) ci-flow
@@ -387,7 +393,7 @@ FORCE:
 
 # hand-off views of the routed block: abstract, netlist, parasitics, constraints, layout and a Liberty model
 # at each corner. VIEW_DB may name an earlier stage's database, which then stands for the routed block.
-.PHONY: lef liberty views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
+.PHONY: lef liberty views views-3.0 build-views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
     check-stack check-stack-fault scan-description scan-description-fault check-scan-description \
     check-scan-description-fault
 
@@ -461,9 +467,16 @@ liberty: $(LIBERTY_VIEWS)
 scan-description: $(VIEW_DIR)/ddnp_scan.txt
 	@cat $<
 
-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS) \
+build-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS) \
     $(VIEW_DIR)/ddnp_scan.txt
 	@ls -l $^
+
+# the views of the release, 3.1, come from the ECO's database; those of 3.0 from its own
+views: eco31
+	$(ECO31_MAKE) build-views
+
+views-3.0: gds
+	$(MAKE) --no-print-directory build-views
 
 # Each model against the flat block at its own corner and mode, with the same constraints in both sessions,
 # and every port's times compared. The shift mode's folders are below shift/. Sessions can run side by side
@@ -659,7 +672,7 @@ check-stack-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp_SS.lib
 # or --release to the command.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-own-checks: gds
+own-checks: gds eco31
 	$(MAKE) test-dft
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def
 	$(MAKE) check-utilization-fault check-slvt-fault
@@ -668,6 +681,7 @@ own-checks: gds
 	$(MAKE) check-clock-fault
 	$(MAKE) equivalence-final equivalence-final-fault
 	$(MAKE) release-checks
+	$(MAKE) eco31-checks
 
 # the checks of the hand-off views
 release-checks:
@@ -678,16 +692,19 @@ release-checks:
 	$(MAKE) --no-print-directory clock-latency bus-hop
 
 SIGNOFF_FLAGS ?=
+ECO31_CONFIG := signoff/ddnp_eco31.toml
 
-signoff: gds
+signoff: gds eco31
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO31_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)_eco31 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# the routed netlist against the RTL
+# the routed netlist of 3.0 against rtl/, and that of the ECO against the patched RTL
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=final
+	$(ECO31_MAKE) equivalence EQUIV_STAGE=final
 
 # the same proof with the gate behind apb_pready swapped for its twin of the other function, which must end on
 # a difference at that port; -o keeps make from checking the stages again
@@ -699,3 +716,45 @@ equivalence-final-fault: $(BUILD)/final.odb
 	grep "^apb_pready: " $(BUILD)/equivalence_fault.log
 	$(call equivalence_difference,$(EQUIV_FAULT_DIR),apb_pready)
 	@echo "the proof finds the swapped gate"
+
+# release 3.1: the RTL and bench patches of eco/ applied to copies, so that rtl/ and tb/ keep building 3.0
+ECO31_SRC := $(ECO31_BUILD)/src
+ECO31_PATCHES := eco/rtl.patch eco/tb.patch
+BASE_RTL_FILES := $(shell sed -e 's|//.*||' -e '/^ *+/d' rtl/files.f)
+
+$(ECO31_BUILD)/src.inputs: $(ECO31_PATCHES) rtl/files.f $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.v)
+$(ECO31_SRC)/rtl/files.f: $(ECO31_BUILD)/src.inputs
+	rm -rf $(ECO31_SRC) && mkdir -p $(ECO31_SRC)
+	cp -r rtl tb $(ECO31_SRC)/
+	patch -d $(ECO31_SRC) -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch
+	patch -d $(ECO31_SRC) -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
+	sed 's|^rtl/|$(ECO31_SRC)/rtl/|' rtl/files.f > $@.new && mv $@.new $@
+
+eco31-sources: $(ECO31_SRC)/rtl/files.f
+
+# The ECO of release 3.1 on the routed 3.0 database, in its own build folder. The patched RTL is synthesized,
+# the fan-in cones of the changed registers are copied into the database and routed, and the stages from the
+# post-route repair on run as for 3.0. RTL_LIST names the patched copy only in this build folder, so that the
+# 3.0 synthesis keeps reading rtl/files.f.
+BASE_BUILD := build/ddnp
+export BASE_DB := $(BASE_BUILD)/final.odb
+ECO31_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO31_BUILD) RTL_LIST=$(ECO31_SRC)/rtl/files.f ECO_FROM=eco31_patch
+
+$(BUILD)/eco31_patch.inputs: $(BASE_DB) $(NETLIST) flow/eco31_patch.tcl $(FLOW_COMMON)
+
+eco31: $(BASE_BUILD)/final.gds $(ECO31_SRC)/rtl/files.f
+	$(ECO31_MAKE) $(ECO31_BUILD)/eco31_patch.odb
+	@cat $(ECO31_BUILD)/reports/eco31_patch.summary
+	$(ECO31_MAKE) eco final gds
+
+# The own checks of 3.0 on the ECO's build: the shift through its routed chains, reset of the patched RTL and
+# its netlist, floorplan, hold buffers and trees, the swapped gate in its routed netlist, and the checks of its
+# views. equivalence-final proves its routed netlist.
+eco31-checks: eco31
+	$(ECO31_MAKE) scan-sim SCAN_STAGE=final
+	$(ECO31_MAKE) reset-sim
+	$(ECO31_MAKE) check-floorplan CHECK_DEF=$(ECO31_BUILD)/final.def
+	$(ECO31_MAKE) check-hold-buffers
+	$(ECO31_MAKE) check-clock CLOCK_DEF=$(ECO31_BUILD)/final.def CLOCK_SPEF=$(ECO31_BUILD)/final.spef
+	$(ECO31_MAKE) equivalence-final-fault
+	$(ECO31_MAKE) release-checks
