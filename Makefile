@@ -667,8 +667,9 @@ check-stack-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp_SS.lib
 	grep -q "DRT-0073" $(FAULT_DIR)/stack/stack.log
 	@echo "check-stack detects side pins off the tracks"
 
-# sign-off: the block from a clean checkout to GDS, the sign-off command, then every own check and the faults
-# that each must find. Both halves run, and the target fails if either does. SIGNOFF_FLAGS passes --record
+# sign-off: 3.0 and the ECO of 3.1 from a clean checkout to GDS, the sign-off command on each, then every own
+# check and the faults that each must find. The checks of the hand-off views run on the ECO's build, whose
+# views are handed off. Both halves run, and the target fails if either does. SIGNOFF_FLAGS passes --record
 # or --release to the command.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
@@ -680,7 +681,6 @@ own-checks: gds eco31
 	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
 	$(MAKE) check-clock-fault
 	$(MAKE) equivalence-final equivalence-final-fault
-	$(MAKE) release-checks
 	$(MAKE) eco31-checks
 
 # the checks of the hand-off views
