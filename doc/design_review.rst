@@ -205,11 +205,13 @@ F3     High      A reset of one domain reaching the other     None needed: the c
                                                               the APB clock-gate enable is a listed
                                                               qualified crossing, and sign-off's
                                                               crossings check finds no unlisted crossing
-F4     Medium    An APB reset during a configuration or       Open. The case exists since release 1.0 and  None
-                 memory request changes the held word while   is not changed by the speed grade; it is
-                 the core may still take it on the            not analysed or tested in this release
-                 synchronized request, so a codeword could
-                 start with a mixed context
+F4     Medium    An APB reset during a configuration or       Closed in release 3.1. The configuration     Bench cases of release 3.1
+                 memory request changes the held word while   word has no reset. The memory command and    (``eco31``), see below
+                 the core may still take it on the            data are reset one ``pclk`` cycle after the
+                 synchronized request, so a codeword could    request falls, the core acknowledges only
+                 start with a mixed context                   the request whose command it took, and the
+                                                              specification gives the outcome of every
+                                                              phase (section "Resets during a crossing")
 F5     Low       The fold window from ``L+3`` to ``L+47``     The count is no longer given; the pipeline   Specification, ``workload``
                  was called 44 cycles, and the last row of    table's last row names the cycle in which    (``soft_latency_cycles``)
                  the pipeline table was read as a register    the ports carry the output, as the
@@ -223,3 +225,70 @@ rate, the survivor ages and the flush against the next codeword, the reset
 assertion and release edges, the crossing bound against a two-stage
 synchronizer, the lock-up latch's phase, the synchronizers' first stages in
 shift, and the SRAM sizes.
+
+Release 3.1 change
+==================
+
+The handling of a reset of one domain alone during the configuration and
+memory handshakes was reviewed from the requirements, the changed sections of
+the specification and the interface, and the RTL patch with the handshake
+modules it applies to. The cases were worked cycle by cycle and run in a
+simulation of the APB side and the core's control with their synchronizers.
+G1 and G8 were found before and after that review, by analysis and by the
+3.1 testbench.
+
+=====  ========  ===========================================  ===========================================  ==================================
+ID     Severity  Failing case                                 Fix                                          Covered by
+=====  ========  ===========================================  ===========================================  ==================================
+G1     Medium    A second APB reset while the first           The command and data registers are reset     ``reset_apb`` of 3.1, second
+                 ``MEM_CMD`` after an earlier one waits       one ``pclk`` cycle after their request       reset while the request waits
+                 behind a command from before it: the reset   falls, which the core sees within that       (either outcome, never a mixed
+                 clears the command and data at the edge at   cycle (relation 1 of the specification)      word)
+                 which it drops the request, and the core
+                 can take the request during its
+                 synchronizer's lag, with a word that is
+                 changing
+G2     High      A core reset after the APB side has seen     The core keeps an acknowledge that is up     ``reset_core`` of 3.1,
+                 the core's acknowledge: the reset clears     through its reset until the request falls,   acknowledge up under a core
+                 the acknowledge, the request is then stale   so no stale answer follows a done command    reset
+                 and the error flag changes while the APB     and the response stays still
+                 side samples it, so the transfer can end
+                 with an error, or without one and with
+                 part of the read data
+G3     Medium    A second APB reset while the request of      Text: the outcome is free, and a command     ``reset_apb`` of 3.1
+                 G1 waits: the core takes it if the earlier   that is made is made whole
+                 command ends while it still sees the
+                 request, so "its access is not made" was
+                 wrong
+G4     Medium    A core reset of a few nanoseconds near the   Text: under a core reset the access may be   ``reset_core`` of 3.1, started and
+                 start of a ``MEM_CMD`` write: the transfer   made; the stale window is the reset and two  raised phases
+                 ends with ``apb_pslverr`` while its request  cycles; ``rst_n`` low for one ``pclk``
+                 reaches the core after the stale window and  period is always seen at ``CORE_RESET``
+                 the write lands
+G5     Medium    The request of G4 made a later read wait     None needed: a core reset abandons the       ``reset_core`` of 3.1, a write
+                 640 ``pclk`` cycles behind a refresh lock    refresh and clears its lock, so the request  behind a refresh lock under a
+                 against its bound of 40                      is granted at once; the case drove the lock  core reset
+                                                              from outside the core. The specification
+                                                              states it
+G6     Medium    An APB reset while a master that is not      Stated as an integration rule: an APB reset  None: the testbench resets its
+                 reset holds a ``MEM_CMD`` write in its       is applied between transfers or to the       master with the APB side
+                 access phase: after release the write runs   master as well. The specification gives the
+                 again with ``DATA0`` to ``DATA3`` at 0       outcome when the rule is broken
+G7     Low       A reset pin that changes within an edge's    Text: assertion at the second or third       Specification
+                 setup or recovery window takes one edge      edge, release at the fourth or fifth
+                 more
+G8     Medium    The first ``MEM_CMD`` after an APB reset     The assertion checks the count only while    ``reset_apb`` of 3.1
+                 that waits for an earlier command fails the  an access is open
+                 RTL's wait bound assertion, which holds the
+                 count of the cycle after the access ends to
+                 the plain bound
+=====  ========  ===========================================  ===========================================  ==================================
+
+The cases worked and found correct were every phase of an APB reset with the
+acknowledge held to its own request, the one-cycle delay of the command reset
+against the core's latest take, relation 1 at 833 and 941 ps (at least 0.3 ns
+to spare), relation 2 (the gap between a dropped request and the next is at
+least three ``pclk`` cycles in the RTL), the configuration crossing under both
+resets, the first access after each reset, and the wait bounds of 659, 699
+and 1,358 ``pclk`` cycles and the 3.0 software rule. The store arbiters, the
+top level and scan were not part of this review.

@@ -25,6 +25,39 @@ The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
 floorplan in the block specification (``doc/spec.rst``).
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with one functional ECO made on the signed-off 3.0
+layout. It changes what a reset of one domain alone does to a memory command
+in flight (specification, section "Resets during a crossing"):
+
+* a ``MEM_CMD`` that the core took before an APB reset is still made, and the
+  first ``MEM_CMD`` after the reset waits for it and is answered with its own
+  data (in 3.0 the earlier command's completion answered it, so a read returned
+  the wrong data and a write was lost);
+* a core reset no longer changes the response of a ``MEM_CMD`` while the APB
+  side takes it;
+* the first ``MEM_CMD`` after an APB reset can wait up to 3,500 ``clk`` cycles
+  for a write made before the reset, and an APB reset must come between
+  transfers or reset the APB master as well (`Resets`_).
+
+Nothing changes at the pins. Ports, pin shapes and order, outline, rows,
+placement and clock tree of 3.0 are kept, as the ECO's sign-off configuration
+checks (``[frozen]``). The block carries no spare cells, so the ECO placed its
+86 new cells in the free sites of the 3.0 rows, and a later fix of any size
+needs a new base layout. For the chip, the differences are these:
+
+* scan chain 2 holds one more flop (1,518), and its parity is now 0, so test
+  patterns are generated again from ``ddnp_scan.txt``;
+* the timing views are written again from the ECO's database; their port
+  times differ from those of 3.0 by a few picoseconds, except the clock to
+  output of ``bus_out_valid``, ``bus_out_first`` and ``bus_out_slot``, which
+  rises by up to 32 ps at SS because the ECO's logic reads those registers,
+  so the hop between stacked copies keeps 401.4 ps of setup slack at SS
+  instead of 425.5 ps (`Bus twins`_);
+* the GDS, netlist and SPEF are those of the ECO's database.
+
 Release 3.0
 ===========
 
@@ -415,7 +448,10 @@ Reset                  Effect
 ``presetn`` alone      The APB registers return to their reset values and
                        ``apb_pready`` is low until release. The core then takes the
                        reset configuration at the next codeword boundary, so detection
-                       stops after the current codewords.
+                       stops after the current codewords. A ``MEM_CMD`` that the core
+                       took is still made, and the next one waits for it. The APB
+                       reset must come between transfers, or reset the APB master as
+                       well.
 =====================  ===============================================================
 
 The full rules are in the specification (section "Clocks, resets and modes").

@@ -108,6 +108,66 @@ catches 27 of 30 mutants over all modules and 17 of 20 in control logic, and
 the twelve runs reach 99.6% of the lines and 97.5% of the branches, with no
 exclusion.
 
+Resets during a handshake
+-------------------------
+
+Release 3.1 changes how the memory handshake meets a reset of one domain
+alone (specification, section "Resets during a crossing"), as a patch of the
+RTL and of the testbench in ``eco/``. The 3.1 configuration runs the twelve
+runs with ``reset_core`` and ``reset_apb`` taken from ``tests/cases/eco31``,
+which ``tests/gen_cases.py --release 3.1`` writes. Each keeps its 3.0 scenarios
+and adds the phases of the handshakes, with an access in the first cycle after
+every reset. The testbench patch adds a ``MEM_CMD`` or register write that runs
+beside the control sequence, with its request edge placed in the middle of a
+``clk`` cycle after a given codeword bit, and a reset pin that falls at a
+signed offset in picoseconds from that edge. The APB master is reset with the
+APB side and abandons its transfer, as the specification requires.
+
+==================================  ==========================================================
+Phase placed                        Checked outcome
+==================================  ==========================================================
+APB reset, ``MEM_CMD`` started,     the write is not made
+request not raised
+APB reset, request up               the write lands
+APB reset, write behind a refresh   a status read (``CW_COUNT``) and, in a second scenario, a
+lock                                read of another ST word in the first cycle after release
+                                    return their own data without error; the earlier write
+                                    lands (read back)
+The same, then a write              both writes land, and ``DATA0`` to ``DATA3`` read 0
+APB reset, ST read waiting for its  a read of another word after release returns its own data;
+grant in a fold                     twice, with the reset asserted during the wait and at the
+                                    request edge
+APB reset, acknowledge up or        the earlier write lands; a read's data never reaches
+falling                             ``DATA0`` to ``DATA3``
+Second APB reset while the first    the command is made whole or not at all; either word is
+``MEM_CMD`` after a reset waits     accepted, never a mixture
+APB reset, ``CTRL`` request up      the reset configuration follows, ``CFG_SYNC`` and
+during a capture, acknowledge up    ``CTRL_APPLIED`` as specified
+and falling
+Core reset, each memory phase and   ``apb_pslverr`` where the specification gives it, the
+a write behind a refresh lock, a    dropped write not made, an acknowledged write made; a
+read during a fold                  ``MEM_CMD`` in the first cycle after release refused
+Core reset, ``CTRL`` request up,    the value sent again and applied, ``CFG_SYNC``
+acknowledge up and falling
+==================================  ==========================================================
+
+Two phases are not placed. A read in progress lasts one ``clk`` cycle, and an
+APB reset is asserted only at a ``pclk`` edge, which never falls inside that
+cycle for a read that is not held. The fall of an acknowledge takes less than
+one ``pclk`` period, so the nearest edge is the one at which the request
+falls, which the acknowledge-falling scenario uses.
+
+On the 3.0 RTL with the patched testbench, the run ``reset_apb`` fails, for
+example ``BENCH FAIL target 1 address 232 reads 00513fa0..., expected
+545c10b7...`` (the read during a fold), and the 3.0 wait bound assertion fires.
+With that assertion taken out of a scratch copy, so that every step reports,
+the status read, the ST read, the write after the reset and the second reset
+fail as well. The scenarios of the APB reset without
+a grant wait and those of the core reset pass on 3.0, because 3.0 differs only
+for a command that waits across an APB reset. The 3.1 configuration plants the
+new guard stuck off (``mem_owned_off``), which the same run catches. The other
+ten runs pass unchanged on the patched RTL.
+
 Store writes during a fold
 --------------------------
 
