@@ -8,18 +8,20 @@ its north edge and passes from copy to copy through abutted pins, each copy
 sends its detected bits east to the LDPC decoder, and the clocks, resets, APB
 and scan ports are on the west edge. The block is closed at a ``clk`` period
 of 833 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +32.2 ps in
-release 3.0 (run so17). A chip may also clock it at 941 ps, the period of
-releases 1.0 to 2.0.
+releases 3.0 and 3.1 (runs so17 and so20). A chip may also clock it at 941 ps,
+the period of releases 1.0 to 2.0.
 
 The SRAM macros have Liberty views at the typical corner alone. All timing
 figures in this document rest on them and are estimates. At SS and FF the
 SRAMs are timed with their typical view and 10% derates instead of 5%.
 
-Figures that name a make target or a script were measured on the build of run
-r13 (``build/ddnp``), where ``make signoff`` runs them among its own checks,
-and sign-off figures come from run so17 on that build. Releases 1.0, 1.1 and
-2.0 were measured in the same way on the builds of runs so05, e01 and r09, and
-their figures stand in the records of those runs.
+Figures of release 3.1 that name a make target or a script were measured on
+the ECO's build (``build/eco31``, run e02, and again in the clean-clone run
+so21), where ``make signoff`` runs them among its own checks, and sign-off
+figures come from run so20 on that build. Where 3.1 keeps a figure of 3.0, the
+text gives the 3.0 run, r13 or so17. Releases 1.0, 1.1 and 2.0 were measured in
+the same way on the builds of runs so05, e01 and r09, and their figures stand
+in the records of those runs.
 
 The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
@@ -182,9 +184,9 @@ and ``scan_out[3]`` in ``shift``.
 =======  ============================  ============================  ===============================
 Corner   Worst difference, ``func``    Worst difference, ``shift``   Run
 =======  ============================  ============================  ===============================
-SS       3.27 ps, ``apb_pwdata[0]``    3.27 ps, ``apb_pwdata[0]``    r13, ``make check-views``
-TT       3.63 ps, ``apb_pwdata[0]``    3.63 ps, ``apb_pwdata[0]``    r13, ``make check-views``
-FF       3.50 ps, ``apb_pwdata[0]``    3.50 ps, ``apb_pwdata[0]``    r13, ``make check-views``
+SS       3.26 ps, ``apb_pwdata[0]``    3.26 ps, ``apb_pwdata[0]``    e02, ``make check-views``
+TT       3.63 ps, ``apb_pwdata[0]``    3.63 ps, ``apb_pwdata[0]``    e02, ``make check-views``
+FF       3.50 ps, ``apb_pwdata[0]``    3.50 ps, ``apb_pwdata[0]``    e02, ``make check-views``
 =======  ============================  ============================  ===============================
 
 Placing four copies
@@ -244,13 +246,14 @@ derates, a BUFx2 drive at ``bus_in_*`` and 5 fF at ``bus_out_*``.
 =======  =================  ================  ========================================
 Corner   Setup slack (ps)   Hold slack (ps)   Source
 =======  =================  ================  ========================================
-SS       425.5              170.1             r13, ``make bus-hop``, 833 ps
-TT       539.2              116.6             r13, ``make bus-hop``, 833 ps
-FF       599.6              85.2              r13, ``make bus-hop``, 833 ps
+SS       401.4              169.8             e02, ``make bus-hop``, 833 ps
+TT       521.0              116.3             e02, ``make bus-hop``, 833 ps
+FF       587.2              85.0              e02, ``make bus-hop``, 833 ps
 =======  =================  ================  ========================================
 
-The ``clk`` edge at the pin of a lower copy may therefore come at most 85.2 ps
-later or 425.5 ps earlier than at the pin of the copy above it.
+The ``clk`` edge at the pin of a lower copy may therefore come at most 85.0 ps
+later or 401.4 ps earlier than at the pin of the copy above it. In release 3.0
+these were 85.2 and 425.5 ps (r13).
 
 Tracks
 ------
@@ -483,9 +486,11 @@ output, and the data is inverted at each flop of a chain.
 =======  ========  ========================  ===============================
 Chain    Clock     Flops                     Run
 =======  ========  ========================  ===============================
-0 to 5   ``clk``   1,517 each                r13, ``ddnp_scan.txt``
-6        ``clk``   1,511                     r13, ``ddnp_scan.txt``
-7        ``pclk``  215                       r13, ``ddnp_scan.txt``
+0, 1     ``clk``   1,517 each                e02, ``ddnp_scan.txt``
+2        ``clk``   1,518                     e02, ``ddnp_scan.txt``
+3 to 5   ``clk``   1,517 each                e02, ``ddnp_scan.txt``
+6        ``clk``   1,511                     e02, ``ddnp_scan.txt``
+7        ``pclk``  215                       e02, ``ddnp_scan.txt``
 =======  ========  ========================  ===============================
 
 In shift mode the tester clock of 10.0 ns drives ``clk`` and ``pclk`` in

@@ -49,6 +49,8 @@ r13    039adaf     GDS, bound in shift         +23.6     0.0       +10.3       0
 so17   039adaf     whole sign-off, recorded    +32.2     0.0       +9.9        n/a       0      47,523       55.6
 so18   4f3fc01     clean clone, make signoff   +32.2     0.0       +9.9        n/a       0      47,523       55.6
 so19   4f3fc01     release run (--release)     +32.2     0.0       +9.9        n/a       0      47,523       55.6
+e02    8c7ecbb     GDS, functional ECO         +23.6     0.0       +10.3       0         n/a    47,595       55.6
+so20   8c7ecbb     whole sign-off of the ECO   +32.2     0.0       +9.9        n/a       0      47,595       55.6
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -110,3 +112,8 @@ the two shift clocks without a bound, which 039adaf bounds (``runs/r12-speed-gra
 so18 and so19 are release 3.0: a clean clone of 4f3fc01 with an empty
 ``build/``, ``make signoff``, ``make views`` and the release run
 (``runs/so18-release.rst``).
+
+e02 and so20 are release 3.1. e02 is the ECO of 3.1 on the 3.0 database as
+r13 built it (``make eco31``, ``runs/e02-eco31.rst``); its WNS and hold are the
+flow's own. so20 signed off its build with ``signoff/ddnp_eco31.toml`` and
+wrote the ECO's figures to ``runs/signoff.csv``.
