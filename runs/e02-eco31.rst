@@ -143,7 +143,7 @@ coverage                  99.6%, 97.5%        99.6%, 97.5%
 
 The clock figures, hold buffers and utilization come from ``make
 eco31-checks`` on a build with the same final DEF; those of 3.0 from r13. The
-views of the ECO's database agree with its flat timing within 3.26 ps at SS,
+routed picture is ``runs/e02-routed.png``. The views of the ECO's database agree with its flat timing within 3.26 ps at SS,
 3.63 ps at TT and 3.50 ps at FF in both modes. Two copies abut with zero opens
 in the abstract and the GDS, the side pins of four stacked copies route, the
 scan description matches the scan shift of the routed netlist on all eight
