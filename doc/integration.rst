@@ -125,7 +125,9 @@ chip, the differences are these:
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/ddnp/views/``. All of
+``make views`` writes the hand-off views of release 3.1 from the ECO's database
+into ``build/eco31/views/`` (``make views-3.0`` writes those of 3.0 into
+``build/ddnp/views/``). All of
 them come from the routed database ``final.odb``, which ``flow/final.tcl``
 writes after fill from the database of the post-route ECO stage
 (``flow/eco.tcl``), which in turn repairs the detailed routing on extracted

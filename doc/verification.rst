@@ -390,6 +390,16 @@ repair and routing. In release 2.0 a fault of the new stitching stage passed
 the flow's own checks and was found by sign-off's ``crossings`` check (run
 r08's record); ``make equivalence-final`` would have refused it too.
 
+For the ECO of release 3.1 the same comparisons run on the ECO's build, with
+one difference. Sign-off's synthesized netlist is the database's netlist just
+after the patch (the 3.0 cells with the patched cones), so its ``equiv`` check
+proves that repair and routing kept the function. The patched RTL synthesized
+whole maps one filter multiplier otherwise than the 3.0 cells that the ECO
+keeps, and against it ``equiv`` left 10 registers undecided (e02). ``make
+equivalence-final`` proves the routed ECO netlist against the patched RTL
+(EQUIVALENT in so21), and sign-off's ``rtl`` check leaves 618 of its 10,878
+registers to random cycles (so20).
+
 Mutants that no port shows
 ==========================
 

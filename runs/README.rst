@@ -51,6 +51,8 @@ so18   4f3fc01     clean clone, make signoff   +32.2     0.0       +9.9        n
 so19   4f3fc01     release run (--release)     +32.2     0.0       +9.9        n/a       0      47,523       55.6
 e02    8c7ecbb     GDS, functional ECO         +23.6     0.0       +10.3       0         n/a    47,595       55.6
 so20   8c7ecbb     whole sign-off of the ECO   +32.2     0.0       +9.9        n/a       0      47,595       55.6
+so21   47f233a     clean clone, make signoff   +32.2     0.0       +9.9        n/a       0      47,595       55.6
+so22   47f233a     release run of the ECO      +32.2     0.0       +9.9        n/a       0      47,595       55.6
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -117,3 +119,8 @@ e02 and so20 are release 3.1. e02 is the ECO of 3.1 on the 3.0 database as
 r13 built it (``make eco31``, ``runs/e02-eco31.rst``); its WNS and hold are the
 flow's own. so20 signed off its build with ``signoff/ddnp_eco31.toml`` and
 wrote the ECO's figures to ``runs/signoff.csv``.
+so21 and so22 are release 3.1: a clean clone of 8c7ecbb with an empty
+``build/`` that rebuilt 3.0 (``make gds``), moved to 47f233a, then ``make
+signoff`` (both configurations and every own check), ``make views`` and the
+release run of the ECO's configuration (``runs/so21-release.rst``). Their row
+gives the ECO's figures; so21's 3.0 configuration gave those of so17.
