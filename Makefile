@@ -1,10 +1,8 @@
 DESIGN := ddnp
 BUILD ?= build/ddnp
-ECO31_BUILD ?= build/eco31
 THREADS ?= 4
 
 .PHONY: all synth floorplan place cts route eco final gds ci-flow equivalence early check-floorplan check-floorplan-fault \
-    eco31-sources eco31 eco31-checks \
     check-clock check-clock-fault check-utilization-fault check-slvt-fault check-hold-buffers check-hold-buffers-fault \
     test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
@@ -23,9 +21,6 @@ define hash_inputs
 endef
 
 $(BUILD)/%.inputs: FORCE
-	$(hash_inputs)
-
-$(ECO31_BUILD)/%.inputs: FORCE
 	$(hash_inputs)
 
 # synthesis
@@ -81,7 +76,7 @@ $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # the router alone gets more threads
 ROUTE_THREADS ?= 8
-$(BUILD)/detail_route.odb $(BUILD)/eco.odb $(BUILD)/eco31_patch.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/detail_route.odb $(BUILD)/eco.odb: private THREADS = $(ROUTE_THREADS)
 
 cts: $(BUILD)/repair.odb
 	@cat $(BUILD)/reports/repair.summary
@@ -367,19 +362,16 @@ test: test-model test-cases test-function test-flow
 test-model:
 	python3 -m pytest -q tests/test_model.py tests/test_operating_range.py
 
-# the committed testbench cases are the generator's output, those of release 3.1 in tests/cases/eco31
+# the committed testbench cases are the generator's output
 test-cases:
-	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases/eco31
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 tests/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases/gen.log
-	python3 tests/gen_cases.py --release 3.1 --out $(BUILD)/cases/eco31 > $(BUILD)/cases/eco31/gen.log
-	diff -r -q -x gen.log -x '*.tcl' -x eco31 tests/cases $(BUILD)/cases
-	diff -r -q -x gen.log tests/cases/eco31 $(BUILD)/cases/eco31
+	diff -r -q -x gen.log -x '*.tcl' tests/cases $(BUILD)/cases
 
 # the testbench on the RTL and its mutants, judged by sign-off
 FUNCTION_THREADS ?= 6
-test-function: eco31-sources
+test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(BUILD)/function
-	signoff run $(ECO31_CONFIG) --only design,bench -j $(FUNCTION_THREADS) --out $(ECO31_BUILD)/function
 
 test-flow: check-tools
 	$(MAKE) ci-flow
@@ -393,7 +385,7 @@ FORCE:
 
 # hand-off views of the routed block: abstract, netlist, parasitics, constraints, layout and a Liberty model
 # at each corner. VIEW_DB may name an earlier stage's database, which then stands for the routed block.
-.PHONY: lef liberty views views-3.0 build-views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
+.PHONY: lef liberty views build-views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
     check-stack check-stack-fault scan-description scan-description-fault check-scan-description \
     check-scan-description-fault
 
@@ -471,11 +463,7 @@ build-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_D
     $(VIEW_DIR)/ddnp_scan.txt
 	@ls -l $^
 
-# the views of the release, 3.1, come from the ECO's database; those of 3.0 from its own
-views: eco31
-	$(ECO31_MAKE) build-views
-
-views-3.0: gds
+views: gds
 	$(MAKE) --no-print-directory build-views
 
 # Each model against the flat block at its own corner and mode, with the same constraints in both sessions,
@@ -667,13 +655,12 @@ check-stack-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp_SS.lib
 	grep -q "DRT-0073" $(FAULT_DIR)/stack/stack.log
 	@echo "check-stack detects side pins off the tracks"
 
-# sign-off: 3.0 and the ECO of 3.1 from a clean checkout to GDS, the sign-off command on each, then every own
-# check and the faults that each must find. The checks of the hand-off views run on the ECO's build, whose
-# views are handed off. Both halves run, and the target fails if either does. SIGNOFF_FLAGS passes --record
-# or --release to the command.
+# sign-off: the block from a clean checkout to GDS, the sign-off command on it, then every own check and the
+# faults that each must find. Both halves run, and the target fails if either does. SIGNOFF_FLAGS passes
+# --record or --release to the command.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-own-checks: gds eco31
+own-checks: gds
 	$(MAKE) test-dft
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def
 	$(MAKE) check-utilization-fault check-slvt-fault
@@ -681,10 +668,11 @@ own-checks: gds eco31
 	$(MAKE) check-clock CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef
 	$(MAKE) check-clock-fault
 	$(MAKE) equivalence-final equivalence-final-fault
-	$(MAKE) eco31-checks
+	$(MAKE) scan-sim SCAN_STAGE=final SCAN_DIR=$(BUILD)/scan_sim_final
+	$(MAKE) release-checks
 
 # the checks of the hand-off views
-release-checks:
+release-checks: build-views
 	$(MAKE) --no-print-directory check-views check-views-fault
 	$(MAKE) --no-print-directory check-abutment check-abutment-fault
 	$(MAKE) --no-print-directory check-stack check-stack-fault
@@ -692,19 +680,16 @@ release-checks:
 	$(MAKE) --no-print-directory clock-latency bus-hop
 
 SIGNOFF_FLAGS ?=
-ECO31_CONFIG := signoff/ddnp_eco31.toml
 
-signoff: gds eco31
+signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO31_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)_eco31 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# the routed netlist of 3.0 against rtl/, and that of the ECO against the patched RTL
+# the routed netlist against the RTL
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=final
-	$(ECO31_MAKE) equivalence EQUIV_STAGE=final
 
 # the same proof with the gate behind apb_pready swapped for its twin of the other function, which must end on
 # a difference at that port; -o keeps make from checking the stages again
@@ -716,45 +701,3 @@ equivalence-final-fault: $(BUILD)/final.odb
 	grep "^apb_pready: " $(BUILD)/equivalence_fault.log
 	$(call equivalence_difference,$(EQUIV_FAULT_DIR),apb_pready)
 	@echo "the proof finds the swapped gate"
-
-# release 3.1: the RTL and bench patches of eco/ applied to copies, so that rtl/ and tb/ keep building 3.0
-ECO31_SRC := $(ECO31_BUILD)/src
-ECO31_PATCHES := eco/rtl.patch eco/tb.patch
-BASE_RTL_FILES := $(shell sed -e 's|//.*||' -e '/^ *+/d' rtl/files.f)
-
-$(ECO31_BUILD)/src.inputs: $(ECO31_PATCHES) rtl/files.f $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.v)
-$(ECO31_SRC)/rtl/files.f: $(ECO31_BUILD)/src.inputs
-	rm -rf $(ECO31_SRC) && mkdir -p $(ECO31_SRC)
-	cp -r rtl tb $(ECO31_SRC)/
-	patch -d $(ECO31_SRC) -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch
-	patch -d $(ECO31_SRC) -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
-	sed 's|^rtl/|$(ECO31_SRC)/rtl/|' rtl/files.f > $@.new && mv $@.new $@
-
-eco31-sources: $(ECO31_SRC)/rtl/files.f
-
-# The ECO of release 3.1 on the routed 3.0 database, in its own build folder. The patched RTL is synthesized,
-# the fan-in cones of the changed registers are copied into the database and routed, and the stages from the
-# post-route repair on run as for 3.0. RTL_LIST names the patched copy only in this build folder, so that the
-# 3.0 synthesis keeps reading rtl/files.f.
-BASE_BUILD := build/ddnp
-export BASE_DB := $(BASE_BUILD)/final.odb
-ECO31_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO31_BUILD) RTL_LIST=$(ECO31_SRC)/rtl/files.f ECO_FROM=eco31_patch
-
-$(BUILD)/eco31_patch.inputs: $(BASE_DB) $(NETLIST) flow/eco31_patch.tcl $(FLOW_COMMON)
-
-eco31: $(BASE_BUILD)/final.gds $(ECO31_SRC)/rtl/files.f
-	$(ECO31_MAKE) $(ECO31_BUILD)/eco31_patch.odb
-	@cat $(ECO31_BUILD)/reports/eco31_patch.summary
-	$(ECO31_MAKE) eco final gds
-
-# The own checks of 3.0 on the ECO's build: the shift through its routed chains, reset of the patched RTL and
-# its netlist, floorplan, hold buffers and trees, the swapped gate in its routed netlist, and the checks of its
-# views. equivalence-final proves its routed netlist.
-eco31-checks: eco31
-	$(ECO31_MAKE) scan-sim SCAN_STAGE=final
-	$(ECO31_MAKE) reset-sim
-	$(ECO31_MAKE) check-floorplan CHECK_DEF=$(ECO31_BUILD)/final.def
-	$(ECO31_MAKE) check-hold-buffers
-	$(ECO31_MAKE) check-clock CLOCK_DEF=$(ECO31_BUILD)/final.def CLOCK_SPEF=$(ECO31_BUILD)/final.spef
-	$(ECO31_MAKE) equivalence-final-fault
-	$(ECO31_MAKE) release-checks

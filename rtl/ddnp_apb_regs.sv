@@ -71,6 +71,7 @@ module ddnp_apb_regs (
   logic         mem_finish;
   logic         mem_fail;
   logic         response_load;
+  logic         command_reset;
   logic [3:0]   data_write;
   logic [3:0]   data_gclk;
 
@@ -113,10 +114,14 @@ module ddnp_apb_regs (
       ctrl_q <= {apb_pwdata[12:8], apb_pwdata[5:4], apb_pwdata[2:0]};
   end
 
+  // An APB reset clears the memory command and data one cycle after it drops their request. The core sees the
+  // request fall within one pclk cycle, so it never takes a word that is changing.
+  assign command_reset = apb_rst && !mem_request;
+
   // mem_cmd
   ddnp_clock_gate u_cmd_gate (
     .clk(pclk),
-    .enable(cmd_write || apb_rst),
+    .enable(cmd_write || command_reset),
     .scan_en(scan_en),
     .gated_clk(cmd_gclk)
   );
@@ -139,7 +144,7 @@ module ddnp_apb_regs (
   for (genvar i = 0; i < 4; i++) begin : g_data
     ddnp_clock_gate u_data_gate (
       .clk(pclk),
-      .enable(data_write[i] || response_load || apb_rst),
+      .enable(data_write[i] || response_load || command_reset),
       .scan_en(scan_en),
       .gated_clk(data_gclk[i])
     );
@@ -263,18 +268,27 @@ module ddnp_apb_regs (
   assign apb_prdata = prdata_q;
 
   // Wait bound of a memory access. A write can also wait for the end of a refresh of its context, up to
-  // 3,500 clk cycles or 659 pclk cycles more, and the APB side cannot tell that wait from others.
-  logic [9:0] wait_cycles;
+  // 3,500 clk cycles or 659 pclk cycles more, and the APB side cannot tell that wait from others. The first
+  // access after an APB reset can wait as long again for a write that the core took before the reset.
+  logic [10:0] wait_cycles;
+  logic        after_reset;
 
   always_ff @(posedge pclk) begin
     if (!mem_active)
       wait_cycles <= '0;
-    else if (wait_cycles != 10'd1023)
-      wait_cycles <= wait_cycles + 10'd1;
+    else if (wait_cycles != 11'd2047)
+      wait_cycles <= wait_cycles + 11'd1;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst)
+      after_reset <= 1'b1;
+    else if (mem_finish)
+      after_reset <= 1'b0;
   end
 
   assert property (@(posedge pclk) disable iff (apb_rst !== 1'b0)
-    wait_cycles <= (mem_write ? 10'd699 : 10'd40))
+    !mem_active || wait_cycles <= (mem_write ? 11'd699 : 11'd40) + (after_reset ? 11'd659 : 11'd0))
     else $error("memory access waited longer than its bound");
 
   // crossing data held while its request is up

@@ -77,6 +77,7 @@ module ddnp_core_ctrl
   logic         mem_pending;
   logic         mem_complete;
   logic         mem_take;
+  logic         mem_owned;
   logic         stale;
   logic [1:0]   reset_tail;
   logic         reset_window;
@@ -161,7 +162,19 @@ module ddnp_core_ctrl
 
   assign mem_take = mem_pending && !waiting_grant && !reading && !stale && !reset_window;
   assign grant = apb_st_grant || apb_pa_grant;
-  assign mem_complete = (mem_pending && stale) || (waiting_grant && grant && cmd_write) || reading;
+
+  // An APB reset drops the request of a command already taken, which still completes. Its completion must not
+  // answer a request sent after that reset, so it acknowledges only while the request that it took is up.
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      mem_owned <= 1'b0;
+    else if (mem_take)
+      mem_owned <= 1'b1;
+    else if (!mem_request_sync)
+      mem_owned <= 1'b0;
+  end
+
+  assign mem_complete = (mem_pending && stale) || (mem_owned && ((waiting_grant && grant && cmd_write) || reading));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

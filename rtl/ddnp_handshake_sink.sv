@@ -16,12 +16,10 @@ module ddnp_handshake_sink (
 
   assign pending = request_sync && !acknowledge;
 
-  // acknowledge rises on completion and follows the request down
+  // Acknowledge rises on completion and follows the request down. An acknowledge that is up stays up through a
+  // reset of this side, so the response under it stays still while the other side takes it.
   always_ff @(posedge clk) begin
-    if (reset)
-      acknowledge <= 1'b0;
-    else
-      acknowledge <= request_sync && (acknowledge || complete);
+    acknowledge <= request_sync && (acknowledge || (complete && !reset));
   end
 
 endmodule

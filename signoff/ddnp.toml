@@ -26,3 +26,9 @@ gds = "build/ddnp/final.gds"
 name = "fold_write_kept"
 build = "tclsh tests/faults/fold_write_kept.tcl"
 fails = "bench"
+
+# the guard of the memory acknowledge by the request that the core took, stuck off: the bench must fail
+[[fault]]
+name = "mem_owned_off"
+build = "tclsh tests/faults/mem_owned_off.tcl"
+fails = "bench"

@@ -1842,10 +1842,9 @@ def keep_defaults(taps, case=None):
     return [case]
 
 
-# Release 3.1: a reset of one domain alone at each phase of the two handshakes. A started transfer runs beside
-# the control sequence, and the reset pin falls at an offset from its request edge, the rising pclk edge that
-# ends its second access cycle. An unblocked access is made in the clk cycle that starts at the third rising
-# clk edge after it.
+# A reset of one domain alone at each phase of the two handshakes. A started transfer runs beside the control
+# sequence, and the reset pin falls at an offset from its request edge, the rising pclk edge that ends its second
+# access cycle. An unblocked access is made in the clk cycle that starts at the third rising clk edge after it.
 
 def apb_reset_commands(taps, case=None):
     case = case if case is not None else Case("apb_reset_commands", taps)
@@ -2181,18 +2180,16 @@ def joined(first, *more, **options):
     return make
 
 
-CASES = [workload, joined(reset_core, reset_edges), reset_apb, config, joined(framing, truncate_load), contexts,
-         joined(same_copy, counter_wrap), joined(extremes, saturate),
+CASES = [workload, joined(reset_core, reset_edges, core_reset_commands, core_reset_phases, core_reset_configuration),
+         joined(reset_apb, apb_reset_commands, apb_reset_phases, apb_reset_configuration), config,
+         joined(framing, truncate_load), contexts, joined(same_copy, counter_wrap), joined(extremes, saturate),
          joined(st_race, refresh_cancel, fold_write_timing, next_start_write), joined(xcheck, load_race),
          joined(quiet, keep_defaults)]
 
-# Release 1.0 differs only in st_race, whose fold writes the refresh overwrote. Release 3.1 adds resets placed
-# against the handshakes to the runs of reset_core and reset_apb.
+# Release 1.0 differs only in st_race, whose fold writes the refresh overwrote.
 RELEASE_CASES = {
     "1.0": [joined(st_race, refresh_cancel, release="1.0")],
     "1.1": CASES,
-    "3.1": [joined(reset_core, reset_edges, core_reset_commands, core_reset_phases, core_reset_configuration),
-            joined(reset_apb, apb_reset_commands, apb_reset_phases, apb_reset_configuration)],
 }
 
 

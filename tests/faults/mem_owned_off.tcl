@@ -1,10 +1,6 @@
-# deliberate test bug: the memory acknowledge of release 3.1 completes whether or not the core took the request
-# that is up, as in release 3.0
-set path build/eco31/src/rtl/ddnp_core_ctrl.sv
-
-# a fresh patched copy, so that the damage is made exactly once
-file delete -force build/eco31/src
-exec make eco31-sources >@ stdout 2>@ stderr
+# deliberate test bug: the memory acknowledge completes whether or not the core took the request that is up,
+# as in release 3.0
+set path rtl/ddnp_core_ctrl.sv
 
 set file [open $path]
 set text [read $file]
