@@ -47,7 +47,8 @@ $(BUILD)/floorplan.inputs: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 $(BUILD)/pins.inputs: $(BUILD)/floorplan.odb flow/pins.tcl $(FLOW_COMMON)
 $(BUILD)/grid.inputs: $(BUILD)/pins.odb flow/grid.tcl $(FLOW_COMMON)
 $(BUILD)/scan_swap.inputs: $(BUILD)/grid.odb flow/scan_swap.tcl $(FLOW_COMMON)
-$(BUILD)/global_place.inputs: $(BUILD)/scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD)/spares.inputs: $(BUILD)/scan_swap.odb flow/spares.tcl $(FLOW_COMMON)
+$(BUILD)/global_place.inputs: $(BUILD)/spares.odb flow/global_place.tcl $(FLOW_COMMON)
 $(BUILD)/scan_stitch.inputs: $(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 $(BUILD)/detail_place.inputs: $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
 
@@ -67,7 +68,8 @@ $(BUILD)/cts.inputs: $(BUILD)/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(BUILD)/scan_order.inputs: $(BUILD)/cts.odb flow/scan_order.tcl $(FLOW_COMMON)
 $(BUILD)/repair.inputs: $(BUILD)/scan_order.odb flow/repair.tcl $(FLOW_COMMON)
 $(BUILD)/global_route.inputs: $(BUILD)/repair.odb flow/global_route.tcl $(FLOW_COMMON)
-$(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(BUILD)/decap.inputs: $(BUILD)/global_route.odb flow/decap.tcl $(FLOW_COMMON)
+$(BUILD)/detail_route.inputs: $(BUILD)/decap.odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_FROM ?= detail_route
 export ECO_FROM
 $(BUILD)/eco.inputs: $(BUILD)/$(ECO_FROM).odb flow/eco.tcl $(FLOW_COMMON)
@@ -139,7 +141,8 @@ picture-routed: $(BUILD)/final.def
 	$(call picture,$<,$(BUILD)/final_wires.png,Signal Clock)
 
 # equivalence of the last netlist of the CI flow with the RTL
-PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L
 EQUIV_STAGE ?= scan_stitch
 
 equivalence: $(BUILD)/$(EQUIV_STAGE).odb
@@ -152,7 +155,8 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/early --early $(EARLY_DEF)
 
-# floorplan and scan targets on the placed design, and the check seen failing on a shifted bus pin
+# floorplan and scan targets on the placed design, and the check seen failing on a shifted bus pin and on a
+# design without one spare cluster
 CHECK_DEF ?= $(BUILD)/detail_place.def
 FAULT_DIR = $(BUILD)/faults
 
@@ -166,7 +170,12 @@ check-floorplan-fault: $(CHECK_DEF)
 	! DEF=$(FAULT_DIR)/shifted_bus_pin.def openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
 	    > $(FAULT_DIR)/check.log 2>&1
 	grep -q "FAIL bus twins" $(FAULT_DIR)/check.log
-	@echo "check-floorplan detects the shifted bus pin"
+	DEF=$(CHECK_DEF) OUT=$(FAULT_DIR)/removed_spare_cluster.def \
+	    openroad -threads $(THREADS) -no_splash -exit tests/cases/removed_spare_cluster.tcl > $(FAULT_DIR)/spare_edit.log 2>&1
+	! DEF=$(FAULT_DIR)/removed_spare_cluster.def openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(FAULT_DIR)/spare_check.log 2>&1
+	grep "FAIL spares: .*21 clusters, not 22" $(FAULT_DIR)/spare_check.log
+	@echo "check-floorplan detects the shifted bus pin and the missing spare cluster"
 
 # scan and reset simulation
 .PHONY: scan-sim scan-sim-fault reset-sim reset-sim-rtl reset-sim-netlist reset-sim-fault test-dft
@@ -354,6 +363,15 @@ check-clock-fault: $(CLOCK_DEF)
 	    > $(FAULT_DIR)/sram_check.log 2>&1
 	grep "FAIL clk tree.*skew" $(FAULT_DIR)/sram_check.log
 	@echo "check-clock detects the SRAM clocked from the root"
+
+# capacitance of the kit's decap cells from their transistors, and the capacitance and power that a routed
+# build already has, for the decap derivation of the specification; outside CI
+.PHONY: decap-capacitance intrinsic-capacitance
+decap-capacitance:
+	python3 scripts/decap_capacitance.py --ramp-check DECAPx10
+
+intrinsic-capacitance: $(BUILD)/final.def $(BUILD)/final.spef
+	python3 scripts/intrinsic_capacitance.py $(BUILD)/final.def $(BUILD)/final.spef --power $(SIGNOFF_OUT)/power/instances.tsv
 
 # continuous integration
 test: test-model test-cases test-function test-flow

@@ -941,6 +941,115 @@ region beside the east pins. The refresh engine's write bus to PA crosses the
 front end with a register slice. No row segment beside a macro is narrower
 than 14 um, and every row segment has taps within 30 um of every cell.
 
+Spare cells
+===========
+
+From release 4.0 the block carries spare cells, so that a later fix can be
+made by changing metal alone. The spare set is derived from the two functional
+changes that the block has had, mapped by hand onto single gates, with the
+signals that the logic already has reused where they exist.
+
+==============================================  ==============================
+Function, change of release 1.1                 Gates
+==============================================  ==============================
+store context equals the fold's context         5 XOR2, 1 NOR3, 1 NOR2, 1 AND2
+set term of ``fold_written``                    1 AND3, 1 AND2, 1 INV, 1 NOR2
+``fold_written``, cleared by reset or           1 scan flop, 1 OR2, 1 NOR2,
+``fold_done``                                   1 AND2
+cancel term at ``fold_done``                    1 AND3, 1 OR2
+``written_after_fold`` load value               1 OR2
+==============================================  ==============================
+
+==============================================  ==============================
+Function, change of release 3.1                 Gates
+==============================================  ==============================
+``mem_owned``, set on a take, held while the    1 scan flop, 1 AO21, 1 INV,
+request is up, cleared by reset                 1 AND2
+``mem_owned`` guard on ``mem_complete``         1 AND2
+``command_reset``                               1 INV, 1 AND2
+clock gate enables of the command and data      wiring only
+registers
+acknowledge of each of the two sinks            1 INV and 1 AND2 each
+==============================================  ==============================
+
+The 1.1 change takes 18 gates and a flip-flop (5 XOR2, 3 NOR2, 3 AND2, 3 OR2,
+2 AND3, 1 NOR3, 1 INV), the 3.1 change 10 gates and a flip-flop (5 AND2, 4
+INV, 1 AO21). A fix draws on the two clusters nearest to the logic that it
+changes, so one cluster holds half of the larger need of each kind, rounded
+up. A fix in metal also needs buffers where its new wires are long or where a
+new flip-flop input needs hold delay, so each cluster adds two buffers. Every
+spare is LVT, the block's main flavour, so a fix never moves the SLVT share.
+
+=====================  =========================  =====  ==============
+Kind                   Cell                       Count  Name
+=====================  =========================  =====  ==============
+exclusive or           ``XOR2x1_ASAP7_75t_L``     3      ``xor2_0..2``
+and                    ``AND2x2_ASAP7_75t_L``     3      ``and2_0..2``
+three-input and        ``AND3x1_ASAP7_75t_L``     1      ``and3_0``
+or                     ``OR2x2_ASAP7_75t_L``      2      ``or2_0..1``
+nor                    ``NOR2x1_ASAP7_75t_L``     2      ``nor2_0..1``
+three-input nor        ``NOR3x1_ASAP7_75t_L``     1      ``nor3_0``
+inverter               ``INVx1_ASAP7_75t_L``      2      ``inv_0..1``
+and-or                 ``AO21x1_ASAP7_75t_L``     1      ``ao21_0``
+buffer                 ``BUFx2_ASAP7_75t_L``      2      ``buf_0..1``
+scan flip-flop         ``SDFHx1_ASAP7_75t_L``     1      ``flop_clk``
+tie low                ``TIELOx1_ASAP7_75t_L``    1      ``tie``
+=====================  =========================  =====  ==============
+
+A cluster is named ``spare_`` with its region and its index, and each cell
+adds its name from the table, so ``spare_frontend3_xor2_1`` is the second
+XOR2 of the fourth cluster of the front end, and ``get_cells
+spare_*_and2_*`` finds every spare AND2. Every input of a spare, the
+flip-flop's D included, is tied low through the cluster's tie cell on the net
+``spare_<cluster>_low``, and every gate output is left open. A fix
+disconnects the inputs that it uses from that net.
+
+The spare flip-flops are clocked and in the scan chains. A flip-flop that a
+fix takes then already has a leaf of the clock tree, a place in a chain and
+the tree's insertion and skew, so the fix changes no clock net and the tree
+and skew targets cover it. A tied flip-flop would need a new clock wire from
+the nearest leaf, which moves the skew that the chip has balanced. Each
+cluster has a flip-flop on ``clk``. The APB strip holds both domains, so its
+clusters have a second flip-flop on ``pclk``, named ``flop_pclk``.
+
+Clusters are spread over the row regions by where fixes are likely. A region
+is the strip or channel between two macro columns, from the south core edge
+to the top of the macros, or the north row band above them. A fix in metal
+adds a wire from the changed logic to the cluster and one back. At SS an
+``AND2x2_ASAP7_75t_L`` slows by 2.36 ps per fF of load (its Liberty table from
+0.6 to 7.5 fF), and the routing estimate gives 0.173 fF and 32.3 ohm per um,
+so a wire of L um costs about 0.41 L + 0.0028 L^2 ps and the pair twice that.
+Each region gets the largest distance from any of its points to a cluster
+(its reach) at which the pair stays within a share of the 833 ps period:
+
+================  ==========================================  =====  ==========  =========
+Region            Contents                                    Reach  Pair costs  Clusters
+================  ==========================================  =====  ==========  =========
+APB strip         APB registers, crossings, core control      25 um  24 ps, 3%   1 by 3
+capture channel   capture, SB0 and SB1 interfaces, bus stage  25 um  24 ps, 3%   1 by 3
+front end         shadow banks, filters, metrics, ACS, SOVA   38 um  39 ps, 5%   2 by 3
+statistics        fold, refresh engine, ST0 and ST1           25 um  24 ps, 3%   1 by 4
+channel           interfaces
+north band        output registers and logic above macros     38 um  39 ps, 5%   6 by 1
+================  ==========================================  =====  ==========  =========
+
+Control and SRAM interface logic, where both earlier changes fell, gets the
+shorter reach and so the denser clusters. Within a region of width w and
+height h the clusters stand at the centres of an nx by ny division, which
+keeps every point within w/2nx + h/2ny of one, and the division with the
+fewest clusters within the reach is taken. The layout has 22 clusters and 421
+spare cells (47.6 um2, 0.18% of the core). The second-nearest cluster, which
+a fix of the larger size also uses, is one division pitch further.
+
+Spares are placed before global placement, at the site nearest the centre
+that keeps the cluster clear of the taps, in one row, and locked. The gates
+and tie cells are marked so that no repair resizes, buffers or removes them,
+and their tie nets so that no repair buffers them. The flip-flops are left
+open to the scan stitching, which connects their SI and QN, and are locked in
+place like the rest. The floorplan check (``scripts/check_floorplan.tcl``)
+holds the clusters, their mix, the tie-offs, the open outputs and the reach of
+every flip-flop on the placed design.
+
 Power and clock plans
 =====================
 
@@ -954,6 +1063,91 @@ The clock enters at the middle of the west edge. The tree uses LVT buffers with
 wire on M5 and M6, and the SRAM clock pins are balanced with the register tree,
 for an insertion delay of at most 350 ps and a skew of at most 80 ps at SS,
 SRAM pins included.
+
+Decoupling capacitance
+======================
+
+From release 4.0 the rows hold decap cells beside the logic that draws the
+most charge. The amount follows from the charge that the logic draws in one
+cycle, the capacitance that the quiet logic and the grid already give, and the
+droop that the cells can take.
+
+The decap cells are the kit's ``DECAPx1`` to ``DECAPx10`` in LVT. Each is a
+cross-coupled pair, in which the PMOS holds the NMOS gates at VDD and the NMOS
+holds the PMOS gates at VSS, and ``DECAPxN`` has N devices of each type with 3
+fins at 20 nm. Their capacitance between VDD and VSS is simulated on the kit's
+extracted cell netlists with its BSIM-CMG models, as the imaginary part of the
+supply admittance at 1 GHz about the operating point (``make
+decap-capacitance``, ``scripts/decap_capacitance.py``). A slow step of 5% of
+the supply gives ``DECAPx10`` 0.3% more at every corner. The extracted
+netlists leave out the coupling of the cells' own rails.
+
+==========  ==========  =======  =======  =======  =============
+Cell        Area (um2)  TT (fF)  SS (fF)  FF (fF)  TT (fF/um2)
+==========  ==========  =======  =======  =======  =============
+DECAPx1     0.0583      0.566    0.495    0.668    9.7
+DECAPx2     0.0875      1.146    1.004    1.350    13.1
+DECAPx4     0.1458      2.215    1.931    2.624    15.2
+DECAPx6     0.2041      3.284    2.858    3.897    16.1
+DECAPx10    0.3208      5.420    4.709    6.441    16.9
+==========  ==========  =======  =======  =======  =============
+
+TT is 0.7 V and 25 C, SS 0.63 V and 100 C, and FF 0.77 V and 0 C.
+
+The need is taken at TT, on the workload that gives the power figure. The
+figures of the logic come from the routed 3.1 block and its sign-off run so20
+(``make intrinsic-capacitance``, ``scripts/intrinsic_capacitance.py``). They
+rest on a zero-delay simulation and on the typical-only SRAM views, so they are
+estimates.
+
+=====================================================  ===========
+Item                                                   Value
+=====================================================  ===========
+logic power at TT, SRAMs apart (so20), leakage apart   22.16 mW
+capacitance switched per cycle, P / (V^2 f)            37.7 pF
+charge per cycle, C V at 0.7 V                         26.4 pC
+charge above the average current, half of it           13.2 pC
+droop that the cells can take, 7% of 0.7 V             49 mV
+capacitance needed, 13.2 pC / 49 mV                    269 pF
+load of quiet nets: pins 108.6 pF and wires 46.0 pF,   142.6 pF
+less the 12.0 pF that switches in a cycle
+quiet cells, 11.4 fF/um2 of a quiet INVx2 over         89 pF
+7,865 um2 of logic
+grid, M5 and M6 straps side by side                    0.4 pF
+capacitance present                                    232 pF
+decap to place, 269 pF less 232 pF, rounded up         40 pF
+=====================================================  ===========
+
+The chip's grid and package supply the block's average current, so within a
+cycle the decap and the quiet logic supply only the charge drawn above it. The
+clock tree and the flip-flops switch at the clock edge and the logic settles
+within about half of the 833 ps period at TT, so the cycle's charge is taken
+as drawn in its first half at twice the average, and half of it comes from
+capacitance on the block. The cells are timed at SS at 0.63 V, 10% under the
+nominal 0.7 V. The static drop of the supply takes up to 3% of that, the
+specification's limit, which leaves 7% for the droop within a cycle. The quiet
+logic is the larger part of what is present: a net that does not switch holds
+its load between the rails through its driver, and a quiet cell adds its own
+capacitance, taken at the density of a quiet ``INVx2`` (0.66 fF with its input
+low, 11.4 fF/um2), the lower of its two states.
+
+Decaps are placed after global routing and before detailed routing, so the
+router keeps clear of their M1. The core is cut into tiles of 10 um, and each
+tile gets the share of the 40 pF that its cells' power has, estimated at SS
+with one activity on every net. A tile that cannot hold its share passes the
+rest to the tiles with room, the most powerful first. Within a tile each gap
+between cells keeps 5 sites (one ``BUFx2``) free for the repair after routing,
+and the rest takes decaps, the largest first. A fix in metal needs no site,
+since it uses the spare cells. Filler cells then fill what is left after
+routing.
+
+Decap cells are physical cells like taps and fillers, so they count for
+nothing in the utilization figure (cells with taps plus macros over the core)
+that the floorplan check and sign-off hold at 56%. The floorplan check reports
+the decap area and the utilization with decaps counted beside it. They are
+also left out of the hand-off netlist and of the power figure: the kit's
+Liberty has no decap cells, so their leakage (21.7 pW for a ``DECAPx10`` at
+TT in simulation, about 0.2 uW for all of them) is not in the power at TT.
 
 Limits
 ======

@@ -5,7 +5,7 @@ read_db $::env(VIEW_DB)
 # Every layer that the block uses is closed over the whole die, so the chip routes over it on M8 and M9 alone
 # and reaches the supplies through the M7 pins.
 write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/ddnp.lef
-write_verilog -remove_cells [concat $filler_cells $tap_master] $::env(OUT_DIR)/ddnp.v
+write_verilog -remove_cells [concat $filler_cells $tap_master [dict keys $decap_cells]] $::env(OUT_DIR)/ddnp.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT_DIR)/ddnp.spef

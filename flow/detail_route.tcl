@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
-read_stage_scenes global_route
+read_stage_scenes decap
 set_wire_parasitics
 
 set reports $::env(BUILD)/reports

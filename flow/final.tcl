@@ -21,7 +21,7 @@ if {$wiring} { error "$wiring wiring faults" }
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_stage final
-write_verilog -remove_cells [concat $filler_cells $tap_master] $::env(BUILD)/final.v
+write_verilog -remove_cells [concat $filler_cells $tap_master [dict keys $decap_cells]] $::env(BUILD)/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD)/final.spef

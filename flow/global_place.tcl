@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
-read_stage scan_swap
+read_stage spares
 
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer

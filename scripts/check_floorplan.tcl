@@ -14,6 +14,8 @@ set target_top_layer M7
 set target_clock_window 0.05
 set target_slvt_share 32.0
 set target_stack_gap 0.096
+set target_spare_clusters 22
+set target_spare_reach {apb 25.0 capture 25.0 frontend 38.0 statistics 25.0 north 38.0}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -62,22 +64,30 @@ foreach {key name orientation} $macros {
 }
 judge settings $faults
 
-# utilization: cells with taps plus macros over the core; fillers count for nothing
+# utilization: cells with taps plus macros over the core; fillers and decaps count for nothing, and the
+# figure with decaps counted is given beside it
 set cell_area 0
 set macro_area 0
+set decap_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[string match DECAP* [$master getName]]} {
+        set decap_area [expr {$decap_area + $area}]
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set with_decaps [expr {100.0 * ($cell_area + $macro_area + $decap_area) / $core_area}]
 judge utilization [expr {$utilization > $target_utilization ? [list [format "%.2f%% over %.1f%%" $utilization $target_utilization]] : {}}] \
-    [format "%.2f%%" $utilization]
+    [format "%.2f%%; decaps %.1f um2, %.2f%% with them" $utilization [expr {$decap_area / $dbu / $dbu}] $with_decaps]
 
 # threshold mix: share of SLVT among the logic cells, taps and fillers aside
 set cells 0
@@ -419,6 +429,113 @@ foreach inst [$block getInsts] {
     }
 }
 judge "scan chains" $faults "lengths [join $lengths {, }]"
+
+# Spare cells: the clusters and their mix of cells, placed and locked, every input on its cluster's tie cell
+# and every gate output open, and every flip-flop that stands in a row within its region's reach of a cluster
+set faults {}
+set clusters {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_[a-z]+\d+)_(\w+?)(?:_(\d+|clk|pclk))?$} $name -> cluster kind]} continue
+    dict lappend clusters $cluster $inst
+}
+set expected_mix [dict create tie [list $spare_tie 1]]
+foreach {kind cell count} $spare_gates { dict set expected_mix $kind [list $cell $count] }
+set kinds {}
+set centres {}
+dict for {cluster insts} $clusters {
+    set mix {}
+    set x0 {}
+    set x1 {}
+    set y0 {}
+    set y1 {}
+    foreach inst $insts {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        regexp {^spare_[a-z]+\d+_([a-z0-9]+)} $name -> kind
+        if {$kind eq "flop"} {
+            if {$master ne $spare_flop} { lappend faults "$name is $master" }
+            set net [[$inst findITerm D] getNet]
+            if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} { lappend faults "$name/D is not tied" }
+            if {[[$inst findITerm SE] getNet] eq "NULL"} { lappend faults "$name/SE is open" }
+        } else {
+            dict incr mix $kind
+            if {![dict exists $expected_mix $kind]} {
+                lappend faults "$name is of no spare kind"
+            } elseif {[lindex [dict get $expected_mix $kind] 0] ne $master} {
+                lappend faults "$name is $master"
+            }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal]} {
+                    if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} { lappend faults "$name/[[$iterm getMTerm] getName] is not tied" }
+                } elseif {$kind eq "tie"} {
+                    if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} { lappend faults "$name drives no tie net" }
+                } elseif {$net ne "NULL"} {
+                    lappend faults "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+                }
+            }
+        }
+        dict incr kinds $kind
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend faults "$name is [$inst getPlacementStatus]" }
+        set box [$inst getBBox]
+        lappend x0 [$box xMin]
+        lappend x1 [$box xMax]
+        lappend y0 [$box yMin]
+        lappend y1 [$box yMax]
+    }
+    dict for {kind spec} $expected_mix {
+        set have [expr {[dict exists $mix $kind] ? [dict get $mix $kind] : 0}]
+        if {$have != [lindex $spec 1]} { lappend faults "$cluster holds $have $kind, not [lindex $spec 1]" }
+    }
+    if {![dict exists $kinds flop]} { lappend faults "$cluster has no flop" }
+    lappend centres [list $cluster [expr {([tcl::mathfunc::min {*}$x0] + [tcl::mathfunc::max {*}$x1]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$y0] + [tcl::mathfunc::max {*}$y1]) / 2}]]
+}
+if {[dict size $clusters] != $target_spare_clusters} {
+    lappend faults "[dict size $clusters] clusters, not $target_spare_clusters"
+}
+
+# the region of a point: the north band above the macros, else the column between two macro columns
+set band_bottom [expr {[tcl::mathfunc::max {*}[lmap {key box} $macro_boxes { lindex $box 3 }]] + $halo}]
+proc spare_region {x y} {
+    global band_bottom macro_boxes halo
+    if {$y >= $band_bottom} { return north }
+    set west apb
+    foreach key {sb0 sb1 pa0 st0 st1} {
+        if {$x >= [lindex [dict get $macro_boxes $key] 0] - $halo} { set west $key }
+    }
+    dict get {apb apb sb0 capture sb1 frontend pa0 frontend st0 statistics st1 statistics} $west
+}
+set worst 0
+set worst_flop ""
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *DFF* [$master getName]] && [$master getName] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[row_of $box] eq ""} continue
+    incr flops
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+        if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    set region [spare_region $x $y]
+    if {$best eq "" || $best > [dict get $target_spare_reach $region] * $dbu} {
+        lappend faults "[$inst getName] in the $region region [expr {$best eq "" ? "has no cluster" : "is [um $best] um from a cluster"}]"
+    }
+    if {$best ne "" && $best > $worst} {
+        set worst $best
+        set worst_flop [$inst getName]
+    }
+}
+set counts [join [lmap kind [lsort [dict keys $kinds]] { format "%s %d" $kind [dict get $kinds $kind] }] {, }]
+judge spares $faults "[dict size $clusters] clusters ($counts); $flops flops in rows, the furthest [um $worst] um from a cluster"
 
 # routing layers of every wire in the DEF, signal and supply
 set faults {}
