@@ -417,7 +417,7 @@ LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEW_DIR)/ddnp_%.lib) $(VIEW_CORNERS:%=$(VIE
 SDC_VIEWS := $(VIEW_MODES:%=$(VIEW_DIR)/ddnp_%.sdc)
 VIEW_COMMON := flow/settings.tcl flow/common.tcl
 
-$(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef &: $(VIEW_DB) flow/abstract.tcl $(VIEW_COMMON)
+$(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp_lvs.v $(VIEW_DIR)/ddnp.spef &: $(VIEW_DB) flow/abstract.tcl $(VIEW_COMMON)
 	@mkdir -p $(VIEW_DIR) $(VIEW_RUNS)
 	VIEW_DB=$(VIEW_DB) OUT_DIR=$(VIEW_DIR) $(call run_view,flow/abstract.tcl,$(VIEW_RUNS)/abstract.log)
 
@@ -477,7 +477,7 @@ liberty: $(LIBERTY_VIEWS)
 scan-description: $(VIEW_DIR)/ddnp_scan.txt
 	@cat $<
 
-build-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS) \
+build-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_DIR)/ddnp.v $(VIEW_DIR)/ddnp_lvs.v $(VIEW_DIR)/ddnp.spef $(SDC_VIEWS) \
     $(VIEW_DIR)/ddnp_scan.txt
 	@ls -l $^
 

@@ -292,3 +292,67 @@ least three ``pclk`` cycles in the RTL), the configuration crossing under both
 resets, the first access after each reset, and the wait bounds of 659, 699
 and 1,358 ``pclk`` cycles and the 3.0 software rule. The store arbiters, the
 top level and scan were not part of this review.
+
+Release 4.0 change
+==================
+
+The spare cells, the decap, the utilization count and the outline of release
+4.0 were reviewed from the requirements and those sections of the
+specification alone, with the cell and wire figures that they quote. Each row
+gives the failing case as worked and what followed.
+
+=====  ========  ===========================================  ===========================================  ==================================
+ID     Severity  Failing case                                 Fix                                          Covered by
+=====  ========  ===========================================  ===========================================  ==================================
+H1     High      The quiet logic was counted twice: the       The quiet cells count only what exceeds      Specification, Decoupling
+                 capacitance of a quiet ``INVx2`` (0.66 fF)   half of their input pin (0.7 fF/um2), and    capacitance; ``make
+                 is mostly the gate of its input pin, which   input pins count at half, the gate of the    intrinsic-capacitance``
+                 the net load already held, so 89 pF of       device that is on; 98 pF present, not 232
+                 quiet cells was about 77 pF too many, and
+                 pins counted at their whole capacitance
+H2     High      The SRAMs draw 13 mW from the same rails,    Stated as an assumption: each macro          Specification; not tested, since
+                 which adds 158 pF to the need at the plan's  decouples its own accesses, because the      the macros have no such view
+                 rule, and glitches and the codeword          views give neither its charge nor its array
+                 boundary's peak were left out                capacitance; the need is the workload's
+                                                              average cycle
+H3     High      Decap shared out by power across tiles       The need (279 pF) exceeds what the rows      r17 ``reports/decap.summary``
+                 while the capacitance present was            hold, so every gap takes decap up to its
+                 subtracted over the whole block leaves busy  reserve, the most powerful tiles first, and
+                 tiles short and quiet tiles with a surplus   no tile keeps a surplus
+H4     Medium    A fix of the 1.1 size needs the second-      Stated with its cost: up to 52 um and 58 ps  Floorplan check, distance to the
+                 nearest cluster, a pitch beyond the reach:   in r17; such a fix needs that slack or is    second cluster (r17)
+                 up to 74 um and 92 ps at SS in the north     split in two
+                 band by the division rule
+H5     Medium    "Every input tied low" taken for a spare     Text: the gate inputs and D are tied, SE is  Floorplan check (D tied, SE
+                 flip-flop's SE loads D in shift and breaks   on ``scan_en`` and SI and QN are in the      connected); ``make scan-sim``
+                 every chain                                  chain                                        through the routed chains
+H6     Medium    The utilization text counted decaps "like    Text: decaps count like fillers; sign-off's  ``signoff`` placement check;
+                 taps", and taps are counted; at 65% with     placement check and the floorplan check      floorplan check
+                 decaps the limit would fail                  leave them out and report them beside it
+H7     Medium    The 7% droop left nothing for the chip's     The 10% to the SS corner is split 3% static  Specification
+                 regulation and package; at SS the            drop, 2% chip, 5% the block's droop; the
+                 capacitance falls by 13%                     SS case is stated
+H8     Medium    A netlist without the decaps fails layout    A second hand-off netlist, ``ddnp_lvs.v``,   ``make views``
+                 versus schematic at the chip, since they     keeps decaps and taps
+                 hold transistors
+H9     Medium    The requirements ask that every cell serve   Kept: release 4.0 asks for spares for a      Specification, Spare cells
+                 the function; 465 spares do not              later fix in metal, which is their
+                                                              function; they are listed by name
+H10    Low       Flip-flops have QN alone, so each change     Remapped with an inverter on QN: three       Specification, Spare cells
+                 needs one more inverter, and a fix with a    inverters and a tie-high cell in every
+                 constant 1 had no source                     cluster
+H11    Low       The floorplan's room for repair predates     Text updated with the area left after the    Floorplan check, r17
+                 the spares                                   spares; post-route repair added 2 buffers
+                                                              in r16
+H12    Low       The PA interface lies in the front end,      Text: it shares the front end's reach of 38  Specification
+                 whose reach is 38 um, not the 25 um of the   um, along that region's west edge
+                 SRAM interfaces
+H13    Low       Each tie cell drives 34 pins on a net that   None needed: no limit is broken              ``signoff`` electrical (r15)
+                 no repair may buffer
+=====  ========  ===========================================  ===========================================  ==================================
+
+Worked and found correct were the hand mappings of both changes, the
+cluster mix, the division rule and its cluster counts at the regions' widths,
+the wire cost model, the outline arithmetic, the decap cell table, and the
+arithmetic of the decap chain. The hold buffers that a fix may need beyond two
+a cluster were not worked, since no FF figures were given.

@@ -901,7 +901,10 @@ um, and the core 4,304 sites of 0.054 um (232.416 um), with 4.32 um west and
 4.032 um east. The south and west margins put the SRAM pins on track.
 
 The core is 232.416 x 116.10 um (26,983.5 um2), which is 55.73% at the area of
-r08 and leaves about 70 um2 for the repair of the denser placement. The die is
+r08 and leaves about 70 um2 for the repair of the denser placement. Release
+4.0 keeps this outline: the 3.1 logic synthesized afresh, with 49.5 um2 of
+spare cells, comes to 55.89% routed (run r17), which leaves about 30 um2
+under the limit, so the footprint and pins of 2.0 stay. The die is
 240.768 x 120.384 um (28,984.6 um2, 2.5% less than the 29,729.0 um2 of 1.1).
 The project's sign-off configuration holds it to at most 28,985 um2 as a goal,
 under the specification's ceiling of 29,788 um2. Releases 1.0 and 1.1 used a core
@@ -947,15 +950,17 @@ Spare cells
 From release 4.0 the block carries spare cells, so that a later fix can be
 made by changing metal alone. The spare set is derived from the two functional
 changes that the block has had, mapped by hand onto single gates, with the
-signals that the logic already has reused where they exist.
+signals that the logic already has reused where they exist. The block's
+flip-flops have an inverted output alone (QN), so a fix that needs a
+register's true value takes an inverter for it.
 
 ==============================================  ==============================
 Function, change of release 1.1                 Gates
 ==============================================  ==============================
 store context equals the fold's context         5 XOR2, 1 NOR3, 1 NOR2, 1 AND2
 set term of ``fold_written``                    1 AND3, 1 AND2, 1 INV, 1 NOR2
-``fold_written``, cleared by reset or           1 scan flop, 1 OR2, 1 NOR2,
-``fold_done``                                   1 AND2
+``fold_written``, cleared by reset or           1 scan flop, 1 INV on QN,
+``fold_done``                                   1 OR2, 1 NOR2, 1 AND2
 cancel term at ``fold_done``                    1 AND3, 1 OR2
 ``written_after_fold`` load value               1 OR2
 ==============================================  ==============================
@@ -963,8 +968,8 @@ cancel term at ``fold_done``                    1 AND3, 1 OR2
 ==============================================  ==============================
 Function, change of release 3.1                 Gates
 ==============================================  ==============================
-``mem_owned``, set on a take, held while the    1 scan flop, 1 AO21, 1 INV,
-request is up, cleared by reset                 1 AND2
+``mem_owned``, set on a take, held while the    1 scan flop, 1 INV on QN,
+request is up, cleared by reset                 1 AO21, 1 INV, 1 AND2
 ``mem_owned`` guard on ``mem_complete``         1 AND2
 ``command_reset``                               1 INV, 1 AND2
 clock gate enables of the command and data      wiring only
@@ -972,13 +977,14 @@ registers
 acknowledge of each of the two sinks            1 INV and 1 AND2 each
 ==============================================  ==============================
 
-The 1.1 change takes 18 gates and a flip-flop (5 XOR2, 3 NOR2, 3 AND2, 3 OR2,
-2 AND3, 1 NOR3, 1 INV), the 3.1 change 10 gates and a flip-flop (5 AND2, 4
+The 1.1 change takes 19 gates and a flip-flop (5 XOR2, 3 NOR2, 3 AND2, 3 OR2,
+2 AND3, 2 INV, 1 NOR3), the 3.1 change 11 gates and a flip-flop (5 AND2, 5
 INV, 1 AO21). A fix draws on the two clusters nearest to the logic that it
 changes, so one cluster holds half of the larger need of each kind, rounded
 up. A fix in metal also needs buffers where its new wires are long or where a
-new flip-flop input needs hold delay, so each cluster adds two buffers. Every
-spare is LVT, the block's main flavour, so a fix never moves the SLVT share.
+new flip-flop input needs hold delay, so each cluster adds two buffers, and a
+tie-high cell gives a fix a constant 1. Every spare is LVT, the block's main
+flavour, so a fix never moves the SLVT share.
 
 =====================  =========================  =====  ==============
 Kind                   Cell                       Count  Name
@@ -989,28 +995,32 @@ three-input and        ``AND3x1_ASAP7_75t_L``     1      ``and3_0``
 or                     ``OR2x2_ASAP7_75t_L``      2      ``or2_0..1``
 nor                    ``NOR2x1_ASAP7_75t_L``     2      ``nor2_0..1``
 three-input nor        ``NOR3x1_ASAP7_75t_L``     1      ``nor3_0``
-inverter               ``INVx1_ASAP7_75t_L``      2      ``inv_0..1``
+inverter               ``INVx1_ASAP7_75t_L``      3      ``inv_0..2``
 and-or                 ``AO21x1_ASAP7_75t_L``     1      ``ao21_0``
 buffer                 ``BUFx2_ASAP7_75t_L``      2      ``buf_0..1``
 scan flip-flop         ``SDFHx1_ASAP7_75t_L``     1      ``flop_clk``
-tie low                ``TIELOx1_ASAP7_75t_L``    1      ``tie``
+tie low                ``TIELOx1_ASAP7_75t_L``    1      ``tielo``
+tie high               ``TIEHIx1_ASAP7_75t_L``    1      ``tiehi``
 =====================  =========================  =====  ==============
 
 A cluster is named ``spare_`` with its region and its index, and each cell
 adds its name from the table, so ``spare_frontend3_xor2_1`` is the second
 XOR2 of the fourth cluster of the front end, and ``get_cells
-spare_*_and2_*`` finds every spare AND2. Every input of a spare, the
-flip-flop's D included, is tied low through the cluster's tie cell on the net
-``spare_<cluster>_low``, and every gate output is left open. A fix
-disconnects the inputs that it uses from that net.
+spare_*_and2_*`` finds every spare AND2. Every gate input and each
+flip-flop's D are tied low through the cluster's ``tielo`` cell on the net
+``spare_<cluster>_low``. Every gate output and the ``tiehi`` output are left
+open. A fix disconnects the inputs that it uses from that net.
 
-The spare flip-flops are clocked and in the scan chains. A flip-flop that a
-fix takes then already has a leaf of the clock tree, a place in a chain and
-the tree's insertion and skew, so the fix changes no clock net and the tree
-and skew targets cover it. A tied flip-flop would need a new clock wire from
-the nearest leaf, which moves the skew that the chip has balanced. Each
-cluster has a flip-flop on ``clk``. The APB strip holds both domains, so its
-clusters have a second flip-flop on ``pclk``, named ``flop_pclk``.
+The spare flip-flops are clocked and in the scan chains: CLK is on the root
+of its clock's tree, SE on ``scan_en``, and SI and QN in a chain. A flip-flop
+that a fix takes then already has a leaf of the clock tree, a place in a chain
+and the tree's insertion and skew, so the fix changes no clock net, and the
+tree and skew targets cover it. A tied flip-flop would need a new clock wire
+from the nearest leaf, which moves the skew that the chip has balanced. A fix
+that takes one moves its D from the tie net, so the chain and the shift are
+unchanged. Each cluster has a flip-flop on ``clk``. The APB strip holds both
+domains, so its clusters have a second flip-flop on ``pclk``, named
+``flop_pclk``.
 
 Clusters are spread over the row regions by where fixes are likely. A region
 is the strip or channel between two macro columns, from the south core edge
@@ -1027,19 +1037,27 @@ Region            Contents                                    Reach  Pair costs 
 ================  ==========================================  =====  ==========  =========
 APB strip         APB registers, crossings, core control      25 um  24 ps, 3%   1 by 3
 capture channel   capture, SB0 and SB1 interfaces, bus stage  25 um  24 ps, 3%   1 by 3
-front end         shadow banks, filters, metrics, ACS, SOVA   38 um  39 ps, 5%   2 by 3
+front end         PA interface, shadow banks, filters,        38 um  39 ps, 5%   2 by 3
+                  metrics, ACS, SOVA
 statistics        fold, refresh engine, ST0 and ST1           25 um  24 ps, 3%   1 by 4
 channel           interfaces
 north band        output registers and logic above macros     38 um  39 ps, 5%   6 by 1
 ================  ==========================================  =====  ==========  =========
 
-Control and SRAM interface logic, where both earlier changes fell, gets the
-shorter reach and so the denser clusters. Within a region of width w and
-height h the clusters stand at the centres of an nx by ny division, which
-keeps every point within w/2nx + h/2ny of one, and the division with the
-fewest clusters within the reach is taken. The layout has 22 clusters and 421
-spare cells (47.6 um2, 0.18% of the core). The second-nearest cluster, which
-a fix of the larger size also uses, is one division pitch further.
+The control logic and the SB and ST interfaces, where both earlier changes
+fell, get the shorter reach and so the denser clusters. The PA interface
+lies along the west edge of the front end and shares its reach. Within a
+region of width w and height h the clusters stand at the centres of an nx by
+ny division, which keeps every point within w/2nx + h/2ny of one, and the
+division with the fewest clusters within the reach is taken. The layout has
+22 clusters and 465 spare cells (49.5 um2, 0.18% of the core).
+
+A fix of the larger size also takes the second-nearest cluster, about one
+division pitch further: up to 52 um from a flip-flop in run r17, whose pair of
+wires then costs about 58 ps at SS. Such a fix fits only where its logic has that much slack,
+and otherwise needs two fixes of half the size or a new base layout. The
+floorplan check reports the distance to the nearest and to the second-nearest
+cluster of every flip-flop.
 
 Spares are placed before global placement, at the site nearest the centre
 that keeps the cluster clear of the taps, in one row, and locked. The gates
@@ -1068,7 +1086,7 @@ Decoupling capacitance
 ======================
 
 From release 4.0 the rows hold decap cells beside the logic that draws the
-most charge. The amount follows from the charge that the logic draws in one
+most charge. The need follows from the charge that the logic draws in one
 cycle, the capacitance that the quiet logic and the grid already give, and the
 droop that the cells can take.
 
@@ -1092,31 +1110,34 @@ DECAPx6     0.2041      3.284    2.858    3.897    16.1
 DECAPx10    0.3208      5.420    4.709    6.441    16.9
 ==========  ==========  =======  =======  =======  =============
 
-TT is 0.7 V and 25 C, SS 0.63 V and 100 C, and FF 0.77 V and 0 C.
+TT is 0.7 V and 25 C, SS 0.63 V and 100 C, and FF 0.77 V and 0 C. The same
+simulation gives a quiet ``INVx2_ASAP7_75t_L`` 0.66 fF with its input low and
+0.84 fF with it high, about half of its 1.24 fF input pin, which is the gate
+of the device that is on.
 
-The need is taken at TT, on the workload that gives the power figure. The
-figures of the logic come from the routed 3.1 block and its sign-off run so20
-(``make intrinsic-capacitance``, ``scripts/intrinsic_capacitance.py``). They
-rest on a zero-delay simulation and on the typical-only SRAM views, so they are
-estimates.
+The need is taken at TT, on the workload that gives the power figure, at 833
+ps. The figures of the logic come from the routed 3.1 block and its sign-off
+run so20 (``make intrinsic-capacitance``, ``scripts/intrinsic_capacitance.py``).
+They rest on a zero-delay simulation and on the typical-only SRAM views, so
+they are estimates.
 
-=====================================================  ===========
-Item                                                   Value
-=====================================================  ===========
-logic power at TT, SRAMs apart (so20), leakage apart   22.16 mW
-capacitance switched per cycle, P / (V^2 f)            37.7 pF
-charge per cycle, C V at 0.7 V                         26.4 pC
-charge above the average current, half of it           13.2 pC
-droop that the cells can take, 7% of 0.7 V             49 mV
-capacitance needed, 13.2 pC / 49 mV                    269 pF
-load of quiet nets: pins 108.6 pF and wires 46.0 pF,   142.6 pF
-less the 12.0 pF that switches in a cycle
-quiet cells, 11.4 fF/um2 of a quiet INVx2 over         89 pF
+=======================================================  ===========
+Item                                                     Value
+=======================================================  ===========
+logic power at TT, SRAMs and leakage apart (so20)        22.16 mW
+capacitance switched per cycle, P / (V^2 f)              37.7 pF
+charge per cycle, C V at 0.7 V                           26.4 pC
+charge above the average current, half of it             13.2 pC
+droop that the block may add, 5% of 0.7 V                35 mV
+capacitance needed, 13.2 pC / 35 mV                      377 pF
+quiet nets: input pins at half, 54.3 pF, and wires,      92.5 pF
+46.0 pF, less the 7.8% of net load that switches
+quiet cells beyond their input pins, 0.7 fF/um2 over     5.5 pF
 7,865 um2 of logic
-grid, M5 and M6 straps side by side                    0.4 pF
-capacitance present                                    232 pF
-decap to place, 269 pF less 232 pF, rounded up         40 pF
-=====================================================  ===========
+grid, M5 and M6 straps side by side                      0.4 pF
+capacitance present                                      98 pF
+decap needed, 377 pF less 98 pF                          279 pF
+=======================================================  ===========
 
 The chip's grid and package supply the block's average current, so within a
 cycle the decap and the quiet logic supply only the charge drawn above it. The
@@ -1124,30 +1145,45 @@ clock tree and the flip-flops switch at the clock edge and the logic settles
 within about half of the 833 ps period at TT, so the cycle's charge is taken
 as drawn in its first half at twice the average, and half of it comes from
 capacitance on the block. The cells are timed at SS at 0.63 V, 10% under the
-nominal 0.7 V. The static drop of the supply takes up to 3% of that, the
-specification's limit, which leaves 7% for the droop within a cycle. The quiet
-logic is the larger part of what is present: a net that does not switch holds
-its load between the rails through its driver, and a quiet cell adds its own
-capacitance, taken at the density of a quiet ``INVx2`` (0.66 fF with its input
-low, 11.4 fF/um2), the lower of its two states.
+nominal 0.7 V. The static drop takes up to 3% of that (the specification's
+limit), the chip's regulation and package are given 2%, which the
+requirements leave open, and the block's own droop within a cycle the
+remaining 5%. A net that does not switch holds its load between the rails
+through its driver, and each input pin on it couples the rails through the
+gate of the device that is on, about half of the pin's capacitance. The SRAMs
+are left out on both sides: the macros' views give neither their switched
+charge nor their array's capacitance, so each macro is taken to decouple its
+own accesses.
 
-Decaps are placed after global routing and before detailed routing, so the
-router keeps clear of their M1. The core is cut into tiles of 10 um, and each
-tile gets the share of the 40 pF that its cells' power has, estimated at SS
-with one activity on every net. A tile that cannot hold its share passes the
-rest to the tiles with room, the most powerful first. Within a tile each gap
-between cells keeps 5 sites (one ``BUFx2``) free for the repair after routing,
-and the rest takes decaps, the largest first. A fix in metal needs no site,
-since it uses the spare cells. Filler cells then fill what is left after
+The need, 279 pF, is 16,500 um2 of ``DECAPx10``, more than the rows leave
+free at 56% (about 11,900 um2), so the block holds part of it and the chip the
+rest. The decaps are placed after global routing and before detailed
+routing, so the router keeps clear of their M1. The core is cut into tiles of
+10 um, and each tile gets the share of the need that its cells' power has,
+estimated at SS with one activity on every net. A tile that cannot hold its
+share passes the rest to the tiles with room, the most powerful first, so in
+the end every gap takes what it can. Each gap between cells keeps 5 sites
+(one ``BUFx2``) free for the repair after routing, which added 2 buffers in
+run r16, and the rest takes decaps, the largest first. A fix in metal needs no
+site, since it uses the spare cells. Filler cells then fill what is left after
 routing.
 
-Decap cells are physical cells like taps and fillers, so they count for
-nothing in the utilization figure (cells with taps plus macros over the core)
-that the floorplan check and sign-off hold at 56%. The floorplan check reports
-the decap area and the utilization with decaps counted beside it. They are
-also left out of the hand-off netlist and of the power figure: the kit's
-Liberty has no decap cells, so their leakage (21.7 pW for a ``DECAPx10`` at
-TT in simulation, about 0.2 uW for all of them) is not in the power at TT.
+In run r17 the rows take 73.7 pF of decap (4,591 um2), 26% of the need. With
+the block's own capacitance alone, 13.2 pC over 172 pF, the droop would be 77
+mV (11% of 0.7 V), against the 5% allowed, so the rest of the need, about 205
+pF for each copy, is for the chip to place in its own rows beside the stack
+or in the package, as the integration notes say. At SS the
+capacitance of the cells falls by about 13% and the charge by 10%, so the droop
+there is about the same share of the lower supply.
+
+Decap cells are physical cells, like fillers, so they count for nothing in the
+utilization figure (cells with taps plus macros over the core) that the
+floorplan check and sign-off's placement check hold at 56%. The floorplan
+check reports the decap area and the utilization with decaps counted beside
+it. The hand-off netlist leaves them out and the netlist for layout versus
+schematic at the chip keeps them (``ddnp_lvs.v``), since they hold
+transistors. The kit's Liberty has no decap cells, so their leakage (21.7 pW
+for a ``DECAPx10`` at TT in simulation) is not in the power at TT.
 
 Limits
 ======

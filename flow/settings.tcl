@@ -94,7 +94,7 @@ set clock_min_layer M4
 set place_density 0.62
 
 # spare cells, in LVT (spec, Spare cells): a cluster holds half of the largest fix that the block has needed,
-# mapped by hand, and two buffers for the hold and slew repair of a fix
+# mapped by hand onto flip-flops with QN alone, and two buffers for the hold and slew repair of a fix
 set spare_gates {
     xor2 XOR2x1_ASAP7_75t_L 3
     and2 AND2x2_ASAP7_75t_L 3
@@ -102,12 +102,13 @@ set spare_gates {
     or2 OR2x2_ASAP7_75t_L 2
     nor2 NOR2x1_ASAP7_75t_L 2
     nor3 NOR3x1_ASAP7_75t_L 1
-    inv INVx1_ASAP7_75t_L 2
+    inv INVx1_ASAP7_75t_L 3
     ao21 AO21x1_ASAP7_75t_L 1
     buf BUFx2_ASAP7_75t_L 2
 }
 set spare_flop SDFHx1_ASAP7_75t_L
-set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
 # row regions by the key of the macro column to their west: name, largest distance in um from any point of the
 # region to a cluster, and the clocks of the cluster's flops. The APB strip and the capture and statistics
 # channels hold control and SRAM interfaces, the front end and the north band data paths.
@@ -153,9 +154,9 @@ set hold_margin 10
 # detailed routing starts only with no slack worse than this share of the period below zero
 set route_slack_share 0.01
 
-# decaps (spec, Decoupling capacitance): cells and their VDD to VSS capacitance at TT in fF, the total to
-# place in pF, tiles over which it is shared out by power, the activity of that power estimate, and the sites
-# that each gap keeps free for the repair after routing
+# decaps (spec, Decoupling capacitance): cells and their VDD to VSS capacitance at TT in fF, the block's need
+# in pF, which is more than its rows hold, tiles over which it is shared out by power, the activity of that
+# power estimate, and the sites that each gap keeps free for the repair after routing
 set decap_cells {
     DECAPx10_ASAP7_75t_L 5.420
     DECAPx6_ASAP7_75t_L 3.284
@@ -163,7 +164,7 @@ set decap_cells {
     DECAPx2_ASAP7_75t_L 1.146
     DECAPx1_ASAP7_75t_L 0.566
 }
-set decap_target_pf 40.0
+set decap_target_pf 280.0
 set decap_tile 10.0
 set decap_activity 0.1
 set decap_gap_reserve 5

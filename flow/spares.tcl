@@ -101,7 +101,8 @@ proc find_room {x y width} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set tie_master [$db findMaster $spare_tie]
+set low_master [$db findMaster $spare_tie_low]
+set high_master [$db findMaster $spare_tie_high]
 set flop_master [$db findMaster $spare_flop]
 
 proc add_spare {name master row x y} {
@@ -112,8 +113,8 @@ proc add_spare {name master row x y} {
     expr {$x + [$master getWidth]}
 }
 
-# each cluster: a tie cell, the gates, and a scan flop on each clock that its region uses
-set cluster_width [$tie_master getWidth]
+# each cluster: the tie cells, the gates, and a scan flop on each clock that its region uses
+set cluster_width [expr {[$low_master getWidth] + [$high_master getWidth]}]
 foreach {kind cell count} $spare_gates {
     set cluster_width [expr {$cluster_width + $count * [[$db findMaster $cell] getWidth]}]
 }
@@ -134,8 +135,10 @@ foreach entry $regions {
             set start $left
 
             set tie_net [odb::dbNet_create $block ${name}_low]
-            set left [add_spare ${name}_tie $tie_master $row $left $bottom]
-            [[$block findInst ${name}_tie] findITerm L] connect $tie_net
+            set left [add_spare ${name}_tielo $low_master $row $left $bottom]
+            [[$block findInst ${name}_tielo] findITerm L] connect $tie_net
+            set left [add_spare ${name}_tiehi $high_master $row $left $bottom]
+            [$block findInst ${name}_tiehi] setDoNotTouch 1
 
             foreach {kind cell number} $spare_gates {
                 set master [$db findMaster $cell]

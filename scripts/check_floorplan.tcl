@@ -439,7 +439,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^(spare_[a-z]+\d+)_(\w+?)(?:_(\d+|clk|pclk))?$} $name -> cluster kind]} continue
     dict lappend clusters $cluster $inst
 }
-set expected_mix [dict create tie [list $spare_tie 1]]
+set expected_mix [dict create tielo [list $spare_tie_low 1] tiehi [list $spare_tie_high 1]]
 foreach {kind cell count} $spare_gates { dict set expected_mix $kind [list $cell $count] }
 set kinds {}
 set centres {}
@@ -470,7 +470,7 @@ dict for {cluster insts} $clusters {
                 set net [$iterm getNet]
                 if {[$iterm isInputSignal]} {
                     if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} { lappend faults "$name/[[$iterm getMTerm] getName] is not tied" }
-                } elseif {$kind eq "tie"} {
+                } elseif {$kind eq "tielo"} {
                     if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} { lappend faults "$name drives no tie net" }
                 } elseif {$net ne "NULL"} {
                     lappend faults "$name/[[$iterm getMTerm] getName] drives [$net getName]"
@@ -510,6 +510,7 @@ proc spare_region {x y} {
 }
 set worst 0
 set worst_flop ""
+set second_worst 0
 set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -521,10 +522,17 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
+    set second ""
     foreach centre $centres {
         set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
-        if {$best eq "" || $distance < $best} { set best $distance }
+        if {$best eq "" || $distance < $best} {
+            set second $best
+            set best $distance
+        } elseif {$second eq "" || $distance < $second} {
+            set second $distance
+        }
     }
+    if {$second ne "" && $second > $second_worst} { set second_worst $second }
     set region [spare_region $x $y]
     if {$best eq "" || $best > [dict get $target_spare_reach $region] * $dbu} {
         lappend faults "[$inst getName] in the $region region [expr {$best eq "" ? "has no cluster" : "is [um $best] um from a cluster"}]"
@@ -535,7 +543,7 @@ foreach inst [$block getInsts] {
     }
 }
 set counts [join [lmap kind [lsort [dict keys $kinds]] { format "%s %d" $kind [dict get $kinds $kind] }] {, }]
-judge spares $faults "[dict size $clusters] clusters ($counts); $flops flops in rows, the furthest [um $worst] um from a cluster"
+judge spares $faults "[dict size $clusters] clusters ($counts); $flops flops in rows, the furthest [um $worst] um from a cluster and [um $second_worst] um from a second"
 
 # routing layers of every wire in the DEF, signal and supply
 set faults {}
