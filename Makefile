@@ -123,11 +123,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/settings.tcl
 
 gds: $(BUILD)/final.gds
 
-# picture of the placed design, for runs/ and the README, drawn large and scaled to 900 pixels
+# picture of the placed design, for runs/ and the README, drawn large and scaled to 900 pixels, with a frame
+# round each spare cluster
 define picture
 	QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(abspath $(2)) NETS="$(3)" \
 	    openroad -no_splash -exit flow/picture.tcl >> $(BUILD)/picture.log 2>&1
-	convert $(2) -resize 900x $(2)
+	convert $(2) -fill none -stroke magenta -strokewidth 10 -draw "$$(cat $(2).spares)" -resize 900x $(2)
 endef
 
 picture: $(BUILD)/detail_place.def

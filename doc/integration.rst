@@ -7,25 +7,73 @@ places four times in a vertical stack. The sample bus enters the top copy at
 its north edge and passes from copy to copy through abutted pins, each copy
 sends its detected bits east to the LDPC decoder, and the clocks, resets, APB
 and scan ports are on the west edge. The block is closed at a ``clk`` period
-of 833 ps at SS, 0.63 V, 100 C with 5% OCV, with a setup WNS of +32.2 ps in
-releases 3.0 and 3.1 (runs so17 and so20). A chip may also clock it at 941 ps,
-the period of releases 1.0 to 2.0.
+of 833 ps at SS, 0.63 V, 100 C with 5% OCV (release 4.0, run SO_RUN). A chip
+may also clock it at 941 ps, the period of releases 1.0 to 2.0.
 
 The SRAM macros have Liberty views at the typical corner alone. All timing
 figures in this document rest on them and are estimates. At SS and FF the
 SRAMs are timed with their typical view and 10% derates instead of 5%.
 
-Figures of release 3.1 that name a make target or a script were measured on
-the ECO's build (``build/eco31``, run e02, and again in the clean-clone run
-so21), where ``make signoff`` runs them among its own checks, and sign-off
-figures come from run so20 on that build. Where 3.1 keeps a figure of 3.0, the
-text gives the 3.0 run, r13 or so17. Releases 1.0, 1.1 and 2.0 were measured in
-the same way on the builds of runs so05, e01 and r09, and their figures stand
-in the records of those runs.
+Figures of release 4.0 that name a make target or a script were measured on
+the build of run r18 and again in the clean-clone run REL_RUN, where ``make
+signoff`` runs them among its own checks, and sign-off figures come from run
+SO_RUN on that build. Where the text keeps a figure of an earlier release, it
+names that release's run. Releases 1.0 to 3.1 were measured in the same way,
+and their figures stand in the records of their runs.
 
 The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
 floorplan in the block specification (``doc/spec.rst``).
+
+Release 4.0
+===========
+
+Release 4.0 is the tape-out base: the function of release 3.1 laid out
+afresh, with spare cells and decap designed in. The pins, their offsets and
+layers, the footprint (240.768 x 120.384 um), the macro placement and the grid
+are those of 2.0 to 3.1, so the chip's floorplan does not change. For the
+chip, the differences are these:
+
+* the base layout and every view are new: GDS, abstract, netlists, SPEF,
+  Liberty models and constraints come from the 4.0 database, and the chains
+  are new, so test patterns are generated again from ``ddnp_scan.txt``;
+* the 3.1 ECO's copied buffers on the bus stage's registers are gone, so the
+  hop between stacked copies has BUS_HOP ps of setup slack at SS
+  (`Bus twins`_);
+* a second netlist, ``ddnp_lvs.v``, keeps the decap and tap cells for layout
+  versus schematic at the chip, since decaps hold transistors; ``ddnp.v``
+  leaves them out as before;
+* the rows hold 73.7 pF of decap, about a quarter of what the block needs at
+  its workload, so the chip places about 205 pF more for each copy in its own
+  rows beside the stack or in the package (specification, "Decoupling
+  capacitance").
+
+The spare cells stand in 22 clusters named ``spare_<region><index>``, each
+with three XOR2, three AND2, one AND3, two OR2, two NOR2, one NOR3, three
+inverters, one AO21, two buffers, a scan flip-flop on ``clk``, a tie-low and a
+tie-high cell, all LVT. The three clusters of the APB strip add a flip-flop on
+``pclk``. The regions and their reach are:
+
+================  ============================  ========  ========
+Region            Where                         Clusters  Reach
+================  ============================  ========  ========
+APB strip         west of SB0                   3         25 um
+capture channel   between SB0 and SB1           3         25 um
+front end         between PA and ST0            6         38 um
+statistics        between ST0 and ST1           4         25 um
+channel
+north band        above the macros              6         38 um
+================  ============================  ========  ========
+
+Every gate input and flip-flop D is tied low on ``spare_<cluster>_low``, and
+gate outputs are open. A fix in metal may change M1 between cells, V1 to V6
+and M2 to M7; the cells, their own M1 and everything below, and M8 and M9,
+which carry the chip grid, stay. The spare flip-flops are in the scan chains
+and on the clock trees, so a fix that takes one keeps its chain position.
+The metal-only ECO stage itself is written when a fix needs it: it reads the
+routed database, moves the inputs that it uses from the tie net to the
+changed logic, reroutes those nets alone, and is signed off with a
+``[frozen]`` table that keeps every cell.
 
 Release 3.1
 ===========
@@ -125,9 +173,7 @@ chip, the differences are these:
 Views
 =====
 
-``make views`` writes the hand-off views of release 3.1 from the ECO's database
-into ``build/eco31/views/`` (``make views-3.0`` writes those of 3.0 into
-``build/ddnp/views/``). All of
+``make views`` writes the hand-off views into ``build/ddnp/views/``. All of
 them come from the routed database ``final.odb``, which ``flow/final.tcl``
 writes after fill from the database of the post-route ECO stage
 (``flow/eco.tcl``), which in turn repairs the detailed routing on extracted
@@ -142,7 +188,10 @@ File                    Target            Written by                        Rest
                                                                             layout for them.
 ``ddnp.lef``            ``make lef``      ``flow/abstract.tcl``             ``final.odb``. M1 to M7 are closed over the
                                                                             whole die, and only the pins are open.
-``ddnp.v``              ``make views``    ``flow/abstract.tcl``             ``final.odb``, with fill and tap cells removed
+``ddnp.v``              ``make views``    ``flow/abstract.tcl``             ``final.odb``, with fill, tap and decap cells
+                                                                            removed
+``ddnp_lvs.v``          ``make views``    ``flow/abstract.tcl``             ``final.odb``, with fill cells removed, for
+                                                                            layout versus schematic
 ``ddnp.spef``           ``make views``    ``flow/abstract.tcl``             extraction of ``final.odb`` with the rules of
                                                                             the platform, one set for all corners
 ``ddnp_SS.lib``,        ``make liberty``  ``flow/timing_model.tcl``         ``final.odb``, ``ddnp.spef`` and the ``func``

@@ -111,11 +111,12 @@ exclusion.
 Resets during a handshake
 -------------------------
 
-Release 3.1 changes how the memory handshake meets a reset of one domain
-alone (specification, section "Resets during a crossing"), as a patch of the
-RTL and of the testbench in ``eco/``. The 3.1 configuration runs the twelve
-runs with ``reset_core`` and ``reset_apb`` taken from ``tests/cases/eco31``,
-which ``tests/gen_cases.py --release 3.1`` writes. Each keeps its 3.0 scenarios
+Release 3.1 changed how the memory handshake meets a reset of one domain
+alone (specification, section "Resets during a crossing"). Release 3.1 made
+the change as a patch of the RTL and of the testbench applied to copies, and
+from release 4.0 the mainline holds both. The runs ``reset_core`` and
+``reset_apb`` read ``tests/cases/reset_core`` and ``reset_apb``, which
+``tests/gen_cases.py`` writes. Each keeps the 3.0 scenarios
 and adds the phases of the handshakes, with an access in the first cycle after
 every reset. The testbench patch adds a ``MEM_CMD`` or register write that runs
 beside the control sequence, with its request edge placed in the middle of a
@@ -164,8 +165,8 @@ With that assertion taken out of a scratch copy, so that every step reports,
 the status read, the ST read, the write after the reset and the second reset
 fail as well. The scenarios of the APB reset without
 a grant wait and those of the core reset pass on 3.0, because 3.0 differs only
-for a command that waits across an APB reset. The 3.1 configuration plants the
-new guard stuck off (``mem_owned_off``), which the same run catches. The other
+for a command that waits across an APB reset. The sign-off configuration plants
+the new guard stuck off (``mem_owned_off``), which the same run catches. The other
 ten runs pass unchanged on the patched RTL.
 
 Store writes during a fold
@@ -390,15 +391,28 @@ repair and routing. In release 2.0 a fault of the new stitching stage passed
 the flow's own checks and was found by sign-off's ``crossings`` check (run
 r08's record); ``make equivalence-final`` would have refused it too.
 
-For the ECO of release 3.1 the same comparisons run on the ECO's build, with
-one difference. Sign-off's synthesized netlist is the database's netlist just
-after the patch (the 3.0 cells with the patched cones), so its ``equiv`` check
-proves that repair and routing kept the function. The patched RTL synthesized
-whole maps one filter multiplier otherwise than the 3.0 cells that the ECO
-keeps, and against it ``equiv`` left 10 registers undecided (e02). ``make
-equivalence-final`` proves the routed ECO netlist against the patched RTL
-(EQUIVALENT in so21), and sign-off's ``rtl`` check leaves 618 of its 10,878
-registers to random cycles (so20).
+Release 3.1 was an ECO on the 3.0 database, and its sign-off took the
+database's netlist just after the patch as its synthesized netlist, because
+the patched RTL synthesized whole mapped one filter multiplier otherwise than
+the 3.0 cells that the ECO kept (e02). Release 4.0 synthesizes the 3.1 RTL
+afresh, so the comparisons above again start from its own synthesis.
+
+Spare cells and decaps
+----------------------
+
+The spare cells of release 4.0 drive nothing, so no comparison sees them:
+``make equivalence`` of the CI flow, whose netlist holds every spare, is
+EQUIVALENT, and sign-off's ``structure``, ``equiv``, ``rtl`` and
+``crossings`` pass on the routed design with no entry for them (runs r15 and
+so23). The spare flip-flops stand in the scan chains, so the shift through
+every routed chain (``make scan-sim SCAN_STAGE=final``) passes through them.
+The floorplan check holds the clusters, their mix and tie-offs and the
+distance from every flip-flop to a cluster, and is seen failing on a copy of
+the placed design without the cluster ``spare_frontend2``
+(``tests/cases/removed_spare_cluster.tcl``, in ``make
+check-floorplan-fault``). Decaps have no function and no Liberty view, so the
+netlists that the proofs and the gate-level runs read leave them out, and
+sign-off's ``lvs`` and ``drc`` see them in the GDS.
 
 Mutants that no port shows
 ==========================
