@@ -7,7 +7,7 @@ places four times in a vertical stack. The sample bus enters the top copy at
 its north edge and passes from copy to copy through abutted pins, each copy
 sends its detected bits east to the LDPC decoder, and the clocks, resets, APB
 and scan ports are on the west edge. The block is closed at a ``clk`` period
-of 833 ps at SS, 0.63 V, 100 C with 5% OCV (release 4.0, run SO_RUN). A chip
+of 833 ps at SS, 0.63 V, 100 C with 5% OCV (release 4.0, run so25). A chip
 may also clock it at 941 ps, the period of releases 1.0 to 2.0.
 
 The SRAM macros have Liberty views at the typical corner alone. All timing
@@ -15,9 +15,9 @@ figures in this document rest on them and are estimates. At SS and FF the
 SRAMs are timed with their typical view and 10% derates instead of 5%.
 
 Figures of release 4.0 that name a make target or a script were measured on
-the build of run r18 and again in the clean-clone run REL_RUN, where ``make
+the build of run r18 and again in the clean-clone run so25, where ``make
 signoff`` runs them among its own checks, and sign-off figures come from run
-SO_RUN on that build. Where the text keeps a figure of an earlier release, it
+so25 on that build. Where the text keeps a figure of an earlier release, it
 names that release's run. Releases 1.0 to 3.1 were measured in the same way,
 and their figures stand in the records of their runs.
 
@@ -37,13 +37,14 @@ chip, the differences are these:
 * the base layout and every view are new: GDS, abstract, netlists, SPEF,
   Liberty models and constraints come from the 4.0 database, and the chains
   are new, so test patterns are generated again from ``ddnp_scan.txt``;
-* the 3.1 ECO's copied buffers on the bus stage's registers are gone, so the
-  hop between stacked copies has BUS_HOP ps of setup slack at SS
-  (`Bus twins`_);
+* the 3.1 ECO's copied buffers on the bus stage's registers are gone, and the
+  bus stage is clocked one tree level before the mean arrival, so the hop
+  between stacked copies has 450.3 ps of setup slack at SS and 67.1 ps of hold
+  slack at FF (r18, against 401.4 and 85.0 ps in 3.1) (`Bus twins`_);
 * a second netlist, ``ddnp_lvs.v``, keeps the decap and tap cells for layout
   versus schematic at the chip, since decaps hold transistors; ``ddnp.v``
   leaves them out as before;
-* the rows hold 73.7 pF of decap, about a quarter of what the block needs at
+* the rows hold 73.8 pF of decap, about a quarter of what the block needs at
   its workload, so the chip places about 205 pF more for each copy in its own
   rows beside the stack or in the package (specification, "Decoupling
   capacitance").

@@ -903,7 +903,7 @@ um, and the core 4,304 sites of 0.054 um (232.416 um), with 4.32 um west and
 The core is 232.416 x 116.10 um (26,983.5 um2), which is 55.73% at the area of
 r08 and leaves about 70 um2 for the repair of the denser placement. Release
 4.0 keeps this outline: the 3.1 logic synthesized afresh, with 49.5 um2 of
-spare cells, comes to 55.89% routed (run r17), which leaves about 30 um2
+spare cells, comes to 55.86% routed (run r18), which leaves about 30 um2
 under the limit, so the footprint and pins of 2.0 stay. The die is
 240.768 x 120.384 um (28,984.6 um2, 2.5% less than the 29,729.0 um2 of 1.1).
 The project's sign-off configuration holds it to at most 28,985 um2 as a goal,
@@ -1053,7 +1053,7 @@ division with the fewest clusters within the reach is taken. The layout has
 22 clusters and 465 spare cells (49.5 um2, 0.18% of the core).
 
 A fix of the larger size also takes the second-nearest cluster, about one
-division pitch further: up to 52 um from a flip-flop in run r17, whose pair of
+division pitch further: up to 52 um from a flip-flop in run r18, whose pair of
 wires then costs about 58 ps at SS. Such a fix fits only where its logic has that much slack,
 and otherwise needs two fixes of half the size or a new base layout. The
 floorplan check reports the distance to the nearest and to the second-nearest
@@ -1081,6 +1081,15 @@ The clock enters at the middle of the west edge. The tree uses LVT buffers with
 wire on M5 and M6, and the SRAM clock pins are balanced with the register tree,
 for an insertion delay of at most 350 ps and a skew of at most 80 ps at SS,
 SRAM pins included.
+
+The 36 registers of the bus stage take the clock from the net one level
+above their leaf buffers, so they are clocked about 25 ps before the tree's
+mean arrival. The pass-through then launches earlier, and its input, whose
+minimum delay of 0 ns counts from the mean arrival, needs less hold delay, so
+the hop from one copy to the next gains on both ends: 450.3 ps of setup slack
+at SS in run r18, against 418.6 ps with the registers on their leaves (r17).
+Sign-off holds every register on a port path within 5% of the period (41.7
+ps) of the mean arrival.
 
 Decoupling capacitance
 ======================
@@ -1163,12 +1172,12 @@ routing, so the router keeps clear of their M1. The core is cut into tiles of
 estimated at SS with one activity on every net. A tile that cannot hold its
 share passes the rest to the tiles with room, the most powerful first, so in
 the end every gap takes what it can. Each gap between cells keeps 5 sites
-(one ``BUFx2``) free for the repair after routing, which added 2 buffers in
-run r16, and the rest takes decaps, the largest first. A fix in metal needs no
+(one ``BUFx2``) free for the repair after routing, which added 4 buffers in
+run r18, and the rest takes decaps, the largest first. A fix in metal needs no
 site, since it uses the spare cells. Filler cells then fill what is left after
 routing.
 
-In run r17 the rows take 73.7 pF of decap (4,591 um2), 26% of the need. With
+In run r18 the rows take 73.8 pF of decap (4,600 um2), 26% of the need. With
 the block's own capacitance alone, 13.2 pC over 172 pF, the droop would be 77
 mV (11% of 0.7 V), against the 5% allowed, so the rest of the need, about 205
 pF for each copy, is for the chip to place in its own rows beside the stack

@@ -31,6 +31,34 @@ estimate_parasitics -placement
 # check_clock.tcl holds them to the registers' window.
 build_clock_trees $tree_buffers $tree_root_buffer $tree_max_skew
 
+# The bus stage's registers take the clock one level above their leaf. The pass-through then launches
+# earlier, and its input, whose minimum delay counts from the mean arrival, needs less hold delay, so the hop
+# between stacked copies gains on both ends.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match u_bus_stage.* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        error "[$inst getName] is not clocked from a tree buffer"
+    }
+    set parent [[$driver findITerm A] getNet]
+    set leaf [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr moved
+    if {[llength [$leaf getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+    }
+}
+if {$moved != 36} { error "$moved bus stage registers moved, not 36" }
+puts "bus stage: $moved registers clocked one level above their leaf"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -53,6 +53,12 @@ e02    8c7ecbb     GDS, functional ECO         +23.6     0.0       +10.3       0
 so20   8c7ecbb     whole sign-off of the ECO   +32.2     0.0       +9.9        n/a       0      47,595       55.6
 so21   47f233a     clean clone, make signoff   +32.2     0.0       +9.9        n/a       0      47,595       55.6
 so22   47f233a     release run of the ECO      +32.2     0.0       +9.9        n/a       0      47,595       55.6
+r14    1b3ef84*    GDS, 3.1 RTL, no spares     +25.7     0.0       +10.0       0         n/a    47,607       55.7
+r15    28b197a*    routed, spares, subset      +27.2     0.0       +10.3       0         0      47,954       55.8
+r16    28b197a     GDS, spares, 40 pF decap    +25.7     0.0       +10.9       0         n/a    47,954       55.8
+so23   28b197a     whole sign-off, record off  +33.0     0.0       +10.6       n/a       0      47,954       55.8
+r17    1a2aa56*    GDS, decap in every gap     +23.3     0.0       +10.3       0         n/a    48,259       55.9
+so24   1a2aa56*    whole sign-off, recorded    +31.1     0.0       +10.0       n/a       0      48,259       55.9
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -124,3 +130,14 @@ so21 and so22 are release 3.1: a clean clone of 8c7ecbb with an empty
 signoff`` (both configurations and every own check), ``make views`` and the
 release run of the ECO's configuration (``runs/so21-release.rst``). Their row
 gives the ECO's figures; so21's 3.0 configuration gave those of so17.
+
+r14 to r17, so23 and so24 are release 4.0 (``runs/r17-spares-decap.rst``).
+r14 is the 3.1 RTL of the mainline through the 3.0 flow, on the working tree
+of 1b3ef84 with the lock's RTL; r15 ran on the working tree of 28b197a before
+the tie net was renamed, with a sign-off subset (structure, equiv, rtl,
+crossings, placement, electrical, routing) and 30 pF of decap; r16 is 28b197a
+with 40 pF of decap, which so23 signed off but for ``record``. r17 ran on the
+working tree of 1a2aa56, whose layout inputs it has, and a rebuild of it in
+``build/ddnp`` gave the same final DEF; so24 signed that build off, recorded
+its figures and ran every own check. WNS and hold of the GDS rows are the
+flow's own, those of the sign-off rows sign-off's.
