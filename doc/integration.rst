@@ -222,11 +222,11 @@ not a model.
 
 Each model carries the clock trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and a minimum period of
-809.4 ps on ``clk`` and 683.1 ps on ``pclk`` at SS (``make liberty``, r13).
+806.3 ps on ``clk`` and 724.0 ps on ``pclk`` at SS (``make liberty``, r18).
 ``make check-views`` times all ports of each model against the flat block at
 its own corner and in its own mode with the same constraints, and fails on a
 difference above 10 ps. Each line of its report names the mode and the corner.
-The worst difference is on the setup of ``apb_pwdata[0]``, 3.63 ps at TT in
+The worst difference is on the setup of ``apb_pwdata[30]``, 3.74 ps at TT in
 both modes, well inside that limit. The ``func`` views of 1.1 had 7.31 ps on the setup of
 ``apb_psel`` at SS (e01), which the simultaneous-switching delay of the model
 writer made. ``make check-views-fault`` shows the check failing
@@ -236,15 +236,15 @@ and ``scan_out[3]`` in ``shift``.
 =======  ============================  ============================  ===============================
 Corner   Worst difference, ``func``    Worst difference, ``shift``   Run
 =======  ============================  ============================  ===============================
-SS       3.26 ps, ``apb_pwdata[0]``    3.26 ps, ``apb_pwdata[0]``    e02, ``make check-views``
-TT       3.63 ps, ``apb_pwdata[0]``    3.63 ps, ``apb_pwdata[0]``    e02, ``make check-views``
-FF       3.50 ps, ``apb_pwdata[0]``    3.50 ps, ``apb_pwdata[0]``    e02, ``make check-views``
+SS       3.29 ps, ``apb_pwdata[30]``   3.29 ps, ``apb_pwdata[30]``   r18, ``make check-views``
+TT       3.74 ps, ``apb_pwdata[30]``   3.74 ps, ``apb_pwdata[30]``   r18, ``make check-views``
+FF       3.52 ps, ``apb_pwdata[30]``   3.52 ps, ``apb_pwdata[30]``   r18, ``make check-views``
 =======  ============================  ============================  ===============================
 
 Placing four copies
 ===================
 
-The die is 240.768 x 120.384 um (r09, kept in r13), around a core of 4,304 sites of 0.054
+The die is 240.768 x 120.384 um (r09, kept in r18), around a core of 4,304 sites of 0.054
 um by 430 rows of 0.27 um. The copies are stacked at a pitch of the die
 height, 120.384 um, all at the same x, so that the south edge of each copy
 lies on the north edge of the one below. The stack of four is 240.768 x
@@ -285,7 +285,7 @@ bottom copy can be left unconnected.
 
 ``make check-abutment`` stacks two copies from the abstract (in OpenROAD) and
 from the layout (in KLayout, with the metal merged across the seam). Both
-found 36 pairs joined on M5 and zero opens (r13). ``make check-abutment-fault`` shows both checks failing on a
+found 36 pairs joined on M5 and zero opens (r18). ``make check-abutment-fault`` shows both checks failing on a
 ``bus_out`` pin moved one M5 track east.
 
 The hop from one copy to the next is timed in neither copy alone.
@@ -298,14 +298,15 @@ derates, a BUFx2 drive at ``bus_in_*`` and 5 fF at ``bus_out_*``.
 =======  =================  ================  ========================================
 Corner   Setup slack (ps)   Hold slack (ps)   Source
 =======  =================  ================  ========================================
-SS       401.4              169.8             e02, ``make bus-hop``, 833 ps
-TT       521.0              116.3             e02, ``make bus-hop``, 833 ps
-FF       587.2              85.0              e02, ``make bus-hop``, 833 ps
+SS       450.3              137.4             r18, ``make bus-hop``, 833 ps
+TT       557.4              92.3              r18, ``make bus-hop``, 833 ps
+FF       614.5              67.1              r18, ``make bus-hop``, 833 ps
 =======  =================  ================  ========================================
 
-The ``clk`` edge at the pin of a lower copy may therefore come at most 85.0 ps
-later or 401.4 ps earlier than at the pin of the copy above it. In release 3.0
-these were 85.2 and 425.5 ps (r13).
+The ``clk`` edge at the pin of a lower copy may therefore come at most 67.1 ps
+later or 450.3 ps earlier than at the pin of the copy above it. In release 3.1
+these were 85.0 and 401.4 ps (e02), and in release 3.0 85.2 and 425.5 ps
+(r13).
 
 Tracks
 ------
@@ -318,7 +319,7 @@ bus pins on M5 and the supply pins on M7 have the same x in all copies.
 
 ``make check-stack`` stacks four copies of the abstract in this way and routes
 the 113 side pins of each copy to pins of a top level with the detailed router
-of OpenROAD: all 452 pins route with no violation (r13). ``make
+of OpenROAD: all 452 pins route with no violation (r18). ``make
 check-stack-fault`` shows the check failing at a pitch half an M4 track longer,
 where the router finds no access point for the off-track pins (DRT-0073). That
 was the case of the first frozen die, 122.04 um high (r06).
@@ -376,9 +377,9 @@ Mean clock arrival
 The budgets count from the mean arrival of the clock at the block's registers,
 not from the clock pin (``at_mean_arrival`` in the constraints). In the
 written SDC this is a ``-reference_pin`` on the register clock pin nearest the
-mean. At SS the mean arrival of ``clk`` is 235.6 ps after the edge at the pin
-(r13, ``make clock-latency``), so a ``bus_in_*`` word with the full 470 ps of
-input delay reaches the pin 705.6 ps after the edge there.
+mean. At SS the mean arrival of ``clk`` is 248.8 ps after the edge at the pin
+(r18, ``make clock-latency``), so a ``bus_in_*`` word with the full 470 ps of
+input delay reaches the pin 718.8 ps after the edge there.
 
 The budgets hold when the registers of the chip that talk to the block get the
 edge at the same time as the registers of the block. The clock tree of the
@@ -411,22 +412,23 @@ The insertion delay is the latest arrival at a register or SRAM clock pin and
 the skew is the spread of the latest arrivals, both with the late derate. The
 earliest arrival is taken with the early derate. The mean arrival is the one
 that the port budgets count from. ``scripts/clock_latency.tcl`` measures all
-four on the views at one corner (``make clock-latency``). At SS it gives the
-same insertion and skew as ``make check-clock`` on the routed block.
+four on the views at one corner (``make clock-latency``, r18 in the table
+below). At SS it gives the same insertion and skew as ``make check-clock`` on
+the routed block.
 
 =======  ======  ===============  ==========  ================  ==============
 Clock    Corner  Insertion (ps)   Skew (ps)   Earliest (ps)     Mean (ps)
 =======  ======  ===============  ==========  ================  ==============
-clk      SS      266.8            49.5        185.2             235.6
-clk      TT      204.6            38.1        142.7             179.6
-clk      FF      169.1            31.4        118.4             147.9
-pclk     SS      265.4            11.3        222.8             244.0
-pclk     TT      199.9            9.0         167.7             184.6
-pclk     FF      163.8            9.9         135.5             150.2
+clk      SS      284.3            47.1        203.8             248.8
+clk      TT      214.7            33.7        156.8             188.8
+clk      FF      175.1            27.0        129.0             154.5
+pclk     SS      275.5            7.8         235.4             255.7
+pclk     TT      206.4            4.1         176.5             191.8
+pclk     FF      168.4            6.2         141.9             155.1
 =======  ======  ===============  ==========  ================  ==============
 
-The ``clk`` tree reaches 10,632 pins, six of them SRAM clock pins, and the
-``pclk`` tree 222 (r13). In 1.1 the ``pclk`` tree had an insertion of 160.6 ps
+The ``clk`` tree reaches 10,655 pins, six of them SRAM clock pins, and the
+``pclk`` tree 225 (r18). In 1.1 the ``pclk`` tree had an insertion of 160.6 ps
 and a mean arrival of 146.6 ps at SS (e01). The specification's limits are 350
 ps of insertion and 80 ps of skew at SS.
 
@@ -462,14 +464,16 @@ rail covers the block and the chip grid together.
 =====  ==============  =============  =========================================
 Net    Drop in block   Left to chip   Run
 =====  ==============  =============  =========================================
-VDD    0.56%, 3.91 mV  2.44%          so17, at ``clkbuf_2_1__f_clk`` (191.32, 75.33)
-VSS    0.54%, 3.81 mV  2.46%          so17, at ``clkbuf_leaf_46_clk`` (99.41, 49.14)
+VDD    0.71%, 4.97 mV  2.29%          so25, at ``clkbuf_leaf_8_clk`` (190.62, 86.13)
+VSS    0.54%, 3.78 mV  2.46%          so25, at ``clkbuf_leaf_8_clk`` (190.62, 86.40)
 =====  ==============  =============  =========================================
 
-The ``workload`` bench draws 55.4 mW at TT with ``clk`` at 833 ps, of which
-33.2 mW are the SRAM macros' figures (so17), and four copies draw about 222 mW.
-The VDD drop peaks at the west ends of the rows east of ST0, whose rails are
-fed from one side only, under the M7 strap that also feeds ST0
+The ``workload`` bench draws 55.8 mW at TT with ``clk`` at 833 ps, of which
+33.2 mW are the SRAM macros' figures (so25), and four copies draw about 223 mW.
+The kit's Liberty has no decap cells, so their leakage is not in that figure.
+In releases 3.0 and 3.1 the drop was 0.56% on VDD and 0.54% on VSS (so17,
+so20). In 3.0 the VDD drop peaked at the west ends of the rows east of ST0,
+whose rails are fed from one side only, under the M7 strap that also feeds ST0
 (``runs/r12-speed-grade.rst``). In 2.0 the drop was 0.77% on VDD and 0.66% on
 VSS (so12) at the same row ends. The drop is an estimate, because the SRAM
 power figures are.
@@ -530,19 +534,17 @@ Scan
 
 The block has eight scan chains. They are stitched by placement and again
 after the clock trees, leaf by leaf in the trees' order, so their order
-changes with the layout. Chains 0, 1 and 6 hold one lock-up latch each and
-chain 5 two (r13), and a latch adds no bit. Chain ``n`` runs from ``scan_in[n]`` to
+changes with the layout. Chains 0 and 4 hold two lock-up latches each and
+chain 7 one (r18), and a latch adds no bit. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. Each flop drives the scan input of the next from its inverted
 output, and the data is inverted at each flop of a chain.
 
 =======  ========  ========================  ===============================
 Chain    Clock     Flops                     Run
 =======  ========  ========================  ===============================
-0, 1     ``clk``   1,517 each                e02, ``ddnp_scan.txt``
-2        ``clk``   1,518                     e02, ``ddnp_scan.txt``
-3 to 5   ``clk``   1,517 each                e02, ``ddnp_scan.txt``
-6        ``clk``   1,511                     e02, ``ddnp_scan.txt``
-7        ``pclk``  215                       e02, ``ddnp_scan.txt``
+0 to 5   ``clk``   1,520 each                r18, ``ddnp_scan.txt``
+6        ``clk``   1,516                     r18, ``ddnp_scan.txt``
+7        ``pclk``  218                       r18, ``ddnp_scan.txt``
 =======  ========  ========================  ===============================
 
 In shift mode the tester clock of 10.0 ns drives ``clk`` and ``pclk`` in
@@ -648,9 +650,9 @@ Not checked
 * Corners of the extraction. ASAP7 has one set of rules, and all corners read
   the same SPEF.
 * Antennas. ASAP7 has no antenna rules.
-* The SRAM layouts, which ``ddnp.gds`` does not contain. In so17 the DRC deck
-  ran on 65 windows of the block and found no violation, beside 29,646 markers
-  in 13 rules that stock blocks break too.
+* The SRAM layouts, which ``ddnp.gds`` does not contain. In so25 the DRC deck
+  ran on 65 windows of the block and found no violation, beside 29,663 markers
+  in 14 rules that stock blocks break too.
 * Orientations other than R0.
 * Capture at the ``clk`` period with ``test_mode`` at 1, which is not a timed
   mode. Shift mode times capture at 10 ns only.

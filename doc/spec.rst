@@ -1011,8 +1011,9 @@ flip-flop's D are tied low through the cluster's ``tielo`` cell on the net
 ``spare_<cluster>_low``. Every gate output and the ``tiehi`` output are left
 open. A fix disconnects the inputs that it uses from that net.
 
-The spare flip-flops are clocked and in the scan chains: CLK is on the root
-of its clock's tree, SE on ``scan_en``, and SI and QN in a chain. A flip-flop
+The spare flip-flops are clocked and in the scan chains: CLK is on its
+clock's port net when the spares are placed, so the tree gives it a leaf like
+any register, SE is on ``scan_en``, and SI and QN are in a chain. A flip-flop
 that a fix takes then already has a leaf of the clock tree, a place in a chain
 and the tree's insertion and skew, so the fix changes no clock net, and the
 tree and skew targets cover it. A tied flip-flop would need a new clock wire

@@ -59,6 +59,9 @@ r16    28b197a     GDS, spares, 40 pF decap    +25.7     0.0       +10.9       0
 so23   28b197a     whole sign-off, record off  +33.0     0.0       +10.6       n/a       0      47,954       55.8
 r17    1a2aa56*    GDS, decap in every gap     +23.3     0.0       +10.3       0         n/a    48,259       55.9
 so24   1a2aa56*    whole sign-off, recorded    +31.1     0.0       +10.0       n/a       0      48,259       55.9
+r18    1034c50*    GDS, bus stage clock early  +25.9     0.0       +10.3       0         n/a    48,113       55.9
+so25   1034c50     clean clone, make signoff   +31.9     0.0       +9.9        n/a       0      48,113       55.9
+so26   1034c50     release run (--release)     +31.9     0.0       +9.9        n/a       0      48,113       55.9
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -139,5 +142,10 @@ crossings, placement, electrical, routing) and 30 pF of decap; r16 is 28b197a
 with 40 pF of decap, which so23 signed off but for ``record``. r17 ran on the
 working tree of 1a2aa56, whose layout inputs it has, and a rebuild of it in
 ``build/ddnp`` gave the same final DEF; so24 signed that build off, recorded
-its figures and ran every own check. WNS and hold of the GDS rows are the
+its figures and ran every own check. r18 ran on the working tree of 1034c50,
+whose layout inputs it has, in ``build/r18``. so25 and so26 are release 4.0:
+a clean clone of 1034c50 with an empty ``build/``, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, which rebuilt r18 byte for byte, recorded the
+figures in the clone's ``runs/signoff.csv`` and ran every own check with the
+hand-off views, and the release run. WNS and hold of the GDS rows are the
 flow's own, those of the sign-off rows sign-off's.

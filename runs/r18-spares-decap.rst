@@ -100,52 +100,58 @@ the mean, within sign-off's port limit of 41.7 ps. Both ends of the hop gain:
 The hop's hold slack at FF fell from 85.0 to 67.1 ps, which the integration
 notes give as the allowance between the clock pins of stacked copies. The
 flow's own setup slack at SS was +25.9 ps, the tree's insertion 284.3 ps and
-its skew 47.1 ps, with a bus stage register now the earliest pin.
+its skew 47.1 ps, with a bus stage register now the earliest pin. Sign-off's
+limit on the port registers' clock arrival, 5% of the period from the mean,
+held with 28.1 ps at SS (a sign-off subset on the r18 build). From a clean
+clone of 1034c50 with an empty ``build/``, ``make signoff`` rebuilt r18 byte
+for byte (final DEF md5 985a0dbf8dba95d4505ac653581daf77) and signed it off
+(so25).
 
 Before and after
 ----------------
 
-Sign-off figures (so20 for 3.1, so24 for 4.0) with extracted wires and 5% OCV,
-and the own checks of each build. Cells are the placed cells that sign-off
-counts, without fill, decap and tap; in 4.0 they include 465 spare cells (22
-of them tie-low and 22 tie-high cells).
+Sign-off figures (so20 for 3.1, so25 for 4.0, the clean-clone run of the
+release on the layout of r18) with extracted wires and 5% OCV, and the own
+checks of each build. Cells are the placed cells that sign-off counts,
+without fill, decap and tap; in 4.0 they include 465 spare cells (22 of them
+tie-low and 22 tie-high cells).
 
 =================================  ====================  ====================
-Figure                             3.1 (so20, so21)      4.0 (so24)
+Figure                             3.1 (so20, so21)      4.0 (so25)
 =================================  ====================  ====================
-cells, spares apart                47,595                47,794
+cells, spares apart                47,595                47,648
 spare cells                        none                  465 in 22 clusters
-decap                              none                  4,591 um2, 73.7 pF
-utilization, decaps apart          55.58%                55.89%
-utilization, decaps counted        55.58%                72.90%
+decap                              none                  4,600 um2, 73.8 pF
+utilization, decaps apart          55.58%                55.86%
+utilization, decaps counted        55.58%                72.91%
 die                                240.768 x 120.384 um  the same
-func setup SS, TT, FF              +32.2, +174.0,        +31.1, +174.0,
-                                   +201.6 ps             +202.1 ps
-func hold SS, TT, FF               +31.2, +18.0,         +31.1, +17.5,
-                                   +9.9 ps               +10.0 ps
-shift setup SS, TT, FF             +552.6, +630.5,       +470.9, +583.9,
-                                   +671.5 ps             +648.2 ps
+func setup SS, TT, FF              +32.2, +174.0,        +31.9, +172.8,
+                                   +201.6 ps             +201.5 ps
+func hold SS, TT, FF               +31.2, +18.0,         +29.1, +17.8,
+                                   +9.9 ps               +9.9 ps
+shift setup SS, TT, FF             +552.6, +630.5,       +459.8, +577.6,
+                                   +671.5 ps             +643.2 ps
 shift hold SS, TT, FF              as func               as func
-hold buffers                       701, 5 latches        1,041, 4 latches
-clk insertion and skew             267.6, 49.5 ps        275.3, 36.1 ps
-pclk insertion and skew            265.4, 11.4 ps        274.6, 7.1 ps
+hold buffers                       701, 5 latches        1,021, 5 latches
+clk insertion and skew             267.6, 49.5 ps        284.3, 47.1 ps
+pclk insertion and skew            265.4, 11.4 ps        275.5, 7.8 ps
 IR drop VDD, VSS                   0.56%, 0.54%          0.71%, 0.54%
-power at TT, workload              55.44 mW              55.72 mW
+power at TT, workload              55.44 mW              55.78 mW
 DRC, LVS                           0, passes             0, passes
-bus hop setup SS, hold FF          401.4, 85.0 ps        BUS_HOP_ROW
+bus hop setup SS, hold FF          401.4, 85.0 ps        450.3, 67.1 ps
 =================================  ====================  ====================
 
 The power at TT holds no decap leakage, since the kit's Liberty has no decap
-cells. The spares and the fresh synthesis cost 0.31 points of utilization
-and 1.1 ps of setup at SS. The shift setup slack fell from 552.6 to 470.9 ps
+cells. The spares and the fresh synthesis cost 0.28 points of utilization
+and 0.3 ps of setup at SS. The shift setup slack fell from 552.6 to 459.8 ps
 on the path from the APB data registers to the core's memory data, which
 keeps the crossing bound of 833 ps. VDD's drop rose to 0.71%, at the leaf
-buffer ``clkbuf_leaf_8_clk`` beside ST0. Hold repair placed 1,041 buffers
-against 701 in 3.1, 841 of them on paths within a clock (498 in 3.1), all in
-the pre-route repair and within the bound of 1,500. r14, without spares and
-decap, needed 876 (671 within a clock), so most of the rise comes with the
-fresh synthesis and the rest with the placement around the locked spares;
-the paths were not compared one by one.
+buffer ``clkbuf_leaf_8_clk`` beside ST0. Hold repair placed 1,021 buffers
+against 701 in 3.1, 846 of them on paths within a clock (498 in 3.1), all but
+four in the pre-route repair and within the bound of 1,500. r14, without
+spares and decap, needed 876 (671 within a clock), so most of the rise comes
+with the fresh synthesis and the rest with the placement around the locked
+spares; the paths were not compared one by one.
 
 What was not run
 ----------------

@@ -4,18 +4,18 @@ ddnp,bench_passthrough_cycles,1
 ddnp,bench_soft_latency_cycles,34
 ddnp,bench_window_end_ns,24719
 ddnp,bench_window_start_ns,4248
-ddnp,cell_area_um2,7948.48
+ddnp,cell_area_um2,7940.91
 ddnp,channel_gbps,4.80192
 ddnp,core_area_um2,26983.5
 ddnp,die_area_um2,28984.6
 ddnp,excepted_endpoints,1188
 ddnp,exceptions,15
 ddnp,four_copies_gbps,4.80192
-ddnp,hold_slack_ns,0.010026
+ddnp,hold_slack_ns,0.009878
 ddnp,max_delays_ns,0.833
 ddnp,period_ns,0.833
-ddnp,power_mw,55.724
-ddnp,setup_slack_ns,0.031084
+ddnp,power_mw,55.7767
+ddnp,setup_slack_ns,0.031879
 ddnp,synth_cells,44338
-ddnp,timed_endpoints,55878
-ddnp,wire_length_um,310469
+ddnp,timed_endpoints,55880
+ddnp,wire_length_um,310034

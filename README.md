@@ -24,11 +24,13 @@ charge per cycle (sections "Spare cells" and "Decoupling capacitance"). The
 record of the layout runs is `runs/r18-spares-decap.rst`, and the review of
 the change is `doc/design_review.rst` (H1 to H13).
 
-Release 3.1 (commit 47f233a) is the signed-off release. Release 4.0 is in
-sign-off: its layout (run r18) passed every check of the sign-off command and
-every own check in the working build of run r17 (so24), before the bus
-stage's registers moved one level up the clock tree for the hop between
-copies, and the clean-clone run of the release is open.
+Release 4.0 is commit 1034c50. From a clean clone of it with `build/` empty,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` rebuilt the layout of run r18
+byte for byte and gave **SIGNOFF PASS** with every own check passing, the
+checks of the hand-off views included (run so25), and the release run,
+`signoff run signoff/ddnp.toml --release`, gave **SIGNOFF PASS** with nothing
+open (run so26, `runs/so25-release.rst`). The commits after 1034c50 hold only
+the release records and documentation.
 
 The decap that the rows hold, 73.8 pF, is about a quarter of the 279 pF that
 the specification derives for a droop of 5% at the workload, because the
@@ -39,38 +41,38 @@ are estimates, and the block is signed off against those views.
 
 ## Targets and results
 
-Figures of release 4.0 come from sign-off run so24 on the build of run r17
-and from the own checks of that build (`make signoff`, same run), and those of
-the bus hop from run r18, whose bus stage is clocked one tree level earlier. Release
-3.1's figure (so20 and so21) follows in parentheses where it differs. Timing,
-power and IR figures rest on the typical-only SRAM model and are estimates.
+Figures of release 4.0 come from sign-off run so25 on the clean-clone build
+of 1034c50, which is the layout of run r18, and from the own checks of that
+run. Release 3.1's figure (so20 and so21) follows in parentheses where it
+differs. Timing, power and IR figures rest on the typical-only SRAM model and
+are estimates.
 
 | Target | Limit | Result, release 4.0 | Run | State |
 | --- | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C, 5% OCV, func setup | 941 ps; own goal 833 ps | at 833 ps: WNS +31.1 ps, TNS 0; TT +174.0 ps, FF +202.1 ps (3.1: +32.2, +174.0, +201.6 ps) | so24 | met |
-| Hold, func and shift, SS, TT and FF | 0 ps | worst +10.0 ps at FF (3.1: +9.9 ps) | so24 | met |
-| Scan shift at 10 ns, setup at SS | 0 ps | +470.9 ps, on the paths between the domains that keep the crossing bound of 833 ps (3.1: +552.6 ps) | so24 | met |
-| Sustained throughput | 1,000,000 bits per Mcycle | 1,000,000 | so24 bench `workload` | met |
-| Channel rate, four copies | 4.25 Gb/s; own goal 4.8 Gb/s | 4.8019 Gb/s | so24 goals | met |
-| Soft-output latency | at most 35 cycles | 34 | so24 bench `workload` | met |
-| Pass-through, north pin to south pin | exactly 1 cycle | 1 | so24 bench `workload` | met |
-| Size | about 51,000 cells | 48,259 routed, 465 of them spare cells (3.1: 47,595); 44,338 synthesized | so24 | met at three taps |
-| SLVT share | at most 32% | 9.4% (3.1: 13.1%) | so24 own check | met |
-| Utilization, routed | 56% | 55.89%, spares in and decaps apart; 72.90% with the 4,600 um2 of decaps counted (3.1: 55.58%) | so24 own check, sign-off placement | met |
-| Outline | 2:1 rectangle, die at most 29,788 um2 | die 240.768 x 120.384 um (28,984.6 um2), core 232.416 x 116.10 um, as in 2.0 | so24 | met |
-| Die, own goal | at most 28,985 um2 | 28,984.6 um2 | so24 goals | met |
-| Spare cells, own targets | 22 clusters, reach 25 um in control regions and 38 um elsewhere | 22 clusters of 21 cells (24 in the APB strip); every flip-flop within its region's reach, the furthest 33.9 um from a cluster and 52.1 um from a second | so24 own check | met |
-| Decap, own derivation | 279 pF for a 5% droop | 73.8 pF in the rows, every gap filled up to its repair reserve; the chip adds the rest | r17 | partly, by area |
-| Hold buffers, own goal | at most 1,500 | 1,041, and 4 lock-up latches (3.1: 701 and 5) | so24 own check | met |
-| Clock insertion delay and skew at SS | 350 ps, 80 ps | clk 275.3 ps and 36.1 ps, SRAM pins and spare flip-flops included; pclk 274.6 ps and 7.1 ps (3.1: clk 267.6 and 49.5 ps, pclk 265.4 and 11.4 ps) | so24 own check | met |
-| Routing layers | M1 to M7 | M7 and below; 0 router violations | r17, so24 | met |
-| DRC and LVS | no error beyond a stock block's | 0 violations; LVS passes | so24 | met |
-| Static IR drop per rail | 3% | VDD 0.71%, VSS 0.54% (3.1: 0.56%, 0.54%) | so24 | met (estimate) |
-| Power at TT, workload | none stated | 55.72 mW at 833 ps, 33.16 mW of it in the SRAMs, without decap leakage, which the Liberty lacks (3.1: 55.44 mW) | so24 | estimate |
-| Abutment of two copies | zero opens | 0 opens, LEF and merged GDS | so24 own check | met |
-| Liberty models against the block | within 10 ps | `func` SS 3.35, TT 3.79, FF 3.55 ps; `shift` the same (3.1: 3.26, 3.63, 3.50 ps) | so24 own check | met |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | so24 | met |
-| Coverage of lines and branches | 90% | 99.6% of lines, 97.5% of branches | so24 | met |
+| Core clock, SS 0.63 V 100 C, 5% OCV, func setup | 941 ps; own goal 833 ps | at 833 ps: WNS +31.9 ps, TNS 0; TT +172.8 ps, FF +201.5 ps (3.1: +32.2, +174.0, +201.6 ps) | so25 | met |
+| Hold, func and shift, SS, TT and FF | 0 ps | worst +9.9 ps at FF | so25 | met |
+| Scan shift at 10 ns, setup at SS | 0 ps | +459.8 ps, on the paths between the domains that keep the crossing bound of 833 ps (3.1: +552.6 ps) | so25 | met |
+| Sustained throughput | 1,000,000 bits per Mcycle | 1,000,000 | so25 bench `workload` | met |
+| Channel rate, four copies | 4.25 Gb/s; own goal 4.8 Gb/s | 4.8019 Gb/s | so25 goals | met |
+| Soft-output latency | at most 35 cycles | 34 | so25 bench `workload` | met |
+| Pass-through, north pin to south pin | exactly 1 cycle | 1 | so25 bench `workload` | met |
+| Size | about 51,000 cells | 48,113 routed, 465 of them spare cells (3.1: 47,595); 44,338 synthesized | so25 | met at three taps |
+| SLVT share | at most 32% | 13.3% (3.1: 13.1%) | so25 own check | met |
+| Utilization, routed | 56% | 55.86%, spares in and decaps apart; 72.91% with the 4,600 um2 of decaps counted (3.1: 55.58%) | so25 own check, sign-off placement | met |
+| Outline | 2:1 rectangle, die at most 29,788 um2 | die 240.768 x 120.384 um (28,984.6 um2), core 232.416 x 116.10 um, as in 2.0 | so25 | met |
+| Die, own goal | at most 28,985 um2 | 28,984.6 um2 | so25 goals | met |
+| Spare cells, own targets | 22 clusters, reach 25 um in control regions and 38 um elsewhere | 22 clusters of 21 cells (22 in the APB strip); every flip-flop within its region's reach, the furthest 33.9 um from a cluster and 52.1 um from a second | so25 own check | met |
+| Decap, own derivation | 279 pF for a 5% droop | 73.8 pF in the rows, every gap filled up to its repair reserve; the chip adds the rest | r18 | partly, by area |
+| Hold buffers, own goal | at most 1,500 | 1,021, and 5 lock-up latches (3.1: 701 and 5) | so25 own check | met |
+| Clock insertion delay and skew at SS | 350 ps, 80 ps | clk 284.3 ps and 47.1 ps, SRAM pins and spare flip-flops included; pclk 275.5 ps and 7.8 ps (3.1: clk 267.6 and 49.5 ps, pclk 265.4 and 11.4 ps) | so25 own check | met |
+| Routing layers | M1 to M7 | M7 and below; 0 router violations | r18, so25 | met |
+| DRC and LVS | no error beyond a stock block's | 0 violations; LVS passes | so25 | met |
+| Static IR drop per rail | 3% | VDD 0.71%, VSS 0.54% (3.1: 0.56%, 0.54%) | so25 | met (estimate) |
+| Power at TT, workload | none stated | 55.78 mW at 833 ps, 33.16 mW of it in the SRAMs, without decap leakage, which the Liberty lacks (3.1: 55.44 mW) | so25 | estimate |
+| Abutment of two copies | zero opens | 0 opens, LEF and merged GDS | so25 own check | met |
+| Liberty models against the block | within 10 ps | `func` SS 3.29, TT 3.74, FF 3.52 ps; `shift` the same (3.1: 3.26, 3.63, 3.50 ps) | so25 own check | met |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | so25 | met |
+| Coverage of lines and branches | 90% | 99.6% of lines, 97.5% of branches | so25 | met |
 
 Sign-off reports four checks as not applicable: `antenna` (the kit has no
 antenna rules), `rebuilt` (no committed view is compared), `levels` (the block
@@ -81,7 +83,7 @@ both. The spare cells needed no entry in the configuration: `structure`,
 `equiv`, `rtl` and `crossings` pass with them, since they drive nothing.
 
 Sign-off's `rtl` check compares the routed netlist with the RTL and is not a
-full proof: 618 of the 10,902 registers, most of them in
+full proof: 618 of the 10,901 registers, most of them in
 `u_detect.g_branch[*].u_branch_metric.quarter[*]`, rest on random cycles.
 `make equivalence-final` proves the routed netlist whole against the RTL with
 the equivalence tool, those points included. The equivalence step of CI
@@ -91,9 +93,10 @@ Equivalence).
 
 Beyond the targets, the side pins of four copies stacked at the die height
 route with no violation (`make check-stack`), and the `bus_*` hop from one
-copy to the next at 833 ps has 450.3 ps of setup slack at SS and 67.1
-ps of hold slack at FF (run r18), its worst corners (`make bus-hop`), against 401.4 and
-85.0 ps in 3.1 and 425.5 and 85.2 ps in 3.0. The integration notes
+copy to the next at 833 ps has 450.3 ps of setup slack at SS and 67.1 ps
+of hold slack at FF, its worst corners (`make bus-hop`), against 401.4 and
+85.0 ps in 3.1 and 425.5 and 85.2 ps in 3.0, since the bus stage is clocked
+one tree level before the mean arrival. The integration notes
 (`doc/integration.rst`) give the boundary conditions, clocks, power and scan
 of the hand-off, where the spares are and which layers a fix in metal may
 change, and what each release changes for the chip. The pin list and the
@@ -106,7 +109,8 @@ sample (run r03 and the specification's Parameters section), so the block has
 
 ## Release 4.0
 
-Release 4.0 is in sign-off. The runs that decided it are r14 to r18
+Release 4.0 is commit 1034c50, signed off from a clean clone (runs so25 and
+so26, `runs/so25-release.rst`). The runs that decided it are r14 to r18
 (`runs/r18-spares-decap.rst`): the 3.1 RTL through the 3.0 flow without
 spares (55.74%, which left about 70 um2 for spares under the 56% limit), a
 trial with the spare clusters that sign-off's logic and layout checks passed
@@ -200,8 +204,8 @@ Nothing is pending in sign-off. These are known and stay as they are:
 - A fix of the larger size takes the second-nearest spare cluster, up to 52
   um away, whose wires cost about 58 ps at SS; where its logic has less slack
   it must be split or needs a new base layout (review row H4).
-- Hold repair puts 1,041 buffers in the block (r17): 841 pad hold at FF within
-  the clocks, 3 on scan shift paths, and 197 sit behind input ports; none lies
+- Hold repair puts 1,021 buffers in the block (r18): 846 pad hold at FF within
+  the clocks, 6 on scan shift paths, and 169 sit behind input ports; none lies
   between the domains.
 - An APB reset is specified between transfers or together with the APB
   master's reset. A master that keeps a `MEM_CMD` write through the block's
