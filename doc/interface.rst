@@ -142,8 +142,20 @@ took before the reset.
 While the APB side's reset is asserted, from the second ``pclk`` edge after
 ``presetn`` falls to the fourth after it rises, ``apb_pready`` is low. A pin
 that changes within the setup or recovery window of an edge can take one edge
-more at either end. An APB reset is applied between transfers, or to the APB
-master as well.
+more at either end.
+
+A transfer must begin with a setup phase that the block sees once its APB
+reset has ended. The block sees a setup phase when ``apb_psel`` is high and
+``apb_penable`` low at a rising ``pclk`` edge after the fourth edge after
+``presetn`` rises, so a setup phase in the first cycle after the reset is the
+earliest one seen. An access phase (``apb_psel`` and ``apb_penable`` high)
+that the block has not seen begin with such a setup phase ends with
+``apb_pready`` and ``apb_pslverr`` high and has no effect. It writes no
+register, starts no memory command, enables no clock gate, and a read returns
+0. This is the case for a transfer whose setup phase came before or during an
+APB reset, held by a master that was not reset. Its first access-phase cycle
+after the reset is answered in the next cycle, as a register access is, and
+the master's next transfer is made normally (release 4.1).
 
 Requests that meet
 ==================
@@ -199,6 +211,9 @@ A second APB reset while that command     Free: the command is made whole or not
 waits
 APB reset during a configuration          The core may apply the value in flight. The reset value
 transfer                                  follows at the next codeword boundary.
+APB reset during any transfer, with the   The access phase after the reset ends with
+master not reset                          ``apb_pslverr`` and no effect (release 4.1). The next
+                                          transfer is made normally.
 ========================================  ============================================================
 
 A codeword's shadow load starts with its capture, so an APB write to PA
@@ -236,6 +251,15 @@ part of a read's data. Software for 3.0 waits 3,600 ``clk`` cycles
 its first ``MEM_CMD``.
 Release 3.1 answers each request with its own command, as the table above
 states, and nothing else seen at the ports differs between 3.0 and 3.1.
+
+Release 4.0 has one erratum here. A master that is not reset and holds an
+access phase through an APB reset has the transfer made after the reset ends,
+with the register values that the reset restored. A ``MEM_CMD`` write then
+writes ``DATA0`` to ``DATA3`` at 0 into the memory word and ends without
+error, and a ``CTRL`` or ``DATA`` write lands. Software for 4.0 applies an APB
+reset between transfers, or to the APB master as well. Release 4.1 ends such a
+transfer with ``apb_pslverr`` and no effect, as stated above, and nothing else
+seen at the ports differs between 4.0 and 4.1.
 
 Software sequence
 =================
