@@ -6,7 +6,7 @@ THREADS ?= 4
     check-clock check-clock-fault check-utilization-fault check-slvt-fault check-hold-buffers check-hold-buffers-fault \
     test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
-    check-tools tool-versions equivalence-final equivalence-final-fault FORCE
+    check-tools tool-versions equivalence-final equivalence-final-fault eco41-sources FORCE
 
 all: place
 
@@ -673,6 +673,24 @@ check-stack-fault: $(VIEW_DIR)/ddnp.lef $(VIEW_DIR)/ddnp_SS.lib
 	! $(call check_stack,$(FAULT_DIR)/stack,$$pitch)
 	grep -q "DRT-0073" $(FAULT_DIR)/stack/stack.log
 	@echo "check-stack detects side pins off the tracks"
+
+# release 4.1: the RTL and bench patches of eco/ applied to copies, so that rtl/ and tb/ keep building 4.0
+ECO41_BUILD ?= build/eco41
+ECO41_SRC := $(ECO41_BUILD)/src
+ECO41_PATCHES := eco/rtl.patch eco/tb.patch
+BASE_RTL_FILES := $(shell sed -e 's|//.*||' -e '/^ *+/d' rtl/files.f)
+
+$(ECO41_BUILD)/src.inputs: $(ECO41_PATCHES) rtl/files.f $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) FORCE
+	$(hash_inputs)
+
+$(ECO41_SRC)/rtl/files.f: $(ECO41_BUILD)/src.inputs
+	rm -rf $(ECO41_SRC) && mkdir -p $(ECO41_SRC)
+	cp -r rtl tb $(ECO41_SRC)/
+	patch -d $(ECO41_SRC) -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch
+	patch -d $(ECO41_SRC) -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
+	sed 's|^rtl/|$(ECO41_SRC)/rtl/|' rtl/files.f > $@.new && mv $@.new $@
+
+eco41-sources: $(ECO41_SRC)/rtl/files.f
 
 # sign-off: the block from a clean checkout to GDS, the sign-off command on it, then every own check and the
 # faults that each must find. Both halves run, and the target fails if either does. SIGNOFF_FLAGS passes
