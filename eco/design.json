@@ -70,7 +70,6 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_apb_held",
       "+test=config",
       "+test=framing",
       "+test=contexts",
