@@ -42,3 +42,9 @@ proc repair_hold_misses {margin} {
 proc ignore_simultaneous_switching {} {
     set_joint_inputs 0
 }
+
+# detailed routing of the nets without wire or with unsound wire alone, every sound wire loaded as it stands,
+# without the timer, which the incremental route of a fix in metal does not need
+proc route_changed_nets {drc bottom top} {
+    detailed_route -output_drc $drc -bottom_routing_layer $bottom -top_routing_layer $top -no_timing -verbose 1
+}
