@@ -43,10 +43,14 @@ endef
 EQUIV_WALL ?= 900
 EQUIV_DIR = $(shell readlink -f $(BUILD))/equivalence
 EQUIV_EDIT ?=
+# EQUIV_NAMES, where set, is a command that renames registers in the written netlist before EQUIV_EDIT runs, for a
+# fix in metal whose spare flip-flops hold registers of the patched RTL.
+EQUIV_NAMES ?=
 define run_equivalence
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@STAGE_DB=$(BUILD)/$(1).odb REMOVE_CELLS="$(PHYSICAL_CELLS)" OUT=$(EQUIV_DIR)/in/netlist.v \
 	$(PNR) -threads $(THREADS) -no_splash -exit tools/eqcheck_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	$(if $(EQUIV_NAMES),$(EQUIV_NAMES) $(EQUIV_DIR)/in/netlist.v)
 	$(if $(EQUIV_EDIT),$(EQUIV_EDIT) $(EQUIV_DIR)/in/netlist.v)
 	@$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v -f $(RTL_LIST) > $(EQUIV_DIR)/reference.log 2>&1
