@@ -144,18 +144,31 @@ While the APB side's reset is asserted, from the second ``pclk`` edge after
 that changes within the setup or recovery window of an edge can take one edge
 more at either end.
 
-A transfer must begin with a setup phase that the block sees once its APB
-reset has ended. The block sees a setup phase when ``apb_psel`` is high and
-``apb_penable`` low at a rising ``pclk`` edge after the fourth edge after
-``presetn`` rises, so a setup phase in the first cycle after the reset is the
-earliest one seen. An access phase (``apb_psel`` and ``apb_penable`` high)
-that the block has not seen begin with such a setup phase ends with
-``apb_pready`` and ``apb_pslverr`` high and has no effect. It writes no
-register, starts no memory command, enables no clock gate, and a read returns
-0. This is the case for a transfer whose setup phase came before or during an
-APB reset, held by a master that was not reset. Its first access-phase cycle
-after the reset is answered in the next cycle, as a register access is, and
-the master's next transfer is made normally (release 4.1).
+``presetn`` is held low for at least two ``pclk`` periods (10 ns), so the
+domain's reset is asserted before the pin rises.
+
+The block marks each setup phase (``apb_psel`` high and ``apb_penable`` low
+at a rising ``pclk`` edge). It clears the mark once ``presetn`` has been low at
+that edge or later: from the second rising edge after the setup phase, or
+from the first rising edge after ``presetn`` falls if that is later. A setup
+phase at the first rising edge after ``presetn`` rises keeps its mark, and its
+access phase waits while the domain's reset ends and is then made, as in
+release 4.0. A setup phase at an edge at which ``presetn`` is low loses its
+mark before the domain's reset ends. A ``presetn`` edge within the setup or
+recovery window of a ``pclk`` edge can count at either edge.
+
+An access phase (``apb_psel`` and ``apb_penable`` high) that finds the mark
+clear ends with ``apb_pready`` and ``apb_pslverr`` high and has no effect. It
+writes no register, starts no memory command, enables no clock gate, and a
+read returns 0. This is the case for a transfer of any kind that a master
+which was not reset holds through an APB reset. Its first access-phase cycle
+after the reset (the fifth rising edge after ``presetn`` rises) is answered in
+the next cycle, as a register access is, and the master's next transfer is
+made normally (release 4.1). A ``MEM_CMD`` whose request was raised before the
+domain's reset was asserted is still made, as "APB reset during a ``MEM_CMD``"
+below states, and its held access phase then ends with ``apb_pslverr`` all the
+same. Software that repeats a failed ``MEM_CMD`` write therefore writes
+``DATA0`` to ``DATA3`` again first, since the reset has cleared them.
 
 Requests that meet
 ==================
@@ -253,7 +266,8 @@ Release 3.1 answers each request with its own command, as the table above
 states, and nothing else seen at the ports differs between 3.0 and 3.1.
 
 Release 4.0 has one erratum here. A master that is not reset and holds an
-access phase through an APB reset has the transfer made after the reset ends,
+access phase through an APB reset, or begins a transfer while ``presetn`` is
+low, has the transfer made after the reset ends,
 with the register values that the reset restored. A ``MEM_CMD`` write then
 writes ``DATA0`` to ``DATA3`` at 0 into the memory word and ends without
 error, and a ``CTRL`` or ``DATA`` write lands. Software for 4.0 applies an APB

@@ -45,10 +45,12 @@ diff -ru a/rtl/ddnp_apb_regs.sv b/rtl/ddnp_apb_regs.sv
    input  logic         scan_en,
    input  logic         core_reset,
  
-@@ -43,7 +44,10 @@
+@@ -43,7 +44,12 @@
    logic [31:0]  prdata_q;
    logic [11:2]  paddr_q;
    logic         pwrite_q;
++  logic         setup_phase;
++  logic         setup_last;
 +  logic         setup_seen;
 +  logic         access;
    logic         start;
@@ -56,7 +58,7 @@ diff -ru a/rtl/ddnp_apb_regs.sv b/rtl/ddnp_apb_regs.sv
    logic         listed;
    logic [2:0]   index;
    logic [31:0]  read_value;
-@@ -83,7 +87,18 @@
+@@ -83,7 +89,22 @@
    end
  
    // transfer start, in the first cycle of the access phase
@@ -64,19 +66,23 @@ diff -ru a/rtl/ddnp_apb_regs.sv b/rtl/ddnp_apb_regs.sv
 +  assign access = apb_psel && apb_penable && !pready_q && !mem_active && !apb_rst;
 +  assign start = access && setup_seen;
 +
-+  // A setup phase at a rising edge is seen. The mark outlives each later edge only while presetn has stayed high
-+  // (the reset synchronizer's first stage low), so an access phase that a master not reset held through an APB
-+  // reset finds it clear. That access is ended at once with an error and does nothing, because the reset may
-+  // have cleared the data that the master wrote for it. A setup phase at the first edge after presetn rises is
-+  // seen, as the register has no reset of its own: a setup phase sets it at any edge.
-+  always_ff @(posedge pclk)
-+    setup_seen <= (apb_psel && !apb_penable) || (setup_seen && !apb_rst_pin_low);
++  // A setup phase marks the transfer as seen. The mark outlives an edge only while the synchronized pin shows
++  // presetn high, or at the edge right after the setup phase, when the synchronizer may still show a reset that
++  // ended before it. An access phase that a master not reset held through an APB reset finds the mark clear and
++  // is ended at once with an error and no effect, because the reset may have cleared the data written for it.
++  // Neither register needs a reset, since the setup phase alone sets them.
++  assign setup_phase = apb_psel && !apb_penable;
++
++  always_ff @(posedge pclk) begin
++    setup_last <= setup_phase;
++    setup_seen <= setup_phase || (setup_seen && (!apb_rst_pin_low || setup_last));
++  end
 +
 +  assign unseen_access = access && !setup_seen;
    assign listed = (paddr_q[11:5] == 7'd0);
    assign index = paddr_q[4:2];
  
-@@ -255,11 +270,11 @@
+@@ -255,11 +276,11 @@
      if (apb_rst)
        pready_q <= 1'b0;
      else
@@ -103,12 +109,11 @@ diff -ru a/rtl/ddnp_reset_sync.sv b/rtl/ddnp_reset_sync.sv
  );
  
    logic stage1_q;
-@@ -35,4 +36,8 @@
+@@ -35,4 +36,7 @@
  
    assign reset_out = retime2_q;
  
-+  // The first stage: high from the pin's fall up to the first rising edge at which the pin is high. It tells a
-+  // cycle that the pin has been low in, before the domain's reset, which ends three edges later.
-+  assign reset_pin_low = stage1_q;
++  // the pin as the synchronizer has seen it, two edges before the domain's reset follows
++  assign reset_pin_low = stage2_q;
 +
  endmodule
