@@ -6,7 +6,7 @@ THREADS ?= 4
     check-clock check-clock-fault check-utilization-fault check-slvt-fault check-hold-buffers check-hold-buffers-fault \
     test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
-    check-tools tool-versions equivalence-final equivalence-final-fault eco41-sources FORCE
+    check-tools tool-versions equivalence-final equivalence-final-fault eco41-sources eco41 eco41-checks eco41-masks eco41-masks-fault eco41-picture FORCE
 
 all: place
 
@@ -105,7 +105,7 @@ final: $(BUILD)/final.odb $(TIMING_SUMMARIES)
 	@cat $(BUILD)/reports/final.summary
 	@for view in $(TIMING_VIEWS); do echo "$$view: $$(tr '\n' ' ' < $(BUILD)/reports/timing_$$view.summary)"; done
 	$(call check_clock,$(BUILD)/final.def,$(BUILD)/final.spef,$(BUILD)/reports/final.clock)
-	DEF=$(BUILD)/final.def openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	DEF=$(BUILD)/final.def SPARES_USED=$(SPARES_USED) openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
 	    > $(BUILD)/reports/final.floorplan 2>&1 || { grep -E "^(PASS|FAIL)" $(BUILD)/reports/final.floorplan; exit 1; }
 	@grep -E "^(PASS|FAIL|check_)" $(BUILD)/reports/final.floorplan
 	DEF=$(BUILD)/final.def OUT=$(BUILD)/reports/final.hold_buffers openroad -threads $(THREADS) -no_splash -exit \
@@ -161,8 +161,11 @@ early: $(EARLY_DEF)
 CHECK_DEF ?= $(BUILD)/detail_place.def
 FAULT_DIR = $(BUILD)/faults
 
+# the spares that a fix in metal has used, as its mapping lists them; none in a base layout
+SPARES_USED ?=
+
 check-floorplan: $(CHECK_DEF)
-	DEF=$(CHECK_DEF) openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) SPARES_USED=$(SPARES_USED) openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan-fault: $(CHECK_DEF)
 	@mkdir -p $(FAULT_DIR)
@@ -255,9 +258,11 @@ reset-sim-rtl:
 	@grep -E "^(resets released|reset passed)" $(RESET_DIR)/rtl/sim.log
 	@grep -q "^reset passed" $(RESET_DIR)/rtl/sim.log
 
-reset-sim-netlist: $(NETLIST)
+RESET_NETLIST ?= $(NETLIST)
+
+reset-sim-netlist: $(RESET_NETLIST)
 	@rm -rf $(RESET_DIR)/netlist && mkdir -p $(RESET_DIR)/netlist
-	$(call rvt_netlist,$(NETLIST),$(RESET_DIR)/netlist/netlist.v)
+	$(call rvt_netlist,$(RESET_NETLIST),$(RESET_DIR)/netlist/netlist.v)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RESET_DIR)/netlist/netlist.v tb/reset_tb.sv \
 	    > $(RESET_DIR)/netlist/files.f
 	$(call run_simulation,$(RESET_DIR)/netlist/files.f,reset_tb,$(RESET_DIR)/netlist/sim.log)
@@ -389,8 +394,9 @@ test-cases:
 
 # the testbench on the RTL and its mutants, judged by sign-off
 FUNCTION_THREADS ?= 6
-test-function:
+test-function: eco41-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(BUILD)/function
+	signoff run $(ECO41_CONFIG) --only design,bench -j $(FUNCTION_THREADS) --out $(ECO41_BUILD)/function
 
 test-flow: check-tools
 	$(MAKE) ci-flow
@@ -404,7 +410,7 @@ FORCE:
 
 # hand-off views of the routed block: abstract, netlist, parasitics, constraints, layout and a Liberty model
 # at each corner. VIEW_DB may name an earlier stage's database, which then stands for the routed block.
-.PHONY: lef liberty views build-views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
+.PHONY: lef liberty views views-4.0 build-views release-checks check-views check-views-fault check-abutment check-abutment-fault clock-latency bus-hop \
     check-stack check-stack-fault scan-description scan-description-fault check-scan-description \
     check-scan-description-fault
 
@@ -482,7 +488,11 @@ build-views: $(VIEW_DIR)/ddnp.gds $(VIEW_DIR)/ddnp.lef $(LIBERTY_VIEWS) $(VIEW_D
     $(VIEW_DIR)/ddnp_scan.txt
 	@ls -l $^
 
-views: gds
+# the views of the release, 4.1, come from the ECO's database; those of 4.0 from its own
+views: eco41
+	$(ECO41_MAKE) build-views
+
+views-4.0: gds
 	$(MAKE) --no-print-directory build-views
 
 # Each model against the flat block at its own corner and mode, with the same constraints in both sessions,
@@ -697,7 +707,7 @@ eco41-sources: $(ECO41_SRC)/rtl/files.f
 # --record or --release to the command.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-own-checks: gds
+own-checks: gds eco41
 	$(MAKE) test-dft
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def
 	$(MAKE) check-utilization-fault check-slvt-fault
@@ -707,6 +717,7 @@ own-checks: gds
 	$(MAKE) equivalence-final equivalence-final-fault
 	$(MAKE) scan-sim SCAN_STAGE=final SCAN_DIR=$(BUILD)/scan_sim_final
 	$(MAKE) release-checks
+	$(MAKE) eco41-checks
 
 # the checks of the hand-off views
 release-checks: build-views
@@ -717,16 +728,19 @@ release-checks: build-views
 	$(MAKE) --no-print-directory clock-latency bus-hop
 
 SIGNOFF_FLAGS ?=
+ECO41_CONFIG := signoff/ddnp_eco41.toml
 
-signoff: gds
+signoff: gds eco41
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO41_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)_eco41 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # the routed netlist against the RTL
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=final
+	$(ECO41_MAKE) equivalence EQUIV_STAGE=final
 
 # the same proof with the gate behind apb_pready swapped for its twin of the other function, which must end on
 # a difference at that port; -o keeps make from checking the stages again
@@ -738,3 +752,64 @@ equivalence-final-fault: $(BUILD)/final.odb
 	grep "^apb_pready: " $(BUILD)/equivalence_fault.log
 	$(call equivalence_difference,$(EQUIV_FAULT_DIR),apb_pready)
 	@echo "the proof finds the swapped gate"
+
+# The ECO of release 4.1 on the routed 4.0 database, in its own build folder. Spare cells take the patch's logic
+# as eco/mapping.tcl lists it, only the changed nets are routed, and the post-route repair, final and GDS stages
+# run as for 4.0. The patched RTL is synthesized only for the equivalence proof's hints; RTL_LIST names the
+# patched copy in this build folder alone, so that the 4.0 synthesis keeps reading rtl/files.f.
+BASE_BUILD := build/ddnp
+export BASE_DB := $(BASE_BUILD)/final.odb
+ECO41_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO41_BUILD) RTL_LIST=$(ECO41_SRC)/rtl/files.f ECO_FROM=eco41 \
+    SPARES_USED=eco/mapping.tcl EQUIV_NAMES="tclsh scripts/register_names.tcl eco/mapping.tcl"
+
+$(BUILD)/eco41.inputs: $(BASE_DB) eco/mapping.tcl flow/eco41.tcl $(FLOW_COMMON)
+$(BUILD)/eco41.v: $(BUILD)/eco41.odb ;
+
+eco41: $(BASE_BUILD)/final.gds $(ECO41_SRC)/rtl/files.f
+	$(ECO41_MAKE) $(ECO41_BUILD)/eco41.odb
+	@cat $(ECO41_BUILD)/reports/eco41.summary
+	$(ECO41_MAKE) synth eco final gds
+
+# The own checks of 4.0 on the ECO's build: the shift through its routed chains, reset of the patched RTL and of
+# the routed netlist, floorplan with the spares left, utilization and SLVT share, hold buffers and trees, the
+# swapped gate in its routed netlist, and the checks of its views. equivalence-final proves its routed netlist.
+eco41-checks: eco41
+	$(ECO41_MAKE) scan-sim SCAN_STAGE=final SCAN_DIR=$(ECO41_BUILD)/scan_sim_final
+	$(ECO41_MAKE) reset-sim-rtl reset-sim-netlist RESET_NETLIST=$(ECO41_BUILD)/final.v
+	$(ECO41_MAKE) check-floorplan CHECK_DEF=$(ECO41_BUILD)/final.def
+	! $(ECO41_MAKE) check-floorplan CHECK_DEF=$(ECO41_BUILD)/final.def SPARES_USED= > $(ECO41_BUILD)/reports/spares_fault.log 2>&1
+	grep "FAIL spares: .*spare_apb2_inv_0/A is not tied" $(ECO41_BUILD)/reports/spares_fault.log
+	$(MAKE) eco41-masks eco41-masks-fault
+	$(ECO41_MAKE) check-utilization-fault check-slvt-fault
+	$(ECO41_MAKE) check-hold-buffers
+	$(ECO41_MAKE) check-clock CLOCK_DEF=$(ECO41_BUILD)/final.def CLOCK_SPEF=$(ECO41_BUILD)/final.spef
+	$(ECO41_MAKE) equivalence-final-fault
+	$(ECO41_MAKE) release-checks
+
+# The masks that the ECO changed, from the 4.0 and ECO GDS layer by layer: the mapping's nets need V1 to V5 and
+# M2 to M6, and any other change fails. The check is seen failing with M6 left out of that list.
+ECO41_MASKS := V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
+LAYER_PROPERTIES = $(call flow_setting,$$platform/KLayout/asap7.lyp)
+
+eco41-masks: $(BASE_BUILD)/final.gds $(ECO41_BUILD)/final.gds
+	@mkdir -p $(ECO41_BUILD)/reports
+	python3 scripts/compare_masks.py $^ $(DESIGN) $(LAYER_PROPERTIES) $(ECO41_MASKS) > $(ECO41_BUILD)/reports/masks.txt \
+	    || { cat $(ECO41_BUILD)/reports/masks.txt; exit 1; }
+	@cat $(ECO41_BUILD)/reports/masks.txt
+
+eco41-masks-fault: $(BASE_BUILD)/final.gds $(ECO41_BUILD)/final.gds
+	@mkdir -p $(ECO41_BUILD)/reports
+	! python3 scripts/compare_masks.py $^ $(DESIGN) $(LAYER_PROPERTIES) $(subst $(comma)M6,,$(ECO41_MASKS)) 60/0 \
+	    > $(ECO41_BUILD)/reports/masks_fault.txt
+	grep "FAIL masks: .*M6 drawing" $(ECO41_BUILD)/reports/masks_fault.txt
+	@echo "the mask comparison detects a change outside its list"
+
+
+# the routed picture of the ECO with the spare clusters framed and the wires of the changed nets drawn over it
+eco41-picture: $(ECO41_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(abspath $(ECO41_BUILD)/eco41_changes.png) NETS="" \
+	    openroad -no_splash -exit flow/picture.tcl > $(ECO41_BUILD)/picture.log 2>&1
+	python3 scripts/net_lines.py $< $(ECO41_BUILD)/reports/eco41.nets 3600 > $(ECO41_BUILD)/eco41_changes.draw
+	convert $(ECO41_BUILD)/eco41_changes.png -fill none -stroke magenta -strokewidth 10 \
+	    -draw "$$(cat $(ECO41_BUILD)/eco41_changes.png.spares)" -stroke red -strokewidth 8 \
+	    -draw "$$(cat $(ECO41_BUILD)/eco41_changes.draw)" -resize 900x $(ECO41_BUILD)/eco41_changes.png

@@ -708,20 +708,34 @@ acknowledge up or
 falling
 ====================  ================================================  ================================================
 
-An APB reset is applied between transfers, or to the APB master as well. A
-transfer in progress when the APB side's reset is asserted is abandoned by a
-master that is reset with it. A master that is not reset and keeps its
-transfer through the reset has it made again after release on the reset
-registers, so a ``MEM_CMD`` write held in this way writes ``DATA0`` to
-``DATA3`` at their reset value of 0. The response of a command made after the
-reset never reaches ``DATA0`` to ``DATA3``. After release every APB register
-holds its reset value. The APB side then sends the reset configuration, which
-the core applies at the next codeword boundary, and ``CFG_SYNC`` reads 0
-until it has. A ``MEM_CMD`` in the first cycle after release waits until the
-core has finished any command taken before the reset, which can add up to
-3,500 ``clk`` cycles (a write behind a refresh lock), and is then made and
-answered by its own access. Commands are made in the order of their requests,
-so a read of a word that the earlier command wrote returns that write's data.
+A transfer in progress when the APB side's reset is asserted is abandoned by a
+master that is reset with it. A master that is not reset may keep its transfer
+through the reset (release 4.1). A setup phase sets the mark
+``u_apb_regs.setup_seen``, and ``u_apb_regs.setup_last`` holds whether the
+edge before was a setup phase. The mark outlives an edge while the second
+stage of the reset synchronizer shows ``presetn`` high, or at the edge right
+after its setup phase, when the second stage can still show a reset that ended
+before that setup phase. An access phase that finds the mark clear once the
+domain's reset has ended is answered in the next cycle with ``apb_pready`` and
+``apb_pslverr`` and starts nothing, so a ``MEM_CMD`` write held in this way no
+longer writes ``DATA0`` to ``DATA3`` at their reset value of 0, and a held
+``CTRL`` or ``DATA`` write no longer lands. A setup phase at the first rising
+edge after ``presetn`` rises keeps its mark, and its transfer is made once the
+domain's reset has ended, as in release 4.0. Since ``presetn`` is low for at
+least ``2P``, the domain's reset is asserted before the pin rises and has
+cleared the registers before any setup phase that keeps its mark. Neither
+register has a reset of its own, since the setup phase alone sets them, and
+both are known two edges after ``presetn`` falls. The mark reads ``presetn``
+only through the synchronizer's two stages, as the domain's reset does. The
+response of a command made after the reset never reaches ``DATA0`` to
+``DATA3``. After release every APB register holds its reset value. The APB
+side then sends the reset configuration, which the core applies at the next
+codeword boundary, and ``CFG_SYNC`` reads 0 until it has. A ``MEM_CMD`` in the
+first cycle after release waits until the core has finished any command taken
+before the reset, which can add up to 3,500 ``clk`` cycles (a write behind a
+refresh lock), and is then made and answered by its own access. Commands are
+made in the order of their requests, so a read of a word that the earlier
+command wrote returns that write's data.
 
 After a core reset, ``CORE_RESET`` reads 1 until the core's reset has been
 released and seen through the synchronizer. ``rst_n`` held low for at least
@@ -736,6 +750,10 @@ side sends ``CTRL`` again once it sees the core out of reset. The status
 levels (``CORE_RESET`` and the core's flag that its configuration is not yet
 valid) cross through synchronizers that no reset clears, so the first read
 of ``STATUS`` after an APB reset shows the core's state.
+
+In release 4.0 a master that was not reset and held a transfer through an APB
+reset had it made after release on the reset registers. That release's
+erratum and its software rule are given in the interface description.
 
 In release 3.0 the completion of a command taken before an APB reset
 acknowledged the first ``MEM_CMD`` after the reset, if that command was still
@@ -1068,6 +1086,82 @@ open to the scan stitching, which connects their SI and QN, and are locked in
 place like the rest. The floorplan check (``scripts/check_floorplan.tcl``)
 holds the clusters, their mix, the tie-offs, the open outputs and the reach of
 every flip-flop on the placed design.
+
+Release 4.1 on the spares
+-------------------------
+
+Release 4.1 is the first fix made on the spares alone. Its change
+(``eco/rtl.patch``) is mapped by hand onto the spare kinds, and
+``eco/mapping.tcl`` lists every pin that it moves. The APB registers' start
+logic lies in the front end, about 20 um east of ``spare_frontend4``, and the
+pins ``apb_psel`` and ``apb_penable`` and the APB reset synchronizer lie in
+the APB strip beside ``spare_apb2`` and ``spare_apb1``, so the change takes
+those three clusters.
+
+==============================================  ==============================  ====================
+Function, change of release 4.1                 Gates                           Cluster
+==============================================  ==============================  ====================
+``apb_psel`` after a buffer, as every port      1 BUF                           ``spare_apb2``
+reaches logic
+setup phase (``apb_psel`` and not               1 INV, 1 AND2                   ``spare_apb2``
+``apb_penable``)
+``setup_last``, with a buffer that holds its    ``flop_pclk``, 1 BUF, and 1     ``spare_apb1``,
+path from ``apb_psel`` above the hold time      INV on QN                       INV in ``spare_apb2``
+hold term (second stage's QN or                 1 OR2                           ``spare_apb2``
+``setup_last``)
+``setup_seen`` next state                       1 AO21                          ``spare_apb2``
+``setup_seen``                                  ``flop_pclk``, 1 INV on QN      ``spare_apb2``
+transfer start gated by the mark                1 AND2                          ``spare_frontend4``
+``unseen_access``                               1 INV, 1 AND2                   ``spare_frontend4``
+next states of ``apb_pready`` and               1 OR2 each                      ``spare_frontend4``
+``apb_pslverr``
+==============================================  ==============================  ====================
+
+The change takes 13 gates (3 AND2, 4 INV, 3 OR2, 2 BUF, 1 AO21) and two
+flip-flops: ``buf_0``, ``inv_0``, ``inv_1``, ``inv_2``, ``and2_0``,
+``or2_0``, ``ao21_0`` and ``flop_pclk`` of ``spare_apb2``, ``buf_0`` and
+``flop_pclk`` of ``spare_apb1``, and ``and2_0``, ``and2_1``, ``inv_0``,
+``or2_0`` and ``or2_1`` of ``spare_frontend4``. Without the two buffers that
+is as many gates as the 3.1 change from which the set was derived, with one
+flip-flop more, and it fits the plan of two clusters for the gates with the
+flip-flops of a third. Each cluster keeps every kind but the inverters and the
+AO21 of ``spare_apb2`` and the OR2s of ``spare_frontend4``. No input is left
+over for a tie cell. The flip-flops keep their leaves of the ``pclk`` tree and
+their places in chain 7, and only their D moves. The output of the transfer
+start's AND5 moves to the new net ``u_apb_regs.access``, and the nets that it
+fed (``start``) and the D pins of ``pready_q`` and ``pslverr_q`` take the new
+gates' outputs. 13 nets are new and 11 nets of 4.0 change: the two pins, the
+second stage's QN, the two flip-flops' QN, the start, the two old next states
+and the three tie nets.
+
+The longest new wire, the mark from ``spare_apb2`` to ``spare_frontend4``,
+runs about 105 um, beyond the strip's reach. Every new path lies in the
+``pclk`` domain, whose 5 ns period has room for it. The path from
+``apb_psel`` to ``setup_last`` has one gate and missed its hold time at FF by
+4.1 ps without the buffer.
+
+The fix is made on the routed 4.0 database (``make eco41``,
+``flow/eco41.tcl``). The stage moves each listed pin, lifting the marks that
+keep repairs off the spares, their tie nets and the nets they join, and puts
+them back once the nets are routed. A net that the mapping names is either one
+of its listed new nets or a net of 4.0, so a misspelt name stops the stage. An
+incremental global route and a detailed route of the changed nets follow, with
+every other wire loaded as it stands. The stage stops if a cell was added,
+removed, moved or resized, or if the router's check or the wiring check finds
+a fault. The post-route repair, fill, extraction and GDS stages of 4.0 then
+run on the result, and change nothing.
+
+The router chooses the layers of the new wires. The nets of 4.0 that the
+mapping cuts (the start, ``pslverr``'s next state and ``apb_penable``) already
+run on M5 and M6, so those layers change with them. A layer bound on the new
+nets was tried and had no effect in the incremental route (run e03). The
+layer-by-layer comparison of the two GDS files (``make eco41-masks``,
+``scripts/compare_masks.py``) finds M2 to M6 and V1 to V5 changed, ten masks,
+and M1, V0, V6 to V9, M7 to M9 and every layer of the cells unchanged. The new
+V1 vias stand inside the cells' M1 pins, so the M1 mask is unchanged, but
+sign-off counts each new via on a pin as a change of M1. Its configuration of
+the ECO therefore holds V6 to V9 and M7 to M9, and the mask comparison holds
+M1.
 
 Power and clock plans
 =====================

@@ -431,9 +431,18 @@ foreach inst [$block getInsts] {
 judge "scan chains" $faults "lengths [join $lengths {, }]"
 
 # Spare cells: the clusters and their mix of cells, placed and locked, every input on its cluster's tie cell
-# and every gate output open, and every flip-flop that stands in a row within its region's reach of a cluster
+# and every gate output open, and every flip-flop that stands in a row within its region's reach of a cluster.
+# A spare that a fix in metal has used (SPARES_USED names its mapping) has each listed pin on its listed net and
+# every other input tied.
 set faults {}
 set clusters {}
+set used_pins {}
+if {[info exists env(SPARES_USED)] && $env(SPARES_USED) ne ""} {
+    source $env(SPARES_USED)
+    foreach {name pin net} $eco_connections {
+        if {[string match spare_* $name]} { dict set used_pins $name $pin $net }
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^(spare_[a-z]+\d+)_(\w+?)(?:_(\d+|clk|pclk))?$} $name -> cluster kind]} continue
@@ -443,6 +452,9 @@ set expected_mix [dict create tielo [list $spare_tie_low 1] tiehi [list $spare_t
 foreach {kind cell count} $spare_gates { dict set expected_mix $kind [list $cell $count] }
 set kinds {}
 set centres {}
+set used {}
+set left {}
+set cluster_spares {}
 dict for {cluster insts} $clusters {
     set mix {}
     set x0 {}
@@ -453,10 +465,22 @@ dict for {cluster insts} $clusters {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         regexp {^spare_[a-z]+\d+_([a-z0-9]+)} $name -> kind
+        set listed [expr {[dict exists $used_pins $name] ? [dict get $used_pins $name] : {}}]
+        dict for {pin net_name} $listed {
+            set iterm [$inst findITerm $pin]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net eq "NULL" || [$net getName] ne $net_name} { lappend faults "$name/$pin is not on $net_name" }
+        }
+        if {$kind ni {tielo tiehi}} { dict incr cluster_spares $cluster }
+        if {[dict size $listed]} {
+            lappend used "$name ($kind, $cluster)"
+        } elseif {$kind ni {tielo tiehi}} {
+            dict lappend left $cluster $kind
+        }
         if {$kind eq "flop"} {
             if {$master ne $spare_flop} { lappend faults "$name is $master" }
             set net [[$inst findITerm D] getNet]
-            if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} { lappend faults "$name/D is not tied" }
+            if {![dict exists $listed D] && ($net eq "NULL" || [$net getName] ne "${cluster}_low")} { lappend faults "$name/D is not tied" }
             if {[[$inst findITerm SE] getNet] eq "NULL"} { lappend faults "$name/SE is open" }
         } else {
             dict incr mix $kind
@@ -467,6 +491,7 @@ dict for {cluster insts} $clusters {
             }
             foreach iterm [$inst getITerms] {
                 if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                if {[dict exists $listed [[$iterm getMTerm] getName]]} continue
                 set net [$iterm getNet]
                 if {[$iterm isInputSignal]} {
                     if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} { lappend faults "$name/[[$iterm getMTerm] getName] is not tied" }
@@ -543,7 +568,29 @@ foreach inst [$block getInsts] {
     }
 }
 set counts [join [lmap kind [lsort [dict keys $kinds]] { format "%s %d" $kind [dict get $kinds $kind] }] {, }]
+dict for {name pins} $used_pins {
+    if {[$block findInst $name] eq "NULL"} { lappend faults "used spare $name is not in the design" }
+}
 judge spares $faults "[dict size $clusters] clusters ($counts); $flops flops in rows, the furthest [um $worst] um from a cluster and [um $second_worst] um from a second"
+
+# what a fix in metal has left, by kind and by cluster
+if {[llength $used]} {
+    puts "spares used: [join $used {, }]"
+}
+set left_kinds {}
+dict for {cluster kinds_left} $left {
+    foreach kind $kinds_left { dict incr left_kinds $kind }
+}
+puts "spares left: [join [lmap kind [lsort [dict keys $left_kinds]] { format "%s %d" $kind [dict get $left_kinds $kind] }] {, }]"
+foreach cluster [lsort -dictionary [dict keys $left]] {
+    set tally {}
+    foreach kind [dict get $left $cluster] { dict incr tally $kind }
+    set total [llength [dict get $left $cluster]]
+    set full [dict get $cluster_spares $cluster]
+    if {$total < $full} {
+        puts "spares left in $cluster: $total of $full ([join [lmap kind [lsort [dict keys $tally]] { format "%s %d" $kind [dict get $tally $kind] }] {, }])"
+    }
+}
 
 # routing layers of every wire in the DEF, signal and supply
 set faults {}

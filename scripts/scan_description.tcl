@@ -205,6 +205,22 @@ foreach values $rows {
     set values [list $chain $scan_in $scan_out $length $port $clock $parity $test_mode $scan_en_shift $scan_en_capture $lockups]
     lappend text [string trimright [row $values]]
 }
+# spare flip-flops that a fix in metal has taken, with the chain that holds them
+set taken {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_[a-z]+\d+_flop_} $name]} continue
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [string match spare_*_low [$net getName]]} continue
+    lappend taken "$name in chain [dict get $chained $name], D from [$net getName]"
+}
+if {[llength $taken]} {
+    lappend text "# Spare flip-flops in use, each in the chain place and on the clock leaf that it had as a spare:"
+    foreach line [lsort $taken] {
+        lappend text "#   $line"
+    }
+}
+
 set handle [open $env(OUT).new w]
 puts $handle [join $text "\n"]
 close $handle
