@@ -356,3 +356,68 @@ cluster mix, the division rule and its cluster counts at the regions' widths,
 the wire cost model, the outline arithmetic, the decap cell table, and the
 arithmetic of the decap chain. The hold buffers that a fix may need beyond two
 a cluster were not worked, since no FF figures were given.
+
+Release 4.1 change
+==================
+
+The outcome of an access phase held through an APB reset, its hand mapping
+onto the spares, the ECO stage and the layers it may change were reviewed from
+the requirements and those sections alone, on the first mapping, which read
+the synchronizer's first stage. The rows give the failing case as worked and
+the fix taken into the second mapping and the documents.
+
+=====  ========  ===========================================  ===========================================  ==================================
+ID     Severity  Failing case                                 Fix                                          Covered by
+=====  ========  ===========================================  ===========================================  ==================================
+K1     High      A ``presetn`` pulse shorter than two         The interface now requires ``presetn`` low   Not covered: no case drives a
+                 ``pclk`` periods asserts the domain's reset  for at least two ``pclk`` periods, the       shorter pulse, which the interface
+                 after the pin rises, so a ``MEM_CMD`` write  length that relation 2 of the specification  excludes
+                 whose setup phase keeps its mark at the      already assumed, so the domain's reset
+                 first edge after the pin rises is made       clears the registers before the pin rises
+                 again after the reset with ``DATA0`` to
+                 ``DATA3`` at 0
+K2     Medium    A ``MEM_CMD`` write whose request was        Interface: the command is still made and     ``+test=reset_apb``, held case
+                 raised before the reset is made (relation    its access phase ends with ``apb_pslverr``,  with the request raised at the
+                 1), and its held access phase then ends      and software writes ``DATA0`` to ``DATA3``   reset
+                 with ``apb_pslverr``. Software that repeats  again before it repeats a failed
+                 it writes zeros                              ``MEM_CMD`` write
+K3     Low       A setup phase at the first edge after        Interface: the mark is cleared from the      ``+test=reset_apb``, held cases
+                 ``presetn`` falls keeps its mark for one     second edge after the setup phase or the     with the fall 0.5 ns and 2.0 ns
+                 more edge and can start its transfer before  first after the fall, whichever is later,    before the setup edge
+                 the domain's reset, against the text that    and the transfer meets the rows of the
+                 called it not seen                           phase table
+K4     Medium    ``nets_rerouted`` allowed half again the     The goal is the mapping's 24 nets and two    Sign-off goal ``nets_rerouted``;
+                 mapping's nets, so nets of the bus between   more, and the run record compares the wires  e03 net comparison; ``make bus-
+                 stacked copies could move unnoticed          of every net with 4.0                        hop``
+K5     Medium    The ten masks came from one run's            Derived in the specification from the 4.0    ``make eco41-masks`` and its
+                 comparison rather than from the mapping      layers of the three cut nets, with the       fault; sign-off ``frozen``
+                                                              layer bound that was tried; ``make
+                                                              eco41-masks`` fails on any other layer
+K6     Medium    A misspelt 4.0 net name in the mapping       The mapping lists its new nets, and the      ``flow/eco41.tcl``; ``make
+                 became a new empty net and left a spare      stage stops on any other name that 4.0       equivalence-final``
+                 input undriven                               lacks or on a listed name that 4.0 has
+K7     Low       The stage left ``dont_touch`` off the tie    The stage puts the mark back on every net    Sign-off goals ``cells_added`` and
+                 nets and the joined nets, so the post-route  that had it and on the used spares           ``cells_resized`` (0); the repair
+                 repair could buffer or resize them                                                        stage's summary
+K8     Low       The spares took ``apb_psel`` on the port     ``apb_psel`` reaches the new logic through   Sign-off ``electrical`` (port
+                 net with no buffer, and the path from        a spare buffer, and a second spare buffer    buffers) and ``slack`` at FF
+                 ``apb_psel`` to the new flip-flop had no     holds the path to ``setup_last`` (4.1 ps
+                 hold delay                                   short at FF without it)
+K9     Low       The first mapping read the synchronizer's    The mark reads the second stage, with        Sign-off ``crossings``;
+                 first stage, which then fed logic besides    ``setup_last`` keeping it at the edge after  ``+test=reset_apb``,
+                 the second stage and could go metastable as  its setup phase                              ``+test=reset_core``
+                 ``presetn`` fell
+K10    Low       ``DATA`` writes before a reset and their     None needed in hardware: the erratum covers  Not covered (text only)
+                 ``MEM_CMD`` after it still write zeros with  an access phase held through a reset, and
+                 OKAY, since the setup phase of that          after a reset every APB register holds its
+                 ``MEM_CMD`` is seen                          reset value, as the interface states
+=====  ========  ===========================================  ===========================================  ==================================
+
+Worked and found correct were the mapping against the patch gate by gate, the
+counts of gates, nets and spares left, an access phase held through a reset of
+two or more edges for reads, writes, registers and ``MEM_CMD`` to ST and PA
+(including one waiting for its grant), a setup phase at the first edge after a
+long reset, the mark's power-up without reset, and the flip-flop's chain place
+and leaf. A cycle model of the synchronizer, the mark and one ``MEM_CMD``
+was run for K1. Not reviewed were the testbench patch, the fault scripts, the
+flow settings and hooks, and the 4.0 netlist, whose facts were taken as given.

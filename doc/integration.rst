@@ -25,6 +25,42 @@ The ports, registers and the outcome of requests that meet are defined in the
 interface document (``doc/interface.rst``), and the function, resets and
 floorplan in the block specification (``doc/spec.rst``).
 
+Release 4.1
+===========
+
+Release 4.1 is release 4.0 with one functional fix made in metal alone on the
+routed 4.0 database. An access phase that a master which is not reset holds
+through an APB reset now ends with ``apb_pslverr`` and no effect, where 4.0
+made the transfer again on the reset registers (interface description, the
+APB reset and the release 4.0 erratum). The 4.0 rule that an APB reset comes
+between transfers or resets the master as well is no longer needed. ``presetn``
+must stay low for at least two ``pclk`` periods, as 4.0 already assumed.
+
+Every cell, filler, decap and tap of 4.0 stands where it was, with its size,
+and the pins, outline, rows and clock trees are unchanged, as the ECO's
+sign-off configuration checks (``[frozen]`` with ``base_layers``). For the
+chip, the differences are these:
+
+* the masks V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 change, ten in all;
+  every layer of the cells, M1, V0, V6 to V9 and M7 to M9 are those of 4.0
+  (``make eco41-masks``), so a chip that has taped out 4.0 reworks only those
+  ten metal and via masks;
+* the GDS, netlists, SPEF, Liberty models and constraints are written again
+  from the ECO's database; the pins, their shapes and the abstract's
+  blockages are those of 4.0;
+* the spare flip-flops ``spare_apb1_flop_pclk`` and ``spare_apb2_flop_pclk``
+  keep their places in scan chain 7, so the chains, their lengths and
+  parities are those of 4.0, and ``ddnp_scan.txt`` names the two flip-flops
+  in use;
+* the release 4.0 erratum on APB resets is removed.
+
+The fix takes 15 of the 465 spare cells: 13 gates and two flip-flops of the
+clusters ``spare_apb1``, ``spare_apb2`` and ``spare_frontend4``
+(specification, "Release 4.1 on the spares"). The other 19 clusters are whole,
+and the three used ones keep every other spare, so a later fix in metal still
+finds every kind within its region's reach, except the AO21 and the
+inverters of ``spare_apb2`` and the OR2s of ``spare_frontend4``.
+
 Release 4.0
 ===========
 
@@ -71,10 +107,7 @@ gate outputs are open. A fix in metal may change M1 between cells, V1 to V6
 and M2 to M7; the cells, their own M1 and everything below, and M8 and M9,
 which carry the chip grid, stay. The spare flip-flops are in the scan chains
 and on the clock trees, so a fix that takes one keeps its chain position.
-The metal-only ECO stage itself is written when a fix needs it: it reads the
-routed database, moves the inputs that it uses from the tie net to the
-changed logic, reroutes those nets alone, and is signed off with a
-``[frozen]`` table that keeps every cell.
+Release 4.1 made the first such fix (``make eco41``).
 
 Release 3.1
 ===========

@@ -57,6 +57,6 @@ set eco_new_nets {
 
 # the register that each spare flip-flop holds, by the name that synthesis of the patched RTL gives it
 set eco_registers {
-    spare_apb1_flop_pclk            u_apb_regs.setup_last$_DFF_P_
+    spare_apb1_flop_pclk            u_apb_regs.setup_last$_SDFF_PP0_
     spare_apb2_flop_pclk            u_apb_regs.setup_seen$_DFF_P_
 }

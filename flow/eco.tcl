@@ -69,8 +69,11 @@ set setup_repair [misses $before max]
 set hold_repair [misses $before min]
 if {!$setup_repair && !$hold_repair} {
     puts "eco: every scene meets its margins on the extracted wires, nothing to repair; the routed database passes unchanged"
+    # The copies take the time of this run, since a copy keeps its source's time, older than this stage's
+    # inputs file, and make would then run the stage again at every call.
     file copy -force $::env(BUILD)/$source.odb $::env(BUILD)/eco.odb
     file copy -force $::env(BUILD)/$source.def $::env(BUILD)/eco.def
+    exec touch $::env(BUILD)/eco.odb $::env(BUILD)/eco.def
     set after $before
     set changes {sized 0 added 0 moved 0 removed 0 rerouted 0}
 } else {
