@@ -6,7 +6,7 @@ THREADS ?= 4
     check-clock check-clock-fault check-utilization-fault check-slvt-fault check-hold-buffers check-hold-buffers-fault \
     test test-model test-cases \
     test-function test-flow picture picture-routed own-checks signoff \
-    check-tools tool-versions equivalence-final equivalence-final-fault eco41-sources eco41 eco41-checks eco41-masks eco41-masks-fault eco41-picture FORCE
+    check-tools tool-versions equivalence-final equivalence-final-fault eco41-sources eco41 eco41-checks eco41-masks eco41-masks-fault eco41-nets eco41-nets-fault eco41-picture FORCE
 
 all: place
 
@@ -405,8 +405,10 @@ test-flow: check-tools
 	$(MAKE) check-floorplan-fault CHECK_DEF=$(BUILD)/scan_stitch.def
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/scan_stitch.def
 
+# No target is intermediate. With every target secondary instead, the view checks of so25 synthesized and laid
+# the block out again with no input changed, for what make's --debug=why calls unknown reasons.
 FORCE:
-.SECONDARY:
+.NOTINTERMEDIATE:
 
 # hand-off views of the routed block: abstract, netlist, parasitics, constraints, layout and a Liberty model
 # at each corner. VIEW_DB may name an earlier stage's database, which then stands for the routed block.
@@ -771,15 +773,17 @@ eco41: $(BASE_BUILD)/final.gds $(ECO41_SRC)/rtl/files.f
 	$(ECO41_MAKE) synth eco final gds
 
 # The own checks of 4.0 on the ECO's build: the shift through its routed chains, reset of the patched RTL and of
-# the routed netlist, floorplan with the spares left, utilization and SLVT share, hold buffers and trees, the
-# swapped gate in its routed netlist, and the checks of its views. equivalence-final proves its routed netlist.
+# its synthesized netlist, floorplan with the spares left, the masks, utilization and SLVT share, hold buffers
+# and trees, the swapped gate in its routed netlist, and the checks of its views. The routed netlist is left to
+# equivalence-final, which proves it against the patched RTL, since its scan outputs show chain flops that have
+# no reset.
 eco41-checks: eco41
 	$(ECO41_MAKE) scan-sim SCAN_STAGE=final SCAN_DIR=$(ECO41_BUILD)/scan_sim_final
-	$(ECO41_MAKE) reset-sim-rtl reset-sim-netlist RESET_NETLIST=$(ECO41_BUILD)/final.v
+	$(ECO41_MAKE) reset-sim-rtl reset-sim-netlist
 	$(ECO41_MAKE) check-floorplan CHECK_DEF=$(ECO41_BUILD)/final.def
 	! $(ECO41_MAKE) check-floorplan CHECK_DEF=$(ECO41_BUILD)/final.def SPARES_USED= > $(ECO41_BUILD)/reports/spares_fault.log 2>&1
 	grep "FAIL spares: .*spare_apb2_inv_0/A is not tied" $(ECO41_BUILD)/reports/spares_fault.log
-	$(MAKE) eco41-masks eco41-masks-fault
+	$(MAKE) eco41-masks eco41-masks-fault eco41-nets eco41-nets-fault
 	$(ECO41_MAKE) check-utilization-fault check-slvt-fault
 	$(ECO41_MAKE) check-hold-buffers
 	$(ECO41_MAKE) check-clock CLOCK_DEF=$(ECO41_BUILD)/final.def CLOCK_SPEF=$(ECO41_BUILD)/final.spef
@@ -804,6 +808,19 @@ eco41-masks-fault: $(BASE_BUILD)/final.gds $(ECO41_BUILD)/final.gds
 	grep "FAIL masks: .*M6 drawing" $(ECO41_BUILD)/reports/masks_fault.txt
 	@echo "the mask comparison detects a change outside its list"
 
+
+# The nets whose wires the ECO changed, from the 4.0 and ECO DEF files, against those whose pins the ECO stage
+# moved; a neighbour that the router moved, a bus net say, fails. Seen failing with one net left off the list.
+eco41-nets: $(BASE_BUILD)/final.def $(ECO41_BUILD)/final.def
+	python3 scripts/compare_nets.py $^ $(ECO41_BUILD)/reports/eco41.nets > $(ECO41_BUILD)/reports/nets.txt \
+	    || { cat $(ECO41_BUILD)/reports/nets.txt; exit 1; }
+	@tail -2 $(ECO41_BUILD)/reports/nets.txt
+
+eco41-nets-fault: $(BASE_BUILD)/final.def $(ECO41_BUILD)/final.def
+	sed '$$d' $(ECO41_BUILD)/reports/eco41.nets > $(ECO41_BUILD)/reports/nets_fault.list
+	! python3 scripts/compare_nets.py $^ $(ECO41_BUILD)/reports/nets_fault.list > $(ECO41_BUILD)/reports/nets_fault.txt
+	grep "FAIL nets: changed and not listed: [^n]" $(ECO41_BUILD)/reports/nets_fault.txt
+	@echo "the net comparison detects a changed net that the list leaves out"
 
 # the routed picture of the ECO with the spare clusters framed and the wires of the changed nets drawn over it
 eco41-picture: $(ECO41_BUILD)/final.def

@@ -169,6 +169,53 @@ for a command that waits across an APB reset. The sign-off configuration plants
 the new guard stuck off (``mem_owned_off``), which the same run catches. The other
 ten runs pass unchanged on the patched RTL.
 
+Transfers held through an APB reset
+-----------------------------------
+
+Release 4.1 ends an access phase that a master which is not reset holds
+through an APB reset with ``apb_pslverr`` and no effect (interface
+description, the APB reset). The change is a patch of the RTL and of the
+testbench applied to copies (``make eco41-sources``), and the ECO's sign-off
+configuration runs the patched testbench on the patched RTL with the same 12
+runs. The testbench patch adds ten directed cases at the end of the
+``reset_apb`` run, after its case sequence and before the final checks, with
+a master that is not reset and every ``presetn`` rise on a falling ``pclk``
+edge, 2.5 ns from the nearest rising edge. Each case checks that
+``apb_pready`` is low up to the fifth rising edge after the rise, the ending
+and its error, and then the registers and memory words read back.
+
+======================================  ==========================================================
+Case                                    Checked outcome
+======================================  ==========================================================
+``MEM_CMD`` write to ST0, setup phase   ends with ``apb_pslverr`` at the sixth edge after the
+with ``presetn`` low                    rise; registers at reset, the word keeps its first value
+``MEM_CMD`` write to PA1, reset at the  ends with ``apb_pslverr``; the word holds the staged data,
+request edge                            since the request was raised (relation 1)
+``DATA2`` write, pin falling 2.0 ns     ends with ``apb_pslverr``; ``DATA2`` reads 0
+before the setup edge
+``CTRL`` write, pin falling 0.5 ns      ends with ``apb_pslverr``; ``CTRL`` and ``CTRL_APPLIED``
+before the setup edge                   read 0
+ID read, setup phase inside the reset   ends with ``apb_pslverr`` and returns 0; the next ID read
+                                        is normal
+``MEM_CMD`` write to ST1 and ``DATA1``  end with ``apb_pslverr``; word and register unchanged
+write, setup phase at the last edge
+with ``presetn`` low
+``MEM_CMD`` write to PA0, ``CTRL``      made without error once the domain's reset ends, with
+write and ID read, setup phase at the   their effect read back
+first edge after the rise
+======================================  ==========================================================
+
+The patch also makes ``register_read`` and ``register_write`` expect
+``apb_pslverr`` wherever ``presetn`` was low at a transfer's setup edge. Four
+reads of the locked ``reset_core`` cases begin that way and expect the 4.0
+outcome, so the locked testbench does not pass unchanged on the patched RTL;
+with the patch, all 12 runs pass. On the 4.0 RTL the patched testbench fails
+in ``reset_apb`` and ``reset_core`` (run record e03), and the three cases
+whose setup phase comes at the first edge after the rise pass there, as they
+must. The ECO's sign-off configuration plants the new guard stuck off
+(``setup_seen_off``), which both runs catch. A ``presetn`` pulse shorter than
+two ``pclk`` periods is not run, since the interface excludes it.
+
 Store writes during a fold
 --------------------------
 
@@ -396,6 +443,21 @@ database's netlist just after the patch as its synthesized netlist, because
 the patched RTL synthesized whole mapped one filter multiplier otherwise than
 the 3.0 cells that the ECO kept (e02). Release 4.0 synthesizes the 3.1 RTL
 afresh, so the comparisons above again start from its own synthesis.
+
+Release 4.1 is an ECO in metal on the 4.0 database. Its sign-off takes the
+database's netlist just after the ECO stage (``build/eco41/eco41.v``) as its
+synthesized netlist, so ``equiv`` compares the routed netlist with it, and
+``rtl`` compares the routed netlist with the patched RTL. ``make
+equivalence-final`` proves the routed netlist of the ECO whole against the
+patched RTL, with the equivalence hints of the patched RTL's own synthesis.
+The proof pairs registers by name first, and the two spare flip-flops keep
+their spare names in the layout, so the proof's copy of the netlist gives
+them the names that synthesis of the patched RTL gives the two registers
+(``eco_registers`` in ``eco/mapping.tcl``). With the spare names the proof
+ended INCONCLUSIVE ("no relation between the registers was found"), and with
+a wrong name for one of them as well; with both names it is EQUIVALENT. The
+renaming changes no connection, and ``make equivalence-final-fault`` finds
+the swapped gate in the ECO's netlist as in 4.0's.
 
 Spare cells and decaps
 ----------------------
