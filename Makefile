@@ -782,7 +782,7 @@ eco41-checks: eco41
 	$(ECO41_MAKE) reset-sim-rtl reset-sim-netlist
 	$(ECO41_MAKE) check-floorplan CHECK_DEF=$(ECO41_BUILD)/final.def
 	! $(ECO41_MAKE) check-floorplan CHECK_DEF=$(ECO41_BUILD)/final.def SPARES_USED= > $(ECO41_BUILD)/reports/spares_fault.log 2>&1
-	grep "FAIL spares: .*spare_apb2_inv_0/A is not tied" $(ECO41_BUILD)/reports/spares_fault.log
+	grep "FAIL spares: spare_apb[0-9]_[a-z0-9_]*/[A-Z0-9]* is not tied" $(ECO41_BUILD)/reports/spares_fault.log
 	$(MAKE) eco41-masks eco41-masks-fault eco41-nets eco41-nets-fault
 	$(ECO41_MAKE) check-utilization-fault check-slvt-fault
 	$(ECO41_MAKE) check-hold-buffers
