@@ -7,17 +7,18 @@ places four times in a vertical stack. The sample bus enters the top copy at
 its north edge and passes from copy to copy through abutted pins, each copy
 sends its detected bits east to the LDPC decoder, and the clocks, resets, APB
 and scan ports are on the west edge. The block is closed at a ``clk`` period
-of 833 ps at SS, 0.63 V, 100 C with 5% OCV (release 4.0, run so25). A chip
+of 833 ps at SS, 0.63 V, 100 C with 5% OCV (release 4.1, run so28). A chip
 may also clock it at 941 ps, the period of releases 1.0 to 2.0.
 
 The SRAM macros have Liberty views at the typical corner alone. All timing
 figures in this document rest on them and are estimates. At SS and FF the
 SRAMs are timed with their typical view and 10% derates instead of 5%.
 
-Figures of release 4.0 that name a make target or a script were measured on
-the build of run r18 and again in the clean-clone run so25, where ``make
-signoff`` runs them among its own checks, and sign-off figures come from run
-so25 on that build. Where the text keeps a figure of an earlier release, it
+Figures of release 4.1 come from the clean-clone run so28, whose ``make
+signoff`` built 4.0 and the ECO, signed both off and ran the own checks of
+both. Figures of release 4.0 that name a make target or a script were
+measured on the build of run r18 and again in the clean-clone run so25, and
+its sign-off figures come from run so25 on that build. Where the text keeps a figure of an earlier release, it
 names that release's run. Releases 1.0 to 3.1 were measured in the same way,
 and their figures stand in the records of their runs.
 
@@ -54,12 +55,24 @@ chip, the differences are these:
   in use;
 * the release 4.0 erratum on APB resets is removed.
 
+The views of the ECO's database agree with its flat timing within 3.30 ps at
+SS, 3.74 ps at TT and 3.51 ps at FF in both modes, two copies abut with zero
+opens in the abstract and the GDS, the side pins of four stacked copies route,
+and the hop between stacked copies keeps 450.3 ps of setup slack at SS and
+67.1 ps of hold slack at FF, as in 4.0, since no bus net changes. The clock
+trees keep 284.4 ps of insertion and 47.1 ps of skew on ``clk`` and 275.5 and
+7.8 ps on ``pclk`` at SS, the hold buffers are those of 4.0, and the power at
+TT and the IR drop are those of 4.0 to the figures given (run so28).
+
 The fix takes 15 of the 465 spare cells: 13 gates and two flip-flops of the
 clusters ``spare_apb1``, ``spare_apb2`` and ``spare_frontend4``
 (specification, "Release 4.1 on the spares"). The other 19 clusters are whole,
 and the three used ones keep every other spare, so a later fix in metal still
 finds every kind within its region's reach, except the AO21 and the
-inverters of ``spare_apb2`` and the OR2s of ``spare_frontend4``.
+inverters of ``spare_apb2`` and the OR2s of ``spare_frontend4``. The one
+spare flip-flop on ``pclk`` left is that of ``spare_apb0``. The floorplan
+check lists the spares left by kind and cluster: 406 gates and
+flip-flops of 421, besides the 44 tie cells.
 
 Release 4.0
 ===========

@@ -1125,8 +1125,9 @@ flip-flops: ``buf_0``, ``inv_0``, ``inv_1``, ``inv_2``, ``and2_0``,
 is as many gates as the 3.1 change from which the set was derived, with one
 flip-flop more, and it fits the plan of two clusters for the gates with the
 flip-flops of a third. Each cluster keeps every kind but the inverters and the
-AO21 of ``spare_apb2`` and the OR2s of ``spare_frontend4``. No input is left
-over for a tie cell. The flip-flops keep their leaves of the ``pclk`` tree and
+AO21 of ``spare_apb2``, the OR2s of ``spare_frontend4`` and the ``pclk``
+flip-flops of ``spare_apb1`` and ``spare_apb2``, so ``spare_apb0`` holds the
+last spare flip-flop on ``pclk``. No input is left over for a tie cell. The flip-flops keep their leaves of the ``pclk`` tree and
 their places in chain 7, and only their D moves. The output of the transfer
 start's AND5 moves to the new net ``u_apb_regs.access``, and the nets that it
 fed (``start``) and the D pins of ``pready_q`` and ``pslverr_q`` take the new

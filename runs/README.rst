@@ -62,6 +62,10 @@ so24   1a2aa56*    whole sign-off, recorded    +31.1     0.0       +10.0       n
 r18    1034c50*    GDS, bus stage clock early  +25.9     0.0       +10.3       0         n/a    48,113       55.9
 so25   1034c50     clean clone, make signoff   +31.9     0.0       +9.9        n/a       0      48,113       55.9
 so26   1034c50     release run (--release)     +31.9     0.0       +9.9        n/a       0      48,113       55.9
+e03    079bd00*    GDS, ECO in metal           +25.7     0.0       +10.3       0         n/a    48,113       55.9
+so27   079bd00*    whole sign-off of the ECO   +31.8     0.0       +9.7        n/a       0      48,113       55.9
+so28   ee179ae     clean clone, make signoff   +31.8     0.0       +9.7        n/a       0      48,113       55.9
+so29   ee179ae     release run of the ECO      +31.8     0.0       +9.7        n/a       0      48,113       55.9
 =====  ==========  ==========================  ========  ========  ==========  ========  =====  ===========  =========
 
 The synthesis slacks of s01 are the synthesis tool's estimate at TAPS 3 with
@@ -149,3 +153,13 @@ SIGNOFF_FLAGS=--record``, which rebuilt r18 byte for byte, recorded the
 figures in the clone's ``runs/signoff.csv`` and ran every own check with the
 hand-off views, and the release run. WNS and hold of the GDS rows are the
 flow's own, those of the sign-off rows sign-off's.
+
+e03 to so29 are release 4.1. e03 is the ECO in metal on the 4.0 database
+(``make eco41``, ``runs/e03-eco41.rst``), run on the working tree of 079bd00,
+whose layout inputs it has; its WNS and hold are the flow's own. so27 is the
+whole sign-off of the ECO's configuration on that build, which passed every
+check but ``record``. so28 is a clean clone of ee179ae with an empty
+``build/`` and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which built
+4.0 (r18 byte for byte) and the ECO (e03 byte for byte) and signed off both;
+its row gives the ECO, and 4.0's figures in it are those of so25. so29 is the
+release run of the ECO's configuration on that build.

@@ -10,7 +10,14 @@ east to the LDPC decoder. It learns the noise statistics of 32 head-and-zone
 contexts from its own decisions and refreshes its predictors in the
 background.
 
-![Routed layout of release 4.0, spare clusters framed](runs/r18-routed.png)
+![Routed layout of release 4.1, spare clusters framed and the nets of its fix in metal in red](runs/e03-routed.png)
+
+Release 4.1 is the current release: the 4.0 layout with one fix made in metal
+alone, so that an access phase that an APB master which is not reset holds
+through an APB reset ends with `apb_pslverr` and no effect. Thirteen spare
+gates and two spare flip-flops of three clusters take the change, no cell is
+added, removed, moved or resized, and ten masks change, V1 to V5 and M2 to M6
+(section Release 4.1 below).
 
 Release 4.0 is the tape-out base: the function of release 3.1 laid out afresh
 in the 2.0 footprint (240.768 x 120.384 um, the same pins at the same offsets),
@@ -41,9 +48,10 @@ are estimates, and the block is signed off against those views.
 
 ## Targets and results
 
-Figures of release 4.0 come from sign-off run so25 on the clean-clone build
-of 1034c50, which is the layout of run r18, and from the own checks of that
-run. Release 3.1's figure (so20 and so21) follows in parentheses where it
+The table gives release 4.0, whose figures release 4.1 keeps but for those
+that the section Release 4.1 lists. Figures of release 4.0 come from sign-off
+run so25 on the clean-clone build of 1034c50, which is the layout of run r18,
+and from the own checks of that run. Release 3.1's figure (so20 and so21) follows in parentheses where it
 differs. Timing, power and IR figures rest on the typical-only SRAM model and
 are estimates.
 
@@ -106,6 +114,41 @@ The block uses three filter taps. Four came nearest the planned 51,000 cells,
 but at four taps the statistics store cannot keep the noise of the newest
 sample (run r03 and the specification's Parameters section), so the block has
 44,338 cells at synthesis.
+
+## Release 4.1
+
+Release 4.1 ends an access phase that an APB master which is not reset holds
+through an APB reset with `apb_pslverr` and no effect, where 4.0 made the
+transfer again with the registers at their reset values (interface
+description, the APB reset and the release 4.0 erratum). It is a fix in metal
+alone on the routed 4.0 database: `make eco41` applies `eco/rtl.patch` and
+`eco/tb.patch` to copies of the locked RTL and testbench, joins 13 spare gates
+and two spare flip-flops of three clusters as `eco/mapping.tcl` lists them,
+routes the 24 changed nets alone and finishes with the 4.0 stages, which change
+nothing. No cell is added, removed, moved or resized, and the masks V1 to V5
+and M2 to M6 change, ten in all (`make eco41-masks`). The specification gives
+the mapping and the masks ("Release 4.1 on the spares"), the run record is
+`runs/e03-eco41.rst`, and the review of the change is
+`doc/design_review.rst` (K1 to K10).
+
+Release 4.1 is commit ee179ae. From a clean clone of it with `build/` empty,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` built 4.0 (the layout of r18
+byte for byte) and the ECO on it, and gave **SIGNOFF PASS** for both
+`signoff/ddnp.toml` and `signoff/ddnp_eco41.toml`, with every own check of
+both builds passing (run so28). `make views` and the release run of the ECO's
+configuration, `signoff run signoff/ddnp_eco41.toml --release`, then gave
+**SIGNOFF PASS** with nothing open (run so29). The commits after ee179ae hold
+only the release records and documentation. In that run each stage of both
+builds ran once: the second layout of so25 came from `.SECONDARY:`, which
+made every target intermediate, and the Makefile now declares
+`.NOTINTERMEDIATE:` (run record e03).
+
+Against 4.0 in the same run, 4.1 keeps every figure of the table below but
+these: func setup at SS +31.8 ps, TT +172.9 ps, FF +201.8 ps; worst hold
++9.7 ps at FF; `clk` insertion 284.4 ps; 406 spare gates and flip-flops left of 421,
+15 used in `spare_apb1`, `spare_apb2` and `spare_frontend4`; 341 um more wire; views
+within 3.30, 3.74 and 3.51 ps; 24 nets rerouted. The bus hop keeps 450.3 ps
+of setup slack at SS and 67.1 ps of hold slack at FF.
 
 ## Release 4.0
 
@@ -207,10 +250,24 @@ Nothing is pending in sign-off. These are known and stay as they are:
 - Hold repair puts 1,021 buffers in the block (r18): 846 pad hold at FF within
   the clocks, 6 on scan shift paths, and 169 sit behind input ports; none lies
   between the domains.
-- An APB reset is specified between transfers or together with the APB
-  master's reset. A master that keeps a `MEM_CMD` write through the block's
-  APB reset has it made again with `DATA0` to `DATA3` at 0 (review row G6);
-  the testbench does not run that case.
+- In release 4.0 an APB reset is specified between transfers or together
+  with the APB master's reset: a master that keeps a `MEM_CMD` write through
+  the block's APB reset has it made again with `DATA0` to `DATA3` at 0
+  (review row G6). Release 4.1 fixes it in metal.
+- Release 4.1: the locked testbench does not pass unchanged on the patched
+  RTL. Four reads of its `reset_core` case begin their setup phase at the last
+  edge with `presetn` low, which 4.1 answers with `apb_pslverr`, so
+  `eco/tb.patch` expects the error wherever `presetn` was low at a setup edge.
+  A `presetn` pulse shorter than two `pclk` periods, which the interface
+  excludes, is not tested (review row K1). `DATA` writes before an APB reset
+  and their `MEM_CMD` after it still write zeros (K10).
+- Release 4.1: the equivalence proof pairs the two spare flip-flops with the
+  patched RTL's registers by the names that synthesis gives those registers,
+  set in the proof's copy of the netlist (`eco/mapping.tcl`,
+  `scripts/register_names.tcl`); with the spare names it ended INCONCLUSIVE.
+  The router chooses the layers of the changed nets, and a layer bound on the
+  new nets had no effect in the incremental route, so the fix takes M5 and M6
+  as well (specification, "Release 4.1 on the spares").
 - Capture between `clk` and `pclk` is timed for hold in neither mode, so test
   patterns must capture one domain at a time (integration notes, Scan).
 - Below a noise sigma of about 4 the newest coefficient saturates. At sigma 3
@@ -231,7 +288,9 @@ engine and the detection pipeline for 833 ps with the function and every
 visible cycle of 1.1, which the locked testbench, the mutants, coverage and the
 planted fault hold it to. Release 3.1 changed the memory handshake under
 resets by a reviewed ECO, and 4.0 takes that RTL into the mainline with no
-other change. The outline of 1.0 and 1.1 came from the routed cell area of run
+other change. Release 4.1 changes the APB side's answer to an access phase
+held through an APB reset by a reviewed fix in metal, kept as `eco/rtl.patch`
+on the locked RTL. The outline of 1.0 and 1.1 came from the routed cell area of run
 r03, that of 2.0 to 4.0 from run r08, for 56% utilization as a 2:1 rectangle
 whose height is a whole number of M4 and M6 tracks (the specification's
 Floorplan section). An RTL change needs a reason from a report, a review or a
@@ -245,6 +304,7 @@ failing test.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` is the compile order |
 | `model/` | bit-exact reference model and synthetic read channel (Python) |
 | `tb/` | top-level testbench and simulation models of the SRAM macros and clock gate |
+| `eco/` | release 4.1 as a fix in metal: the RTL and testbench patches, the spare mapping, the ECO's design description |
 | `tests/` | model unit tests, the case generator, the generated cases and the checks' fault inputs in `tests/cases/`, and the planted fault of sign-off in `tests/faults/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one Tcl script per layout stage, and their settings |
@@ -263,13 +323,18 @@ It runs the model's unit tests, regenerates the testbench cases and fails on
 a difference, runs the testbench, its mutants and coverage through sign-off,
 and runs the flow from synthesis to placement with the equivalence check, the
 early sign-off checks and the floorplan check, spares included, with the
-faults that the floorplan check must find. `make gds` builds the block to GDS
-in `build/ddnp`. `make views` writes the hand-off views to `build/ddnp/views`
+faults that the floorplan check must find, and the patched testbench of
+release 4.1 on the patched RTL. `make gds` builds 4.0 to GDS in `build/ddnp`,
+and `make eco41` the ECO of 4.1 on it in `build/eco41`. `make views` writes
+the hand-off views of 4.1 to `build/eco41/views` (`make views-4.0` those of
+4.0 to `build/ddnp/views`)
 (GDS, LEF, Liberty at SS, TT and FF in `func` and in `shift`, the netlist, the
 netlist with decap and tap cells for layout versus schematic, SPEF, SDC, and
 the scan chains for the tester in `ddnp_scan.txt`). `make signoff` rebuilds
-the block from a clean checkout, runs the sign-off command, and then every own
-check with the fault it must find, the checks of the views included. The block
+4.0 and the ECO from a clean checkout, runs the sign-off command on both, and
+then every own check of both builds with the fault it must find, the checks
+of the views included (`make eco41-checks` for the ECO, with its mask and net
+comparisons). The block
 is one flat level, so flat timing across a hierarchy does not apply.
 `SIGNOFF_FLAGS=--record` or `--release` passes that option to the sign-off
 command. The own checks include `make equivalence-final` (the routed netlist
