@@ -454,7 +454,7 @@ The proof pairs registers by name first, and the two spare flip-flops keep
 their spare names in the layout, so the proof's copy of the netlist gives
 them the names that synthesis of the patched RTL gives the two registers
 (``eco_registers`` in ``eco/mapping.tcl``). With the spare names the proof
-ended INCONCLUSIVE ("no relation between the registers was found"), and with
+ended INCONCLUSIVE, and with
 a wrong name for one of them as well; with both names it is EQUIVALENT. The
 renaming changes no connection, and ``make equivalence-final-fault`` finds
 the swapped gate in the ECO's netlist as in 4.0's.

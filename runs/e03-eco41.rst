@@ -122,11 +122,12 @@ M6 left out of its list (``make eco41-masks-fault``).
 The nets of 4.0 that the mapping cuts already ran on M5 and M6 (the start on
 M1 to M5, ``_047025_`` and ``apb_penable`` up to M6 and M7), and their cut
 pieces and new branches took those layers again. A first route with
-``set_net_routing -layers M2-M4`` on the new nets, given before and after the
+a bound of M2 to M4 on the new nets, given before and after the
 incremental session, left them on M5 and M6 all the same, with the same
 wires, so the stage no longer sets it. Every changed wire lies in the 24 nets
-of the mapping: a comparison of the NETS sections of the two DEF files finds
-those 24 nets changed and no other, the bus nets included.
+of the mapping: the comparison of the NETS sections of the two DEF files
+(``make eco41-nets``) finds those 24 nets changed and no other, so no bus net
+moved.
 
 Sign-off of the ECO
 -------------------
@@ -157,8 +158,8 @@ writes: 0 cells added, removed, resized or moved, 24 nets rerouted.
 
 ``make equivalence-final`` proves the routed ECO netlist against the patched
 RTL. With the spare flip-flops under their spare names the proof ended
-INCONCLUSIVE ("no relation between the registers was found; name the reset"),
-with the hints of either synthesis, and with the reset named as well. With
+INCONCLUSIVE, with the hints of either synthesis and with the reset named as
+well. With
 ``spare_apb2_flop_pclk`` named as the patched synthesis names ``setup_seen``
 it was EQUIVALENT on the first mapping. On the second it ended INCONCLUSIVE
 again until ``setup_last`` took its synthesized name,
