@@ -37,7 +37,7 @@ R7     Medium    A fold's read-modify-write of ST with an     The fold holds ST 
                                                               words
 R8     High      A refresh with a bit-serial divider took     One shared radix-4 divide and square-root    refresh budget assertion in the
                  3,000 to 5,000 cycles, beyond the 4,000      unit; schedule derived in the                RTL, ``workload`` (throughput with
-                 available                                    specification (2,448 cycles at TAPS 3)       adaptation and refresh on)
+                 available                                    specification (2,264 cycles at TAPS 3)       adaptation and refresh on)
 R9     High      Utilization taken on synthesized area reads  Utilization is measured on the routed block  floorplan check on the placed
                  62 to 67% once routed                        (cells with taps and macros over the core)   database, routed check later
 R10    Medium    Survivor depth 16 with a window of 8 left    ``D`` = 14, ``U`` = 8: 34 cycles from read   ``workload`` (``soft_latency_cycles``)
@@ -91,7 +91,7 @@ in which the last bit of codeword ``n`` is on ``det_*``.
 =====  ========  ===========================================  ===========================================  ==================================
 ID     Severity  Failing case                                 Fix                                          Covered by
 =====  ========  ===========================================  ===========================================  ==================================
-E1     High      The refresh from codeword ``n-1`` still      None needed: that refresh starts at most 50  RTL assertions on the refresh cycle
+E1     High      The refresh from codeword ``n-1`` still      None needed: that refresh starts at most 82  RTL assertions on the refresh cycle
                  running when the fold of ``n`` starts, in    cycles after detection of ``n`` starts,      count (under 3,500) and on the
                  another context: the pending count is 2, so  takes at most 3,500 cycles, and the fold of  refresh record at every fold, in
                  a write during the fold would not be         ``n`` starts more than 4,096 cycles after    every run of both benches

@@ -547,9 +547,10 @@ Reset                  Effect
 =====================  ===============================================================
 ``rst_n`` alone        Capture and detection stop, ``det_valid`` is low, and a fold or
                        refresh in progress is abandoned, leaving that context's ST and
-                       PA words undefined. SRAM contents are kept. ``MEM_CMD`` ends with
-                       ``apb_pslverr``. On release the APB side sends the configuration
-                       again.
+                       PA words undefined. A refresh still waiting to start is dropped
+                       and changes no word. SRAM contents are kept. ``MEM_CMD`` ends
+                       with ``apb_pslverr``. On release the APB side sends the
+                       configuration again.
 ``presetn`` alone      The APB registers return to their reset values and
                        ``apb_pready`` is low until release. The core then takes the
                        reset configuration at the next codeword boundary, so detection

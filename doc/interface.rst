@@ -14,7 +14,7 @@ Ports
 Port               Dir    Width  Edge   Function
 =================  =====  =====  =====  ==================================================
 ``clk``            in     1      west   core clock, 833 ps (941 ps before release 3.0)
-``pclk``           in     1      west   APB clock, 5.0 ns, asynchronous to ``clk``
+``pclk``           in     1      west   APB clock, 5.0 ns or longer, asynchronous to ``clk``
 ``rst_n``          in     1      west   core reset, asynchronous, active low
 ``presetn``        in     1      west   APB reset, asynchronous, active low
 ``test_mode``      in     1      west   0 in operation; 1 bypasses the reset synchronizers
@@ -44,6 +44,8 @@ Port               Dir    Width  Edge   Function
 The bus and detection ports are in the ``clk`` domain, the APB ports in the
 ``pclk`` domain. The bus words of one codeword need not be in consecutive
 cycles. ``det_*`` outputs of one codeword are in 4,096 consecutive cycles.
+``pclk`` may stop between transfers once ``CFG_SYNC`` reads 1. After a core
+reset the configuration is sent again only once ``pclk`` runs.
 
 Detection output
 ================
@@ -120,11 +122,16 @@ ADDR   Name              Value
 0      CW_COUNT          codewords whose last bit has left, 16 bits, wraps
 1      DROP_COUNT        codewords dropped because no buffer was free
 2      TRUNC_COUNT       captures cut short by a new first word
-3      FRAME_COUNT       words of this slot that arrived with no capture running
+3      FRAME_COUNT       words of this slot that arrived, with ``DET_EN`` set,
+                         with no capture running
 4      CTRL_APPLIED      the core's applied copy of ``CTRL``
-5      REFRESH_CYCLES    cycle count of the last completed refresh of a context
-6      ACTIVITY          [0] capture running, [1] detecting, [2] fold running,
-                         [3] refresh running
+5      REFRESH_CYCLES    cycle count of the last completed refresh of a
+                         context: 2,264 at ``TAPS`` = 3 when no pattern is
+                         skipped, fewer when patterns are skipped. A cancelled
+                         refresh leaves it unchanged.
+6      ACTIVITY          [0] capture running, [1] detecting (from a codeword's
+                         first read to its last), [2] fold running, [3] refresh
+                         running
 7-255  none              0
 =====  ================  =====================================================
 
@@ -132,20 +139,21 @@ Counters are 16 bits wide and wrap.
 
 ``MEM_CMD`` ends with ``apb_pslverr`` high, and no access, when the core is in
 reset (``rst_n`` asserted or the core's reset not yet released), when
-``TARGET`` is 5 to 7, or for a write with ``TARGET`` 4. Every other transfer
-ends without error. A ``MEM_CMD`` transfer waits at most 40 ``pclk`` cycles,
-except a write to ST or PA that waits for the end of its context's refresh,
-which waits at most 3,500 ``clk`` cycles more. The first ``MEM_CMD`` after an
-APB reset can also wait up to 3,500 ``clk`` cycles for a write that the core
-took before the reset.
+``TARGET`` is 5 to 7, or for a write with ``TARGET`` 4. ``MEM_CMD`` then holds
+the command written, and ``DATA0`` to ``DATA3`` keep their values. Every other
+transfer ends without error. A ``MEM_CMD`` transfer waits at most 40 ``pclk``
+cycles, except a write to ST or PA that waits for the end of its context's
+refresh, which waits at most 3,500 ``clk`` cycles more. The first ``MEM_CMD``
+after an APB reset can also wait up to 3,500 ``clk`` cycles for a write that
+the core took before the reset.
 
 While the APB side's reset is asserted, from the second ``pclk`` edge after
 ``presetn`` falls to the fourth after it rises, ``apb_pready`` is low. A pin
 that changes within the setup or recovery window of an edge can take one edge
 more at either end.
 
-``presetn`` is held low for at least two ``pclk`` periods (10 ns), so the
-domain's reset is asserted before the pin rises.
+``presetn`` is held low for at least two ``pclk`` periods (10 ns at 5.0 ns),
+so the domain's reset is asserted before the pin rises.
 
 The block marks each setup phase (``apb_psel`` high and ``apb_penable`` low
 at a rising ``pclk`` edge). It clears the mark once ``presetn`` has been low at
@@ -193,14 +201,19 @@ of n+1 has started, an ST write held by   then lands.
 the fold included
 APB write to ST or PA of the context of   The write lands and cancels nothing. The fold of n folds
 codeword n after detection of n starts    an ST word, and the refresh from it overwrites a PA word
-and before its fold starts                of every pattern that it does not skip when n+1 starts.
+and before its fold starts, and, if n     of every pattern that it does not skip when n+1 starts.
+refreshes, before detection of n+1
+starts
 APB write to PA during a shadow load of   Free: the load takes the old or the new word. The write
 the same context                          lands in both cases.
 Fold, refresh and APB on ST in one cycle  Fold first, then the refresh engine, then APB.
 Shadow load, refresh and APB on PA        Shadow load first, then the refresh engine, then APB.
 Capture and detection on a sample buffer  Never: a buffer is either being filled or being read.
-``CTRL`` written during a capture         Applied when the capture ends; the codeword being
-                                          captured keeps the value it took at its first word.
+``CTRL`` written during a capture         Applied in the first cycle after the capture ends in
+                                          which no first word of this slot arrives, so a codeword
+                                          whose first word directly follows the last word keeps
+                                          the old value too. The codeword being captured keeps
+                                          the value it took at its first word.
 ``CTRL`` written twice before applied     The core applies the later value; ``CFG_SYNC`` is 0 until
                                           it has.
 ``CONTEXT`` changed while codewords of    Each codeword keeps the context it took at its first word.
@@ -209,7 +222,9 @@ First word while a capture is running     The running capture is dropped (``TRUN
                                           codeword starts if a buffer is free.
 First word with both buffers busy         The codeword is dropped whole (``DROP_COUNT``).
 Core reset during a fold or refresh       The words of that context in ST or PA are undefined until
-                                          rewritten.
+                                          rewritten. A refresh that still waits for the next
+                                          detection start is dropped and changes no word
+                                          (specification, section "Core reset alone").
 Core reset during a ``MEM_CMD``           The transfer ends with ``apb_pslverr``, unless the core
                                           had acknowledged it and the acknowledge is seen first. A
                                           write may or may not have been done.
@@ -229,15 +244,18 @@ master not reset                          ``apb_pslverr`` and no effect (release
                                           transfer is made normally.
 ========================================  ============================================================
 
-A codeword's shadow load starts with its capture, so an APB write to PA
-reaches a codeword only if it lands before that codeword's first word, and
-every codeword after it. If the last bit of a codeword is on ``det_*`` in cycle
-``L``, its fold holds ST in cycles ``L+3`` to ``L+46``, the cycles in which the
-fold bit of ``ACTIVITY`` is set, and is done in cycle ``L+47``. Software that
-writes PA words on an idle bus to replace a held refresh waits until
-``CW_COUNT`` shows the codeword. ``CW_COUNT`` counts it from cycle ``L+2``, and a
-write issued after the read that shows it lands after ``L+3``, once the fold has
-started.
+An APB write to PA reaches every codeword whose first word comes after it
+lands, and no codeword whose detection has started. A codeword in between takes
+it if the write lands before that codeword's shadow load, which interlock 2 of
+the specification (section "Parameters and their interlocks") can hold until
+the codeword two before it has finished ("Free" where the two meet).
+
+If the last bit of a codeword is on ``det_*`` in cycle ``L``, its fold holds ST
+in cycles ``L+3`` to ``L+46``, the cycles in which the fold bit of ``ACTIVITY``
+is set, and is done in cycle ``L+47``. Software that writes PA words on an idle
+bus to replace a held refresh waits until ``CW_COUNT`` shows the codeword.
+``CW_COUNT`` counts it from cycle ``L+2``, and a write issued after the read
+that shows it lands after ``L+3``, once the fold has started.
 
 With ideal clocks, as in simulation, a ``MEM_CMD`` access that meets no other
 requester and no refresh lock is made in the ``clk`` cycle that starts at the

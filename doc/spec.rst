@@ -204,7 +204,8 @@ in ``bus_in_data`` (the earliest in bits 7:0), the codeword's slot in
 codeword. The capture unit takes words from the bus stage register.
 
 A codeword is for this copy when its slot equals the configured ``SLOT`` and
-detection is enabled (``DET_EN``). Words of other slots are ignored.
+detection is enabled (``DET_EN``). Words of other slots are ignored. While
+``DET_EN`` is 0 every word is ignored and counted nowhere.
 
 ===============================================  =========================================
 Event on a word of this copy's slot              Outcome
@@ -227,7 +228,8 @@ codeword is stored at address ``n >> 4`` of its buffer, in byte ``n & 15``
 
 Each codeword takes the core's copy of ``CONTEXT``, ``ADAPT_EN`` and
 ``REFRESH_EN`` as they are at its first word. A buffer is free again once the
-read of its last sample has been issued.
+read of its last sample has been issued, so a first word on ``bus_in_*`` in the
+cycle of that read or later can take it.
 
 Detection order and start
 =========================
@@ -263,6 +265,9 @@ PA1         29..22      ``lv[p]``, unsigned
 PA1         63..30      0
 ==========  ==========  ==================================================
 
+An APB write stores the other bits as written and a read returns them. The
+load ignores them, and the refresh writes them as 0.
+
 The shadow registers hold two banks, each with the coefficients, means and
 log-variance terms of all eight patterns of one context. The detection pipeline
 selects the bank at every stage with the bank bit that travels with the sample.
@@ -280,14 +285,17 @@ timing:
    cycles after its last read).
 2. The shadow load also waits until every complete capture has started
    detection, and until every codeword that started detection before the most
-   recent one has finished its refresh (or skipped it).
+   recent one has finished its refresh (or skipped it). A codeword with
+   ``ADAPT_EN`` clear has finished from cycle ``L+2``, one with ``REFRESH_EN``
+   clear from ``L+48``, with ``L`` the cycle of its last bit on ``det_*``.
 3. The refresh from the fold of codeword ``n`` starts only once the fold is
    complete and detection of codeword ``n+1`` has started.
 
-A bank's load starts as soon as its capture starts. When that capture is
-truncated, the codeword that replaces it gets a load of its own. A truncated
-capture never starts detection, so it never lets a held refresh through, and
-the replacement still reads the parameter store as interlock 3 left it.
+A bank's load starts once its capture has started and interlocks 1 and 2
+allow. When that capture is truncated, the codeword that replaces it gets a
+load of its own. A truncated capture never starts detection, so it never lets
+a held refresh through, and the replacement still reads the parameter store as
+interlock 3 left it.
 
 A refresh that waits on an idle bus must not undo what software writes in the
 meantime. An APB write to ST0, ST1, PA0 or PA1 at an address of the context of
@@ -302,16 +310,17 @@ in which the fold is done, where it cancels unless detection of ``n+1`` has
 started by then. A write of either store that arrives once detection of ``n+1``
 has started waits until that refresh ends, so it is never overwritten by it. A
 write that lands after detection of ``n`` has started and before the fold of
-``n`` starts (up to cycle ``L+2`` below) is overwritten by the refresh from that
-fold in the patterns that the refresh does not skip, or folded if it is an ST
-write. A codeword detected with ``ADAPT_EN`` or ``REFRESH_EN`` clear has no
-refresh to cancel, and a write to another context cancels nothing.
+``n`` starts (up to cycle ``L+2`` below), and, if ``n`` refreshes, before
+detection of ``n+1`` starts, is overwritten by the refresh from that fold in the
+patterns that the refresh does not skip, or folded if it is an ST write. A
+codeword detected with ``ADAPT_EN`` or ``REFRESH_EN`` clear has no refresh to
+cancel, and a write to another context cancels nothing.
 
 If the last bit of codeword ``n`` is on ``det_*`` in cycle ``L``, its fold holds
 ST in cycles ``L+3`` to ``L+46`` and is done in cycle ``L+47``. The fold bit of
 ``ACTIVITY`` is set in the cycles that hold ST, and ``CW_COUNT`` counts the
 codeword from cycle ``L+2``. The refresh from the fold of ``n-1`` has always
-ended before the fold of ``n`` starts, because it starts at most 50 cycles after
+ended before the fold of ``n`` starts, because it starts at most 82 cycles after
 detection of ``n`` starts, takes at most 3,500 cycles, and the fold of ``n``
 starts more than 4,096 cycles after that start. A core reset abandons the fold,
 the refresh and any cancel waiting for the fold's end. A PA write that has
@@ -545,24 +554,29 @@ pivot test, the saturations, the reference levels and the constant multiply of
 ``lv`` take no cycle of their own.
 Counting the operations of the listing for each ``TAPS``:
 
-=====  =====  =====  =====  ===========  =================
-TAPS   div    sqrt   mul    add and sub  cycles, 8 patterns
-=====  =====  =====  =====  ===========  =================
+=====  =====  =====  =====  ===========  ======================
+TAPS   div    sqrt   mul    add and sub  serial sum, 8 patterns
+=====  =====  =====  =====  ===========  ======================
 2      5      2      29     12           1,664
 3      6      3      53     26           2,448
 4      7      4      85     46           3,408
-=====  =====  =====  =====  ===========  =================
+=====  =====  =====  =====  ===========  ======================
 
-The cycle counts include 12 cycles a pattern for the memory accesses and the
-sequencer. The budget is 3,500 cycles, against about 4,000 available at full
-rate between the fold of codeword ``n`` and the shadow load of codeword ``n+2``.
-An RTL assertion holds every refresh of a context to 3,500 cycles.
-The engines keep these counts at 833 ps. The multiplier takes its operands
-from registers of its own, loaded at issue, and each step of the divider is one
-subtraction of held trial values and a select, so no operation gained a cycle.
-A refresh at ``TAPS`` = 3 therefore takes 2,448 cycles (2.04 us), and the
-fold the cycles from ``L+3`` to ``L+47``, both within the 4,096 cycles of the
-next codeword.
+The serial sum adds the latencies of all operations one after another, with
+12 cycles a pattern for the memory accesses and the sequencer, and bounds the
+cycle count at every ``TAPS``. The engines keep these latencies at 833 ps. The
+multiplier takes its operands from registers of its own, loaded at issue, and
+each step of the divider is one subtraction of held trial values and a select,
+so no operation gained a cycle.
+
+The listing issues multiplies while the divider works, so a pattern takes fewer
+cycles than its serial sum. A refresh at ``TAPS`` = 3 takes 2,264 cycles
+(1.89 us at 833 ps), 283 a pattern, and the fold the cycles from ``L+3`` to
+``L+47``, both within the 4,096 cycles of the next codeword. The rows for
+``TAPS`` 2 and 4 give the bound only. The budget is 3,500 cycles, against about
+4,000 available at full rate between the fold of codeword ``n`` and the shadow
+load of codeword ``n+2``. An RTL assertion holds every refresh of a context to
+3,500 cycles.
 
 Memories and port priorities
 ============================
@@ -583,14 +597,14 @@ from staging registers, never as a read-merge-write.
 Clocks, resets and modes
 ========================
 
-==========  =====================  ============  ==================================
-Clock       Port                   Period        Domain
-==========  =====================  ============  ==================================
-clk         ``clk``                0.833 ns      everything but the APB registers
-pclk        ``pclk``               5.0 ns        APB registers, asynchronous to clk
-shift       ``clk``                10.0 ns       core registers in scan shift
-shift_pclk  ``pclk``               10.0 ns       APB registers in scan shift
-==========  =====================  ============  ==================================
+==========  =====================  ================  ==================================
+Clock       Port                   Period            Domain
+==========  =====================  ================  ==================================
+clk         ``clk``                0.833 ns          everything but the APB registers
+pclk        ``pclk``               5.0 ns or longer  APB registers, asynchronous to clk
+shift       ``clk``                10.0 ns           core registers in scan shift
+shift_pclk  ``pclk``               10.0 ns           APB registers in scan shift
+==========  =====================  ================  ==================================
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Each pin sets a
 two-stage synchronizer in its own domain asynchronously and is released through
@@ -613,7 +627,9 @@ Core reset alone
    Capture ignores the bus, the buffers become free, detection stops and
    ``det_valid`` is low. The accumulators are cleared, and a fold or refresh in
    progress is abandoned (the ST and PA words of that context are then
-   undefined until rewritten). The SRAM contents are kept. APB accesses to ST,
+   undefined until rewritten). A refresh that waits for the next detection
+   start is dropped, and its context keeps its folded ST and its PA words. The
+   SRAM contents are kept. APB accesses to ST,
    PA or core status end with PSLVERR. When the core leaves reset, the APB
    side sends the whole configuration again, so the programmed configuration
    holds.
@@ -660,7 +676,7 @@ request at the latest ``B + 3T`` after it leaves its register (the path, the
 sampling edge, a metastable first stage and the second stage), and its action
 is registered by ``B + 4T``. That is 4.17 ns at 833 ps and 4.70 ns at 941 ps.
 
-1. The shortest request lasts ``P`` (5.0 ns). It occurs when the request is
+1. The shortest request lasts ``P`` (5.0 ns or more). It occurs when the request is
    raised at the edge at which the APB side's reset is asserted. Since ``P`` is
    longer than ``B + 4T`` at both periods, an idle core takes every memory
    request that is raised, and sees every configuration request. For the
@@ -669,7 +685,7 @@ is registered by ``B + 4T``. That is 4.17 ns at 833 ps and 4.70 ns at 941 ps.
    resets them only then. A core that sees the request while it falls
    therefore takes a whole command, never a word that is changing. The
    configuration word has no reset.
-2. An APB reset lasts at least ``2P`` (10 ns), so the next request follows a
+2. An APB reset lasts at least ``2P`` (10 ns at 5.0 ns), so the next request follows a
    request dropped by it at least ``2P`` later. Since ``2P`` is longer than
    ``B + 4T``, the acknowledge of the dropped request has fallen before the
    next request reaches the core.

@@ -485,9 +485,9 @@ supported the judgement where it rests on timing.
 
 ``ddnp_refresh.sv``, READ holds as CHECK
    The refresh engine waits in READ only while a fold holds ST, and a refresh
-   never meets a fold: it starts at most about 80 cycles after the next
-   codeword starts detection and lasts at most 2,448 cycles, while that
-   codeword's fold follows its 4,096 reads.
+   never meets a fold: it starts at most 82 cycles after the next codeword
+   starts detection and lasts at most 2,264 cycles, while that codeword's fold
+   follows its 4,096 reads.
 
 ``ddnp_shadow.sv``, ``release_bank_q`` inverted
    The register then toggles in every cycle after its load, and is read only
@@ -546,6 +546,13 @@ Not covered
   synchronizer. ``reset_core`` checks ``det_valid`` up to the fourth edge after
   ``rst_n`` rises and the detection after it.
 * All simulations are zero-delay. Gate-level timing is left to static timing.
+* A stopped ``pclk`` and a ``pclk`` period above 5.0 ns. The testbench runs
+  ``pclk`` at 5.0 ns, stretching single half periods to move its phase, and
+  never stops it. The interface allows both because no core register waits on
+  ``pclk`` between transfers once the configuration is applied, the core holds
+  ``cfg_invalid`` from its reset until the APB side has sent the configuration,
+  and relations 1 and 2 of the specification (section "Resets during a
+  crossing") gain margin with a longer period.
 * A pattern whose noise sigma is below 4 saturates its newest coefficient,
   because the gain ``K`` = 8 over sigma exceeds the coefficient range of 2.
   ``quiet`` runs at sigma 3 to 4 and compares with the model, which saturates
