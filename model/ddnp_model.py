@@ -33,12 +33,17 @@ COUNT_BITS = 16
 COUNT_MAX = (1 << COUNT_BITS) - 1
 ST1_SUM_BASE = 2 * COUNT_BITS
 
-# refresh operation counts per pattern: div, sqrt, mul, add and sub
+# refresh operation counts per pattern: div, sqrt, mul, add and sub, and the serial sum of their
+# latencies over eight patterns, which bounds the engine's count
 SCHEDULE = {
-    2: {"div": 5, "sqrt": 2, "mul": 29, "add": 12, "cycles": 1664},
-    3: {"div": 6, "sqrt": 3, "mul": 53, "add": 26, "cycles": 2448},
-    4: {"div": 7, "sqrt": 4, "mul": 85, "add": 46, "cycles": 3408},
+    2: {"div": 5, "sqrt": 2, "mul": 29, "add": 12, "serial": 1664},
+    3: {"div": 6, "sqrt": 3, "mul": 53, "add": 26, "serial": 2448},
+    4: {"div": 7, "sqrt": 4, "mul": 85, "add": 46, "serial": 3408},
 }
+
+# cycles of a refresh with no pattern skipped, under the serial sum because
+# multiplies overlap the divider, at the package's TAPS
+FULL_REFRESH_CYCLES = {3: 2264}
 
 PatternParams = namedtuple("PatternParams", "coefs means lv")
 
@@ -464,7 +469,7 @@ def refresh_counts(taps):
     return engine.counts
 
 
-def refresh_cycles(counts, patterns=PATTERNS, overhead=12):
+def serial_cycles(counts, patterns=PATTERNS, overhead=12):
     per_pattern = 18 * (counts["div"] + counts["sqrt"]) + 2 * counts["mul"] + counts["add"] + overhead
     return patterns * per_pattern
 

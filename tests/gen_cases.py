@@ -10,8 +10,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.channel import Channel, initial_pa, training_st, transitions  # noqa: E402
-from model.ddnp_model import (RELEASES, ST_SHAPE, DdnpModel, decode_st, detect_trace, encode_pa0,  # noqa: E402
-                              encode_pa1, encode_st, encode_st1, modulo_diff, params_from_pa, rsh)
+from model.ddnp_model import (FULL_REFRESH_CYCLES, RELEASES, ST_SHAPE, DdnpModel, decode_st, detect_trace,  # noqa: E402
+                              encode_pa0, encode_pa1, encode_st, encode_st1, modulo_diff, params_from_pa, rsh)
 
 CODEWORD_BITS = 4096
 CODEWORD_WORDS = 1024
@@ -470,7 +470,10 @@ def workload(taps):
     case.settle()
     case.counters(6)
     case.status(CTRL_APPLIED, ctrl(1, 1, 1, slot, context))
-    case.status_range(REFRESH_CYCLES, 1, REFRESH_BUDGET)
+    if taps in FULL_REFRESH_CYCLES:
+        case.status(REFRESH_CYCLES, FULL_REFRESH_CYCLES[taps])
+    else:
+        case.status_range(REFRESH_CYCLES, 1, REFRESH_BUDGET)
     case.check_context(context)
     return [case]
 

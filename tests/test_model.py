@@ -684,7 +684,7 @@ def test_refresh_operation_counts_match_the_schedule(taps):
     expected = dm.SCHEDULE[taps]
     assert (counts["div"], counts["sqrt"], counts["mul"], counts["add"]) == (
         expected["div"], expected["sqrt"], expected["mul"], expected["add"])
-    assert dm.refresh_cycles(counts) == expected["cycles"]
+    assert dm.serial_cycles(counts) == expected["serial"]
 
 
 # block model
