@@ -138,7 +138,9 @@ byte for byte) and the ECO on it, and gave **SIGNOFF PASS** for both
 both builds passing (run so28). `make views` and the release run of the ECO's
 configuration, `signoff run signoff/ddnp_eco41.toml --release`, then gave
 **SIGNOFF PASS** with nothing open (run so29). The commits after ee179ae hold
-only the release records and documentation. In that run each stage of both
+only the release records and documentation, and one test change that no
+design file sees: the workload case now expects `REFRESH_CYCLES` to read
+exactly 2,264, the count that the documents give (commit c7ae38f). In that run each stage of both
 builds ran once: the second layout of so25 came from `.SECONDARY:`, which
 made every target intermediate, and the Makefile now declares
 `.NOTINTERMEDIATE:` (run record e03).
