@@ -140,10 +140,10 @@ configuration, `signoff run signoff/ddnp_eco41.toml --release`, then gave
 **SIGNOFF PASS** with nothing open (run so29). The commits after ee179ae hold
 only the release records and documentation, and one test change that no
 design file sees: the workload case now expects `REFRESH_CYCLES` to read
-exactly 2,264, the count that the documents give (commit c7ae38f). In that run each stage of both
-builds ran once: the second layout of so25 came from `.SECONDARY:`, which
-made every target intermediate, and the Makefile now declares
-`.NOTINTERMEDIATE:` (run record e03).
+exactly 2,264, the count that the documents give (commit c7ae38f). In so28
+each stage of both builds ran once: the second layout of so25 came from
+`.SECONDARY:`, which made every target intermediate, and the Makefile now
+declares `.NOTINTERMEDIATE:` (run record e03).
 
 Against 4.0 in the same run, 4.1 keeps every figure of the table below but
 these: func setup at SS +31.8 ps, TT +172.9 ps, FF +201.8 ps; worst hold
